@@ -1,0 +1,430 @@
+Primula-ENC implementation plan
+===============================
+
+Primula-ENC is the sin/cos interpolation and absolute-position engine of an
+industrial encoder ASIC. It takes four tracks of 14-bit sine and cosine
+samples, one pair per track in every cycle of the 155 MHz core clock, and
+delivers one 32-bit absolute single-turn position word per cycle. It is
+hardened in IHP SG13G2 as one top, ``primula_enc``, holding four copies of the
+logic-only partition ``track_tile``, eight 256x32 SRAMs and the top's own
+logic.
+
+Each tile corrects offset, gain and quadrature phase of its track, subtracts
+an adaptive estimate of the harmonics of orders 2 to H, computes the angle
+within the period in a pipelined CORDIC, adds the sector correction returned
+by the top, and runs a second-order tracking observer that estimates angle
+and velocity and projects both ahead by a programmed number of cycles. The top
+merges the four tracks into the absolute position (nonius unit), keeps a
+correction table and a learning table for every track (table unit), and holds
+the register port.
+
+This document is the specification of the function, the number formats and
+the cycle timing. The ports, registers and contention rules are given in
+:doc:`interface`. The bit-exact reference model (``model/``) and the RTL
+(``rtl/``) are both written from these two documents.
+
+Parameters
+----------
+
+============ ======= ====================================================
+name         value   meaning
+============ ======= ====================================================
+``H``        4       highest harmonic order subtracted (1 to 5 accepted)
+tracks       4       periods per revolution 4096, 4095, 4080 and 3840
+core clock   6.45 ns ``clk_core``, 155 MHz
+reg clock    40 ns   ``clk_reg``, 25 MHz, asynchronous to ``clk_core``
+============ ======= ====================================================
+
+H is a parameter of the package ``primula_pkg`` and is read back in the
+``PARAM`` registers. The harmonic path holds ``N = 4(H-1)`` coefficients. At
+H = 1 the harmonic path, the LMS unit and their registers are absent and the
+harmonic estimate is 0.
+
+Number formats and operators
+----------------------------
+
+========================== =============================================
+quantity                   format
+========================== =============================================
+ADC sample                 14-bit two's complement
+conditioned sample         16-bit two's complement, saturated
+angle within a period      24-bit unsigned, 2^24 is one period, wraps
+observer angle ``A``       32-bit unsigned, 2^32 is one period, wraps
+observer velocity ``V``    32-bit two's complement, 2^-32 period per cycle
+position                   32-bit unsigned, 2^32 is one revolution
+velocity output            24-bit two's complement, 2^-40 revolution per cycle
+correction angle           16-bit two's complement, 2^-22 period
+sine table value           12-bit two's complement, 2047 is 1.0
+harmonic coefficient       16-bit two's complement, conditioned-sample LSB
+========================== =============================================
+
+The following operators are used throughout. All arithmetic is exact on
+integers unless an operator limits it.
+
+=================== ===========================================================
+operator            definition
+=================== ===========================================================
+``rnd_n(z)``        ``floor((z + 2^(n-1)) / 2^n)``, rounding half up
+``sat_w(z)``        ``z`` clipped to ``[-2^(w-1), 2^(w-1) - 1]``
+``wrap_w(z)``       ``z mod 2^w``, in ``[0, 2^w)``
+``swrap_w(z)``      ``wrap_w(z)`` read as a w-bit two's-complement number
+``z >>> n``         ``floor(z / 2^n)`` (arithmetic shift right)
+``sgn(z)``          -1 if ``z < 0``, else +1
+=================== ===========================================================
+
+Every product is exact before it is rounded. Corrected samples saturate and
+angles wrap. Shifts by the observer gains are arithmetic shifts, not rounded.
+
+Timing convention
+-----------------
+
+Every register of the datapath is written on the rising edge of ``clk_core``.
+The stage number of a register is the number of the edge, counted from the
+ADC input register as edge 1, at which it receives a given sample. A value
+"at stage n" means the content of the stage-n register for that sample. A
+register read in the equation of stage n is the value it holds just before
+edge n.
+
+A sample presented at the ADC ports in cycle ``c`` (with ``adc_valid`` high)
+is captured at edge 1, leaves the tile at edge 23 and appears on the position
+output after edge 29, so ``pos_valid`` is high in cycle ``c + 29``.
+
+Tile pipeline
+-------------
+
+=========== ====== ===========================================================
+stage       edges  function
+=========== ====== ===========================================================
+input       1      ADC pair and valid registered
+conditioning 2-5   offset, gain, quadrature phase, saturation to 16 bits
+harmonic    6      harmonic estimate subtracted, saturated
+CORDIC      7-19   quadrant step, 24 micro-rotations two a stage
+sector      20     correction added, magnitude scaled
+observer    21     angle and velocity update
+projection  22-23  angle + P x velocity, output registers
+=========== ====== ===========================================================
+
+The sine word is called y and the cosine word x. Every register of stages 1
+to 19 that holds a word of the sample path is a slice register, named
+``slice_x_<stage>``, ``slice_y_<stage>`` or ``slice_z_<stage>`` (CORDIC angle)
+in the RTL. A valid bit ``v`` travels with every sample.
+
+Input and conditioning
+~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration registers are named as in :doc:`interface` (``OFF_SIN``,
+``GAIN_SIN`` and so on).
+
+====== ========================================================================
+stage  content
+====== ========================================================================
+1      ``y1 = adc_sin``, ``x1 = adc_cos``, ``v1 = adc_valid``
+2      ``y2 = sat16(4 y1 - OFF_SIN)``, ``x2 = sat16(4 x1 - OFF_COS)``
+3      partial products of stage 4 (the split is the RTL's own)
+4      ``py = y2 GAIN_SIN``, ``px = x2 GAIN_COS``, ``pq = y2 QUAD`` (exact)
+5      ``y5 = sat16(rnd14(py))``, ``x5 = sat16(rnd14(px + pq))``
+====== ========================================================================
+
+``GAIN_SIN`` and ``GAIN_COS`` are unsigned with 14 fractional bits (0x4000 is
+1.0). ``QUAD`` is signed with 14 fractional bits and adds a share of the sine
+to the cosine, which corrects a quadrature phase error.
+
+Harmonic subtraction
+~~~~~~~~~~~~~~~~~~~~
+
+Stage 6 holds ``y6 = sat16(y5 - HS)`` and ``x6 = sat16(x5 - HC)``, where
+``HS`` and ``HC`` are the harmonic estimate registers (below) just before
+edge 6.
+
+CORDIC
+~~~~~~
+
+X and Y are 26-bit two's complement, Z is a 24-bit angle.
+
+Stage 7 (quadrant step): if ``x6 < 0`` then ``X = -256 x6``, ``Y = -256 y6``,
+``Z = 2^23``; otherwise ``X = 256 x6``, ``Y = 256 y6``, ``Z = 0``.
+
+Stages 8 to 19 carry out micro-rotations ``i = 2(s - 8)`` and ``i + 1`` at
+stage s, one after the other. A micro-rotation i is:
+
+* if ``Y >= 0``: ``X' = X + (Y >>> i)``, ``Y' = Y - (X >>> i)``,
+  ``Z' = wrap24(Z + ATAN[i])``;
+* otherwise: ``X' = X - (Y >>> i)``, ``Y' = Y + (X >>> i)``,
+  ``Z' = wrap24(Z - ATAN[i])``.
+
+``ATAN[i] = round(2^24 atan(2^-i) / 2 pi)``:
+
+===== ========= ===== ========= ===== ========= ===== =========
+i     ATAN      i     ATAN      i     ATAN      i     ATAN
+===== ========= ===== ========= ===== ========= ===== =========
+0     2097152   6     41718     12    652       18    10
+1     1238021   7     20860     13    326       19    5
+2     654136    8     10430     14    163       20    3
+3     332050    9     5215      15    81        21    1
+4     166669    10    2608      16    41        22    1
+5     83416     11    1304      17    20        23    0
+===== ========= ===== ========= ===== ========= ===== =========
+
+At stage 19, ``phi = Z`` is the raw angle of the pair ``(x6, y6)`` and ``X``
+is its magnitude times the CORDIC gain (1.64676) times 256. X stays below
+2^25 for every input, so no overflow occurs.
+
+Sector correction and magnitude
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile keeps the last correction angle delivered with ``cor_valid`` high in
+the register ``COR`` (reset to 0). Stage 20 holds:
+
+* ``theta20 = wrap24(phi + 4 COR)``;
+* ``MAG = min(65535, rnd24(39797 X))``, the amplitude of the pair in
+  conditioned-sample LSB (39797 is 2^24 / (256 x 1.64676), rounded).
+
+Observer
+~~~~~~~~
+
+The observer holds ``A`` (32-bit angle, the angle predicted for the next
+sample to reach stage 20) and ``V`` (32-bit velocity per cycle). Both are
+updated at every edge 21, whether a sample is valid or not, so the velocity
+is defined per ``clk_core`` cycle and gaps in ``adc_valid`` do not scale it.
+The gains ``KA`` (0 to 15) and ``KV`` (0 to 31) are taken from ``OBS_GAIN``.
+
+* First valid sample after reset (flag ``init`` set): ``A = 256 theta20``,
+  ``V = 0``, ``E = 0``, ``init`` cleared.
+* Other valid sample: ``E = swrap24(theta20 - floor(A / 256))``,
+  ``A = wrap32(A + V + ((256 E) >>> KA))``,
+  ``V = swrap32(V + ((256 E) >>> KV))``.
+* No valid sample: ``A = wrap32(A + V)``, V unchanged.
+
+The innovation ``E`` of a valid sample is the track's residual. With each
+valid sample the observer also records ``MAGREF = MAG`` and updates the settle
+counter ``SC`` (8 bits, reset 0): ``SC = min(255, SC + 1)`` if
+``|E| < SETTLE_TOL``, else ``SC = 0``. The track is settled while
+``SC = 255`` and in fault while ``MAGREF < MAG_MIN``. After reset the track is
+not settled and ``MAGREF`` is 0 (in fault).
+
+The angle and velocity update must close in one cycle. ``KA`` and ``KV`` are
+static while tracking, so their shifters only select.
+
+Projection and outputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Stage 22 holds ``A22 = A`` and ``V22 = V`` as written at edge 21, and the exact
+product ``PV22 = P V22``, where ``P`` is the tile's ``proj_cycles`` input
+register (0 to 63). At edge 23, for a valid sample only, the output registers
+load:
+
+======================= =======================================================
+output                  value
+======================= =======================================================
+``trk_angle``           ``floor(wrap32(A22 + PV22 + 128) / 256)``
+``trk_velocity``        ``sat24(V22 >>> 4)``
+``trk_residual``        ``sat16(E)`` of the sample
+``trk_status[0]``       settled (``SC = 255`` after the sample)
+``trk_status[1]``       fault (``MAGREF < MAG_MIN`` after the sample)
+``trk_valid``           1
+======================= =======================================================
+
+In a cycle without a valid sample ``trk_valid`` is 0 and the other outputs
+hold their values. All outputs reset to 0.
+
+Harmonic estimate
+~~~~~~~~~~~~~~~~~
+
+The estimate runs beside the sample path from the observer state. Counting
+from the observer registers just after edge ``t``, it fills the registers
+below, and ``HS`` and ``HC`` just after edge ``t + 5`` are subtracted from the
+sample that reaches stage 5 at that edge. That sample is 20 cycles younger
+than the one the observer state predicts, hence the constant 20.
+
+======= ======================================================================
+edge    content
+======= ======================================================================
+t+1     ``THR = wrap24(floor(wrap32(A + 20 V + 128) / 256) - 4 COR)``
+t+2     ``u_k = floor(wrap24(k THR) / 2^16)`` for k = 1 to H (8 bits)
+t+3     ``S_k = SINT(u_k)``, ``C_k = SINT(wrap8(u_k + 64))``
+t+4     exact products: ``HCOEF[j] S_k`` or ``HCOEF[j] C_k`` for each coefficient,
+        ``MAGREF S_1``, ``MAGREF C_1``
+t+5     ``HS = sat16(sum over k of rnd11(HCOEF[4(k-2)] S_k) + rnd11(HCOEF[4(k-2)+1] C_k))``,
+        ``HC = sat16(sum over k of rnd11(HCOEF[4(k-2)+2] S_k) + rnd11(HCOEF[4(k-2)+3] C_k))``,
+        ``FS = rnd11(MAGREF S_1)``, ``FC = rnd11(MAGREF C_1)``
+======= ======================================================================
+
+The sums run over k = 2 to H. ``COR`` is taken off because the harmonics in
+the ADC pair follow the raw angle, not the corrected one. ``A``, ``V``,
+``COR``, ``MAGREF`` and ``HCOEF`` are read as they stand at the edge that
+fills the row, so the products at t+4 use the coefficients just before edge
+t+4.
+
+``SINT(u)`` is a quarter-wave table in logic. With ``q = floor(u / 64)`` and
+``j = u mod 64``, ``SINT(u)`` is ``T[j]``, ``T[64 - j]``, ``-T[j]`` or
+``-T[64 - j]`` for q = 0, 1, 2 or 3, where ``T[j] = round(2047 sin(pi j /
+128))``:
+
+.. code-block:: text
+
+   T[0..15]  =    0   50  100  151  201  251  300  350  399  449  497  546  594  642  690  737
+   T[16..31] =  783  830  875  920  965 1009 1052 1095 1137 1179 1219 1259 1299 1337 1375 1411
+   T[32..47] = 1447 1483 1517 1550 1582 1614 1644 1674 1702 1729 1756 1781 1805 1828 1850 1871
+   T[48..64] = 1891 1910 1927 1944 1959 1973 1986 1997 2008 2017 2025 2032 2037 2041 2045 2046 2047
+
+Sign-error LMS
+~~~~~~~~~~~~~~
+
+The error of a sample compares the cleaned pair with the fundamental rebuilt
+from the observer. At edge 7 of a valid sample, while ``LMS_ENABLE`` is set,
+the accumulator bank ``G[0..N-1]`` (18-bit two's complement) adds the
+sample's gradient:
+
+* ``es = sgn(y6 - FS)``, ``ec = sgn(x6 - FC)``, with ``FS`` and ``FC`` of the
+  same sample (the values subtracted with its ``HS`` and ``HC``);
+* for k = 2 to H: ``G[4(k-2)] += es S_k``, ``G[4(k-2)+1] += es C_k``,
+  ``G[4(k-2)+2] += ec S_k``, ``G[4(k-2)+3] += ec C_k``, with the sample's own
+  table values.
+
+A frame counter counts the accumulated samples. At the edge that accumulates
+the sixteenth sample of a frame, the sums including that sample are copied to
+the holding bank ``HOLD[0..N-1]``, ``G`` and the counter are cleared, and an
+update sweep starts. At the j-th edge after the copy (j = 1 to N),
+coefficient ``j - 1`` is updated on the one shared multiplier:
+
+``HCOEF[j-1] = sat16(HCOEF[j-1] + rnd14(MU HOLD[j-1]))``
+
+At H = 5 the sweep takes 16 cycles and exactly fills the shortest frame. A
+register write to a coefficient at the edge of its sweep update wins, and
+that frame's update of the coefficient is lost. While ``LMS_ENABLE`` is
+clear, no sample is accumulated and ``G`` and the counter are cleared; a
+sweep under way completes. The coefficient, accumulator and holding
+registers sit behind a clock gate that is open only while LMS is enabled, a
+sweep runs, the bank is being cleared or a coefficient is written.
+
+Top pipeline
+------------
+
+====== ========================================================================
+edge   content
+====== ========================================================================
+24     top capture of every tile's ``trk_*`` outputs
+25     beats ``b1 = wrap24(a0 - a1)``, ``b2 = wrap24(a0 - a2)``,
+       ``b3 = wrap24(a0 - a3)`` with ``a_i`` the captured ``trk_angle``
+26     vernier levels (below)
+27     rounding check and position assembly
+28     nonius result: position, velocity, status, valid
+29     output registers ``pos_*``
+====== ========================================================================
+
+Nonius
+~~~~~~
+
+The tracks have 4096, 4095, 4080 and 3840 periods per revolution, so the
+beats b1, b2 and b3 turn 1, 16 and 256 times a revolution and track 0 turns
+4096 times. Each of the three vernier levels L takes a coarse angle C and a
+fine angle F whose turn count is 16 times C's: ``(C, F)`` is ``(b1, b2)``,
+``(b2, b3)`` and ``(b3, a0)``. For each level:
+
+* ``w = wrap28(16 C - F + 2^23)``;
+* digit ``k_L = floor(w / 2^24)`` (4 bits);
+* residual ``r_L = wrap24(w) - 2^23`` (the distance to the nearest whole
+  turn, 2^24 being one turn of F).
+
+The 36-bit position is ``k1, k2, k3, a0`` (from the most significant end),
+and the output position is its upper 32 bits, a 12-bit period index of track
+0 and 20 angle bits. The word is inconsistent when any ``|r_L|`` exceeds
+``NONIUS_TOL``.
+
+The output velocity is track 0's ``trk_velocity``, whose unit is 2^-28 period
+of track 0 per cycle, that is 2^-40 revolution per cycle.
+
+``pos_status`` bits:
+
+=== ==========================================================
+bit meaning
+=== ==========================================================
+0   rounding inconsistent in this word
+1   some track not settled
+2   some track in fault (magnitude below ``MAG_MIN``)
+3   correction applied (``COR_ENABLE``)
+=== ==========================================================
+
+The output registers load only with a valid word, hold otherwise, and reset
+to 0. ``pos_valid`` is high exactly 29 cycles after the sample's
+``adc_valid``.
+
+Table unit
+~~~~~~~~~~
+
+The table unit has one lane for each track. Lane k reads the nonius result
+at edge 28 (position, valid) and track k's residual, delayed to match.
+
+Correction lookup. The correction table word of sector ``s`` holds the offset
+in bits 15:0 and the slope in bits 31:16, both signed. The lane keeps two
+entries, each with a sector tag, a valid bit and the word, and a
+most-recently-used bit. For a valid position with sector
+``s = floor(pos / 2^24)``:
+
+* at edge 29, if an entry is valid with tag s (a hit), the word is taken from
+  it and travels with the position, and that entry becomes the most recently
+  used; otherwise (a miss) the lane issues a lookup: the SRAM address and
+  read enable registers load s at edge 29, the SRAM reads at edge 30 and the
+  word is captured at edge 31 and used for this position;
+* at edge 31 a lookup's word fills an entry: the entry whose tag is s if it
+  is valid, else an invalid entry (entry 0 first), else the entry that is not
+  the most recently used. The filled entry becomes valid and the most
+  recently used, unless the sector was written by the register port after
+  the lookup was issued, in which case it is left invalid.
+
+Several positions in a new sector can each miss before the first lookup
+fills, and each then reads the table itself. Core reset clears both valid
+bits, so the first position after reset is always looked up.
+
+Interpolation, with ``u = floor(pos / 2^8) mod 2^16`` the 16 bits below the
+sector:
+
+* edge 32: the exact product ``slope u`` and the offset;
+* edge 33: ``cor = sat16(offset + rnd16(slope u))``; ``cor_valid`` is the
+  position's valid bit and ``cor_angle`` is ``cor`` while ``COR_ENABLE`` is
+  set, else 0.
+
+The tile captures ``cor_*`` at edge 34, so the table loop from the observer
+register (edge 21) to the tile's correction register takes 13 cycles of the
+14 allowed.
+
+Learning. The learning table word of sector s holds a 24-bit two's-complement
+residual sum in bits 23:0 and an 8-bit count in bits 31:24. While
+``LEARN_ENABLE`` is set, every valid position adds its track's
+``trk_residual`` to the word of its sector: if the count is 255 the word is
+left unchanged (until software clears it), else the sum gains the residual
+and the count gains 1. A sum of 255 residuals always fits in 24 bits. The
+updates of a lane are carried out in order by a read-modify-write pipeline
+with forwarding, and the SRAM is read only where no later value is held in
+the pipeline. The accumulate datapath sits behind a clock gate that is open
+while learning is enabled or any stage holds a valid update, so the pipeline
+drains before the clock stops. SRAM port registers, arbitration and read
+return run on the free clock.
+
+Latency
+-------
+
+=============================== ========================================== ======= =====
+path                            stages                                     planned limit
+=============================== ========================================== ======= =====
+sample to position word         tile 23, top capture 1, nonius 4, output 1 29      34
+observer register to ``cor_*``  projection 2, top capture 1, nonius 4,     13      14
+register                        address 1, SRAM 1, capture 1,
+                                interpolation 2, tile capture 1
+=============================== ========================================== ======= =====
+
+A stage added anywhere on the table loop must be paid for elsewhere on it.
+
+Reset
+-----
+
+A core reset (``rst_core_n``) clears every core register: the observer starts
+again from the first valid sample, the table entries are invalid, the LMS
+coefficients return to 0 and the configuration to its reset values. SRAM
+contents survive. The registers that drive each SRAM's MEN, WEN and REN take
+a reset that is asserted and released on a ``clk_core`` edge, and the
+address, data and mask registers have no reset, so the macro pins change
+only where timing is checked. An SRAM access in flight at a reset completes
+or is dropped whole. A register-clock reset (``rst_reg_n``) clears only the
+register port's ``clk_reg`` side. Their interaction with register accesses is
+given in :doc:`interface`.

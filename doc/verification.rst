@@ -1,0 +1,111 @@
+Primula-ENC verification
+========================
+
+The engine is verified at the top by one self-checking testbench
+(``tb/primula_tb.sv``), written from :doc:`plan` and :doc:`interface`, which
+compares every position word with the bit-exact reference model
+(``model/``). The tile is tested where it stands, through the top. The model
+is cycle based: it runs the four tiles and the top pipeline one ``clk_core``
+cycle at a time and writes the stimulus and the expected words of every test
+case into ``tests/cases/``. The register port is not modelled cycle by cycle,
+because its timing depends on the phase of the two clocks. Register accesses
+that matter to the datapath are therefore placed in gaps of ``adc_valid``,
+where their exact cycle makes no difference (:doc:`interface`, Contention).
+
+Test cases
+----------
+
+Each case is one run of the testbench, selected by ``+test=NAME``.
+
+================= ==============================================================
+case              content
+================= ==============================================================
+``workload``      sustained traffic, every cycle valid, all four tracks moving
+                  with offsets, gain errors and harmonics; LMS, correction and
+                  learning enabled. Correction-table reads and rewrites of the
+                  same words during traffic. Prints the FIGURE lines and gives
+                  the activity for power.
+``projection``    P changed during traffic at high speed with correction off;
+                  every word matches the old or the new P with a single switch
+                  point, and no word is inconsistent.
+``resets``        core reset alone in mid-traffic, register-clock reset alone
+                  in mid-access and in idle, an access in the first cycle after
+                  each reset ends, a core reset while a read returns.
+``tables``        correction-table writes to the held sector, learning-table
+                  reads of the sector being learned at standstill, learning
+                  disabled mid-update, read out, cleared and enabled again.
+``harmonics``     harmonic content with a non-zero correction table; LMS
+                  converges and the coefficients are read back.
+``gaps``          ``adc_valid`` high every second and every third cycle with
+                  P = 40; velocity stays per cycle.
+``limits``        saturation of the conditioned samples, angle wrap through 0,
+                  a corrupted track that raises the rounding flag, a weak
+                  track in fault.
+``startup``       shaft parked in sector 57 with the correction table written
+                  after the first lookup; core reset with the shaft in sector
+                  0; the first words after reset.
+``learnsat``      more than 255 samples in one sector; the count stops at 255
+                  and the sum stays correct.
+``alternate``     position alternating between two sectors (no lookup, register
+                  access completes) and cycling over three sectors (access times
+                  out, read returns 0, ``STATUS[1]`` set).
+================= ==============================================================
+
+Vector files
+------------
+
+Each case has a folder ``tests/cases/NAME/`` holding four files of hex
+numbers, one per line, read by ``$readmemh``. They are written by
+``model/gen_cases.py`` and must not be edited by hand.
+
+``counts.hex`` has three lines: the number of stimulus cycles, of expected
+words and of register operations.
+
+``stim.hex`` has one 116-bit line per ``clk_core`` cycle, which the testbench
+applies in that cycle (changing inputs just after the rising edge):
+
+========== ===================================================================
+bits       meaning
+========== ===================================================================
+115:114    0
+113        core reset: ``rst_core_n`` is low in this cycle
+112        ``adc_valid``
+111:98     ``adc_sin0``
+97:84      ``adc_cos0``
+83:70      ``adc_sin1``
+69:56      ``adc_cos1``
+55:42      ``adc_sin2``
+41:28      ``adc_cos2``
+27:14      ``adc_sin3``
+13:0       ``adc_cos3``
+========== ===================================================================
+
+``expect.hex`` has one 60-bit line per valid position word, in order: bits
+59:28 the position, 27:4 the velocity and 3:0 the status. In the
+``projection`` case a second file, ``expect_alt.hex``, holds the words for
+the new P, and every word must match one of the two files, switching from the
+first to the second once.
+
+``regops.hex`` has one 120-bit line per register operation, carried out in
+order:
+
+========== ===================================================================
+bits       meaning
+========== ===================================================================
+119:96     stimulus cycle at which the operation starts (at the first
+           ``clk_reg`` edge after it)
+95:92      kind: 1 write, 2 read and compare, 3 read without compare,
+           4 register-clock reset pulse, 5 read and compare with the second
+           value also allowed
+91:80      address
+79:48      write data or expected read data (kind 4: pulse length in
+           ``clk_reg`` cycles)
+47:16      compare mask (kind 5: the second allowed value)
+15:0       deadline: the operation must complete before stimulus cycle
+           (start + deadline), else the test fails
+========== ===================================================================
+
+A case starts with ``rst_core_n`` and ``rst_reg_n`` low for the first 16
+cycles of ``clk_core`` and releases them together, then applies the
+stimulus. Its first register operations set the configuration and the
+tables in a leading gap.
