@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and were given only the requirements and the plan. Each finding below came
+with a failing case that they worked through by hand. The plan was fixed for
+every finding except DR-14, and each finding is covered by the test or run
+named in the last column. A second reading of the plan gave the cases R2-1 to
+R2-6, all of which held and were fixed in :doc:`plan` and :doc:`interface`.
+
+Test cases are the testbench runs of :doc:`verification`.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - DR-01
+     - Requests passed by toggles. After a core reset alone the last access
+       is replayed, or a started access is acknowledged with stale data. A
+       register-clock reset alone makes the core run a phantom access.
+     - serious
+     - Level request and level acknowledgement, each reset to idle in its own
+       domain. ``reg_port`` starts only with the synchronized acknowledgement
+       low and core-ready high. The core copies address and data on
+       acceptance, and a pending request is carried out once the core is
+       ready.
+     - case ``resets``: each reset alone in mid-access and in idle, an access
+       in the first cycle after each reset ends
+   * - DR-02
+     - The learning clock gate followed the enable, so clearing the enable
+       froze updates in flight, which later rewrote a cleared sector.
+     - serious
+     - Only the accumulate datapath is gated. The gate stays open while any
+       read-modify-write stage holds a valid update. Ports, arbitration and
+       read return run on the free clock.
+     - case ``tables``: learning disabled mid-update, read, cleared, enabled
+       again; the same case on the netlist (gate-level run)
+   * - DR-03
+     - A reset asserted inside an SRAM's setup or hold window writes an
+       undefined word.
+     - serious
+     - MEN, WEN and REN registers take a reset asserted and released on a
+       ``clk_core`` edge. Address, data and mask registers have no reset.
+     - sign-off timing of the synchronous reset paths; case ``resets`` with
+       table read-back after core resets at several phases
+   * - DR-04
+     - The north band was 508 um tall, 45% utilization against 62%, and a 2P
+       table lay under the keep-out's x range.
+     - serious
+     - All SRAMs west of the keep-out in two rows, band height from the
+       measured top cell area at 62%.
+     - floorplan check on the placed and routed top (band and tile
+       utilization, outline, macro positions)
+   * - DR-05
+     - A register access to a correction table displaced a lookup, and the
+       lane repeated its last result, so the output depended on the clock
+       phase.
+     - serious
+     - The lane holds its entries and interpolates every cycle. It reads the
+       SRAM only on a miss, and register accesses take cycles without a
+       lookup.
+     - case ``workload``: correction-table reads and rewrites during traffic,
+       every word compared
+   * - DR-06
+     - P was a per-tile register, so four writes switched the tracks about 100
+       cycles apart and the position was off by about 24 degrees.
+     - serious
+     - P is one top register driven to all tiles through registers of equal
+       depth.
+     - case ``projection``: P changed in traffic at high speed, one switch
+       point, no rounding flag
+   * - DR-07
+     - At H = 5 the outline reaches 5.4 mm2.
+     - serious
+     - H is set nearest 130,000 cells but never so high that the outline
+       passes 5 mm2. The tile's routed cell area stays under about 0.52 mm2.
+     - first synthesis counts in ``runs/``, outline from the floorplan check
+   * - DR-08
+     - The table loop was counted from ``trk_*``, which hid two cycles.
+     - moderate
+     - The budget starts at the observer state register: 13 of 14 cycles.
+     - latency check from the observer register to the tile's correction
+       register, per track
+   * - DR-09
+     - One LMS accumulator bank was overwritten by the next frame before the
+       sweep read it.
+     - moderate
+     - Sums are copied to a holding bank at the frame boundary, and the sweep
+       reads that bank. The model does the same.
+     - case ``harmonics``: LMS convergence, every word compared; mutants in
+       the LMS unit
+   * - DR-10
+     - The harmonic regressors included the sector correction, so order k was
+       off by k times the correction.
+     - moderate
+     - The harmonic projection takes the correction off again.
+     - case ``harmonics`` with a non-zero correction table
+   * - DR-11
+     - A port A read of the word that port B writes in the same cycle returns
+       undefined data in silicon, though the kit's model returns the old word.
+     - moderate
+     - Such a read is answered from the forwarding stages and never issued.
+       The SRAM wrapper asserts against a same-address read and write.
+     - case ``tables``: reads of the sector being learned at standstill, with
+       the wrapper assertion active
+   * - DR-12
+     - The ADC input buffers in the south margin had no supply rails, and each
+       ADC bit needs hold delay at fast.
+     - moderate
+     - Top rows and Metal1 rails wherever top cells stand, the south margin
+       included, with the hold delay placed there.
+     - sign-off grid and hold at the top, flat timing hold at the tiles' ADC
+       registers
+   * - DR-13
+     - The SRAM clock advance was sized from read setup, leaving about 0.6 ns
+       of input hold to repair on up to 75 inputs a port.
+     - moderate
+     - SRAM clock pins about 0.7 ns ahead of the lane registers, sized from
+       input hold at slow.
+     - sign-off setup and hold on every SRAM pin, flat timing script
+   * - DR-14
+     - A tree balanced to the tiles puts about 3 ns of latency on the output
+       registers against a 3.2 ns output budget.
+     - moderate
+     - No change. Port budgets count from the mean clock arrival, so the
+       common latency cancels. Port registers stay within 500 ps of the mean.
+     - sign-off clocks check and port budgets at both corners
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - With the shaft parked, a correction entry written after the first
+       lookup was never loaded, and after a core reset in sector 0 the
+       cleared entry matched sector 0.
+     - serious
+     - Each held entry has a valid bit. Core reset clears it, and a register
+       write to the held sector clears it and stops lookups in flight from
+       filling it.
+     - case ``startup``
+   * - R2-2
+     - The observer started at angle 0, so the first words could be wrong yet
+       pass the rounding check.
+     - serious
+     - The observer loads the first valid sample with zero velocity. Status
+       bit 1 stays set until every track's residual has stayed within
+       ``SETTLE_TOL`` for 255 samples.
+     - case ``startup``, first words after reset
+   * - R2-3
+     - The 8-bit learning count overflowed at any practical speed.
+     - moderate
+     - At a count of 255 the word is left unchanged until software clears it.
+     - case ``learnsat``
+   * - R2-4
+     - A core reset while a read's acknowledgement returned could acknowledge
+       the read with cleared data.
+     - serious
+     - Core-ready stays low for 32 core cycles per reset. ``reg_port`` raises
+       ``reg_ack`` three cycles after capture only if core-ready stayed high,
+       and otherwise repeats the access.
+     - case ``resets``: core resets at several offsets across a read's return
+   * - R2-5
+     - With gaps in ``adc_valid`` a per-sample velocity doubled the projection.
+     - moderate
+     - Velocity is per ``clk_core`` cycle. The observer advances every cycle
+       and applies its gains only with a valid sample.
+     - case ``gaps``
+   * - R2-6
+     - A position changing sector every cycle starved a correction-table
+       access forever and blocked the register port.
+     - serious
+     - Two entries per lane, so alternation needs no lookup. A waiting access
+       ends after 256 cycles with an error bit, and is dropped when its
+       request level falls.
+     - case ``alternate``
