@@ -1,0 +1,97 @@
+include tools/tools.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export PLATFORM_DIR PDK_ROOT
+
+# SCRATCH=1 runs the flow on stand-in RTL under build/flow_scratch/rtl
+ifeq ($(SCRATCH),1)
+BUILD_ROOT := build/flow_scratch
+TILE_FILES := build/flow_scratch/rtl/track_tile.sv
+TOP_FILES := $(wildcard build/flow_scratch/rtl/*.sv)
+else
+BUILD_ROOT := build
+json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+TILE_FILES := $(call json_files,designs/track_tile.json)
+TOP_FILES := $(call json_files,design.json)
+endif
+
+TILE := $(BUILD_ROOT)/track_tile
+TOP := $(BUILD_ROOT)/primula_enc
+TILE_VIEWS := $(TILE)/track_tile.lef $(TILE)/track_tile_slow.lib $(TILE)/track_tile_fast.lib
+
+# a router stage: level, stage script, then extra environment
+define router
+	@mkdir -p $(BUILD_ROOT)/$(1)
+	LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) NETLIST=$(BUILD_ROOT)/$(1)/synth.v SDC=constraints/$(1).sdc \
+	BLOCK_VIEWS=$(TILE) $(3) $(ROUTER_RUN) flow/$(2).tcl > $(BUILD_ROOT)/$(1)/$(2)$(4).log 2>&1 \
+	  || (tail -n 25 $(BUILD_ROOT)/$(1)/$(2)$(4).log; exit 1)
+endef
+
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+.PHONY: tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place \
+        check-tile check-top early-tile early-top flow-ci clean-tile clean-top
+
+tile-synth: $(TILE)/synth.v
+tile-floorplan: $(TILE)/2_3_pdn.odb
+tile-place: $(TILE)/3_place.odb
+tile-views: $(TILE_VIEWS)
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/2_3_pdn.odb
+top-place: $(TOP)/3_place.odb
+
+# synthesis: the tile on its own, the top with the tile as a black box
+$(TILE)/synth.v: $(TILE_FILES) tools/synth.tcl tools/tools.mk constraints/track_tile.sdc
+	@test -n "$(TILE_FILES)" || (echo "no RTL file list for track_tile"; exit 1)
+	@mkdir -p $(TILE)
+	SYNTH_TOP=track_tile SYNTH_FILES="$(TILE_FILES)" SYNTH_SDC=constraints/track_tile.sdc SYNTH_OUT=$(TILE) \
+	SYNTH_THREADS=$(SYNTH_THREADS) $(call SYNTH_RUN,$(TILE)) > $(TILE)/synth.log 2>&1 || (tail -n 25 $(TILE)/synth.log; exit 1)
+
+$(TOP)/synth.v: $(TOP_FILES) tools/synth.tcl tools/tools.mk constraints/primula_enc.sdc
+	@test -n "$(TOP_FILES)" || (echo "no RTL file list for primula_enc"; exit 1)
+	@mkdir -p $(TOP)
+	SYNTH_TOP=primula_enc SYNTH_FILES="$(TOP_FILES)" SYNTH_SDC=constraints/primula_enc.sdc SYNTH_OUT=$(TOP) \
+	SYNTH_BLACKBOX=track_tile SYNTH_THREADS=$(SYNTH_THREADS) $(call SYNTH_RUN,$(TOP)) > $(TOP)/synth.log 2>&1 \
+	  || (tail -n 25 $(TOP)/synth.log; exit 1)
+
+# floorplan, scan swap and power grid
+COMMON := flow/setup.tcl flow/slices.tcl tools/tools.mk
+$(BUILD_ROOT)/%/2_1_floorplan.odb: $(BUILD_ROOT)/%/synth.v flow/floorplan.tcl flow/%.tcl constraints/%.sdc $(COMMON)
+	$(call router,$*,floorplan)
+$(TOP)/2_1_floorplan.odb: $(TILE_VIEWS)
+
+$(BUILD_ROOT)/%/2_2_scan.odb: $(BUILD_ROOT)/%/2_1_floorplan.odb flow/scan_swap.tcl
+	$(call router,$*,scan_swap)
+
+$(BUILD_ROOT)/%/2_3_pdn.odb: $(BUILD_ROOT)/%/2_2_scan.odb flow/pdn.tcl
+	$(call router,$*,pdn)
+
+# placement: global, scan stitch, slice registers, global again, detailed, repair
+$(BUILD_ROOT)/%/3_place.odb: $(BUILD_ROOT)/%/2_3_pdn.odb flow/place.tcl flow/scan_stitch.tcl
+	$(call router,$*,place)
+
+# tile views for the top, one corner per session
+$(TILE)/track_tile_slow.lib $(TILE)/track_tile.lef: $(TILE)/3_place.odb flow/views.tcl
+	$(call router,track_tile,views,VIEW_CORNER=slow TIMING_VIEW=1,_slow)
+$(TILE)/track_tile_fast.lib: $(TILE)/3_place.odb flow/views.tcl
+	$(call router,track_tile,views,VIEW_CORNER=fast TIMING_VIEW=1,_fast)
+
+# own checks of floorplan, scan and slices on the placed design
+check-tile: $(TILE)/3_place.odb
+	python3 scripts/check_floorplan.py --level track_tile --def $(TILE)/3_place.def --build $(TILE)
+check-top: $(TOP)/3_place.odb
+	python3 scripts/check_floorplan.py --level primula_enc --def $(TOP)/3_place.def --build $(TOP)
+
+# sign-off's early checks of constraints on the placed layouts
+early-tile: $(TILE)/3_place.odb
+	$(SIGNOFF) run signoff/track_tile.toml --early $(TILE)/3_place.def
+early-top: $(TOP)/3_place.odb
+	$(SIGNOFF) run signoff/primula_enc.toml --early $(TOP)/3_place.def
+
+flow-ci: check-tile check-top early-tile early-top
+
+clean-tile:
+	rm -rf $(TILE)
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,28 @@
+set design track_tile
+
+# floorplan
+set utilization 0.62
+set aspect 1.5
+# area that the clock tree, timing repair and hold buffers add to the scan netlist
+set area_growth 1.10
+set core_margin 3.78
+set signal_layers Metal2-Metal4
+set pin_layer Metal2
+set south_pins {adc_valid adc_sin adc_cos}
+set clock_port clk_core
+
+# slice registers: share of the core height, from the south, that the pipeline rows take
+set slice_share 0.72
+set slice_stages 19
+
+# power grid
+set grid_pins Metal5
+set rail_width 0.44
+set strap4_width 1.8
+set strap4_pitch 60.0
+set strap5_width 3.2
+set strap5_pitch 60.48
+
+# placement
+set place_density 0.68
+set scan_chains {0 clk_core 1 clk_core}

@@ -1,0 +1,8 @@
+# picture of a stage's DEF:
+#   LEFS="tech.lef cells.lef ..." DEF=build/track_tile/3_place.def IMAGE=build/track_tile/reports/place.png \
+#   QT_QPA_PLATFORM=offscreen openroad -no_init scripts/picture.tcl
+foreach lef $::env(LEFS) { read_lef $lef }
+read_def $::env(DEF)
+set resolution [expr {[ord::get_db_block] ne "NULL" ? 1.5 : 1.0}]
+gui::show "save_image -resolution $resolution $::env(IMAGE)" false
+exit
