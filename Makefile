@@ -17,7 +17,7 @@ endif
 
 TILE := $(BUILD_ROOT)/track_tile
 TOP := $(BUILD_ROOT)/primula_enc
-TILE_VIEWS := $(TILE)/track_tile.lef $(TILE)/track_tile_slow.lib $(TILE)/track_tile_fast.lib
+TILE_VIEWS := $(TILE)/track_tile.lef $(TILE)/track_tile_slow.lib $(TILE)/track_tile_fast.lib $(TILE)/track_tile_typ.lib
 
 # a router stage: level, stage script, then extra environment
 define router
@@ -76,6 +76,8 @@ $(TILE)/track_tile_slow.lib $(TILE)/track_tile.lef: $(TILE)/3_place.odb flow/vie
 	$(call router,track_tile,views,VIEW_CORNER=slow TIMING_VIEW=1,_slow)
 $(TILE)/track_tile_fast.lib: $(TILE)/3_place.odb flow/views.tcl
 	$(call router,track_tile,views,VIEW_CORNER=fast TIMING_VIEW=1,_fast)
+$(TILE)/track_tile_typ.lib: $(TILE)/3_place.odb flow/views.tcl
+	$(call router,track_tile,views,VIEW_CORNER=typ TIMING_VIEW=1,_typ)
 
 # own checks of floorplan, scan and slices on the placed design
 check-tile: $(TILE)/3_place.odb

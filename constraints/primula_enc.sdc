@@ -59,9 +59,9 @@ set_input_delay {*}$core_outside -max $scan_delay $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set_output_delay {*}$core_outside -max $scan_delay $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
-set_input_delay {*}$reg_outside -max 18.0 [get_ports {scan_in[10]}]
+set_input_delay {*}$reg_outside -max $scan_delay [get_ports {scan_in[10]}]
 set_input_delay {*}$reg_outside -min 0.0 [get_ports {scan_in[10]}]
-set_output_delay {*}$reg_outside -max 18.0 [get_ports {scan_out[10]}]
+set_output_delay {*}$reg_outside -max $scan_delay [get_ports {scan_out[10]}]
 set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[10]}]
 
 # resets
