@@ -129,9 +129,11 @@ module table_lane (
 
   // entry fill
   logic fill;
+  logic fill_written;
   logic victim;
 
-  assign fill = lookup_valid_2 && !lookup_stale_2 && !(cor_write && access_sector == lookup_sector_2);
+  assign fill = lookup_valid_2 && !lookup_stale_2;
+  assign fill_written = cor_write && access_sector == lookup_sector_2;
 
   always_comb begin
     if (entry_valid[0] && entry_tag[0] == lookup_sector_2) begin
@@ -147,6 +149,7 @@ module table_lane (
     end
   end
 
+  // A lookup overtaken by a register write to its sector still takes its entry, but leaves it invalid.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
@@ -159,24 +162,25 @@ module table_lane (
       fill_index <= 1'b0;
     end else begin
       for (int e = 0; e < 2; e++) begin
-        if (cor_write && entry_tag[e] == access_sector) begin
+        if (lookup_valid_2 && victim == e[0]) begin
+          entry_valid[e] <= fill && !fill_written;
+          if (fill) begin
+            entry_tag[e] <= lookup_sector_2;
+          end
+        end else if (cor_write && entry_tag[e] == access_sector) begin
           entry_valid[e] <= 1'b0;
-        end
-        if (fill && victim == e[0]) begin
-          entry_valid[e] <= 1'b1;
-          entry_tag[e] <= lookup_sector_2;
         end
       end
       if (fill_pending) begin
         entry_word[fill_index] <= cor_capture;
       end
-      fill_pending <= fill;
+      fill_pending <= fill && !fill_written;
       fill_index <= victim;
-      // a hit by the younger position wins over a fill in the same cycle
-      if (position_valid && hit != 2'b00) begin
-        most_recent <= hit[1];
-      end else if (fill) begin
+      // a fill and a hit at one edge leave the filled entry most recently used
+      if (fill) begin
         most_recent <= victim;
+      end else if (position_valid && hit != 2'b00) begin
+        most_recent <= hit[1];
       end
     end
   end
@@ -336,17 +340,22 @@ module table_lane (
   assign read_update = update && forward_update == 2'd0;
   assign read_access = !same_sector && forward_access == 2'd0;
 
-  // A write to another sector waits for a slot without an update, because port B takes one word a cycle.
-  // A read waits only when both it and the update need port A.
+  // A write to another sector than the update's goes to port A when the update needs no read and no slot in
+  // flight writes that sector, because port B takes one word a cycle. A read waits only when both it and the
+  // update need port A.
+  logic direct_write;
+
+  assign direct_write = update && !same_sector;
+
   always_comb begin
     if (access_write) begin
-      learn_grant = learn_request && (!update || same_sector);
+      learn_grant = learn_request && (!direct_write || (!read_update && forward_access == 2'd0));
     end else begin
       learn_grant = learn_request && !(read_update && read_access);
     end
   end
 
-  assign writer = update || (learn_grant && access_write);
+  assign writer = update || (learn_grant && access_write && !direct_write);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -363,7 +372,7 @@ module table_lane (
     end else begin
       slot_update[1] <= update;
       slot_access[1] <= learn_grant;
-      slot_access_write[1] <= access_write;
+      slot_access_write[1] <= access_write && !direct_write;
       slot_same[1] <= same_sector;
       slot_writer[1] <= writer;
       slot_sector[1] <= update ? sector : access_sector;
@@ -405,8 +414,11 @@ module table_lane (
   end
 
   // learning SRAM ports
-  logic        read_men;
-  logic [7:0]  read_addr;
+  logic        port_a_men;
+  logic        port_a_ren;
+  logic        port_a_wen;
+  logic [7:0]  port_a_addr;
+  logic [31:0] port_a_din;
   logic [31:0] learn_dout;
   logic [31:0] learn_capture;
   logic        write_men;
@@ -415,33 +427,46 @@ module table_lane (
   logic [31:0] written_2;
   logic [31:0] written_3;
 
+  logic read_issue;
+  logic write_issue;
+
+  assign read_issue = read_update || (learn_grant && !access_write && read_access);
+  assign write_issue = learn_grant && access_write && direct_write;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      read_men <= 1'b0;
+      port_a_men <= 1'b0;
+      port_a_ren <= 1'b0;
+      port_a_wen <= 1'b0;
       write_men <= 1'b0;
     end else begin
-      read_men <= read_update || (learn_grant && !access_write && read_access);
+      port_a_men <= read_issue || write_issue;
+      port_a_ren <= read_issue;
+      port_a_wen <= write_issue;
       write_men <= slot_writer[3];
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_update) begin
-      read_addr <= sector;
+      port_a_addr <= sector;
     end else if (learn_grant) begin
-      read_addr <= access_sector;
+      port_a_addr <= access_sector;
+    end
+    if (write_issue) begin
+      port_a_din <= access_wdata;
     end
   end
 
-  // port A reads, port B writes
+  // port A reads and takes direct writes, port B writes
   /* verilator lint_off PINCONNECTEMPTY */
   sram_tp_256x32 u_learn_ram (
     .clk    (clk),
-    .a_men  (read_men),
-    .a_wen  (1'b0),
-    .a_ren  (read_men),
-    .a_addr (read_addr),
-    .a_din  (32'd0),
+    .a_men  (port_a_men),
+    .a_wen  (port_a_wen),
+    .a_ren  (port_a_ren),
+    .a_addr (port_a_addr),
+    .a_din  (port_a_din),
     .a_dout (learn_dout),
     .b_men  (write_men),
     .b_wen  (write_men),

@@ -45,7 +45,7 @@ module table_unit (
   end
 
   assign granted = |cor_grant || |learn_grant;
-  assign expired = waiting && !granted && wait_count == 8'd255;
+  assign expired = waiting && correction_table && !granted && wait_count == 8'd255;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
