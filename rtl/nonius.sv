@@ -12,8 +12,6 @@ module nonius (
   output logic [31:8]      result_position,
   output logic [3:0][15:0] result_residual,
   output logic             round_error,
-  output logic             settled_all,
-  output logic             fault_any,
   output logic             pos_valid,
   output logic [31:0]      pos_position,
   output logic [23:0]      pos_velocity,
@@ -47,9 +45,6 @@ module nonius (
       end
     end
   end
-
-  assign settled_all = &settled_24;
-  assign fault_any = |fault_24;
 
   // edge 25: beats
   logic             valid_25;

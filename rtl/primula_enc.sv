@@ -68,13 +68,19 @@ module primula_enc (
   logic [3:0][31:0] cfg_rdata;
   logic [5:0]       proj_cycles;
 
+  // samples are dropped until the core is ready
+  logic core_ready;
+  logic sample_valid;
+
+  assign sample_valid = adc_valid & core_ready;
+
   // the chains of the top's own registers are stitched in the layout
   assign scan_out[10:8] = 3'b000;
 
   track_tile u_tile0 (
     .clk_core     (clk_core),
     .rst_core_n   (core_reset_n),
-    .adc_valid    (adc_valid),
+    .adc_valid    (sample_valid),
     .adc_sin      (adc_sin0),
     .adc_cos      (adc_cos0),
     .trk_valid    (trk_valid[0]),
@@ -100,7 +106,7 @@ module primula_enc (
   track_tile u_tile1 (
     .clk_core     (clk_core),
     .rst_core_n   (core_reset_n),
-    .adc_valid    (adc_valid),
+    .adc_valid    (sample_valid),
     .adc_sin      (adc_sin1),
     .adc_cos      (adc_cos1),
     .trk_valid    (trk_valid[1]),
@@ -124,7 +130,7 @@ module primula_enc (
   track_tile u_tile2 (
     .clk_core     (clk_core),
     .rst_core_n   (core_reset_n),
-    .adc_valid    (adc_valid),
+    .adc_valid    (sample_valid),
     .adc_sin      (adc_sin2),
     .adc_cos      (adc_cos2),
     .trk_valid    (trk_valid[2]),
@@ -148,7 +154,7 @@ module primula_enc (
   track_tile u_tile3 (
     .clk_core     (clk_core),
     .rst_core_n   (core_reset_n),
-    .adc_valid    (adc_valid),
+    .adc_valid    (sample_valid),
     .adc_sin      (adc_sin3),
     .adc_cos      (adc_cos3),
     .trk_valid    (trk_valid[3]),
@@ -176,7 +182,6 @@ module primula_enc (
   logic [11:0] held_addr;
   logic [31:0] held_wdata;
   logic        core_ack_level;
-  logic        core_ready;
   logic [31:0] core_rdata;
 
   reg_port u_reg_port (
@@ -202,8 +207,6 @@ module primula_enc (
   logic             learn_enable;
   logic [22:0]      nonius_tol;
   logic             round_error;
-  logic             settled_all;
-  logic             fault_any;
   logic             table_start;
   logic             table_cancel;
   logic             table_write;
@@ -228,8 +231,6 @@ module primula_enc (
     .nonius_tol    (nonius_tol),
     .proj_cycles   (proj_cycles),
     .round_error   (round_error),
-    .settled_all   (settled_all),
-    .fault_any     (fault_any),
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),
     .cfg_wdata     (cfg_wdata),
@@ -263,8 +264,6 @@ module primula_enc (
     .result_position (result_position),
     .result_residual (result_residual),
     .round_error     (round_error),
-    .settled_all     (settled_all),
-    .fault_any       (fault_any),
     .pos_valid       (pos_valid),
     .pos_position    (pos_position),
     .pos_velocity    (pos_velocity),

@@ -15,8 +15,6 @@ module reg_file
   output logic [22:0]      nonius_tol,
   output logic [5:0]       proj_cycles,
   input  logic             round_error,
-  input  logic             settled_all,
-  input  logic             fault_any,
   output logic [3:0]       cfg_write,
   output logic [5:0]       cfg_addr,
   output logic [31:0]      cfg_wdata,
@@ -39,6 +37,7 @@ module reg_file
   localparam logic [7:0] ADDR_NONIUS_TOL = 8'h03;
   localparam logic [7:0] ADDR_STATUS = 8'h04;
   localparam logic [7:0] ADDR_PARAM = 8'h05;
+  localparam logic [5:0] TILE_TRACK_STATUS = 6'h23;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -59,7 +58,8 @@ module reg_file
     .sync_out (request_sync)
   );
 
-  // core-ready, 32 cycles after reset
+  // Core-ready rises 32 cycles after rst_core_n is released at the port. The synchronized reset is released
+  // two edges later, so the count ends at 29.
   logic [4:0] ready_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -68,7 +68,7 @@ module reg_file
       core_ready <= 1'b0;
     end else if (!core_ready) begin
       ready_count <= ready_count + 5'd1;
-      if (ready_count == 5'd31) begin
+      if (ready_count == 5'd29) begin
         core_ready <= 1'b1;
       end
     end
@@ -81,6 +81,7 @@ module reg_file
   logic [31:0] access_wdata;
   logic [1:0]  tile_count;
   logic [1:0]  tile_index;
+  logic        status_read;
 
   logic        proj_write;
   logic        status_clear_round;
@@ -103,13 +104,23 @@ module reg_file
   assign table_wdata = access_wdata;
   assign table_cancel = state == TABLE && !request_sync;
 
+  // the live track bits of STATUS come from every tile's TRACK_STATUS, read at once over the shared bus
+  logic [31:0] status_word;
+
+  always_comb begin
+    status_word = '0;
+    status_word[0] = round_seen;
+    status_word[1] = timeout_seen;
+    status_word[8] = cfg_rdata[0][0] & cfg_rdata[1][0] & cfg_rdata[2][0] & cfg_rdata[3][0];
+    status_word[9] = cfg_rdata[0][1] | cfg_rdata[1][1] | cfg_rdata[2][1] | cfg_rdata[3][1];
+  end
+
   always_comb begin
     case (access_addr[7:0])
       ADDR_ID:         top_rdata = ID_VALUE;
       ADDR_CTRL:       top_rdata = {30'b0, learn_enable, cor_enable};
       ADDR_PROJ:       top_rdata = {26'b0, proj};
       ADDR_NONIUS_TOL: top_rdata = {9'b0, nonius_tol};
-      ADDR_STATUS:     top_rdata = {22'b0, fault_any, settled_all, 6'b0, timeout_seen, round_seen};
       ADDR_PARAM:      top_rdata = {24'b0, 4'd4, 4'(H)};
       default:         top_rdata = '0;
     endcase
@@ -125,6 +136,7 @@ module reg_file
       rdata <= '0;
       tile_count <= '0;
       tile_index <= '0;
+      status_read <= 1'b0;
       cfg_write <= '0;
       cfg_addr <= '0;
       cfg_wdata <= '0;
@@ -144,7 +156,13 @@ module reg_file
         end
 
         EXECUTE: begin
-          if (top_region) begin
+          status_read <= 1'b0;
+          if (top_region && access_addr[7:0] == ADDR_STATUS && !access_write) begin
+            status_read <= 1'b1;
+            cfg_addr <= TILE_TRACK_STATUS;
+            tile_count <= '0;
+            state <= TILE;
+          end else if (top_region) begin
             rdata <= top_rdata;
             state <= FINISH;
           end else if (tile_region) begin
@@ -166,7 +184,7 @@ module reg_file
         // cfg_rdata is sampled three edges after the address is driven
         TILE: begin
           if (tile_count == 2'd2) begin
-            rdata <= cfg_rdata[tile_index];
+            rdata <= status_read ? status_word : cfg_rdata[tile_index];
             state <= FINISH;
           end else begin
             tile_count <= tile_count + 2'd1;
