@@ -1,0 +1,89 @@
+# simulator command lines: make -f tools/sim.mk sim | sim-poppy TEST=name | xcheck
+
+sim_default_goal := $(.DEFAULT_GOAL)
+
+SIM_THREADS ?= 8
+SIM_PERIOD_NS ?= 6.45
+SIM_SEED ?= 1
+SIM_DIR := build/tb
+
+# sources: design.json when it exists, else the package first and the rest of rtl/
+ifneq ($(wildcard design.json),)
+SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_INC := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+else
+SIM_RTL := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+SIM_INC :=
+endif
+SIM_TB := $(wildcard tb/*.sv)
+
+# the kit's behavioural SRAM models, and a model of the clock-gate cell,
+# whose kit model has its clock and enable only behind timing checks
+PDK_ROOT ?= /opt/pdk
+SIM_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS := $(SIM_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SIM_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SIM_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SIM_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(wildcard tb/models/*.sv)
+SIM_CASES := $(patsubst tests/cases/%/counts.hex,%,$(wildcard tests/cases/*/counts.hex))
+
+SIM_BIN := $(SIM_DIR)/verilator/primula_tb
+
+# a run passes when its last own line is BENCH PASS; the simulator's trailer
+# lines start with "- " and are skipped
+SIM_VERDICT = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)
+
+.PHONY: sim sim-poppy xcheck
+
+$(SIM_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_TB) tools/sim.mk
+	@test -n "$(SIM_RTL)" || (echo "no RTL files"; exit 1)
+	@mkdir -p $(SIM_DIR)/verilator
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal --build-jobs $(SIM_THREADS) \
+	  --top-module primula_tb -Mdir $(SIM_DIR)/verilator -o primula_tb $(SIM_INC:%=-I%) \
+	  $(SIM_RTL) $(SIM_MODELS) $(SIM_TB) \
+	  > $(SIM_DIR)/verilator_build.log 2>&1 || (tail -n 30 $(SIM_DIR)/verilator_build.log; exit 1)
+
+sim: $(SIM_BIN)
+	@test -n "$(SIM_CASES)" || (echo "no cases under tests/cases"; echo "0 passed, 1 failed"; exit 1)
+	@mkdir -p $(SIM_DIR)/logs
+	@passed=0; failed=0; \
+	for test in $(SIM_CASES); do \
+	  log=$(SIM_DIR)/logs/$$test.log; \
+	  start=$$(date +%s%N); \
+	  $(SIM_BIN) +test=$$test +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  elapsed_ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if [ $$status -eq 0 ] && $(call SIM_VERDICT,$$log); then \
+	    passed=$$((passed + 1)); printf 'PASS %-12s %6d ms\n' $$test $$elapsed_ms; \
+	  else \
+	    failed=$$((failed + 1)); printf 'FAIL %-12s %6d ms  %s\n' $$test $$elapsed_ms $$log; \
+	    grep -B 1 'BENCH FAIL' $$log | head -n 1; \
+	    break; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(SIM_DIR)/poppy.f: $(SIM_RTL) $(SIM_MODELS) $(SIM_TB) tools/sim.mk
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SIM_INC:%=+incdir+%) $(SIM_RTL) $(SIM_MODELS) $(SIM_TB) > $@
+
+SIM_POPPY = poppy sim -f $(SIM_DIR)/poppy.f --top primula_tb --seed $(SIM_SEED) --timescale 1ns/1ps -nospecify \
+  --threads 4 --build-threads 4
+
+sim-poppy: $(SIM_DIR)/poppy.f
+	@test -n "$(TEST)" || (echo "give the case as TEST=name"; exit 1)
+	@mkdir -p $(SIM_DIR)/logs
+	$(SIM_POPPY) +test=$(TEST) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/logs/poppy_$(TEST).log 2>&1; \
+	  status=$$?; tail -n 5 $(SIM_DIR)/logs/poppy_$(TEST).log; \
+	  [ $$status -eq 0 ] && $(call SIM_VERDICT,$(SIM_DIR)/logs/poppy_$(TEST).log)
+
+# four-state run: the bench fails on an unknown control output after reset
+XCHECK_TEST ?= resets
+
+xcheck: $(SIM_DIR)/poppy.f
+	@mkdir -p $(SIM_DIR)/logs
+	$(SIM_POPPY) +test=$(XCHECK_TEST) +period_ns=$(SIM_PERIOD_NS) \
+	  > $(SIM_DIR)/logs/xcheck.log 2>&1; \
+	  status=$$?; tail -n 5 $(SIM_DIR)/logs/xcheck.log; \
+	  [ $$status -eq 0 ] && $(call SIM_VERDICT,$(SIM_DIR)/logs/xcheck.log)
+
+.DEFAULT_GOAL := $(sim_default_goal)
