@@ -21,9 +21,10 @@ SIM_TB := $(wildcard tb/*.sv)
 # whose kit model has its clock and enable only behind timing checks
 PDK_ROOT ?= /opt/pdk
 SIM_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-SIM_MODELS := $(SIM_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SIM_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+SIM_MODELS := $(filter-out $(SIM_RTL), \
+  $(SIM_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SIM_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SIM_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SIM_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $(wildcard tb/models/*.sv)
+  $(wildcard tb/models/*.sv))
 SIM_CASES := $(patsubst tests/cases/%/counts.hex,%,$(wildcard tests/cases/*/counts.hex))
 
 SIM_BIN := $(SIM_DIR)/verilator/primula_tb
@@ -32,9 +33,9 @@ SIM_BIN := $(SIM_DIR)/verilator/primula_tb
 # lines start with "- " and are skipped
 SIM_VERDICT = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)
 
-.PHONY: sim sim-poppy xcheck
+.PHONY: sim sim-poppy xcheck $(SIM_DIR)/poppy.f
 
-$(SIM_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_TB) tools/sim.mk
+$(SIM_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_TB) $(wildcard design.json) tools/sim.mk
 	@test -n "$(SIM_RTL)" || (echo "no RTL files"; exit 1)
 	@mkdir -p $(SIM_DIR)/verilator
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal --build-jobs $(SIM_THREADS) \
@@ -62,7 +63,7 @@ sim: $(SIM_BIN)
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-$(SIM_DIR)/poppy.f: $(SIM_RTL) $(SIM_MODELS) $(SIM_TB) tools/sim.mk
+$(SIM_DIR)/poppy.f:
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(SIM_INC:%=+incdir+%) $(SIM_RTL) $(SIM_MODELS) $(SIM_TB) > $@
 
