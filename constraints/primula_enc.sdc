@@ -25,6 +25,9 @@ set_timing_derate -late 1.05 -net_delay
 if {!$flow_mode} {
     # scan_en and scan_mode are static in each mode: 0 in func, 1 in shift
     set_case_analysis $shift [get_ports {scan_en scan_mode}]
+} else {
+    # scan_mode only bypasses reset synchronizers and is static in every mode, so the flow holds it at 0
+    set_case_analysis 0 [get_ports scan_mode]
 }
 
 # drivers and loads
@@ -79,3 +82,9 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 6.45 -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# flow only
+if {$flow_mode} {
+    # scan_en is static in func and switches only under the 40 ns shift clock, so the flow repairs its hold but not its setup
+    set_false_path -setup -from [get_ports scan_en]
+}

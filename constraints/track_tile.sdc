@@ -21,6 +21,9 @@ if {!$flow_mode} {
     set test_level [expr {$mode eq "shift" ? 1 : 0}]
     # scan_en and scan_mode are static in each mode: 0 in func, 1 in shift
     set_case_analysis $test_level [get_ports {scan_en scan_mode}]
+} else {
+    # scan_mode only bypasses reset synchronizers and is static in every mode, so the flow holds it at 0
+    set_case_analysis 0 [get_ports scan_mode]
 }
 
 # drivers and loads
@@ -55,3 +58,9 @@ set_input_delay {*}$outside -max $scan_delay $scan_inputs
 set_input_delay {*}$outside -min 0.1 $scan_inputs
 set_output_delay {*}$outside -max $scan_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# flow only
+if {$flow_mode} {
+    # scan_en is static in func and switches only under the 40 ns shift clock, so the flow repairs its hold but not its setup
+    set_false_path -setup -from [get_ports scan_en]
+}

@@ -156,6 +156,22 @@ if {[llength $blocks]} {
 
     cut_rows -halo_width_x 1.0 -halo_width_y 0.5
 
+    # the rows beside and under the tiles are for port buffers, hold delays and repeaters: soft blockages
+    # keep the placer's logic in the band, and repair may still put buffers there
+    set zone_top [expr {$tile_y + $tile_height}]
+    set soft [list [list $core_left $core_bottom $core_right $tile_y]]
+    lappend soft [list $core_left $tile_y [expr {$core_left + [snap $margin_west $site_width]}] $zone_top]
+    lappend soft [list [expr {$core_left + [snap $margin_west $site_width] + 4 * $tile_width + 3 * $channel}] $tile_y $core_right $zone_top]
+    for {set index 1} {$index < 4} {incr index} {
+        set x [expr {$core_left + [snap $margin_west $site_width] + $index * ($tile_width + $channel) - $channel}]
+        lappend soft [list $x $tile_y [expr {$x + $channel}] $zone_top]
+    }
+    foreach box $soft {
+        lassign $box x1 y1 x2 y2
+        set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+        $blockage setSoft
+    }
+
     # keep-out: no cells, no signal wires, no grid
     lassign $keepout_box x1 y1 x2 y2
     set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]

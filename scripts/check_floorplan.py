@@ -136,7 +136,7 @@ def read_def(path):
         layer = re.match(r"LAYER (\S+)", body)
         if layer:
             blockages["routing"][layer.group(1)].append(box)
-        elif body.startswith("PLACEMENT"):
+        elif body.startswith("PLACEMENT") and "SOFT" not in body and "PARTIAL" not in body:
             blockages["placement"].append(box)
     design["blockages"] = blockages
 
@@ -183,8 +183,8 @@ def box_of(component, macros):
     return [x, y, x + width, y + height]
 
 
-def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+def overlaps(a, b, margin=1e-6):
+    return a[0] < b[2] - margin and b[0] < a[2] - margin and a[1] < b[3] - margin and b[1] < a[3] - margin
 
 
 def check(args):
