@@ -42,8 +42,8 @@ module cordic
     y_shifted = y >>> i;
     x_middle = x + (y_shifted ^ {26{first_negative}}) + 26'(first_negative);
     y_middle = y + (x_shifted ^ {26{first_positive}}) + 26'(first_positive);
-    // Find the sign of y_middle by a compare beside the adder, so that the second micro-rotation
-    // does not wait for the carry into the top bit. Both agree because the words never overflow.
+    // the sign of y_middle comes from a compare beside the adder, so that the second micro-rotation
+    // does not wait for the carry into the top bit; both agree because the words never overflow
     second_negative = first_negative ? y <= ~x_shifted : y < x_shifted;
     second_positive = !second_negative;
     x_middle_shifted = x_middle >>> (i + 1);

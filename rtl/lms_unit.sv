@@ -123,7 +123,15 @@ module lms_unit
   logic signed [17:0] update_rounded;
   logic signed [15:0] update_value;
 
-  assign sweep_coefficient = coefficient[sweep_index];
+  always_comb begin
+    sweep_coefficient = '0;
+    for (int j = 0; j < N; j++) begin
+      if (sweep_index == INDEX_BITS'(j)) begin
+        sweep_coefficient = coefficient[j];
+      end
+    end
+  end
+
   assign update_rounded = 18'(((32'(sweep_coefficient) <<< 14) + hold[0] * $signed({1'b0, mu}) + 32'sd8192) >>> 14);
   assign update_value = (update_rounded[17:15] == 3'b000 || update_rounded[17:15] == 3'b111)
                       ? update_rounded[15:0] : {update_rounded[17], {15{~update_rounded[17]}}};

@@ -18,9 +18,9 @@ module tile_config
   input  logic [255:0]        coefficient_bank,
   output logic signed [15:0]  off_sin,
   output logic signed [15:0]  off_cos,
-  output logic [15:0]         gain_sin,
-  output logic [15:0]         gain_cos,
-  output logic signed [15:0]  quad,
+  output logic [15:0]         gain_sin_next,
+  output logic [15:0]         gain_cos_next,
+  output logic signed [15:0]  quad_next,
   output logic [3:0]          ka,
   output logic [4:0]          kv,
   output logic                lms_enable,
@@ -50,6 +50,10 @@ module tile_config
   end
 
   // configuration registers
+  logic [15:0] gain_sin;
+  logic [15:0] gain_cos;
+  logic signed [15:0] quad;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       off_sin <= '0;
@@ -78,6 +82,12 @@ module tile_config
       endcase
     end
   end
+
+  // the gain products start at stage 3, one edge before the gains count, so they take the value
+  // that the register receives at this edge
+  assign gain_sin_next = (write_request && address == ADDR_GAIN_SIN) ? write_data : gain_sin;
+  assign gain_cos_next = (write_request && address == ADDR_GAIN_COS) ? write_data : gain_cos;
+  assign quad_next = (write_request && address == ADDR_QUAD) ? write_data : quad;
 
   // LMS control exists only with a harmonic path
   if (H > 1) begin : lms_control

@@ -33,9 +33,9 @@ module track_tile
   // configuration
   logic signed [15:0] off_sin;
   logic signed [15:0] off_cos;
-  logic [15:0] gain_sin;
-  logic [15:0] gain_cos;
-  logic signed [15:0] quad;
+  logic [15:0] gain_sin_next;
+  logic [15:0] gain_cos_next;
+  logic signed [15:0] quad_next;
   logic [3:0] ka;
   logic [4:0] kv;
   logic [15:0] settle_tol;
@@ -72,9 +72,9 @@ module track_tile
     .coefficient_bank   (coefficient_bank),
     .off_sin            (off_sin),
     .off_cos            (off_cos),
-    .gain_sin           (gain_sin),
-    .gain_cos           (gain_cos),
-    .quad               (quad),
+    .gain_sin_next      (gain_sin_next),
+    .gain_cos_next      (gain_cos_next),
+    .quad_next          (quad_next),
     .ka                 (ka),
     .kv                 (kv),
     .lms_enable         (lms_enable),
@@ -122,9 +122,9 @@ module track_tile
     .slice_x_1(slice_x_1),
     .off_sin  (off_sin),
     .off_cos  (off_cos),
-    .gain_sin (gain_sin),
-    .gain_cos (gain_cos),
-    .quad     (quad),
+    .gain_sin (gain_sin_next),
+    .gain_cos (gain_cos_next),
+    .quad     (quad_next),
     .valid_5  (valid_5),
     .slice_y_5(slice_y_5),
     .slice_x_5(slice_x_5)
