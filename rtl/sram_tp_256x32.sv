@@ -1,5 +1,6 @@
 module sram_tp_256x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        a_men,
   input  logic        a_wen,
   input  logic        a_ren,
@@ -51,8 +52,11 @@ module sram_tp_256x32 (
     .B_BIST_BM   (32'd0)
   );
 
-  // The macro has no collision logic, so a read of the word that the other port writes in the same cycle returns undefined data.
-  a_read_b_write : assert property (@(posedge clk) !(a_men && a_ren && b_men && b_wen && a_addr == b_addr));
-  b_read_a_write : assert property (@(posedge clk) !(b_men && b_ren && a_men && a_wen && a_addr == b_addr));
+  // The macro has no collision logic, so a read of the word that the other port writes in the same cycle returns
+  // undefined data. rst_n is the clock-edge reset of the port registers and keeps the check off until they are cleared.
+  a_read_b_write : assert property (@(posedge clk) disable iff (!rst_n)
+                                    (a_men && a_ren && b_men && b_wen) |-> a_addr != b_addr);
+  b_read_a_write : assert property (@(posedge clk) disable iff (!rst_n)
+                                    (b_men && b_ren && a_men && a_wen) |-> a_addr != b_addr);
 
 endmodule
