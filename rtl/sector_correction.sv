@@ -14,11 +14,13 @@ module sector_correction (
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [25:0] cordic_x;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [16:0] rounded_magnitude;
+  logic [15:0] rounded_magnitude;
   logic [23:0] corrected_angle;
 
   assign cordic_x = slice_x_19;
-  assign rounded_magnitude = 17'((41'(cordic_x[24:0]) * 41'd39797 + 41'd8388608) >> 24);
+  // the conditioned samples are saturated to 16 bits, so the magnitude stays below 46,400 and the
+  // limit of 65535 is never reached
+  assign rounded_magnitude = 16'((41'(cordic_x[24:0]) * 41'd39797 + 41'd8388608) >> 24);
   assign corrected_angle = slice_z_19 + {{6{correction[15]}}, correction, 2'b00};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -29,7 +31,7 @@ module sector_correction (
     end else begin
       valid_20 <= valid_19;
       angle_20 <= corrected_angle;
-      magnitude_20 <= rounded_magnitude[16] ? 16'hffff : rounded_magnitude[15:0];
+      magnitude_20 <= rounded_magnitude;
     end
   end
 
