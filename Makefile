@@ -10,9 +10,11 @@ TILE_FILES := build/flow_scratch/rtl/track_tile.sv
 TOP_FILES := $(wildcard build/flow_scratch/rtl/*.sv)
 else
 BUILD_ROOT := build
-json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
-TILE_FILES := $(call json_files,designs/track_tile.json)
-TOP_FILES := $(call json_files,design.json)
+# file lists from the design files, else the package first and the rest of rtl/
+json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+RTL_FILES := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+TILE_FILES := $(if $(wildcard designs/track_tile.json),$(call json_files,designs/track_tile.json),$(RTL_FILES))
+TOP_FILES := $(if $(wildcard design.json),$(call json_files,design.json),$(RTL_FILES))
 endif
 
 TILE := $(BUILD_ROOT)/track_tile
@@ -81,9 +83,9 @@ $(TILE)/track_tile_typ.lib: $(TILE)/3_place.odb flow/views.tcl
 
 # own checks of floorplan, scan and slices on the placed design
 check-tile: $(TILE)/3_place.odb
-	python3 scripts/check_floorplan.py --level track_tile --def $(TILE)/3_place.def --build $(TILE)
+	python3 scripts/check_floorplan.py --level track_tile --def $(TILE)/3_place.def
 check-top: $(TOP)/3_place.odb
-	python3 scripts/check_floorplan.py --level primula_enc --def $(TOP)/3_place.def --build $(TOP)
+	python3 scripts/check_floorplan.py --level primula_enc --def $(TOP)/3_place.def --block-lef $(TILE)/track_tile.lef
 
 # sign-off's early checks of constraints on the placed layouts
 early-tile: $(TILE)/3_place.odb

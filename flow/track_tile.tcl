@@ -4,7 +4,7 @@ set design track_tile
 set utilization 0.62
 set aspect 1.5
 # area that the clock tree, timing repair and hold buffers add to the scan netlist
-set area_growth 1.10
+set area_growth 1.15
 set core_margin 3.78
 set signal_layers Metal2-Metal4
 set pin_layer Metal2

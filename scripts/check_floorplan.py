@@ -535,7 +535,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--block-lef", default="build/track_tile/track_tile.lef")
     parser.add_argument("--routed", action="store_true", help="hold utilization within one point")
-    parser.add_argument("--place-tolerance", type=float, default=8.0)
+    parser.add_argument("--place-tolerance", type=float, default=5.0)
     parser.add_argument("--reference", help="an earlier DEF whose slice registers must not have moved")
     args = parser.parse_args()
     try:
