@@ -31,8 +31,8 @@ check_placement -verbose -report_file_name $build/reports/check_placement.txt
 estimate_parasitics -placement
 set reports $build/reports
 file mkdir $reports
-report_checks -path_delay max -scenes slow -group_path_count 30 -format full -fields {fanout} > $reports/place_setup.txt
-report_checks -path_delay min -scenes fast -group_path_count 10 > $reports/place_hold.txt
+report_checks -path_delay max -scenes slow -group_path_count 30 -sort_by_slack -fields {fanout} > $reports/place_setup.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack > $reports/place_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 set setup_wns [sta::worst_slack_cmd max]
 set setup_tns [sta::total_negative_slack_cmd max]
