@@ -240,11 +240,12 @@ def build_workload(sectors):
     ops += [(1, pm.tile_reg(k, pm.LMS_CTRL), 0x0201) for k in range(pm.TRACKS)]
     ops += case.cor_writes(sectors)
     ops += case.learn_clears(inner(sectors))
-    ops += [(1, pm.PROJ, 8), (1, pm.CTRL, 3)]
+    ops += [(1, pm.PROJ, 8)]
     case.leading(ops)
+    case.run(400)
+    case.pause([(1, pm.CTRL, 3)])
 
     start = case.now
-    case.run(400)
     case.run(2500, to_speed=track0_speed(0.003))
     case.run(6000)
     case.run(1600, to_speed=0.0)
@@ -252,7 +253,7 @@ def build_workload(sectors):
 
     # correction-table reads and same-word rewrites in traffic
     for index in range(8):
-        at = start + 1500 + 900 * index
+        at = start + 1100 + 900 * index
         sector = int(case.positions[at] * 256) & 0xFF
         track = index % pm.TRACKS
         if index % 2:
@@ -366,8 +367,9 @@ def build_tables(sectors):
     case = Case("tables", 404)
     case.park(140.5)
     held = 140
-    ops = case.calibration() + case.cor_writes(sectors) + case.learn_clears({held}) + [(1, pm.CTRL, 3)]
-    case.leading(ops)
+    case.leading(case.calibration() + case.cor_writes(sectors) + case.learn_clears({held}))
+    case.run(300)
+    case.pause([(1, pm.CTRL, 3)])
 
     # learning at standstill, disabled while it counts
     start = case.now
@@ -397,9 +399,10 @@ def build_harmonics(sectors):
     case.park(200.3)
     ops = case.calibration() + case.cor_writes(sectors)
     ops += [(1, pm.tile_reg(k, pm.OBS_GAIN), 0x0A04) for k in range(pm.TRACKS)]
-    ops += [(1, pm.tile_reg(k, pm.LMS_CTRL), 0x0401) for k in range(pm.TRACKS)] + [(1, pm.CTRL, 1)]
+    ops += [(1, pm.tile_reg(k, pm.LMS_CTRL), 0x0401) for k in range(pm.TRACKS)]
     case.leading(ops)
-    case.run(200)
+    case.run(300)
+    case.pause([(1, pm.CTRL, 1)])
     case.run(500, to_speed=track0_speed(0.005))
     case.run(2300)
     reads = [(1, pm.tile_reg(0, pm.LMS_CTRL), 0x0400)]
@@ -519,9 +522,9 @@ def build_alternate(sectors):
     case.park(120.7)
     ops = case.calibration()
     ops += [(1, pm.tile_reg(k, pm.OBS_GAIN), 0x1F00) for k in range(pm.TRACKS)]
-    ops += case.cor_writes(sectors) + [(1, pm.CTRL, 1)]
-    case.leading(ops)
+    case.leading(ops + case.cor_writes(sectors))
     case.run(300)
+    case.pause([(1, pm.CTRL, 1)])
 
     # two sectors in turn: both held, no lookup
     start = case.now
@@ -635,8 +638,15 @@ def generate(name):
         stim = case.stimulus()
         ops = op_tuples(case)
         mode = "old" if case.proj_switch else None
+        enables = {op[0] for op in ops if op[1] == 1 and op[2] == pm.CTRL and op[3] & 1}
+        unsettled = []
+
+        def watch(c, line, engine):
+            if c in enables and not all(tile.settled() for tile in engine.tiles):
+                unsettled.append(c)
+
         begin = time.time()
-        run = pm.run_case(stim, ops, proj_mode=mode)
+        run = pm.run_case(stim, ops, proj_mode=mode, trace=watch)
         seconds = time.time() - begin
         visited = widen(run_sectors(run), 2)
         if name not in TABLE_CASES or visited <= sectors:
@@ -656,6 +666,9 @@ def generate(name):
             if a != b:
                 problems.append("projection: register results depend on P (%s)" % (a,))
 
+    if name != "startup":
+        problems += ["%s: correction enabled at cycle %d before every track settled" % (name, c)
+                     for c in unsettled]
     problems += check_deadlines(name, ops, run["results"], "nominal")
     lines = expected_ops(ops, run["results"])
     folder = write_case(name, stim, run["words"], lines, alt_words)
