@@ -7,7 +7,7 @@ module cordic
   input  logic signed [15:0]  slice_y_6,
   input  logic signed [15:0]  slice_x_6,
   output logic                valid_19,
-  output logic signed [25:0]  slice_x_19,
+  output logic [24:0]         slice_x_19,
   output logic [23:0]         slice_z_19
 );
 
@@ -133,7 +133,7 @@ module cordic
   cordic_word_t next_16;
   cordic_word_t next_17;
   cordic_word_t next_18;
-  // the sine word of the last stage is not used
+  // X stays below 2^25, and the sine word of the last stage is not used
   /* verilator lint_off UNUSEDSIGNAL */
   cordic_word_t next_19;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -226,7 +226,7 @@ module cordic
       slice_x_18 <= next_18.x;
       slice_y_18 <= next_18.y;
       slice_z_18 <= next_18.z;
-      slice_x_19 <= next_19.x;
+      slice_x_19 <= next_19.x[24:0];
       slice_z_19 <= next_19.z;
     end
   end

@@ -61,10 +61,10 @@ module harmonic_estimate
     assign regressors[24*(k-2)+12 +: 12] = cosine[k];
   end
 
-  // exact products
-  logic signed [27:0] product [0:N-1];
-  logic signed [28:0] fundamental_sine_product;
-  logic signed [28:0] fundamental_cosine_product;
+  // exact products, without the bits below the rounding
+  logic signed [27:10] product [0:N-1];
+  logic signed [28:10] fundamental_sine_product;
+  logic signed [28:10] fundamental_cosine_product;
 
   for (genvar j = 0; j < N; j++) begin : coefficient
     logic signed [15:0] value;
@@ -77,7 +77,7 @@ module harmonic_estimate
       if (!rst_n) begin
         product[j] <= '0;
       end else begin
-        product[j] <= value * table_value;
+        product[j] <= 18'((28'(value) * 28'(table_value)) >>> 10);
       end
     end
   end
@@ -87,8 +87,8 @@ module harmonic_estimate
       fundamental_sine_product <= '0;
       fundamental_cosine_product <= '0;
     end else begin
-      fundamental_sine_product <= $signed({1'b0, magnitude_reference}) * sine[1];
-      fundamental_cosine_product <= $signed({1'b0, magnitude_reference}) * cosine[1];
+      fundamental_sine_product <= 19'((29'($signed({1'b0, magnitude_reference})) * 29'(sine[1])) >>> 10);
+      fundamental_cosine_product <= 19'((29'($signed({1'b0, magnitude_reference})) * 29'(cosine[1])) >>> 10);
     end
   end
 
@@ -101,9 +101,9 @@ module harmonic_estimate
     cosine_sum = '0;
     for (int j = 0; j < N; j++) begin
       if (j % 4 < 2) begin
-        sine_sum = sine_sum + 20'(product[j] >>> 11) + 20'(product[j][10]);
+        sine_sum = sine_sum + 20'($signed(product[j][27:11])) + 20'(product[j][10]);
       end else begin
-        cosine_sum = cosine_sum + 20'(product[j] >>> 11) + 20'(product[j][10]);
+        cosine_sum = cosine_sum + 20'($signed(product[j][27:11])) + 20'(product[j][10]);
       end
     end
   end
@@ -119,8 +119,8 @@ module harmonic_estimate
                      ? sine_sum[15:0] : {sine_sum[19], {15{~sine_sum[19]}}};
       harmonic_cosine <= (cosine_sum[19:15] == 5'b00000 || cosine_sum[19:15] == 5'b11111)
                        ? cosine_sum[15:0] : {cosine_sum[19], {15{~cosine_sum[19]}}};
-      fundamental_sine <= 18'(fundamental_sine_product >>> 11) + 18'(fundamental_sine_product[10]);
-      fundamental_cosine <= 18'(fundamental_cosine_product >>> 11) + 18'(fundamental_cosine_product[10]);
+      fundamental_sine <= 18'($signed(fundamental_sine_product[28:11])) + 18'(fundamental_sine_product[10]);
+      fundamental_cosine <= 18'($signed(fundamental_cosine_product[28:11])) + 18'(fundamental_cosine_product[10]);
     end
   end
 

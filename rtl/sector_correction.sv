@@ -2,7 +2,7 @@ module sector_correction (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                valid_19,
-  input  logic signed [25:0]  slice_x_19,
+  input  logic [24:0]         slice_x_19,
   input  logic [23:0]         slice_z_19,
   input  logic signed [15:0]  correction,
   output logic                valid_20,
@@ -10,17 +10,12 @@ module sector_correction (
   output logic [15:0]         magnitude_20
 );
 
-  // the cordic never makes X negative, and it stays below 2^25
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [25:0] cordic_x;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] rounded_magnitude;
   logic [23:0] corrected_angle;
 
-  assign cordic_x = slice_x_19;
   // the conditioned samples are saturated to 16 bits, so the magnitude stays below 46,400 and the
   // limit of 65535 is never reached
-  assign rounded_magnitude = 16'((41'(cordic_x[24:0]) * 41'd39797 + 41'd8388608) >> 24);
+  assign rounded_magnitude = 16'((41'(slice_x_19) * 41'd39797 + 41'd8388608) >> 24);
   assign corrected_angle = slice_z_19 + {{6{correction[15]}}, correction, 2'b00};
 
   always_ff @(posedge clk or negedge rst_n) begin

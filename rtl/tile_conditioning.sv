@@ -20,13 +20,13 @@ module tile_conditioning (
   logic signed [15:0] slice_y_2;
   logic signed [15:0] slice_x_2;
   logic signed [23:0] sine_gain_high;
-  logic signed [23:0] sine_gain_low;
+  logic signed [23:8] sine_gain_low;
   logic signed [23:0] cosine_gain_high;
   logic signed [23:0] cosine_gain_low;
   logic signed [23:0] quad_high;
   logic signed [23:0] quad_low;
-  logic signed [31:0] slice_y_4;
-  logic signed [32:0] slice_x_4;
+  logic signed [31:13] slice_y_4;
+  logic signed [32:13] slice_x_4;
 
   // offset, in steps of a quarter ADC LSB
   logic signed [17:0] offset_y;
@@ -54,6 +54,13 @@ module tile_conditioning (
   end
 
   // gain and quadrature products, split by coefficient byte
+  // the low byte of this product cannot carry into the rest of the sine product
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [23:0] sine_low_product;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign sine_low_product = slice_y_2 * $signed({1'b0, gain_sin[7:0]});
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_3 <= 1'b0;
@@ -66,7 +73,7 @@ module tile_conditioning (
     end else begin
       valid_3 <= valid_2;
       sine_gain_high <= slice_y_2 * $signed({1'b0, gain_sin[15:8]});
-      sine_gain_low <= slice_y_2 * $signed({1'b0, gain_sin[7:0]});
+      sine_gain_low <= sine_low_product[23:8];
       cosine_gain_high <= slice_x_2 * $signed({1'b0, gain_cos[15:8]});
       cosine_gain_low <= slice_x_2 * $signed({1'b0, gain_cos[7:0]});
       quad_high <= slice_y_2 * $signed(quad[15:8]);
@@ -74,7 +81,7 @@ module tile_conditioning (
     end
   end
 
-  // exact products
+  // exact products, without the bits below the rounding
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_4 <= 1'b0;
@@ -82,8 +89,8 @@ module tile_conditioning (
       slice_x_4 <= '0;
     end else begin
       valid_4 <= valid_3;
-      slice_y_4 <= (32'(sine_gain_high) <<< 8) + 32'(sine_gain_low);
-      slice_x_4 <= (33'(cosine_gain_high) <<< 8) + 33'(cosine_gain_low) + (33'(quad_high) <<< 8) + 33'(quad_low);
+      slice_y_4 <= 19'((sine_gain_high + 24'(sine_gain_low)) >>> 5);
+      slice_x_4 <= 20'(((33'(cosine_gain_high) <<< 8) + 33'(cosine_gain_low) + (33'(quad_high) <<< 8) + 33'(quad_low)) >>> 13);
     end
   end
 
@@ -93,8 +100,8 @@ module tile_conditioning (
   logic signed [15:0] saturated_y_5;
   logic signed [15:0] saturated_x_5;
 
-  assign scaled_y = 19'((33'(slice_y_4) + 33'sd8192) >>> 14);
-  assign scaled_x = 20'((34'(slice_x_4) + 34'sd8192) >>> 14);
+  assign scaled_y = 19'((20'(slice_y_4) + 20'sd1) >>> 1);
+  assign scaled_x = 20'((21'(slice_x_4) + 21'sd1) >>> 1);
   assign saturated_y_5 = (scaled_y[18:15] == 4'b0000 || scaled_y[18:15] == 4'b1111)
                        ? scaled_y[15:0] : {scaled_y[18], {15{~scaled_y[18]}}};
   assign saturated_x_5 = (scaled_x[19:15] == 5'b00000 || scaled_x[19:15] == 5'b11111)

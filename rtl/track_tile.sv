@@ -152,7 +152,7 @@ module track_tile
 
   // cordic
   logic valid_19;
-  logic signed [25:0] slice_x_19;
+  logic [24:0] slice_x_19;
   logic [23:0] slice_z_19;
 
   cordic u_cordic (
