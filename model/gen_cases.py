@@ -43,14 +43,12 @@ class Track:
         # per-track angle error that the correction table takes out, in periods
         self.error_amp = rng.uniform(1.0e-4, 3.0e-4)
         self.error_phase = rng.uniform(0.0, TWO_PI)
-        self.gain_scale = 1.0
-        self.amp_scale = 1.0
 
     def error(self, x):
         return self.error_amp * math.sin(TWO_PI * x + self.error_phase)
 
     def registers(self):
-        gain_sin = REF_AMPLITUDE / self.amp_sin * self.gain_scale
+        gain_sin = REF_AMPLITUDE / self.amp_sin
         gain_cos = REF_AMPLITUDE / (self.amp_cos * math.cos(self.phase))
         quad = REF_AMPLITUDE * math.tan(self.phase) / self.amp_sin
         return {
@@ -83,7 +81,6 @@ class Case:
         self.amp_scales = {}
         self.ops = []
         self.proj_switch = False
-        self.note = ""
 
     @property
     def now(self):
@@ -160,10 +157,10 @@ class Case:
     def learn_clears(self, sectors, tracks=range(pm.TRACKS)):
         return [(1, pm.LEARN_BASE + 0x100 * k + s, 0) for k in tracks for s in sorted(sectors)]
 
-    def sectors_near(self, cycles=None, margin=2):
+    def sectors_near(self, margin=2):
         found = set()
         for c, x in enumerate(self.positions):
-            if self.valid[c] and (cycles is None or c in cycles):
+            if self.valid[c]:
                 found.add(int(x * 256) & 0xFF)
         return widen(found, margin)
 
@@ -180,7 +177,7 @@ class Case:
                 theta = (pm.PERIODS[k] * x) % 1.0 + track.error(x)
                 if offsets:
                     theta += offsets.get(k, 0.0)
-                scale = track.amp_scale * (scales.get(k, 1.0) if scales else 1.0)
+                scale = scales.get(k, 1.0) if scales else 1.0
                 angle = TWO_PI * theta
                 y = math.sin(angle)
                 z = math.cos(angle + track.phase)
@@ -733,7 +730,7 @@ def main():
             print("%-10s %d words are off the shaft by more than 1/1024 revolution without the rounding flag, "
                   "first at word %d" % (name, len(info["slips"]), info["slips"][0]))
         if info["unwritten"]:
-            print("%-10s lookups of unwritten correction words (track, sector): %s"
+            print("%-10s looked up unwritten correction words (track, sector), harmless if the replays pass: %s"
                   % (name, info["unwritten"]))
         problems += info["problems"]
         if not args.no_recheck:

@@ -70,16 +70,6 @@ def signed16(z):
     return z - 0x10000 if z & 0x8000 else z
 
 
-def signed24(z):
-    z &= M24
-    return z - 0x1000000 if z & 0x800000 else z
-
-
-def signed32(z):
-    z &= M32
-    return z - 0x100000000 if z & 0x80000000 else z
-
-
 def rot2(stage, i):
     v, x, y, z = stage
     if y >= 0:
