@@ -17,11 +17,12 @@ module harmonic_estimate
 
   // angle 20 cycles ahead, without the correction
   logic [31:0] correction_scaled;
+  logic [23:0] ahead_next;
   logic [23:0] angle_ahead;
 
+  // 4 COR is taken off as 1024 COR before the division by 256, which leaves the same 24 bits
+  // and saves an adder
   assign correction_scaled = {{6{correction[15]}}, correction, 10'd0};
-  logic [23:0] ahead_next;
-
   assign ahead_next = 24'((observer_angle + (observer_velocity <<< 4) + (observer_velocity <<< 2)
                           - correction_scaled + 32'd128) >> 8);
 
