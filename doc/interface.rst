@@ -157,8 +157,8 @@ i     name            access reset    fields
 0x02  ``GAIN_SIN``    RW     0x4000   [15:0] sine gain, unsigned, 0x4000 = 1.0
 0x03  ``GAIN_COS``    RW     0x4000   [15:0] cosine gain
 0x04  ``QUAD``        RW     0        [15:0] quadrature coefficient, signed
-0x05  ``OBS_GAIN``    RW     0x0803   [3:0] ``KA``, [12:8] ``KV``
-0x06  ``LMS_CTRL``    RW     0x1000   [0] ``LMS_ENABLE``, [15:8] ``MU``
+0x05  ``OBS_GAIN``    RW     0x0A04   [3:0] ``KA``, [12:8] ``KV``
+0x06  ``LMS_CTRL``    RW     0x0200   [0] ``LMS_ENABLE``, [15:8] ``MU``
 0x07  ``SETTLE_TOL``  RW     0x4000   [15:0] settle tolerance on ``|E|``
 0x08  ``MAG_MIN``     RW     0x0800   [15:0] least magnitude
 0x10+j ``HCOEF[j]``   RW     0        [15:0] harmonic coefficient j, signed,

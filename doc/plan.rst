@@ -306,9 +306,10 @@ edge   content
 24     top capture of every tile's ``trk_*`` outputs
 25     beats ``b1 = wrap24(a0 - a1)``, ``b2 = wrap24(a0 - a2)``,
        ``b3 = wrap24(a0 - a3)`` with ``a_i`` the captured ``trk_angle``
-26     vernier levels (below)
-27     rounding check and position assembly
-28     nonius result: position, velocity, status, valid
+26     vernier level 3 (below)
+27     vernier level 2
+28     vernier level 1, rounding check; nonius result: position,
+       velocity, status, valid
 29     output registers ``pos_*``
 ====== ========================================================================
 
@@ -317,19 +318,34 @@ Nonius
 
 The tracks have 4096, 4095, 4080 and 3840 periods per revolution, so the
 beats b1, b2 and b3 turn 1, 16 and 256 times a revolution and track 0 turns
-4096 times. Each of the three vernier levels L takes a coarse angle C and a
-fine angle F whose turn count is 16 times C's: ``(C, F)`` is ``(b1, b2)``,
-``(b2, b3)`` and ``(b3, a0)``. For each level:
+4096 times. Three vernier levels, each of ratio 16, find the turn counts from
+the finest level up. Each level L takes a coarse angle C and a fine angle F
+whose turn count is 16 times C's, and gives:
 
 * ``w = wrap28(16 C - F + 2^23)``;
 * digit ``k_L = floor(w / 2^24)`` (4 bits);
 * residual ``r_L = wrap24(w) - 2^23`` (the distance to the nearest whole
   turn, 2^24 being one turn of F).
 
+Level 3 takes ``(b3, a0)``. Level 2 takes b2 against b3 as refined by level
+3, ``R3 = 2^20 k3 + floor(a0 / 16)``, and level 1 takes b1 against b2 as
+refined by level 2, ``R2 = 2^20 k2 + 2^16 k3 + floor(a0 / 256)``. A coarser
+level therefore always rounds against the digits already found, so a finer
+beat that has just crossed a turn cannot leave a digit one off without a
+large residual.
+
+====== ====================================================
+edge   content
+====== ====================================================
+26     level 3: ``k3``, ``r3``
+27     level 2: ``k2``, ``r2``; ``|r3|`` checked
+28     level 1: ``k1``, ``r1``; ``|r2|`` and ``|r1|`` checked
+====== ====================================================
+
 The 36-bit position is ``k1, k2, k3, a0`` (from the most significant end),
 and the output position is its upper 32 bits, a 12-bit period index of track
 0 and 20 angle bits. The word is inconsistent when any ``|r_L|`` exceeds
-``NONIUS_TOL``.
+``NONIUS_TOL``, which is a static setting.
 
 The output velocity is track 0's ``trk_velocity``, whose unit is 2^-28 period
 of track 0 per cycle, that is 2^-40 revolution per cycle.

@@ -95,10 +95,10 @@ class Tile:
         self.gain_sin = 0x4000
         self.gain_cos = 0x4000
         self.quad = 0
-        self.ka = 3
-        self.kv = 8
+        self.ka = 4
+        self.kv = 10
         self.lms_enable = 0
-        self.mu = 0x10
+        self.mu = 2
         self.settle_tol = 0x4000
         self.mag_min = 0x0800
         self.hcoef = [0] * N
@@ -483,8 +483,8 @@ class Engine:
         self.ready = 0
         self.cap = (0, 0, 0, 0, 0, 0, (0, 0, 0, 0), 0, 0)
         self.e25 = (0, 0, 0, 0, 0, 0, (0, 0, 0, 0), 0, 0)
-        self.e26 = (0, 0, 0, 0, 0, 0, 0, 0, 0, (0, 0, 0, 0), 0, 0)
-        self.e27 = (0, 0, 0, 0, (0, 0, 0, 0))
+        self.e26 = (0, 0, 0, 0, 0, 0, 0, (0, 0, 0, 0), 0, 0)
+        self.e27 = (0, 0, 0, 0, 0, 0, 0, 0, (0, 0, 0, 0), 0, 0)
         self.e28 = (0, 0, 0, 0, (0, 0, 0, 0))
         self.pos_valid = 0
         self.pos = (0, 0, 0)
@@ -523,24 +523,30 @@ class Engine:
         for k in range(TRACKS):
             lanes[k].step(e28[0], e28[1], residuals[k], self.cor_enable, self.learn_enable)
 
-        # edge 28: nonius result
-        v, pos, bits, velocity, residuals = self.e27
-        self.e28 = (v, pos, velocity & M24, bits | (self.cor_enable << 3), residuals)
-
-        # edge 27: rounding check and assembly
-        v, k1, k2, k3, r1, r2, r3, a0, velocity, residuals, unsettled, fault = self.e26
+        # edge 28: level 1 and the nonius result
+        v, b1, k3, r3, k2, r2, a0, velocity, residuals, unsettled, fault = self.e27
+        refined2 = (k2 << 20) | (k3 << 16) | (a0 >> 8)
+        w1 = (16 * b1 - refined2 + 0x800000) & 0xFFFFFFF
+        k1 = w1 >> 24
+        r1 = (w1 & M24) - 0x800000
         tol = self.nonius_tol
         bad = 1 if (abs(r1) > tol or abs(r2) > tol or abs(r3) > tol) else 0
-        self.e27 = (v, ((k1 << 32) | (k2 << 28) | (k3 << 24) | a0) >> 4,
-                    bad | (unsettled << 1) | (fault << 2), velocity, residuals)
+        pos = ((k1 << 32) | (k2 << 28) | (k3 << 24) | a0) >> 4
+        bits = bad | (unsettled << 1) | (fault << 2)
+        self.e28 = (v, pos, velocity & M24, bits | (self.cor_enable << 3), residuals)
 
-        # edge 26: vernier levels
+        # edge 27: level 2, against beat 3 as track 0 refines it
+        v, b1, b2, k3, r3, a0, velocity, residuals, unsettled, fault = self.e26
+        refined3 = (k3 << 20) | (a0 >> 4)
+        w2 = (16 * b2 - refined3 + 0x800000) & 0xFFFFFFF
+        self.e27 = (v, b1, k3, r3, w2 >> 24, (w2 & M24) - 0x800000, a0, velocity, residuals,
+                    unsettled, fault)
+
+        # edge 26: level 3, track 0 against beat 3
         v, b1, b2, b3, a0, velocity, residuals, unsettled, fault = self.e25
-        w1 = (16 * b1 - b2 + 0x800000) & 0xFFFFFFF
-        w2 = (16 * b2 - b3 + 0x800000) & 0xFFFFFFF
         w3 = (16 * b3 - a0 + 0x800000) & 0xFFFFFFF
-        self.e26 = (v, w1 >> 24, w2 >> 24, w3 >> 24, (w1 & M24) - 0x800000, (w2 & M24) - 0x800000,
-                    (w3 & M24) - 0x800000, a0, velocity, residuals, unsettled, fault)
+        self.e26 = (v, b1, b2, w3 >> 24, (w3 & M24) - 0x800000, a0, velocity, residuals,
+                    unsettled, fault)
 
         # edge 25: beats
         v, a0, a1, a2, a3, velocity, residuals, unsettled, fault = self.cap
@@ -810,8 +816,8 @@ def _format_trace(track, c, line, engine):
     out.append("  trk v%d angle %06x velocity %d residual %d status %d" % tile.out)
     if N:
         out.append("  hcoef %s count %d sweep %d" % (" ".join(str(x) for x in tile.hcoef), tile.count, tile.sweep))
-    e = engine.e26
-    out.append("  nonius v%d k %d %d %d r %d %d %d" % e[:7])
+    e = engine.e27
+    out.append("  nonius v%d k3 %d r3 %d k2 %d r2 %d" % (e[0], e[2], e[3], e[4], e[5]))
     entries = lane.entries
     out.append("  lane e0 v%d %02x %08x e1 v%d %02x %08x mru %d | l29 v%d %08x s%02x miss %d | l31 v%d %08x w %08x | l33 v%d cor %d" % (
         tuple(entries) + (lane.l29[0], lane.l29[1], lane.l29[2], lane.l29[3]) + lane.l31 + lane.l33))

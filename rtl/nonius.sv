@@ -81,13 +81,34 @@ module nonius (
     end
   end
 
-  // edge 26: vernier levels
+  // rounding bounds
+  // |r| > tol is checked as w below 2^23 - tol or above 2^23 + tol, so each level
+  // needs no negation after its subtraction.
   localparam logic [27:0] HALF_TURN = 28'h0800000;
 
+  logic [23:0] tol_upper;
+  logic [23:0] tol_lower;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tol_upper <= 24'hA00000;
+      tol_lower <= 24'h600000;
+    end else begin
+      tol_upper <= 24'h800000 + {1'b0, nonius_tol};
+      tol_lower <= 24'h800000 - {1'b0, nonius_tol};
+    end
+  end
+
+  function automatic logic out_of_tolerance(input logic [23:0] level, input logic [23:0] upper,
+                                            input logic [23:0] lower);
+    return (level > upper) | (level < lower);
+  endfunction
+
+  // edge 26: level 3, track 0 against beat 3
   logic             valid_26;
+  logic [23:0]      beat1_26;
+  logic [23:0]      beat2_26;
   logic [23:4]      angle0_26;
-  logic [27:0]      level1_26;
-  logic [27:0]      level2_26;
   logic [27:0]      level3_26;
   logic [23:0]      velocity_26;
   logic             unsettled_26;
@@ -97,9 +118,9 @@ module nonius (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_26 <= 1'b0;
+      beat1_26 <= '0;
+      beat2_26 <= '0;
       angle0_26 <= '0;
-      level1_26 <= '0;
-      level2_26 <= '0;
       level3_26 <= '0;
       velocity_26 <= '0;
       unsettled_26 <= 1'b0;
@@ -107,9 +128,9 @@ module nonius (
       residual_26 <= '0;
     end else begin
       valid_26 <= valid_25;
+      beat1_26 <= beat1_25;
+      beat2_26 <= beat2_25;
       angle0_26 <= angle0_25[23:4];
-      level1_26 <= {beat1_25, 4'b0} - {4'b0, beat2_25} + HALF_TURN;
-      level2_26 <= {beat2_25, 4'b0} - {4'b0, beat3_25} + HALF_TURN;
       level3_26 <= {beat3_25, 4'b0} - {4'b0, angle0_25} + HALF_TURN;
       velocity_26 <= velocity_25;
       unsettled_26 <= unsettled_25;
@@ -118,18 +139,17 @@ module nonius (
     end
   end
 
-  // edge 27: rounding check and assembly
-  function automatic logic out_of_tolerance(input logic [23:0] level, input logic [22:0] tolerance);
-    logic signed [23:0] residual;
-    logic [23:0] magnitude;
-    residual = {~level[23], level[22:0]};
-    magnitude = residual[23] ? 24'(-residual) : 24'(residual);
-    return magnitude > {1'b0, tolerance};
-  endfunction
+  // edge 27: level 2, beat 2 against beat 3 as track 0 refines it
+  logic [23:0] refined3_26;
+
+  assign refined3_26 = {level3_26[27:24], angle0_26[23:4]};
 
   logic             valid_27;
-  logic [31:0]      position_27;
-  logic             inconsistent_27;
+  logic [23:0]      beat1_27;
+  logic [3:0]       digit3_27;
+  logic [23:4]      angle0_27;
+  logic [27:0]      level2_27;
+  logic             error3_27;
   logic [23:0]      velocity_27;
   logic             unsettled_27;
   logic             fault_27;
@@ -138,24 +158,35 @@ module nonius (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_27 <= 1'b0;
-      position_27 <= '0;
-      inconsistent_27 <= 1'b0;
+      beat1_27 <= '0;
+      digit3_27 <= '0;
+      angle0_27 <= '0;
+      level2_27 <= '0;
+      error3_27 <= 1'b0;
       velocity_27 <= '0;
       unsettled_27 <= 1'b0;
       fault_27 <= 1'b0;
       residual_27 <= '0;
     end else begin
       valid_27 <= valid_26;
-      position_27 <= {level1_26[27:24], level2_26[27:24], level3_26[27:24], angle0_26[23:4]};
-      inconsistent_27 <= out_of_tolerance(level1_26[23:0], nonius_tol)
-                       | out_of_tolerance(level2_26[23:0], nonius_tol)
-                       | out_of_tolerance(level3_26[23:0], nonius_tol);
+      beat1_27 <= beat1_26;
+      digit3_27 <= level3_26[27:24];
+      angle0_27 <= angle0_26;
+      level2_27 <= {beat2_26, 4'b0} - {4'b0, refined3_26} + HALF_TURN;
+      error3_27 <= out_of_tolerance(level3_26[23:0], tol_upper, tol_lower);
       velocity_27 <= velocity_26;
       unsettled_27 <= unsettled_26;
       fault_27 <= fault_26;
       residual_27 <= residual_26;
     end
   end
+
+  // level 1, beat 1 against beat 2 as level 2 refines it
+  logic [23:0] refined2_27;
+  logic [27:0] level1_27;
+
+  assign refined2_27 = {level2_27[27:24], digit3_27, angle0_27[23:8]};
+  assign level1_27 = {beat1_27, 4'b0} - {4'b0, refined2_27} + HALF_TURN;
 
   // edge 28: nonius result
   logic [31:0] position_28;
@@ -171,10 +202,13 @@ module nonius (
       status_28 <= '0;
     end else begin
       result_valid <= valid_27;
-      position_28 <= position_27;
+      position_28 <= {level1_27[27:24], level2_27[27:24], digit3_27, angle0_27[23:4]};
       result_residual <= residual_27;
       velocity_28 <= velocity_27;
-      status_28 <= {cor_enable, fault_27, unsettled_27, inconsistent_27};
+      status_28[0] <= error3_27
+                    | out_of_tolerance(level2_27[23:0], tol_upper, tol_lower)
+                    | out_of_tolerance(level1_27[23:0], tol_upper, tol_lower);
+      status_28[3:1] <= {cor_enable, fault_27, unsettled_27};
     end
   end
 

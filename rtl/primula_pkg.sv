@@ -22,9 +22,9 @@ package primula_pkg;
 
   // tile register reset values
   localparam logic [15:0] RESET_GAIN = 16'h4000;
-  localparam logic [3:0] RESET_KA = 4'd3;
-  localparam logic [4:0] RESET_KV = 5'd8;
-  localparam logic [7:0] RESET_MU = 8'h10;
+  localparam logic [3:0] RESET_KA = 4'd4;
+  localparam logic [4:0] RESET_KV = 5'd10;
+  localparam logic [7:0] RESET_MU = 8'd2;
   localparam logic [15:0] RESET_SETTLE_TOL = 16'h4000;
   localparam logic [15:0] RESET_MAG_MIN = 16'h0800;
 
