@@ -19,7 +19,7 @@ if {![llength $blocks]} {
     # tile: Metal1 rails, sparse Metal4 straps, Metal5 straps as the supply pins
     define_pdn_grid -name tile -voltage_domains CORE -pins $grid_pins
     add_pdn_stripe -grid tile -layer Metal1 -width $rail_width -followpins
-    add_pdn_stripe -grid tile -layer Metal4 -width $strap4_width -pitch $strap4_pitch -offset [expr {$strap4_pitch / 2.0}]
+    add_pdn_stripe -grid tile -layer Metal4 -width $strap4_width -pitch $strap4_pitch -offset [expr {$strap4_pitch / 4.0}]
     add_pdn_stripe -grid tile -layer Metal5 -width $strap5_width -pitch $strap5_pitch -offset [expr {$strap5_pitch / 2.0}]
     add_pdn_connect -grid tile -layers {Metal1 Metal4}
     add_pdn_connect -grid tile -layers {Metal4 Metal5}

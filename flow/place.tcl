@@ -45,12 +45,30 @@ foreach inst [$block getInsts] {
     incr cells
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
+# static drop at the default activity, fed at the supply pins
+set supply 1.08
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -corner slow -fed_at_ports -voltage_file $reports/place_ir_$net.csv
+    set worst 0.0
+    set file [open $reports/place_ir_$net.csv]
+    gets $file
+    while {[gets $file line] >= 0} {
+        set volts [lindex [split $line ,] end]
+        set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
+        if {$drop > $worst} { set worst $drop }
+    }
+    close $file
+    set ir_drop($net) [expr {100.0 * $worst / $supply}]
+}
+
 set metrics [open $build/3_place.metrics w]
 puts $metrics [format "setup_wns_ns %.3f" [expr {$setup_wns * 1e9}]]
 puts $metrics [format "setup_tns_ns %.3f" [expr {$setup_tns * 1e9}]]
 puts $metrics [format "hold_wns_ns %.3f" [expr {$hold_wns * 1e9}]]
 puts $metrics [format "cells %d" $cells]
 puts $metrics [format "cell_area_um2 %.0f" $area]
+puts $metrics [format "ir_drop_vdd_pct %.2f" $ir_drop(VDD)]
+puts $metrics [format "ir_drop_vss_pct %.2f" $ir_drop(VSS)]
 close $metrics
 puts [format "place: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, %d cells, %.0f um2" \
     [expr {$setup_wns * 1e9}] [expr {$setup_tns * 1e9}] [expr {$hold_wns * 1e9}] $cells $area]

@@ -18,10 +18,10 @@ set slice_stages 19
 # power grid
 set grid_pins Metal5
 set rail_width 0.44
-set strap4_width 1.8
-set strap4_pitch 60.0
+set strap4_width 2.4
+set strap4_pitch 40.0
 set strap5_width 3.2
-set strap5_pitch 60.48
+set strap5_pitch 40.32
 
 # placement
 set place_density 0.68
