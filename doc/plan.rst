@@ -29,14 +29,16 @@ Parameters
 ============ ======= ====================================================
 name         value   meaning
 ============ ======= ====================================================
-``H``        4       highest harmonic order subtracted (1 to 5 accepted)
+``H``        2       highest harmonic order subtracted (1 to 5 accepted)
 tracks       4       periods per revolution 4096, 4095, 4080 and 3840
 core clock   6.45 ns ``clk_core``, 155 MHz
 reg clock    40 ns   ``clk_reg``, 25 MHz, asynchronous to ``clk_core``
 ============ ======= ====================================================
 
 H is a parameter of the package ``primula_pkg`` and is read back in the
-``PARAM`` registers. The harmonic path holds ``N = 4(H-1)`` coefficients. At
+``PARAM`` registers. It is set from the first synthesis of each level, nearest
+to 130,000 cells in all, with the tile's routed cell area under about
+0.52 mm2 (section Sizing). The harmonic path holds ``N = 4(H-1)`` coefficients. At
 H = 1 the harmonic path, the LMS unit and their registers are absent and the
 harmonic estimate is 0.
 
@@ -430,6 +432,27 @@ register                        address 1, SRAM 1, capture 1,
 =============================== ========================================== ======= =====
 
 A stage added anywhere on the table loop must be paid for elsewhere on it.
+
+Sizing
+------
+
+The first synthesis of the tile was counted at every H from 1 to 4, with the
+top's own logic at 17,679 cells (the SRAMs and the tile boxes included).
+
+===== ============ ============== =============== =================
+H     tile cells   tile area um2  total cells     tile at 62% mm2
+===== ============ ============== =============== =================
+1     17,183       243,515        86,411          0.39
+2     27,054       356,696        125,895         0.58
+3     32,464       424,133        147,535         0.68
+4     38,002       491,721        169,687         0.79
+===== ============ ============== =============== =================
+
+H = 2 lies nearest to 130,000 cells. Placement adds about 20% to the
+synthesized area (scan flops, repair buffers), and the clock tree and hold
+repair add more, so H = 3 would bring the tile's routed cell area to about
+0.55 mm2, over its ceiling of 0.52 mm2, while H = 2 stays near 0.45 mm2. The
+counts are from the run recorded in ``runs/sizing.rst``.
 
 Reset
 -----

@@ -5,7 +5,7 @@ import os
 import random
 import sys
 
-H = 4
+H = 2
 N = 4 * (H - 1)
 TRACKS = 4
 PERIODS = (4096, 4095, 4080, 3840)

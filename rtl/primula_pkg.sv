@@ -1,6 +1,6 @@
 package primula_pkg;
 
-  localparam int H = 4;
+  localparam int H = 2;
   localparam int N = 4 * (H - 1);
 
   // tile register addresses
