@@ -154,7 +154,8 @@ if {[llength $blocks]} {
         set x [expr {$x - $sram_gap}]
     }
 
-    cut_rows -halo_width_x 1.0 -halo_width_y 0.5
+    # row pieces narrower than a channel's rows get no strap, so they go
+    cut_rows -halo_width_x 1.0 -halo_width_y 0.5 -row_min_width 12.0
 
     # the rows beside and under the tiles are for port buffers, hold delays and repeaters: soft blockages
     # keep the placer's logic in the band, and repair may still put buffers there

@@ -55,6 +55,9 @@ if {![llength $blocks]} {
     add_pdn_stripe -grid top -layer Metal1 -width $rail_width -followpins
     add_pdn_stripe -grid top -layer Metal4 -width 2.0 -spacing 4.0 -pitch [microns $tile_pitch] \
         -offset [expr {$first_channel - 4.0}] -number_of_straps 5
+    # a Metal5 strap of one net covers a rail of the other and blocks its stack up to TopMetal1,
+    # so the rails of the band also reach Metal5 through Metal4 straps under the TopMetal1 straps
+    add_pdn_stripe -grid top -layer Metal4 -width 2.0 -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 2.0}]
     set band_offset [expr {[microns [expr {$band_bottom - [$core yMin]}]] + 10.0}]
     set band_straps [expr {int(([microns [expr {[$core yMax] - $band_bottom}]] - 20.0) / $strap5_pitch) + 1}]
     add_pdn_stripe -grid top -layer Metal5 -width $strap5_width -pitch $strap5_pitch -offset $band_offset \
