@@ -1,0 +1,21 @@
+Runs
+====
+
+``runs.csv`` has a row for each stage of each run: setup WNS and TNS at the
+slow corner, hold WNS over both corners (all with ideal clocks at
+placement), global-route overflow and router DRC count (``n/a`` until those
+stages run), cell area without fill, the cell count and the commit. A commit
+with ``+`` had uncommitted flow or RTL changes in the work tree. The stand-in
+rows come from the flow's own test RTL, with the tile's and top's ports.
+
+======================================= ======================================
+record                                  runs
+======================================= ======================================
+``r01_slice_columns.rst``               R01 to R03, slice columns
+``r04_top_band.rst``                    R04, R06, R07, top logic in the band
+``r08_flow_test_modes.rst``             R08, R09, test controls in the flow
+``r10_first_synthesis.rst``             R05, R10, R11, first synthesis, outline
+``r13_grids.rst``                       R12 to R15, static drop of the grids
+``check_floorplan_bad_input.rst``       the floorplan check on bad layouts
+``worst_paths.rst``                     worst paths at placement, for the RTL
+======================================= ======================================

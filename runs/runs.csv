@@ -1,0 +1,22 @@
+run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
+R01,2026-12-20,track_tile stand-in,place failed (DPL-0033 rows),,,,n/a,n/a,,,d1a1e7a+
+R02,2026-12-20,track_tile stand-in,place failed (DPL-0033 overlap),,,,n/a,n/a,,,d1a1e7a+
+R03,2026-12-20,track_tile stand-in,place,0.200,0.000,0.107,n/a,n/a,468975,37831,d1a1e7a+
+R04,2026-12-20,primula_enc stand-in,place,-0.740,-37.788,-0.612,n/a,n/a,317531,18898,d1a1e7a+
+R05,2026-12-20,track_tile,synth,,,,n/a,n/a,489049,37625,158f0d8+
+R05,2026-12-20,track_tile,place,0.383,0.000,0.106,n/a,n/a,583658,43935,158f0d8+
+R06,2026-12-20,primula_enc,synth,,,,n/a,n/a,900601,17153,158f0d8+
+R06,2026-12-20,primula_enc,place,-1.260,-21.674,-0.610,n/a,n/a,417036,22358,158f0d8+
+R07,2026-12-20,primula_enc,place,-1.354,-7.033,-0.693,n/a,n/a,413128,22081,158f0d8+
+R08,2026-12-20,primula_enc,place,-0.267,-0.359,-0.681,n/a,n/a,412063,21967,158f0d8+
+R09,2026-12-20,primula_enc,place,-0.298,-0.298,-0.675,n/a,n/a,410386,21808,158f0d8+
+R10,2026-12-20,track_tile,synth,,,,n/a,n/a,491725,38038,5f99ab0
+R10,2026-12-20,track_tile,place,0.383,0.000,0.112,n/a,n/a,598255,45041,5f99ab0+
+R11,2026-12-20,primula_enc,synth,,,,n/a,n/a,910262,17679,5f99ab0+
+R11,2026-12-20,primula_enc,place,0.010,0.000,-0.614,n/a,n/a,425168,22677,5f99ab0+
+R12,2026-12-20,track_tile,place,0.299,0.000,0.114,n/a,n/a,588236,44346,2ffa01d
+R12,2026-12-20,primula_enc,place,0.326,0.000,-0.677,n/a,n/a,420355,22194,2ffa01d
+R13,2026-12-20,track_tile,place,0.164,0.000,0.115,n/a,n/a,589587,43927,2ffa01d+
+R14,2026-12-20,track_tile,place,0.395,0.000,0.138,n/a,n/a,596372,45147,b1708b6
+R14,2026-12-20,primula_enc,place,-0.166,-0.166,-0.651,n/a,n/a,428676,22489,b1708b6
+R15,2026-12-20,primula_enc,place,0.157,0.000,-0.647,n/a,n/a,428412,22490,b1708b6+
