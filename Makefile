@@ -3,19 +3,12 @@ include tools/tools.mk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export PLATFORM_DIR PDK_ROOT
 
-# SCRATCH=1 runs the flow on stand-in RTL under build/flow_scratch/rtl
-ifeq ($(SCRATCH),1)
-BUILD_ROOT := build/flow_scratch
-TILE_FILES := build/flow_scratch/rtl/track_tile.sv
-TOP_FILES := $(wildcard build/flow_scratch/rtl/*.sv)
-else
 BUILD_ROOT := build
 # file lists from the design files, else the package first and the rest of rtl/
 json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 RTL_FILES := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 TILE_FILES := $(if $(wildcard designs/track_tile.json),$(call json_files,designs/track_tile.json),$(RTL_FILES))
 TOP_FILES := $(if $(wildcard design.json),$(call json_files,design.json),$(RTL_FILES))
-endif
 
 TILE := $(BUILD_ROOT)/track_tile
 TOP := $(BUILD_ROOT)/primula_enc
