@@ -17,5 +17,5 @@ record                                  runs
 ``r10_first_synthesis.rst``             R05, R10, R11, first synthesis, outline
 ``r13_grids.rst``                       R12 to R15, static drop of the grids
 ``check_floorplan_bad_input.rst``       the floorplan check on bad layouts
-``worst_paths.rst``                     worst paths at placement, for the RTL
+``worst_paths.rst``                     R16, worst paths at placement (H = 2)
 ======================================= ======================================

@@ -35,3 +35,9 @@ R11 primula_enc 15%       59.1%      +0.010   22,677    425,168
 
 Whether 15% lands the routed designs within one point of 62% is open until
 the clock tree and routing stages run.
+
+After this count the RTL went to H = 2 (commit 09801a2). R16 synthesized the
+tile to 27,024 cells (356,736 um2) and the top to 17,786 cells, and placed the
+tile in 702.72 x 1054.62 um and the top in 2,990.08 x 1,601.14 um. The band is
+476.3 um high, since the top's cells with scan (391,825 um2) stand beside
+narrower tiles. Both levels placed at 59% again.

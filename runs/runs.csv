@@ -20,3 +20,7 @@ R13,2026-12-20,track_tile,place,0.164,0.000,0.115,n/a,n/a,589587,43927,2ffa01d+
 R14,2026-12-20,track_tile,place,0.395,0.000,0.138,n/a,n/a,596372,45147,b1708b6
 R14,2026-12-20,primula_enc,place,-0.166,-0.166,-0.651,n/a,n/a,428676,22489,b1708b6
 R15,2026-12-20,primula_enc,place,0.157,0.000,-0.647,n/a,n/a,428412,22490,b1708b6+
+R16,2026-12-20,track_tile,synth,,,,n/a,n/a,356736,27024,28c7d22
+R16,2026-12-20,track_tile,place,0.476,0.000,0.109,n/a,n/a,430408,31815,28c7d22
+R16,2026-12-20,primula_enc,synth,,,,n/a,n/a,914313,17786,28c7d22
+R16,2026-12-20,primula_enc,place,-0.041,-0.041,-0.644,n/a,n/a,424550,22116,28c7d22
