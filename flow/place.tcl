@@ -4,6 +4,36 @@ load_design 2_3_pdn
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers
 
+# the core reset synchronizer stands above the middle of the tiles, so that its output reaches every tile alike
+if {[info exists reset_anchor]} {
+    set tile_boxes {}
+    set sram_bottom ""
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master eq "track_tile"} { lappend tile_boxes [list [[$inst getBBox] xMin] [$inst getBBox]] }
+        if {$master in $sram_masters} {
+            set bottom [[$inst getBBox] yMin]
+            if {$sram_bottom eq "" || $bottom < $sram_bottom} { set sram_bottom $bottom }
+        }
+    }
+    set tile_boxes [lmap entry [lsort -integer -index 0 $tile_boxes] { lindex $entry 1 }]
+    set middle [expr {([[lindex $tile_boxes 1] xMax] + [[lindex $tile_boxes 2] xMin]) / 2}]
+    set tile_top [[lindex $tile_boxes 0] yMax]
+    set site [[lindex [$block getRows] 0] getSite]
+    set row_y [expr {[[$block getCoreArea] yMin] + (($tile_top + $sram_bottom) / 2 - [[$block getCoreArea] yMin]) / [$site getHeight] * [$site getHeight]}]
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $row_y} { set orient [$row getOrient] }
+    }
+    set x [expr {$middle / [$site getWidth] * [$site getWidth]}]
+    foreach inst [$block getInsts] {
+        if {![string match "$reset_anchor.*" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+        $inst setOrient $orient
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+}
+
 # first global placement, for the scan order
 global_placement -density $place_density -skip_io
 source flow/scan_stitch.tcl

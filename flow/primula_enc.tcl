@@ -35,4 +35,5 @@ set ring_gap 2.0
 
 # placement
 set place_density 0.66
+set reset_anchor u_reset_core
 set scan_chains {8 clk_core 9 clk_core 10 clk_reg}
