@@ -18,5 +18,5 @@ record                                  runs
 ``r13_grids.rst``                       R12 to R15, static drop of the grids
 ``check_floorplan_bad_input.rst``       the floorplan check on bad layouts
 ``r17_reset_anchor.rst``                R17, core reset synchronizer placement
-``worst_paths.rst``                     R16, worst paths at placement (H = 2)
+``worst_paths.rst``                     R16, R17, worst paths at placement
 ======================================= ======================================

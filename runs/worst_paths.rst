@@ -1,8 +1,8 @@
 Worst paths at placement
 ========================
 
-The figures are from R16, the placed layouts of commit 28c7d22 (H = 2), at
-the slow corner with ideal clocks, 5% derates and 0.2 ns of setup
+The figures are from R16 and R17, the placed layouts of commit 28c7d22
+(H = 2), at the slow corner with ideal clocks, 5% derates and 0.2 ns of setup
 uncertainty. Depth counts the cells on the path, buffers included.
 
 Top
@@ -11,19 +11,22 @@ Top
 ======= ===== =================================================== ================================================
 slack   depth start                                               end
 ======= ===== =================================================== ================================================
--0.04   20    ``u_reset_core.second_stage``                       ``u_tile3/rst_core_n``
-+0.04   20    ``u_reset_core.second_stage``                       ``u_tile2/rst_core_n``
-+0.19   4     ``u_table.u_lane1.u_learn_ram.u_macro`` (B_DOUT)    ``u_table.u_lane1.learn_capture[31]``
-+0.20   4     ``u_table.u_lane1.u_cor_ram.u_macro`` (A_DOUT)      ``u_table.u_lane1.cor_capture[27]``
+-0.04   20    ``u_reset_core.second_stage``                       ``u_tile3/rst_core_n`` (R16)
++0.22   13    ``u_reset_core.second_stage``                       ``u_tile0/rst_core_n`` (R17)
++0.26   27    ``u_table.u_lane0.fraction_31[11]``                 ``u_table.u_lane0.product_high_32[23]`` (R17)
++0.27   3     ``u_table.u_lane1.u_learn_ram.u_macro`` (B_DOUT)    ``u_table.u_lane1.learn_capture[11]`` (R17)
++0.29   4     ``u_table.u_lane0.u_cor_ram.u_macro`` (A_DOUT)      ``u_table.u_lane0.cor_capture[19]`` (R17)
 ======= ===== =================================================== ================================================
 
-The core reset leaves ``u_reset_core`` near the west edge, passes the
-``scan_mode`` multiplexer and 18 buffers over about 2.3 mm, and reaches tile
+In R16 the core reset left ``u_reset_core`` near the west edge, passed the
+``scan_mode`` multiplexer and 18 buffers over about 2.3 mm, and reached tile
 3 after 2.60 ns, against the 2.0 ns that the tile's budget leaves the top. The
-tile needs 3.69 ns behind its pin for its own reset tree. One reset register
-for each tile, placed at the tile's north edge and fed from the
-synchronizer's second stage, would split the path in two. Its release would
-come one cycle later in every tile alike.
+tile needs 3.69 ns behind its pin for its own reset tree. With the
+synchronizer fixed above the middle of the tiles (R17, r17_reset_anchor.rst)
+the path meets with 0.22 ns. One reset register for each tile, placed at the
+tile's north edge and fed from the synchronizer's second stage, would split
+the path in two and keep it off the top's clock after the tree. Its release
+would come one cycle later in every tile alike.
 
 The SRAM read paths end in the capture registers after two to four cells,
 so their time goes to the macro's clock to output. The SRAM inputs have 3.6 ns
