@@ -262,8 +262,9 @@ if {![llength $blocks]} {
     set x [expr {round(([lindex $tile_centres 1] + [lindex $tile_centres 2]) / 2.0 / 0.48) * 0.48}]
     place_pin -pin_name adc_valid -layer $pin_layer_vertical -location [list $x 0]
 
-    # west edge: clocks and resets at the logic strip above the tiles, the register port beside
-    # the north row, position outputs beside the lower row, scan beside the tiles
+    # west edge: clocks, resets and position outputs at the logic strip above the tiles, the register
+    # port beside the north row, scan beside the tiles; the lower SRAM row's west end leaves no room
+    # for wires to pins beside it
     set strip_y [expr {($tile_top + $lower_y) / 2.0}]
     set step 4.2
     set y [expr {round($strip_y / 0.42) * 0.42}]
@@ -286,7 +287,7 @@ if {![llength $blocks]} {
         if {[regexp {^scan_} $name]} { lappend scan $name }
     }
     set_io_pin_constraint -pin_names $register_port -region left:[format %.2f [expr {$lower_y + $learning_height}]]-[format %.2f $core_top]
-    set_io_pin_constraint -pin_names $position -region left:[format %.2f [expr {$strip_y + 10}]]-[format %.2f [expr {$lower_y + $learning_height}]]
+    set_io_pin_constraint -pin_names $position -region left:[format %.2f [expr {$tile_top + 2}]]-[format %.2f [expr {$lower_y - 2}]]
     set_io_pin_constraint -pin_names $scan -region left:[format %.2f [expr {$tile_y + $tile_height / 2.0}]]-[format %.2f [expr {$strip_y - 10}]]
     place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.84
 }

@@ -16,7 +16,7 @@ set margin_east 40.0
 set channel 20.0
 set keepout 300.0
 set sram_halo 10.0
-set sram_gap 40.0
+set sram_gap 50.0
 set row_channel 40.0
 set margin_north 10.0
 set signal_layers Metal2-Metal5
