@@ -3,8 +3,8 @@ Runs
 
 ``runs.csv`` has a row for each stage of each run: setup WNS and TNS at the
 slow corner, hold WNS over both corners (all with ideal clocks at
-placement), global-route overflow and router DRC count (``n/a`` until those
-stages run), cell area without fill, the cell count and the commit. A commit
+placement), the summed overflow of a trial global route and the router's
+DRC count (``n/a`` where they did not run), cell area without fill, the cell count and the commit. A commit
 with ``+`` had uncommitted flow or RTL changes in the work tree. The stand-in
 rows come from the flow's own test RTL, with the tile's and top's ports.
 
@@ -18,5 +18,6 @@ record                                  runs
 ``r13_grids.rst``                       R12 to R15, static drop of the grids
 ``check_floorplan_bad_input.rst``       the floorplan check on bad layouts
 ``r17_reset_anchor.rst``                R17, core reset synchronizer placement
+``r18_top_congestion.rst``              R17, R18, congestion of the placed top
 ``worst_paths.rst``                     R16, R17, worst paths at placement
 ======================================= ======================================

@@ -24,4 +24,5 @@ R16,2026-12-20,track_tile,synth,,,,n/a,n/a,356736,27024,28c7d22
 R16,2026-12-20,track_tile,place,0.476,0.000,0.109,n/a,n/a,430408,31815,28c7d22
 R16,2026-12-20,primula_enc,synth,,,,n/a,n/a,914313,17786,28c7d22
 R16,2026-12-20,primula_enc,place,-0.041,-0.041,-0.644,n/a,n/a,424550,22116,28c7d22
-R17,2026-12-20,primula_enc,place,0.216,0.000,-0.679,n/a,n/a,423604,22059,a182f8e+
+R17,2026-12-20,primula_enc,place,0.216,0.000,-0.679,453,n/a,423604,22059,a182f8e+
+R18,2026-12-20,primula_enc,place,0.307,0.000,-0.695,96,n/a,421690,21868,e55dcec+

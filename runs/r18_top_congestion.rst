@@ -1,0 +1,31 @@
+R17 and R18: global-route congestion of the placed top
+======================================================
+
+A trial global route of the placed designs (Metal2 to Metal4 in the tile,
+Metal2 to Metal5 at the top, the platform's layer adjustments) ran in 2 s on
+the tile with no congestion, and in 18 s on the top of R17 with 354
+congested cells and a summed overflow of 453, most of it vertical::
+
+    (0, 1300) 84
+    (1000, 1200) 61
+    (0, 1200) 47
+    (750, 1200) 33
+
+The cells lay in the 40 um west margin beside the learning table of track 0,
+at the west end of the lower SRAM row, and in the 40 um gaps between the
+lower row's SRAMs. The position outputs had their pins beside that SRAM, so
+all 61 of their wires ran up or down the margin. They now have their pins at
+the logic strip, beside the clock and reset pins, and the SRAMs stand 50 um
+apart (R18).
+
+=== ========================================== ========== ======== ========
+run change                                     congested  overflow setup ns
+=== ========================================== ========== ======== ========
+R17 ``pos_*`` beside the lower row, 40 um gaps 354        453      +0.216
+R18 ``pos_*`` at the strip, 50 um gaps         80         96       +0.307
+=== ========================================== ========== ======== ========
+
+The rest lies in the same margin and at the west end of the first gap. Its
+nets belong to lane 1's learning logic, which the placer puts in the free
+north-west corner beside the register port. The trial route is not part of
+the flow yet, so the overflow column of runs.csv is filled only where it ran.
