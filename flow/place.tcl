@@ -104,3 +104,22 @@ puts [format "place: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, %d cells,
     [expr {$setup_wns * 1e9}] [expr {$setup_tns * 1e9}] [expr {$hold_wns * 1e9}] $cells $area]
 
 save_stage 3_place
+
+# trial global route for congestion alone; the checkpoint above stays unrouted
+set_global_routing_layer_adjustment $signal_layers 0.05
+global_route -congestion_report_file $reports/place_congestion.rpt -allow_congestion
+set overflow 0
+set congested 0
+if {[file exists $reports/place_congestion.rpt]} {
+    set file [open $reports/place_congestion.rpt]
+    foreach {match amount} [regexp -all -inline {congestion:([0-9]+)} [read $file]] {
+        incr overflow $amount
+        incr congested
+    }
+    close $file
+}
+set metrics [open $build/3_place.metrics a]
+puts $metrics "route_overflow $overflow"
+puts $metrics "route_congested_cells $congested"
+close $metrics
+puts "place: trial global route, $congested congested cells, overflow $overflow"

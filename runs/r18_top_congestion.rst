@@ -27,5 +27,8 @@ R18 ``pos_*`` at the strip, 50 um gaps         80         96       +0.307
 
 The rest lies in the same margin and at the west end of the first gap. Its
 nets belong to lane 1's learning logic, which the placer puts in the free
-north-west corner beside the register port. The trial route is not part of
-the flow yet, so the overflow column of runs.csv is filled only where it ran.
+north-west corner beside the register port. The placement stage now ends with the same trial route and writes
+``route_overflow`` and ``route_congested_cells`` into ``3_place.metrics``. It
+counts every entry of the congestion report, and gives 71 cells and an
+overflow of 87 for the layout of R18, where the count above, which paired
+each entry with its box, gave 80 and 96.
