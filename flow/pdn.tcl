@@ -19,7 +19,12 @@ if {![llength $blocks]} {
     # tile: Metal1 rails, sparse Metal4 straps, Metal5 straps as the supply pins
     define_pdn_grid -name tile -voltage_domains CORE -pins $grid_pins
     add_pdn_stripe -grid tile -layer Metal1 -width $rail_width -followpins
-    add_pdn_stripe -grid tile -layer Metal4 -width $strap4_width -pitch $strap4_pitch -offset [expr {$strap4_pitch / 4.0}]
+    # Metal4 straps in VDD and VSS pairs, spread so that both nets end within a few microns of the
+    # core's edges: a rail end beyond the last strap of its net was the worst spot of the static drop
+    set pair [expr {2 * $strap4_width + 2.0}]
+    set pairs [expr {int(([microns [$core dx]] - $pair) / $strap4_pitch) + 1}]
+    set first [expr {([microns [$core dx]] - ($pairs - 1) * $strap4_pitch - $pair) / 2.0}]
+    add_pdn_stripe -grid tile -layer Metal4 -width $strap4_width -spacing 2.0 -pitch $strap4_pitch -offset $first
     add_pdn_stripe -grid tile -layer Metal5 -width $strap5_width -pitch $strap5_pitch -offset [expr {$strap5_pitch / 2.0}]
     add_pdn_connect -grid tile -layers {Metal1 Metal4}
     add_pdn_connect -grid tile -layers {Metal4 Metal5}
