@@ -15,7 +15,7 @@ record                                  runs
 ``r04_top_band.rst``                    R04, R06, R07, top logic in the band
 ``r08_flow_test_modes.rst``             R08, R09, test controls in the flow
 ``r10_first_synthesis.rst``             R05, R10, R11, first synthesis, outline
-``r13_grids.rst``                       R12 to R15, static drop of the grids
+``r13_grids.rst``                       R12 to R16, R19, static drop of the grids
 ``check_floorplan_bad_input.rst``       the floorplan check on bad layouts
 ``r17_reset_anchor.rst``                R17, core reset synchronizer placement
 ``r18_top_congestion.rst``              R17, R18, congestion of the placed top

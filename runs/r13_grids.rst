@@ -1,4 +1,4 @@
-R12 to R15: static drop of the grids at placement
+R12 to R19: static drop of the grids at placement
 =================================================
 
 The placement stage now reports the static drop of each supply net at the
@@ -31,11 +31,22 @@ R13 1.8 um, 40 um               60.48 um  2.56%     2.24%
 R13 2.4 um, 40 um               40.32 um  2.18%     1.98%
 R13 1.8 um, 40 um, Metal5 6 um  40.32 um  2.61%     2.16%
 R14 2.4 um, 40 um               40.32 um  2.15%     1.98%
+R16 2.4 um, 40 um (H = 2)       40.32 um  2.21%     1.38%
+R19 2.4 um, 40 um, in pairs     40.32 um  1.24%     1.96%
 === =========================== ========= ========= =========
 
-The tile's target is 1%. Two thirds of the margin to it lies in the power
-estimate; the rest will need denser Metal4 straps or more cuts from Metal1 if
-the workload's power confirms it.
+With the default starting net (ground), the first strap of each pitch was
+VSS, so every VDD rail ran 30 um beyond its last strap at the west edge. In
+R19 the Metal4 straps stand in VDD and VSS pairs 2 um apart, and the pairs are
+centred on the core so that both nets end within 5 um of its edges. The worst
+spots then moved to the south end of the tile, around (110, 55) um, where the
+ADC input registers and the first conditioning stages stand close together,
+half way between two pairs.
+
+The tile's target is 1%. The power at the default activity (366 mW at H = 4)
+is an upper bound, and the rest of the margin would take denser Metal4 straps
+over the south end, since more Metal4 everywhere costs routing tracks in
+proportion.
 
 Top
 ---

@@ -26,3 +26,4 @@ R16,2026-12-20,primula_enc,synth,,,,n/a,n/a,914313,17786,28c7d22
 R16,2026-12-20,primula_enc,place,-0.041,-0.041,-0.644,n/a,n/a,424550,22116,28c7d22
 R17,2026-12-20,primula_enc,place,0.216,0.000,-0.679,453,n/a,423604,22059,a182f8e+
 R18,2026-12-20,primula_enc,place,0.307,0.000,-0.695,96,n/a,421690,21868,e55dcec+
+R19,2026-12-20,track_tile,place,0.401,0.000,0.108,0,n/a,430318,31754,31a1513+
