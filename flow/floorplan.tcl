@@ -3,7 +3,6 @@ source flow/slices.tcl
 load_design synth
 set block [ord::get_db_block]
 set db [ord::get_db]
-set site [$db findMaster sg13g2_inv_1]
 set site_width [microns [[[lindex [$db getLibs] 0] findSite CoreSite] getWidth]]
 set row_height [microns [[[lindex [$db getLibs] 0] findSite CoreSite] getHeight]]
 
@@ -28,10 +27,12 @@ puts [format "floorplan: cell area %.0f um2 with scan, %.0f um2 expected placed,
 
 # outline
 if {![llength $blocks]} {
-    # tile: die of 1:1.5 whose core, less a margin on each side, holds the cells at the set utilization
+    # tile: a die of width w and height a w whose core, a margin m inside it, holds the cells at the
+    # set utilization: (w - 2m) (a w - 2m) = core area
     set core_target [expr {$placed_area / $utilization}]
     set m $core_margin
-    set die_width [expr {(5.0 * $m + sqrt(25.0 * $m * $m - 6.0 * (4.0 * $m * $m - $core_target))) / 3.0}]
+    set a $aspect
+    set die_width [expr {(2.0 * $m * (1.0 + $a) + sqrt(4.0 * $m * $m * (1.0 + $a) ** 2 - 4.0 * $a * (4.0 * $m * $m - $core_target))) / (2.0 * $a)}]
     set die_width [expr {ceil($die_width / 0.96) * 0.96}]
     set die_height [expr {ceil($die_width * $aspect / $row_height) * $row_height}]
     set core_box [list [expr {ceil($m / $site_width) * $site_width}] $m \
