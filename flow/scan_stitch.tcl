@@ -1,6 +1,3 @@
-# scan chains by location, after the first global placement; chains never leave their clock
-# domain and never end on a synchronizer's first stage
-
 proc clock_source {term} {
     for {set step 0} {$step < 32} {incr step} {
         set net [$term getNet]

@@ -1,6 +1,3 @@
-# slice registers of the conditioning, harmonic-subtraction and cordic words:
-# one column per bit (x[b] then y[b] from the west, z east of them), one row band per stage from the south
-
 proc slice_registers {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -14,7 +11,7 @@ proc slice_registers {} {
     return $found
 }
 
-# {word bit} -> column centre in microns, and the stage -> row y in microns
+# column centres by word and bit (x[b], y[b], then z from the west), row centres by stage from the south
 proc slice_grid {registers} {
     global slice_share slice_stages scan_twins
     set block [ord::get_db_block]
@@ -52,7 +49,7 @@ proc slice_grid {registers} {
     return $grid
 }
 
-# places every slice register in its column and stage row and fixes it there
+# each slice register in its column and stage row, fixed
 proc place_slice_registers {} {
     set block [ord::get_db_block]
     set registers [slice_registers]
