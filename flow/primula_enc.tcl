@@ -34,6 +34,6 @@ set ring_width 5.0
 set ring_gap 2.0
 
 # placement
-set place_density 0.66
+set place_density 0.58
 set reset_anchor u_reset_core
 set scan_chains {8 clk_core 9 clk_core 10 clk_reg}
