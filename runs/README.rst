@@ -18,6 +18,6 @@ record                                  runs
 ``r13_grids.rst``                       R12 to R16, R19, static drop of the grids
 ``check_floorplan_bad_input.rst``       the floorplan check on bad layouts
 ``r17_reset_anchor.rst``                R17, core reset synchronizer placement
-``r18_top_congestion.rst``              R17, R18, congestion of the placed top
+``r18_top_congestion.rst``              R17, R18, R20, R21, congestion of the top
 ``worst_paths.rst``                     R16, R17, worst paths at placement
 ======================================= ======================================

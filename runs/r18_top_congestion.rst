@@ -1,5 +1,5 @@
-R17 and R18: global-route congestion of the placed top
-======================================================
+R17, R18, R20 and R21: global-route congestion of the placed top
+================================================================
 
 A trial global route of the placed designs (Metal2 to Metal4 in the tile,
 Metal2 to Metal5 at the top, the platform's layer adjustments) ran in 2 s on
@@ -32,3 +32,18 @@ north-west corner beside the register port. The placement stage now ends with th
 counts every entry of the congestion report, and gives 71 cells and an
 overflow of 87 for the layout of R18, where the count above, which paired
 each entry with its box, gave 80 and 96.
+
+On commit 0b07d5b (R20) the same trial route gave 225 cells and an overflow
+of 273, in the same places, with the tile's new grid and the RTL of the
+day. The top's target density for global placement went from 0.66 to 0.58
+(R21), which spreads the strip's logic into the channel between the SRAM
+rows and the north-west corner. A density of 0.52 gave the same layout as
+0.58, since the placer raises a target below what the cells need. The
+placer's routability mode changed nothing here.
+
+=== ================ ========== ======== ========
+run density          congested  overflow setup ns
+=== ================ ========== ======== ========
+R20 0.66             225        273      +0.311
+R21 0.58             82         101      +0.287
+=== ================ ========== ======== ========

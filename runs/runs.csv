@@ -27,3 +27,6 @@ R16,2026-12-20,primula_enc,place,-0.041,-0.041,-0.644,n/a,n/a,424550,22116,28c7d
 R17,2026-12-20,primula_enc,place,0.216,0.000,-0.679,453,n/a,423604,22059,a182f8e+
 R18,2026-12-20,primula_enc,place,0.307,0.000,-0.695,96,n/a,421690,21868,e55dcec+
 R19,2026-12-20,track_tile,place,0.401,0.000,0.108,0,n/a,430318,31754,31a1513+
+R20,2026-12-20,track_tile,place,0.401,0.000,0.108,0,n/a,430318,31754,0b07d5b
+R20,2026-12-20,primula_enc,place,0.311,0.000,-0.689,273,n/a,424007,22101,0b07d5b
+R21,2026-12-20,primula_enc,place,0.287,0.000,-0.656,101,n/a,424432,22157,0b07d5b+
