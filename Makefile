@@ -26,7 +26,7 @@ endef
 .DELETE_ON_ERROR:
 
 .PHONY: tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place \
-        check-tile check-top early-tile early-top flow-ci clean-tile clean-top
+        check-tile check-top early-tile early-top flow-ci pictures clean-tile clean-top
 
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/2_3_pdn.odb
@@ -73,6 +73,15 @@ $(TILE)/track_tile_fast.lib: $(TILE)/3_place.odb flow/views.tcl
 	$(call router,track_tile,views,VIEW_CORNER=fast TIMING_VIEW=1,_fast)
 $(TILE)/track_tile_typ.lib: $(TILE)/3_place.odb flow/views.tcl
 	$(call router,track_tile,views,VIEW_CORNER=typ TIMING_VIEW=1,_typ)
+
+# pictures of the placed layouts
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+pictures: $(TILE)/reports/place.png $(TOP)/reports/place.png
+$(BUILD_ROOT)/%/reports/place.png: $(BUILD_ROOT)/%/3_place.odb scripts/picture.tcl
+	LEFS="$(PICTURE_LEFS) $(TILE)/track_tile.lef" DEF=$(BUILD_ROOT)/$*/3_place.def IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -no_init scripts/picture.tcl > $(BUILD_ROOT)/$*/picture.log 2>&1
 
 # own checks of floorplan, scan and slices on the placed design
 check-tile: $(TILE)/3_place.odb

@@ -40,8 +40,7 @@ source flow/scan_stitch.tcl
 
 # slice registers in their columns, fixed before the rest is placed
 if {![llength $blocks]} {
-    set slice_insts [place_slice_registers]
-    set_dont_touch $slice_insts
+    foreach inst [place_slice_registers] { $inst setDoNotTouch 1 }
 }
 
 # placement of the rest

@@ -1,5 +1,5 @@
 # picture of a stage's DEF:
-#   LEFS="tech.lef cells.lef ..." DEF=build/track_tile/3_place.def IMAGE=build/track_tile/reports/place.png \
+#   make pictures, or LEFS="tech.lef cells.lef ..." DEF=build/track_tile/3_place.def IMAGE=place.png \
 #   QT_QPA_PLATFORM=offscreen openroad -no_init scripts/picture.tcl
 foreach lef $::env(LEFS) { read_lef $lef }
 read_def $::env(DEF)
