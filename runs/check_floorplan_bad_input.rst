@@ -12,6 +12,8 @@ tile_slice_moved.def          ``slice_y_12[5]`` moved 30 um east    slices FAIL
 top_macro_keepout.def         learning table 2 turned to FS,        macro_orientation,
                               ``req_q`` moved into the keep-out     keepout_cells FAIL
 missing.def                   no file                               could not run, FAIL
+top_sram_row.def              learning table 1 moved down to the    sram_rows FAIL
+                              lower row (real top of R21)
 ============================= ===================================== ==========
 
 The stand-in tile::
@@ -25,6 +27,11 @@ The stand-in top::
     FAIL macro_orientation: not R0: u_table.u_lane2.u_learn_ram.u_macro
     FAIL keepout_cells: 1 instances in the keep-out: req_q$_DFF_PP0_
     10 passed, 3 failed
+
+the real top with learning table 1 in the lower row::
+
+    FAIL sram_rows: the north row is not level; the north row is not above the lower row
+    14 passed, 1 failed
 
 and with no DEF::
 

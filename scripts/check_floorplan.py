@@ -316,6 +316,12 @@ def check(args):
                       f"{len(boxes)} tiles in a row, channels {', '.join(f'{g:.2f}' for g in gaps)} um "
                       f"(at most {CHANNEL_MAX:g})")
 
+        margins = {"south": boxes[0][1] - core[1], "west": boxes[0][0] - core[0], "east": core[2] - boxes[-1][2]}
+        wanted = {"south": 30.0, "west": 40.0, "east": 40.0}
+        off = [f"{side} {margins[side]:.2f}" for side in margins if abs(margins[side] - wanted[side]) > 3.78]
+        report.result("margins", not off, ", ".join(f"{side} {value:.2f} um" for side, value in margins.items())
+                      + " (30, 40 and 40 within a row)" if not off else f"margins off: {', '.join(off)}")
+
         placement = design["blockages"]["placement"]
         corner = [core[2] - KEEPOUT, core[3] - KEEPOUT, core[2], core[3]]
         found = [b for b in placement if all(abs(b[i] - corner[i]) < 0.5 for i in range(4))]
@@ -350,9 +356,37 @@ def check(args):
 
         srams = [n for n, c in blocks.items() if c["master"] != "track_tile"]
         east = [n for n in srams if box_of(blocks[n], macros)[2] > corner[0]]
-        report.result("sram_rows", len(srams) == 8 and not east,
+        report.result("sram_keepout", len(srams) == 8 and not east,
                       f"{len(srams)} SRAMs, all west of the keep-out" if not east
                       else f"east of the keep-out's west edge: {', '.join(east)}")
+
+        # lower row: learning table 0 at the west end and the correction tables; north row: learning 1 to 3
+        lane = {}
+        for name in srams:
+            match = re.search(r"u_lane(\d+)\.u_(cor|learn)_ram", name)
+            if match:
+                lane[(match.group(2), int(match.group(1)))] = box_of(blocks[name], macros)
+        faults = []
+        if len(lane) != 8:
+            faults.append(f"{len(lane)} SRAMs named by lane")
+        else:
+            lower = [lane[("learn", 0)]] + [lane[("cor", k)] for k in range(4)]
+            north = [lane[("learn", k)] for k in range(1, 4)]
+            if len({round(b[1], 3) for b in lower}) != 1:
+                faults.append("the lower row is not level")
+            if len({round(b[1], 3) for b in north}) != 1:
+                faults.append("the north row is not level")
+            if min(b[1] for b in north) < max(b[3] for b in lower):
+                faults.append("the north row is not above the lower row")
+            if lane[("learn", 0)][0] > min(b[0] for b in lower):
+                faults.append("learning table 0 is not at the west end")
+            xs = [lane[("cor", k)][0] for k in range(4)]
+            if xs != sorted(xs):
+                faults.append("correction tables out of track order")
+            if min(b[1] for b in lower) < band_bottom:
+                faults.append("the lower row reaches down among the tiles")
+        report.result("sram_rows", not faults, "learning table 0 and the correction tables 0 to 3 in the lower row, "
+                      "learning tables 1 to 3 in the north row" if not faults else "; ".join(faults))
 
     # scan chains, traced through the netlist
     nets = design["nets"]
