@@ -26,7 +26,7 @@ endef
 .DELETE_ON_ERROR:
 
 .PHONY: tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place \
-        check-tile check-top early-tile early-top flow-ci pictures clean-tile clean-top
+        check-tile check-top early-tile early-top flow-ci pictures record clean-tile clean-top
 
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/2_3_pdn.odb
@@ -96,6 +96,11 @@ early-top: $(TOP)/3_place.odb
 	$(SIGNOFF) run signoff/primula_enc.toml --early $(TOP)/3_place.def
 
 flow-ci: check-tile check-top early-tile early-top
+
+# a row for each level and stage in runs/runs.csv: make record RUN=R22
+record: $(TILE)/3_place.odb $(TOP)/3_place.odb
+	@test -n "$(RUN)" || (echo "name the run: make record RUN=..."; exit 1)
+	python3 scripts/record_run.py $(RUN)
 
 clean-tile:
 	rm -rf $(TILE)
