@@ -30,3 +30,7 @@ R19,2026-12-20,track_tile,place,0.401,0.000,0.108,0,n/a,430318,31754,31a1513+
 R20,2026-12-20,track_tile,place,0.401,0.000,0.108,0,n/a,430318,31754,0b07d5b
 R20,2026-12-20,primula_enc,place,0.311,0.000,-0.689,273,n/a,424007,22101,0b07d5b
 R21,2026-12-20,primula_enc,place,0.287,0.000,-0.656,101,n/a,424432,22157,0b07d5b+
+R22,2026-12-20,track_tile,synth,,,,n/a,n/a,356736,27024,a2769dd
+R22,2026-12-20,track_tile,place,0.401,0.000,0.108,0,n/a,430318,31754,a2769dd
+R22,2026-12-20,primula_enc,synth,,,,n/a,n/a,914313,17786,a2769dd
+R22,2026-12-20,primula_enc,place,0.287,0.000,-0.656,101,n/a,424432,22157,a2769dd
