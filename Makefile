@@ -26,7 +26,7 @@ endef
 .DELETE_ON_ERROR:
 
 .PHONY: tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place \
-        check-tile check-top early-tile early-top flow-ci pictures record clean-tile clean-top
+        check-tile check-top check-bad early-tile early-top flow-ci pictures record clean-tile clean-top
 
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/2_3_pdn.odb
@@ -95,7 +95,11 @@ early-tile: $(TILE)/3_place.odb
 early-top: $(TOP)/3_place.odb
 	$(SIGNOFF) run signoff/primula_enc.toml --early $(TOP)/3_place.def
 
-flow-ci: check-tile check-top early-tile early-top
+# the same check on copies broken on purpose must fail
+check-bad: $(TILE)/3_place.odb $(TOP)/3_place.odb
+	python3 scripts/break_layout.py $(TILE)/3_place.def $(TOP)/3_place.def $(TILE)/track_tile.lef
+
+flow-ci: check-tile check-top check-bad early-tile early-top
 
 # a row for each level and stage in runs/runs.csv: make record RUN=R22
 record: $(TILE)/3_place.odb $(TOP)/3_place.odb
