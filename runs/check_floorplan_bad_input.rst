@@ -42,3 +42,14 @@ The stand-in top also failed ``utilization`` (band 52.6%), which was then
 real (see r04_top_band.rst). The first keep-out check on the real top failed on
 flops that only touched the keep-out's edge, a rounding fault of the check,
 since mended.
+
+The same test now runs in ``flow-ci`` as ``make check-bad``
+(``scripts/break_layout.py``) on every build: it breaks copies of the placed
+DEFs under ``build/check_bad`` and fails unless the check fails on exactly the
+items broken. On R22::
+
+    FAIL slices: 1 out of column, such as u_conditioning.slice_y_2[0]$_DFF_PN0_
+    break_layout: the check failed on slices, as it must
+    FAIL macro_orientation: not R0: u_table.u_lane0.u_learn_ram.u_macro
+    FAIL keepout_cells: 1 instances in the keep-out: u_nonius.angle0_25[0]$_DFF_PP0_
+    break_layout: the check failed on keepout_cells, macro_orientation, as it must
