@@ -67,7 +67,7 @@ $(BUILD_ROOT)/%/3_place.odb: $(BUILD_ROOT)/%/2_3_pdn.odb flow/place.tcl flow/sca
 	$(call router,$*,place)
 
 # tile views for the top, one corner per session
-$(TILE)/track_tile_slow.lib $(TILE)/track_tile.lef: $(TILE)/3_place.odb flow/views.tcl
+$(TILE)/track_tile_slow.lib $(TILE)/track_tile.lef &: $(TILE)/3_place.odb flow/views.tcl
 	$(call router,track_tile,views,VIEW_CORNER=slow TIMING_VIEW=1,_slow)
 $(TILE)/track_tile_fast.lib: $(TILE)/3_place.odb flow/views.tcl
 	$(call router,track_tile,views,VIEW_CORNER=fast TIMING_VIEW=1,_fast)
