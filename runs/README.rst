@@ -19,5 +19,6 @@ record                                  runs
 ``check_floorplan_bad_input.rst``       the floorplan check on bad layouts
 ``r17_reset_anchor.rst``                R17, core reset synchronizer placement
 ``r18_top_congestion.rst``              R17, R18, R20, R21, congestion of the top
+``r23_sram_clock_advance.rst``          R23, the planned SRAM clock advance
 ``worst_paths.rst``                     R16, R17, worst paths at placement
 ======================================= ======================================

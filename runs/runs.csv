@@ -34,3 +34,4 @@ R22,2026-12-20,track_tile,synth,,,,n/a,n/a,356736,27024,a2769dd
 R22,2026-12-20,track_tile,place,0.401,0.000,0.108,0,n/a,430318,31754,a2769dd
 R22,2026-12-20,primula_enc,synth,,,,n/a,n/a,914313,17786,a2769dd
 R22,2026-12-20,primula_enc,place,0.287,0.000,-0.656,101,n/a,424432,22157,a2769dd
+R23,2026-12-20,primula_enc,place (SRAM clocks -0.7 ns trial),0.380,0.000,0.040,101,n/a,424432,22157,a2769dd
