@@ -36,8 +36,9 @@ to these read paths.
 
 Hold at the fast corner, with ideal clocks, misses by up to 0.64 ns at the
 learning tables' data inputs (``u_table.u_lane*.write_data[*]`` and
-``port_a_din[*]`` to ``u_learn_ram.u_macro``). The advanced SRAM clock and hold
-buffers at the clock tree stage are to take this.
+``port_a_din[*]`` to ``u_learn_ram.u_macro``). With the SRAM clocks advanced
+by 0.7 ns (tried with ideal clocks in R23, r23_sram_clock_advance.rst) hold
+meets with 0.04 ns and setup rises to +0.38 ns.
 
 Tile
 ----
