@@ -110,3 +110,17 @@ clean-tile:
 	rm -rf $(TILE)
 clean-top:
 	rm -rf $(TOP)
+
+# continuous integration: the function checks of both levels, then the flow and its checks
+SIGNOFF_CI := build/signoff_ci
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+ci-function:
+	$(SIGNOFF) run signoff/track_tile.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_CI)/track_tile
+	$(SIGNOFF) run signoff/primula_enc.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_CI)/primula_enc
+
+ci: ci-function flow-ci
+
+.PHONY: ci ci-function
+
+-include checks.mk
+-include backend.mk
