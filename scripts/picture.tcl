@@ -3,6 +3,6 @@
 #   QT_QPA_PLATFORM=offscreen openroad -no_init scripts/picture.tcl
 foreach lef $::env(LEFS) { read_lef $lef }
 read_def $::env(DEF)
-set resolution [expr {[ord::get_db_block] ne "NULL" ? 1.5 : 1.0}]
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 1.5}]
 gui::show "save_image -resolution $resolution $::env(IMAGE)" false
 exit
