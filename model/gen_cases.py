@@ -227,6 +227,17 @@ def learn_addr(track, sector):
     return pm.LEARN_BASE + 0x100 * track + sector
 
 
+# tile registers, with GAIN_COS last to leave its address on the tile bus after a read-back
+CONDITIONING = (pm.OFF_SIN, pm.OFF_COS, pm.GAIN_SIN, pm.QUAD, pm.GAIN_COS)
+SETTINGS = (pm.OBS_GAIN, pm.LMS_CTRL, pm.SETTLE_TOL, pm.MAG_MIN) + CONDITIONING
+OBSERVED = (pm.VELOCITY, pm.MAGNITUDE, pm.TRACK_STATUS)
+COEFFICIENTS = tuple(pm.HCOEF_BASE + j for j in range(pm.N))
+
+
+def tile_reads(offsets, tracks=range(pm.TRACKS)):
+    return [(2, pm.tile_reg(k, offset)) for k in tracks for offset in offsets]
+
+
 # cases
 def build_workload(sectors):
     case = Case("workload", 101)
@@ -259,12 +270,18 @@ def build_workload(sectors):
         else:
             case.op(2, cor_addr(track, sector), deadline=TABLE_DEADLINE, at=at)
 
+    # conditioning registers rewritten with their own values in traffic, which no sample may notice
+    rewrites = [(k, offset) for offset in CONDITIONING for k in range(pm.TRACKS)]
+    for index, (track, offset) in enumerate(rewrites):
+        case.op(1, pm.tile_reg(track, offset), case.tracks[track].registers()[offset],
+                at=start + 1300 + 450 * index)
+
     learned = sorted(s for s in sectors if s in inner(inner(sectors)))
-    reads = [(2, pm.tile_reg(0, pm.HCOEF_BASE + j)) for j in range(4)]
+    reads = tile_reads(COEFFICIENTS)
     reads += [(2, pm.tile_reg(3, pm.HCOEF_BASE + 8))]
-    reads += [(2, learn_addr(k, s)) for k in (0, 2) for s in learned]
-    reads += [(2, pm.STATUS), (2, pm.tile_reg(1, pm.VELOCITY)), (3, pm.tile_reg(1, pm.ANGLE)),
-              (2, pm.tile_reg(2, pm.MAGNITUDE))]
+    reads += [(2, learn_addr(k, s)) for k in range(pm.TRACKS) for s in learned]
+    reads += [(2, cor_addr(k, s)) for k in range(pm.TRACKS) for s in sorted(sectors)]
+    reads += [(2, pm.STATUS), (3, pm.tile_reg(1, pm.ANGLE))] + tile_reads(OBSERVED)
     case.pause(reads)
     return case
 
