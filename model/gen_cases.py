@@ -411,18 +411,27 @@ def build_harmonics(sectors):
     for track in case.tracks:
         track.harmonics = [(order, [x * 1.5 for x in shares]) for order, shares in track.harmonics]
     case.park(200.3)
+
+    # settings that differ from the reset values and between the tiles
+    settings = {pm.OBS_GAIN: (0x0B04, 0x0A03, 0x0903, 0x0B05),
+                pm.LMS_CTRL: (0x0301, 0x0401, 0x0501, 0x0601),
+                pm.SETTLE_TOL: (0x3800, 0x4800, 0x5000, 0x3C00),
+                pm.MAG_MIN: (0x0900, 0x0A00, 0x0700, 0x0600)}
     ops = case.calibration() + case.cor_writes(sectors)
-    ops += [(1, pm.tile_reg(k, pm.OBS_GAIN), 0x0A04) for k in range(pm.TRACKS)]
-    ops += [(1, pm.tile_reg(k, pm.LMS_CTRL), 0x0401) for k in range(pm.TRACKS)]
-    case.leading(ops)
+    ops += [(1, pm.tile_reg(k, offset), values[k]) for offset, values in settings.items() for k in range(pm.TRACKS)]
+    case.leading(ops + tile_reads(SETTINGS))
     case.run(300)
     case.pause([(1, pm.CTRL, 1)])
     case.run(500, to_speed=track0_speed(0.005))
     case.run(2300)
-    reads = [(1, pm.tile_reg(0, pm.LMS_CTRL), 0x0400)]
-    reads += [(2, pm.tile_reg(0, pm.HCOEF_BASE + j)) for j in range(pm.N)]
-    reads += [(2, pm.tile_reg(2, pm.HCOEF_BASE + j)) for j in range(4)]
+    reads = [(1, pm.tile_reg(0, pm.LMS_CTRL), 0x0300)]
+    reads += tile_reads(COEFFICIENTS) + tile_reads(OBSERVED) + tile_reads([pm.LMS_CTRL])
     case.pause(reads)
+
+    # large steps, so that the low bits of the holding bank reach the coefficients
+    case.pause([(1, pm.tile_reg(k, pm.LMS_CTRL), (0xFF - 0x10 * k) << 8 | 1) for k in range(pm.TRACKS)])
+    case.run(800)
+    case.pause(tile_reads(COEFFICIENTS) + tile_reads(OBSERVED))
     return case
 
 
