@@ -448,6 +448,12 @@ def build_gaps(sectors):
 
 
 def build_limits(sectors):
+    if "limits" not in SETTLE_STEPS:
+        SETTLE_STEPS["limits"] = tune_settle_step(limits_case)
+    return limits_case(*SETTLE_STEPS["limits"])
+
+
+def limits_case(step, tolerance):
     case = Case("limits", 707)
     case.tracks[1].off_sin = -120.0
     case.park(254.6)
@@ -478,7 +484,52 @@ def build_limits(sectors):
     case.run(500, to_speed=0.0)
     case.pause([(2, pm.STATUS), (2, pm.tile_reg(3, pm.TRACK_STATUS)), (2, pm.tile_reg(3, pm.MAGNITUDE)),
                 (1, pm.STATUS, 3), (2, pm.STATUS), (2, pm.tile_reg(1, pm.MAGNITUDE))])
+
+    # track 0 stepped back while settled, with SETTLE_TOL at the size of the step's residual
+    case.pause([(1, pm.tile_reg(0, pm.SETTLE_TOL), tolerance)])
+    case.run(400)
+    case.step_at = case.now
+    case.run(300)
+    for c in range(case.step_at, case.now):
+        case.angle_offsets[c] = {0: -step}
+    case.pause([(2, pm.tile_reg(0, pm.TRACK_STATUS))])
+
+    # large coefficients with LMS off, so that stage 6 saturates both ways
+    coefficients = []
+    for k in range(pm.TRACKS):
+        values = (0x7FFF - 0x111 * k, 0x7000 + 0x123 * k, -0x7FFF + 0x135 * k, -0x7000 - 0x147 * k)
+        coefficients += [(1, pm.tile_reg(k, pm.HCOEF_BASE + j), values[j] & 0xFFFF) for j in range(pm.N)]
+    case.pause(coefficients + tile_reads(COEFFICIENTS))
+    case.run(600)
+    case.pause(tile_reads(OBSERVED) + tile_reads(COEFFICIENTS))
     return case
+
+
+# track 0 steps that leave a residual the settle check can use, and the SETTLE_TOL that goes with each
+SETTLE_STEPS = {}
+STEP_TRIALS = (0.0020, 0.0021, 0.0022, 0.0023, 0.0024, 0.0025)
+
+
+def tune_settle_step(build):
+    # the step's residual E must be negative with bit 2 clear, and the track settled just
+    # before it. SETTLE_TOL = |E| then clears the count exactly at the step, while a magnitude
+    # that comes out 4 low would keep it.
+    for step in STEP_TRIALS:
+        case = build(step, 0x4000)
+        seen = {}
+
+        def watch(c, line, engine):
+            tile = engine.tiles[0]
+            if c == case.step_at + 19:
+                seen["count"] = tile.sc
+            elif c == case.step_at + 20 and tile.v21:
+                seen["residual"] = tile.E
+
+        pm.run_case(case.stimulus(), op_tuples(case), trace=watch)
+        residual = seen.get("residual")
+        if seen.get("count") == 255 and residual is not None and -0xFFFF <= residual < 0 and not residual & 4:
+            return step, -residual
+    raise RuntimeError("no step of track 0 leaves a usable residual")
 
 
 def build_startup(sectors):
