@@ -438,7 +438,9 @@ def build_harmonics(sectors):
 def build_gaps(sectors):
     case = Case("gaps", 606, mild=True)
     case.park(10.5)
-    case.leading(case.calibration() + [(1, pm.PROJ, 40), (1, pm.CTRL, 0)])
+    # a tolerance inside the spread of the level residuals, so that many words lie near it
+    case.leading(case.calibration() + [(1, pm.PROJ, 40), (1, pm.CTRL, 0), (1, pm.NONIUS_TOL, 0x18000),
+                                       (2, pm.NONIUS_TOL)])
     case.run(300, every=2)
     case.run(1000, every=2, to_speed=track0_speed(0.006))
     case.run(1000, every=2)
