@@ -616,8 +616,36 @@ def build_alternate(sectors):
         case.park(118.5 + i % 7)
         case.run(1)
     case.op(2, cor_addr(2, 122), at=start + 60, deadline=TABLE_DEADLINE)
+
+    # three cycles in each of two sectors, straight after the rotation: both held, so no lookup
+    # once the entries are filled, while a lane that keeps one entry looks up in every cycle
+    start = case.now
+    for i in range(600):
+        case.park(120.7 if i % 6 < 3 else 121.3)
+        case.run(1)
+    for index, (track, sector) in enumerate(((0, 120), (1, 121), (2, 121), (3, 120))):
+        case.op(2, cor_addr(track, sector), at=start + 100 + 100 * index, deadline=TABLE_DEADLINE)
     case.park(121.5)
     case.pause([(2, pm.STATUS), (1, pm.STATUS, 2), (2, pm.STATUS), (2, cor_addr(2, 122))])
+
+    # learning over sectors 120, 121 and 122, with 120 two updates back in every third cycle.
+    # words of 120 written in traffic hold a count of 255, so later updates leave them alone
+    # and the read-back does not depend on when the write was ordered.
+    turn = (120.7, 121.3, 121.6, 120.4, 122.3, 122.6)
+    case.pause(case.learn_clears({120, 121, 122}) + [(1, pm.CTRL, 3)])
+    start = case.now
+    for i in range(2600):
+        case.park(turn[i % len(turn)])
+        case.run(1)
+    for index in range(12):
+        track = index % pm.TRACKS
+        word = 0xFF000000 | ((0x02A5A5 + 0x013579 * index) & pm.M24)
+        at = start + 100 + 200 * index
+        case.op(1, learn_addr(track, 120), word, at=at, deadline=TABLE_DEADLINE)
+        case.op(2, learn_addr(track, 120), at=at + 100, deadline=TABLE_DEADLINE)
+    case.park(121.5)
+    case.pause([(2, learn_addr(k, s)) for k in range(pm.TRACKS) for s in (120, 121, 122)] +
+               tile_reads(OBSERVED))
     return case
 
 
@@ -654,6 +682,22 @@ def count_slips(case, stim, words):
         if error > 2 ** 22 and not word & 1:
             slips.append(index)
     return slips
+
+
+def correction_switches(stim, ops):
+    # CTRL writes that switch correction on, counting a core reset as a switch off
+    cycles = set()
+    enabled = 0
+    previous = 0
+    for start, kind, addr, data, _, _ in ops:
+        if kind == 1 and addr == pm.CTRL:
+            if any(line[0] for line in stim[previous:start]):
+                enabled = 0
+            if data & 1 and not enabled:
+                cycles.add(start)
+            enabled = data & 1
+            previous = start
+    return cycles
 
 
 def expected_ops(ops, results):
@@ -714,7 +758,7 @@ def generate(name):
         stim = case.stimulus()
         ops = op_tuples(case)
         mode = "old" if case.proj_switch else None
-        enables = {op[0] for op in ops if op[1] == 1 and op[2] == pm.CTRL and op[3] & 1}
+        enables = correction_switches(stim, ops)
         unsettled = []
 
         def watch(c, line, engine):
