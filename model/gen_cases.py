@@ -625,6 +625,21 @@ def build_alternate(sectors):
         case.run(1)
     for index, (track, sector) in enumerate(((0, 120), (1, 121), (2, 121), (3, 120))):
         case.op(2, cor_addr(track, sector), at=start + 100 + 100 * index, deadline=TABLE_DEADLINE)
+
+    # the pattern A A C B B D after A and B in turn leaves a free cycle every few cycles when
+    # the entries are replaced least recently used, and none when the most-recently-used bit
+    # goes wrong. which entry holds A depends on the history, so both sectors take that role.
+    for first, second in ((120, 121), (121, 120)):
+        for i in range(200):
+            case.park(120.7 if i % 2 == 0 else 121.3)
+            case.run(1)
+        start = case.now
+        pattern = (first, first, 122, second, second, 123)
+        for i in range(600):
+            case.park(pattern[i % len(pattern)] + 0.5)
+            case.run(1)
+        for track, delay in zip((1, 0, 2, 3), (60, 360, 430, 500)):
+            case.op(2, cor_addr(track, first), at=start + delay, deadline=TABLE_DEADLINE)
     case.park(121.5)
     case.pause([(2, pm.STATUS), (1, pm.STATUS, 2), (2, pm.STATUS), (2, cor_addr(2, 122))])
 
