@@ -640,6 +640,19 @@ def build_alternate(sectors):
             case.run(1)
         for track, delay in zip((1, 0, 2, 3), (60, 360, 430, 500)):
             case.op(2, cor_addr(track, first), at=start + delay, deadline=TABLE_DEADLINE)
+
+    # a correction write to sector 126, held back by the rotation, is granted in the fourth cycle
+    # after the position enters 126. that is the first free cycle, and at its edge the lookup of
+    # the second position in 126 fills an entry, which the write must leave invalid.
+    start = case.now
+    for i in range(150):
+        case.park(118.5 + i % 7)
+        case.run(1)
+    old_word = case.tracks[0].cor_word(126)
+    case.op(1, cor_addr(0, 126), (old_word & 0xFFFF0000) | ((old_word + 2000) & 0xFFFF), at=start + 60,
+            deadline=TABLE_DEADLINE)
+    case.park(126.5)
+    case.run(200)
     case.park(121.5)
     case.pause([(2, pm.STATUS), (1, pm.STATUS, 2), (2, pm.STATUS), (2, cor_addr(2, 122))])
 
