@@ -467,3 +467,87 @@ only where timing is checked. An SRAM access in flight at a reset completes
 or is dropped whole. A register-clock reset (``rst_reg_n``) clears only the
 register port's ``clk_reg`` side. Their interaction with register accesses is
 given in :doc:`interface`.
+
+Floorplan
+---------
+
+The four tiles stand in a row along the south edge of the top, and the SRAMs
+and the top's own logic fill the band above them. Data enters each tile at
+its south edge and flows north through the slice columns to the tile's north
+edge, which faces the band.
+
+Tile. The outline is 1:1.5 (width to height) and sized so that the placed
+cells, with 15% allowed for the clock tree and repair, fill 62% of the core.
+At the first placement (run R22) the synthesized tile of 356,736 um2 gave an
+outline of 702.72 x 1054.62 um. Every register of stages 1 to 19 is placed by
+the slice script in its column, one column per bit in bit order from the
+west, with x and y interleaved and the CORDIC angle east of them, and in its
+row band by stage, stage 1 at the south edge. The observer, LMS and
+configuration registers are placed freely in the north part. Tiles route
+signals on Metal1 to Metal4. Their grid is Metal1 rails tied by Metal4
+straps to Metal5 straps, which are the tile's supply pins.
+
+Top. The tiles are separated by plain channels of 19.68 um (the largest
+multiple of the site width up to 20 um). The core has a south margin of
+30.24 um for the ADC input buffers and their hold delay, with rows and
+Metal1 rails, and margins of 39.84 um west and east. The band height is
+derived from the top's cell area A (with scan flops) as
+
+``band = (1.15 A / 0.62 + A_SRAM + 300 x 300 um2) / core width``
+
+with ``A_SRAM`` = 583,020 um2 for the eight SRAMs, and never less than two
+SRAM rows, a channel and 20 rows of logic. Run R22 gave a die of 2990.08 x
+1601.14 um (4.79 mm2, 1.87:1). The top is less than 2:1 wide because the
+tiles came out narrower than the first estimate of 721 um.
+
+The keep-out of 300 x 300 um at the north-east corner of the core holds a
+hard placement blockage and routing blockages on Metal1 to Metal5, and the
+grid stops at its edges. Every SRAM lies west of it, in R0 with its pins
+facing south. The lower row holds the learning table of track 0 at the west
+end and the four correction tables. The learning table of track 0 (702.8 um)
+is as wide as tile 0, so the correction table of track 0 stands over the west
+part of tile 1, and those of tracks 1 to 3 over their own tiles. The north
+row holds the learning tables of tracks 1 to 3, and its west end is left to
+the register port, the register file and the output stage. The lanes, the
+interface registers and the nonius lie in the strip between the lower row
+and the tiles.
+
+Pins. The ADC inputs are on the south edge, each track's pins under its tile
+and under the column of the stage-1 register they feed. Clocks, resets, the
+position outputs, the register port and the scan ports are on the west edge.
+A tile has its clock entry at the centre of its north edge and all its other
+pins but the ADC inputs on the north edge.
+
+The top routes signals on Metal1 to Metal5. Its grid is Metal1 rails where
+top cells stand, Metal5 straps in the band, Metal5 straps across the SRAMs'
+Metal4 supply pins, and TopMetal1 and TopMetal2 straps over the whole die,
+joined to the tiles' Metal5 pins by TopVia1 and fed over a TopMetal1 and
+TopMetal2 ring. The static drop limit of 3% is shared as 1% inside a tile and
+2% at the top, since the drops add.
+
+Clocking
+--------
+
+``clk_core`` runs the datapath, the tables and the core side of the register
+port. ``clk_reg`` runs only ``reg_port``, and the two meet at the
+synchronizers of the request, acknowledgement and core-ready levels and at
+the held address, data and read words that those levels qualify.
+
+Each tile has its own ``clk_core`` tree below an entry buffer at its clock
+pin. Its insertion delay is measured in the tile's run and carried in the
+tile's Liberty views, and the top's tree starts each tile entry that much
+earlier. The top's tree runs from the west edge along the band's logic strip
+to the four tile entries, the SRAM clock pins and the top's registers. The
+SRAM clock pins are placed about 0.7 ns ahead of the lane registers. That
+advance is sized from the SRAMs' input hold at the slow corner (about 1 ns on
+address and mask against about 0.4 ns from a lane register) and it also
+helps the SRAMs' 5.3 ns read, while their input setup has about 5 ns to
+spare. Skew between a top register and a tile register on one path must stay
+within 150 ps at the slow corner. ``clk_reg`` has a small tree at the west
+end.
+
+In scan shift both clocks run at 40 ns with ``scan_en`` and ``scan_mode``
+high. Every register is a scan flop, and each clock domain has chains of its
+own: two in each tile, two for the top's ``clk_core`` registers and one for
+its ``clk_reg`` registers. In scan mode the resets come straight from the
+reset ports, and ``scan_en`` opens every clock gate.
