@@ -23,32 +23,44 @@ case              content
 ``workload``      sustained traffic, every cycle valid, all four tracks moving
                   with offsets, gain errors and harmonics; LMS, correction and
                   learning enabled. Correction-table reads and rewrites of the
-                  same words during traffic. Prints the FIGURE lines and gives
-                  the activity for power.
+                  same words, and rewrites of every tile's conditioning
+                  registers with their own values, during traffic. Ends with
+                  read-back of coefficients, observer values and table words of
+                  all tracks. Prints the FIGURE lines and gives the activity for
+                  power.
 ``projection``    P changed during traffic at high speed with correction off;
                   every word matches the old or the new P with a single switch
                   point, and no word is inconsistent.
 ``resets``        core reset alone in mid-traffic, register-clock reset alone
                   in mid-access and in idle, an access in the first cycle after
-                  each reset ends, a core reset while a read returns.
+                  each reset ends, core resets at several offsets across a
+                  read's return.
 ``tables``        correction-table writes to the held sector, learning-table
                   reads of the sector being learned at standstill, learning
                   disabled mid-update, read out, cleared and enabled again.
-``harmonics``     harmonic content with a non-zero correction table; LMS
-                  converges and the coefficients are read back.
+``harmonics``     harmonic content with a non-zero correction table, every tile
+                  with its own settings read back; LMS converges, then runs with
+                  large steps, and the coefficients are read back.
 ``gaps``          ``adc_valid`` high every second and every third cycle with
-                  P = 40; velocity stays per cycle.
-``limits``        saturation of the conditioned samples, angle wrap through 0,
-                  a corrupted track that raises the rounding flag, a weak
-                  track in fault.
+                  P = 40, velocity per cycle; ``NONIUS_TOL`` inside the spread of
+                  the vernier residuals.
+``limits``        saturation of the conditioned samples and at stage 6 both
+                  ways, angle wrap through 0, a corrupted track that raises the
+                  rounding flag, a weak track in fault, a step against a settle
+                  tolerance equal to its residual.
 ``startup``       shaft parked in sector 57 with the correction table written
                   after the first lookup; core reset with the shaft in sector
                   0; the first words after reset.
 ``learnsat``      more than 255 samples in one sector; the count stops at 255
                   and the sum stays correct.
 ``alternate``     position alternating between two sectors (no lookup, register
-                  access completes) and cycling over three sectors (access times
-                  out, read returns 0, ``STATUS[1]`` set).
+                  access completes), a rotation over seven sectors that needs a
+                  lookup every cycle (access times out, read returns 0,
+                  ``STATUS[1]`` set), patterns over three and four sectors that
+                  leave free cycles only with the right replacement order, a
+                  correction write that lands on the edge where a lookup of its
+                  sector fills an entry, and learning over three sectors with
+                  saturated words written and read in traffic.
 ================= ==============================================================
 
 Vector files
