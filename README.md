@@ -38,12 +38,17 @@ are listed in `runs/runs.csv` with their commits.
 
 Closed: the specification and reference model, the RTL of both levels, the
 testbench (ten cases, every position word compared with the model) passing
-at both levels with 96% line and 92% branch coverage, and both levels placed
-on their designed floorplans with setup met at the slow corner.
+at both levels with 96% line and 92% branch coverage at the top (99% and 93%
+in the tile), the mutation bars (top 29 of 30 and 20 of 20 control mutants,
+tile 26 of 30 and 20 of 20), and both levels placed on their designed
+floorplans with setup met at the slow corner. These figures are from the CI
+run of commit 6be8b1a on a clean clone (10.5 minutes).
 
 Open: the clock trees, routing and GDS; sign-off's timing, layout and deck
-checks; the tile's static drop at placement (1.96% against 1%); the mutation
-bars, which a first run missed (23 of 30 caught, 26 needed). Every miss
+checks; the tile's static drop at placement (1.96% against 1%). The tile
+meets the mutation bar exactly: its four survivors are registers whose lost
+reset no test at the ports can show, because the reset synchronizer holds
+the core reset over at least two clock edges (`model/README.rst`). Every miss
 stands in `signoff/pending` with its figure.
 
 ## Use
