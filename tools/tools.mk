@@ -10,3 +10,5 @@ ROUTER = laypnr
 ROUTER_RUN = $(ROUTER) -threads $(ROUTER_THREADS) -exit -no_init
 
 SIGNOFF = signoff
+
+include tools/eqcheck.mk
