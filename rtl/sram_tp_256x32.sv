@@ -53,7 +53,8 @@ module sram_tp_256x32 (
   );
 
   // The macro has no collision logic, so a read of the word that the other port writes in the same cycle returns
-  // undefined data. rst_n is the clock-edge reset of the port registers and keeps the check off until they are cleared.
+  // undefined data. rst_n is the core reset, which keeps the check off until the port registers have been cleared,
+  // also from an arbitrary power-up state.
   a_read_b_write : assert property (@(posedge clk) disable iff (!rst_n)
                                     (a_men && a_ren && b_men && b_wen) |-> a_addr != b_addr);
   b_read_a_write : assert property (@(posedge clk) disable iff (!rst_n)

@@ -462,7 +462,7 @@ module table_lane (
   /* verilator lint_off PINCONNECTEMPTY */
   sram_tp_256x32 u_learn_ram (
     .clk    (clk),
-    .rst_n  (rst_sync_n),
+    .rst_n  (rst_n),
     .a_men  (port_a_men),
     .a_wen  (port_a_wen),
     .a_ren  (port_a_ren),
