@@ -3,7 +3,7 @@ design = "designs/track_tile.json"
 
 [files]
 synth = "build/track_tile/synth.v"
-def = "build/track_tile/3_place.def"
+def = "build/track_tile/6_final.def"
 gds = "build/track_tile/final.gds"
 
 [[mode]]
@@ -64,3 +64,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "scan_mode"]
+reason = "the configuration bus carries 32 bits to every register, and no tile field lies above bit 15; the tile's reset arrives synchronized from the top, whose reset synchronizer takes scan_mode, so the tile's own scan_mode pin has no load"
