@@ -53,11 +53,11 @@ module sram_tp_256x32 (
   );
 
   // The macro has no collision logic, so a read of the word that the other port writes in the same cycle returns
-  // undefined data. rst_n is the core reset, which keeps the check off until the port registers have been cleared,
-  // also from an arbitrary power-up state.
-  a_read_b_write : assert property (@(posedge clk) disable iff (!rst_n)
+  // undefined data. The pins are checked at the falling edge, ahead of the rising edge that samples them, and only
+  // out of core reset: from an arbitrary power-up state the reset flops clear at the first rising edge only.
+  a_read_b_write : assert property (@(negedge clk) disable iff (!rst_n)
                                     (a_men && a_ren && b_men && b_wen) |-> a_addr != b_addr);
-  b_read_a_write : assert property (@(posedge clk) disable iff (!rst_n)
+  b_read_a_write : assert property (@(negedge clk) disable iff (!rst_n)
                                     (b_men && b_ren && a_men && a_wen) |-> a_addr != b_addr);
 
 endmodule
