@@ -1,0 +1,83 @@
+ROUTER_SETTINGS ?= tools/router_settings.tcl
+export ROUTER_SETTINGS
+
+STAGE_COMMON := flow/setup.tcl flow/metrics.tcl flow/%.tcl constraints/%.sdc $(ROUTER_SETTINGS)
+
+.PHONY: tile-cts tile-route tile-final top-cts top-route top-final handoff ci-route signoff
+
+tile-cts: $(TILE)/4_cts.odb
+top-cts: $(TOP)/4_cts.odb
+
+$(BUILD_ROOT)/%/4_cts.odb: $(BUILD_ROOT)/%/3_place.odb flow/cts.tcl $(STAGE_COMMON)
+	$(call router,$*,cts)
+
+tile-route: $(TILE)/5_route.odb
+top-route: $(TOP)/5_route.odb
+
+$(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/4_cts.odb flow/route.tcl $(STAGE_COMMON)
+	$(call router,$*,route)
+
+tile-final: $(TILE)/final.gds
+top-final: $(TOP)/final.gds
+
+$(BUILD_ROOT)/%/6_final.odb: $(BUILD_ROOT)/%/5_route.odb flow/final.tcl $(STAGE_COMMON)
+	$(call router,$*,final)
+
+# GDS from the final DEF, cells and SRAMs from the kit, the tile from its own stream
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+STREAM = python3 flow/stream_gds.py --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  --allow-empty 'RM_IHPSG13_\dP_BITKIT_16x2_'
+
+$(TILE)/final.gds: $(TILE)/6_final.odb flow/stream_gds.py
+	$(STREAM) --def $(TILE)/6_final.def --gds $(CELL_GDS) --out $@ > $(TILE)/stream.log 2>&1 || (cat $(TILE)/stream.log; exit 1)
+
+$(TOP)/final.gds: $(TOP)/6_final.odb $(TILE)/final.gds flow/stream_gds.py
+	$(STREAM) --lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef --lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	  --lef $(TILE)/track_tile.lef --def $(TOP)/6_final.def --gds $(TILE)/final.gds --gds $(CELL_GDS) $(addprefix --gds ,$(SRAM_GDS)) \
+	  --out $@ > $(TOP)/stream.log 2>&1 || (cat $(TOP)/stream.log; exit 1)
+
+# the tile's views come from the routed tile, one corner per session; the top places against them
+$(TILE)/track_tile_slow.lib $(TILE)/track_tile.lef: $(TILE)/6_final.odb flow/final_views.tcl
+	$(call router,track_tile,final_views,VIEW_CORNER=slow TIMING_VIEW=1,_slow)
+$(TILE)/track_tile_fast.lib: $(TILE)/6_final.odb flow/final_views.tcl
+	$(call router,track_tile,final_views,VIEW_CORNER=fast TIMING_VIEW=1,_fast)
+$(TILE)/track_tile_typ.lib: $(TILE)/6_final.odb flow/final_views.tcl
+	$(call router,track_tile,final_views,VIEW_CORNER=typ TIMING_VIEW=1,_typ)
+
+# routed layouts for CI: each level's route, then its own check, with constraints that match nothing caught in the log
+ci-route: $(TILE)/5_route.odb $(TOP)/5_route.odb
+	$(call router,track_tile,check_route,,)
+	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(TILE)/check_route.log
+	$(call router,primula_enc,check_route,,)
+	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(TOP)/check_route.log
+
+# constraints of each mode, for the hand-off
+$(TOP)/primula_enc_%.sdc: $(TOP)/6_final.odb flow/final_sdc.tcl constraints/primula_enc.sdc
+	$(call router,primula_enc,final_sdc,SIGNOFF_MODE=$*,_$*)
+
+HANDOFF := $(BUILD_ROOT)/handoff
+handoff: $(TOP)/final.gds $(TOP)/primula_enc_func.sdc $(TOP)/primula_enc_shift.sdc $(TILE_VIEWS)
+	@mkdir -p $(HANDOFF)
+	cp $(TOP)/final.gds $(HANDOFF)/primula_enc.gds
+	cp $(TOP)/6_final.v $(HANDOFF)/primula_enc.v
+	cp $(TOP)/primula_enc_func.sdc $(TOP)/primula_enc_shift.sdc $(HANDOFF)/
+	cp $(TILE)/track_tile.lef $(TILE)/track_tile_slow.lib $(TILE)/track_tile_fast.lib $(HANDOFF)/
+	cp $(TILE)/6_final.v $(HANDOFF)/track_tile.v
+	for corner in slow fast; do \
+	  cp $(TOP)/6_final_$$corner.spef $(HANDOFF)/primula_enc_$$corner.spef; \
+	  cp $(TILE)/6_final_$$corner.spef $(HANDOFF)/track_tile_$$corner.spef; \
+	done
+
+# both levels from the checkout to GDS, sign-off at the tile and then at the top, then the own checks
+signoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds
+	$(SIGNOFF) run signoff/track_tile.toml
+	$(SIGNOFF) run signoff/primula_enc.toml
+	$(if $(wildcard checks.mk),$(MAKE) checks)
+
+# picture of the routed top for the documents
+doc/primula_enc.png: $(TOP)/6_final.def flow/top_picture.tcl
+	LEFS="$(PICTURE_LEFS) $(TILE)/track_tile.lef" DEF=$(TOP)/6_final.def IMAGE=$@ RESOLUTION=3 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init flow/top_picture.tcl > $(TOP)/top_picture.log 2>&1

@@ -1,0 +1,97 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_design 5_route
+set block [ord::get_db_block]
+set failures {}
+
+# every endpoint timed
+if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {
+    lappend failures "unconstrained endpoints or unclocked registers"
+}
+
+# macros inside the die, on the grid, apart
+set die [$block getDieArea]
+set grid [dbu 0.005]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isFixed]} { lappend failures "macro $name is not fixed" }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        lappend failures "macro $name leaves the die"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} { lappend failures "macro $name is off the manufacturing grid" }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend failures "macros $name and [$other getName] overlap"
+        }
+    }
+    lappend macros $inst
+}
+
+# supplies
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+    }
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} { lappend failures "$net grid: $message" }
+}
+
+# routing
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+if {$unrouted} { lappend failures "$unrouted nets without wires" }
+set report $build/reports/5_route_drc.rpt
+if {![file exists $report]} {
+    lappend failures "no router DRC report"
+} else {
+    set file [open $report]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    if {$violations} { lappend failures "$violations router DRC violations" }
+}
+
+# extraction stops on opens and shorts
+if {[catch {extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules} message]} {
+    lappend failures "extraction: $message"
+    foreach failure $failures { puts "check_route: FAIL $failure" }
+    exit 1
+}
+
+# slack, unless signoff/pending lists it
+write_spef $build/check_route.spef
+read_spef $build/check_route.spef
+set pending {}
+if {[file exists signoff/pending]} {
+    set file [open signoff/pending]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^(\S+)} $line -> key] && ![string match #* $key]} { lappend pending $key }
+    }
+    close $file
+}
+foreach {side item} {max setup min hold} {
+    set slack [sta::worst_slack_cmd $side]
+    if {$slack >= 0} continue
+    set listed 0
+    foreach key $pending {
+        if {[string match $key "$design:slack:$item/func/slow"] || [string match $key "$design:slack:$item/func/fast"]
+            || [string match $key "$design:slack"]} { set listed 1 }
+    }
+    if {!$listed} { lappend failures [format "%s slack %.3f ns" $item [expr {$slack * 1e9}]] }
+}
+
+foreach failure $failures { puts "check_route: FAIL $failure" }
+if {[llength $failures]} { exit 1 }
+puts "check_route: $design passes"

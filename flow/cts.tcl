@@ -1,0 +1,45 @@
+source flow/setup.tcl
+source flow/metrics.tcl
+load_design 3_place
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers
+if {[info exists ::env(ROUTER_SETTINGS)]} { source $::env(ROUTER_SETTINGS) }
+
+# a buffer at every switching port
+# the fixed slice registers are dont_touch, which would keep buffers off the ports that feed them
+set untouched [lmap inst [$block getInsts] { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
+foreach inst $untouched { $inst setDoNotTouch 0 }
+buffer_ports -buffer_cell sg13g2_buf_2
+foreach inst $untouched { $inst setDoNotTouch 1 }
+detailed_placement
+
+# clock trees
+# the fanout limit of 8 binds the leaves; the root buffer lands at the clock pin
+# the SRAM clocks run 0.7 ns ahead of the registers for the SRAMs' input hold (about 1 ns at slow);
+# the router's settings have the tree build such a latency as skew
+if {[llength $sram_masters]} {
+    set_clock_latency -0.7 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ ?_CLK"]
+}
+if {![info exists tree_settings]} { set tree_settings {} }
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 -distance_between_buffers 300 {*}$tree_settings
+set_propagated_clock [all_clocks]
+
+# port budgets now count from the mean arrival of the tree
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(SDC)
+
+# timing repair
+# hold into the SRAMs needs 0.1 ns of margin on this kit; the tile keeps 0.05 ns
+set hold_margin [expr {[llength $sram_masters] ? 0.1 : 0.05}]
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose -report_file_name $build/reports/check_placement_cts.txt
+
+estimate_parasitics -placement
+write_stage_metrics 4_cts {}
+save_stage 4_cts

@@ -1,0 +1,33 @@
+# timing reports and the stage's figures, as build/<level>/<stage>.metrics
+proc write_stage_metrics {stage extra} {
+    global build
+    set reports $build/reports
+    file mkdir $reports
+    set block [ord::get_db_block]
+    report_checks -path_delay max -scenes slow -group_path_count 30 -sort_by_slack -fields {fanout} > $reports/${stage}_setup.txt
+    report_checks -path_delay min -group_path_count 20 -sort_by_slack > $reports/${stage}_hold.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
+    report_clock_skew > $reports/${stage}_skew.txt
+    set setup_wns [expr {[sta::worst_slack_cmd max] * 1e9}]
+    set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
+    set hold_wns [expr {[sta::worst_slack_cmd min] * 1e9}]
+    set cells 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+        if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} continue
+        incr cells
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set file [open $build/$stage.metrics w]
+    puts $file [format "setup_wns_ns %.3f" $setup_wns]
+    puts $file [format "setup_tns_ns %.3f" $setup_tns]
+    puts $file [format "hold_wns_ns %.3f" $hold_wns]
+    puts $file [format "cells %d" $cells]
+    puts $file [format "cell_area_um2 %.0f" $area]
+    dict for {name value} $extra { puts $file "$name $value" }
+    close $file
+    puts [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, %d cells, %.0f um2 %s" \
+        $stage $setup_wns $setup_tns $hold_wns $cells $area $extra]
+}

@@ -1,0 +1,64 @@
+source flow/setup.tcl
+source flow/metrics.tcl
+set ::clock_tree_built 1
+load_design 4_cts
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers
+if {[info exists ::env(ROUTER_SETTINGS)]} { source $::env(ROUTER_SETTINGS) }
+set reports $build/reports
+file mkdir $reports
+set top_layer [lindex [split $signal_layers -] end]
+set hold_margin [expr {[llength $sram_masters] ? 0.1 : 0.05}]
+
+# global route
+# an uncongested route writes no report, so an old one must not stay behind
+file delete -force $reports/5_congestion.rpt $reports/5_congestion_repair.rpt
+# every track counts between the top's SRAMs, where Metal2 and Metal4 carry the wires to the north row
+set_global_routing_layer_adjustment Metal2 [expr {[llength $blocks] ? 0.0 : 0.15}]
+set_global_routing_layer_adjustment Metal3-Metal5 0.0
+global_route -congestion_report_file $reports/5_congestion.rpt -verbose
+
+# timing repair on the global routes
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.03
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
+set overflow 0
+if {[file exists $reports/5_congestion_repair.rpt]} {
+    set file [open $reports/5_congestion_repair.rpt]
+    foreach {match amount} [regexp -all -inline {congestion:([0-9]+)} [read $file]] { incr overflow $amount }
+    close $file
+}
+puts "route: global route overflow $overflow"
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# antennas, then fill without decaps, which break M1.b
+repair_antennas sg13g2_antennanp -ratio_margin 10
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose -report_file_name $reports/check_placement_route.txt
+
+# detailed route
+detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
+    -droute_end_iter 64 -verbose 1
+set violations 0
+if {[file exists $reports/5_route_drc.rpt]} {
+    set file [open $reports/5_route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+}
+set antennas [check_antennas -report_file $reports/5_route_antenna.txt]
+save_stage 5_route
+
+# timing on extracted wires; the checkpoint above keeps the router's patches
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/5_route.spef
+read_spef $build/5_route.spef
+write_stage_metrics 5_route [dict create route_overflow $overflow router_drc $violations antenna_nets $antennas]
