@@ -47,7 +47,7 @@ set reports [expr {[info exists ::env(FLAT_REPORTS)] ? $::env(FLAT_REPORTS) : "b
 file mkdir $reports
 set note [expr {[llength $estimated] ? ", parasitics of $estimated estimated" : ""}][expr {$propagated ? "" : ", clocks ideal"}]
 
-# Each corner is timed in a session of its own. read_spef with -corner keeps only the last file read for that
+# each corner is timed in a session of its own. read_spef with -corner keeps only the last file read for that
 # corner, and a file read twice without it adds to the first, so the tiles' parasitics cannot be read per corner.
 if {![info exists ::env(FLAT_CORNER)]} {
     set failed {}

@@ -13,12 +13,12 @@ CORRECTION = re.compile(r"(?:^|\.)u_input\.correction\[")
 TILE_OUTPUTS = ("trk_valid", "trk_angle", "trk_velocity", "trk_residual", "trk_status")
 TILE_INPUTS = ("cor_valid", "cor_angle")
 
-# The lane's correction entries and their fill bookkeeping hold the word of an earlier lookup. A position
+# the lane's correction entries and their fill bookkeeping hold the word of an earlier lookup. A position
 # takes an entry only after the tag compare on its own sector, which lies on the direct path, so paths
 # through these registers carry older positions and are cut.
 LANE_STATE = re.compile(r"(?:^|\.)u_lane\d\.(?:entry_\w+|most_recent|fill_\w+|lookup_\w+)(?:\[|\$|$)")
 
-# A filled word waits one cycle in cor_capture before its entry holds it, and a later position in the same
+# a filled word waits one cycle in cor_capture before its entry holds it, and a later position in the same
 # sector takes it from there into word_29. The position that looked it up takes it straight to edge 32.
 FILL_BYPASS = (re.compile(r"\.cor_capture\["), re.compile(r"\.word_29\["))
 
@@ -177,7 +177,7 @@ def bits(expression, widths):
 
 
 def loops(successors):
-    """Registers that lie on a loop of two or more registers (Tarjan's components, without recursion)."""
+    # registers on a loop of two or more registers, by Tarjan's components without recursion
     index, lowlink, stack, on_stack, found = {}, {}, [], set(), set()
     counter = 0
     for root in successors:
@@ -220,8 +220,6 @@ def loops(successors):
 
 
 class Graph:
-    """Register graph of one level: every register or macro is a stage, combinational cells are transparent."""
-
     def __init__(self, netlist, cells, blocks=()):
         self.widths = netlist["widths"]
         self.loads = defaultdict(list)
@@ -253,7 +251,7 @@ class Graph:
         return [net for name in names for net in bits([name], self.widths)]
 
     def registers_from(self, nets, cut):
-        """Registers reached from the nets through combinational logic, and every net on the way."""
+        # registers reached through combinational logic, and every net on the way
         reached = set()
         seen = set()
         pending = list(nets)
@@ -271,7 +269,7 @@ class Graph:
         return reached, seen
 
     def depth(self, sources, sink_nets, cut):
-        """Least and most register stages from the sources to the sink nets."""
+        # least and most register stages from the sources to the sink nets
         sink_nets = set(sink_nets)
         successors = {}
         ends = {}
