@@ -68,10 +68,18 @@ set_output_delay {*}$reg_outside -max $scan_delay [get_ports {scan_out[10]}]
 set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[10]}]
 
 # resets
-# rst_core_n and rst_reg_n are asserted asynchronously and released through reset_sync, so they are bounded to one core period
-set_max_delay -ignore_clock_latency 6.45 -from [get_ports {rst_core_n rst_reg_n}]
-# an asynchronous reset has no hold relation to either clock
-set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+if {$shift} {
+    # in scan mode the resets bypass the synchronizers and the tester drives them like any other input
+    set_input_delay {*}$core_outside -max 18.0 [get_ports rst_core_n]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports rst_core_n]
+    set_input_delay {*}$reg_outside -max 18.0 [get_ports rst_reg_n]
+    set_input_delay {*}$reg_outside -min 0.0 [get_ports rst_reg_n]
+} else {
+    # rst_core_n and rst_reg_n are asserted asynchronously and released through reset_sync, so they are bounded to one core period
+    set_max_delay -ignore_clock_latency 6.45 -from [get_ports {rst_core_n rst_reg_n}]
+    # an asynchronous reset has no hold relation to either clock
+    set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+}
 
 # clock domain crossings
 # clk_reg and clk_core are asynchronous and meet only at synchronizers and held words, so each crossing is bounded to one core period
