@@ -20,8 +20,14 @@ $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/4_cts.odb flow/route.tcl $(STAGE_CO
 tile-final: $(TILE)/final.gds
 top-final: $(TOP)/final.gds
 
-$(BUILD_ROOT)/%/6_final.odb: $(BUILD_ROOT)/%/5_route.odb flow/final.tcl $(STAGE_COMMON)
-	$(call router,$*,final)
+# the top's grid needs an ECO on the routed database before the final stage
+$(TOP)/5_1_eco.odb: $(TOP)/5_route.odb flow/eco.tcl $(subst %,primula_enc,$(STAGE_COMMON))
+	$(call router,primula_enc,eco)
+
+$(TILE)/6_final.odb: $(TILE)/5_route.odb flow/final.tcl $(subst %,track_tile,$(STAGE_COMMON))
+	$(call router,track_tile,final,FINAL_FROM=5_route)
+$(TOP)/6_final.odb: $(TOP)/5_1_eco.odb flow/final.tcl $(subst %,primula_enc,$(STAGE_COMMON))
+	$(call router,primula_enc,final,FINAL_FROM=5_1_eco)
 
 # GDS from the final DEF, cells and SRAMs from the kit, the tile from its own stream
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_design 5_route
+load_design $::env(FINAL_FROM)
 set block [ord::get_db_block]
 save_stage 6_final
 

@@ -6,7 +6,7 @@ tile = "build/track_tile"
 
 [files]
 synth = "build/primula_enc/synth.v"
-def = "build/primula_enc/3_place.def"
+def = "build/primula_enc/6_final.def"
 gds = "build/primula_enc/final.gds"
 
 [[mode]]

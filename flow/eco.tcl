@@ -1,0 +1,118 @@
+source flow/setup.tcl
+source flow/metrics.tcl
+set ::clock_tree_built 1
+load_design 5_route
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers
+if {[info exists ::env(ROUTER_SETTINGS)]} { source $::env(ROUTER_SETTINGS) }
+set reports $build/reports
+set top_layer [lindex [split $signal_layers -] end]
+
+# supply stacks beside the SRAM straps
+# where a rail's via stack up to TopMetal1 stands on a Metal5 strap that has its own TopVia1, the two cut arrays
+# break cut spacing; the rail's Metal5 pad already lies on the strap, so its TopVia1 goes
+proc box_list {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+proc overlap {a b {gap 0}} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 <= $bx1 + $gap && $bx0 <= $ax1 + $gap && $ay0 <= $by1 + $gap && $by0 <= $ay1 + $gap}
+}
+set removed 0
+set bridged 0
+set cell [dbu 10]
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    set vias {}
+    set straps {}
+    set pads {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                if {[[$via getTopLayer] getName] eq "TopMetal1"} { lappend vias $box }
+            } elseif {[[$box getTechLayer] getName] eq "Metal5"} {
+                if {[$box getWireShapeType] eq "STRIPE"} { lappend straps $box } else { lappend pads $box }
+            }
+        }
+    }
+    # straps by the rows of 10 um that they touch
+    set rows {}
+    foreach strap $straps {
+        for {set row [expr {[$strap yMin] / $cell - 1}]} {$row <= [$strap yMax] / $cell + 1} {incr row} {
+            dict lappend rows $row $strap
+        }
+    }
+    set buckets {}
+    foreach box $vias {
+        dict lappend buckets [expr {[$box xMin] / $cell}],[expr {[$box yMin] / $cell}] $box
+    }
+
+    set gone {}
+    foreach small $vias {
+        set small_box [box_list $small]
+        set small_area [expr {double([$small xMax] - [$small xMin]) * ([$small yMax] - [$small yMin])}]
+        set column [expr {[$small xMin] / $cell}]
+        set row [expr {[$small yMin] / $cell}]
+        set near {}
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                if {[dict exists $buckets [expr {$column + $dx}],[expr {$row + $dy}]]} {
+                    lappend near {*}[dict get $buckets [expr {$column + $dx}],[expr {$row + $dy}]]
+                }
+            }
+        }
+        foreach large $near {
+            if {$large eq $small || $large in $gone} continue
+            if {double([$large xMax] - [$large xMin]) * ([$large yMax] - [$large yMin]) <= $small_area} continue
+            if {![overlap $small_box [box_list $large] [dbu 0.5]]} continue
+            set on_strap 0
+            if {[dict exists $rows $row]} {
+                foreach strap [dict get $rows $row] {
+                    if {[overlap [box_list $strap] [box_list $large]] && [overlap [box_list $strap] $small_box]} { set on_strap 1; break }
+                }
+            }
+            if {$on_strap} {
+                lappend gone $small
+                break
+            }
+        }
+    }
+    foreach box $gone {
+        puts "eco: [$net getName] TopVia1 array at [microns [$box xMin]] [microns [$box yMin]] removed"
+        odb::dbSBox_destroy $box
+        incr removed
+    }
+
+    # a rail's Metal5 pad closer to a strap than the spacing rule allows is joined to it
+    set swire ""
+    foreach pad $pads {
+        set row [expr {[$pad yMin] / $cell}]
+        if {![dict exists $rows $row]} continue
+        foreach strap [dict get $rows $row] {
+            set overlap_x0 [expr {max([$pad xMin], [$strap xMin])}]
+            set overlap_x1 [expr {min([$pad xMax], [$strap xMax])}]
+            if {$overlap_x1 <= $overlap_x0} continue
+            foreach {low high} [list [$pad yMax] [$strap yMin] [$strap yMax] [$pad yMin]] {
+                if {$high > $low && $high - $low < [dbu 0.5]} {
+                    if {$swire eq ""} { set swire [odb::dbSWire_create $net ROUTED] }
+                    odb::dbSBox_create $swire [$pad getTechLayer] $overlap_x0 $low $overlap_x1 $high STRIPE
+                    puts "eco: [$net getName] Metal5 gap at [microns $overlap_x0] [microns $low] bridged"
+                    incr bridged
+                }
+            }
+        }
+    }
+}
+puts "eco: $removed TopVia1 arrays removed beside straps, $bridged Metal5 gaps bridged"
+
+# the router checks and mends what is left
+detailed_route -output_drc $reports/5_1_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer -verbose 1
+set violations 0
+set file [open $reports/5_1_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+save_stage 5_1_eco
+
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/5_1_eco.spef
+read_spef $build/5_1_eco.spef
+write_stage_metrics 5_1_eco [dict create router_drc $violations removed_vias $removed bridged_gaps $bridged]
