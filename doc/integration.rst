@@ -3,7 +3,7 @@ Primula-ENC integration notes
 
 Primula-ENC is delivered as one hard macro, ``primula_enc``, that contains
 its four track tiles and its eight SRAMs. The chip sees only the top's ports
-(:doc:`interface`) and its supply pins. This document lists what is handed to
+(``doc/interface.rst``) and its supply pins. This document lists what is handed to
 chip integration and what the chip must provide.
 
 Hand-off views
@@ -12,20 +12,20 @@ Hand-off views
 ``make handoff`` rebuilds every view from the checkout and gathers them in
 ``build/handoff/``.
 
-=========================== ===================================================
-view                        content
-=========================== ===================================================
-``primula_enc.gds``         top GDS, tiles and SRAMs merged
-``primula_enc.v``           routed netlist of the top, tiles as instances
-``primula_enc_<corner>.spef`` top parasitics at slow and fast
-``primula_enc_func.sdc``    constraints in functional mode
-``primula_enc_shift.sdc``   constraints in scan shift
-``track_tile.lef``          tile abstract
-``track_tile_slow.lib``     tile timing model, slow_1p08V_125C
-``track_tile_fast.lib``     tile timing model, fast_1p32V_m40C
-``track_tile.v``            routed netlist of the tile
-``track_tile_<corner>.spef`` tile parasitics, read with ``-path u_tile<k>``
-=========================== ===================================================
+============================== ===================================================
+view                           content
+============================== ===================================================
+``primula_enc.gds``            top GDS, tiles and SRAMs merged
+``primula_enc.v``              routed netlist of the top, tiles as instances
+``primula_enc_<corner>.spef``  top parasitics at slow and fast
+``primula_enc_func.sdc``       constraints in functional mode
+``primula_enc_shift.sdc``      constraints in scan shift
+``track_tile.lef``             tile abstract
+``track_tile_slow.lib``        tile timing model, slow_1p08V_125C
+``track_tile_fast.lib``        tile timing model, fast_1p32V_m40C
+``track_tile.v``               routed netlist of the tile
+``track_tile_<corner>.spef``   tile parasitics, read with ``-path u_tile<k>``
+============================== ===================================================
 
 The tile views are for flat timing of the whole block. The SRAM views are
 the kit's own (``RM_IHPSG13_1P_256x32_c2_bm_bist`` and

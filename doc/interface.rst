@@ -4,7 +4,7 @@ Primula-ENC interface
 This document gives what is seen at the ports of ``primula_enc`` and
 ``track_tile`` and in every register, with the outcome wherever requests can
 meet on one address or resource. The function and the cycle timing of the
-datapath are given in :doc:`plan`.
+datapath are given in ``doc/plan.rst``.
 
 Top ports
 ---------
@@ -25,7 +25,7 @@ port                dir   width  meaning
 ``pos_valid``       out   1      position word valid
 ``pos_position``    out   32     absolute single-turn position
 ``pos_velocity``    out   24     velocity, 2^-40 revolution per cycle
-``pos_status``      out   4      status bits (:doc:`plan`, Nonius)
+``pos_status``      out   4      status bits (``doc/plan.rst``, Nonius)
 ``reg_req``         in    1      register request level
 ``reg_write``       in    1      1 for a write
 ``reg_addr``        in    12     word address
@@ -125,19 +125,19 @@ other             read as 0, writes ignored
 Top registers
 ~~~~~~~~~~~~~
 
-======= ============ ====== ========== ==========================================
-address name         access reset      fields
-======= ============ ====== ========== ==========================================
-0x000   ``ID``       R      0x50454E43 identification
-0x001   ``CTRL``     RW     0          [0] ``COR_ENABLE``, [1] ``LEARN_ENABLE``
-0x002   ``PROJ``     RW     0          [5:0] projection count P
-0x003   ``NONIUS_TOL`` RW   0x200000   [22:0] rounding tolerance
-0x004   ``STATUS``   R/W1C  0          [0] rounding error seen, [1] table access
-                                       timed out (both sticky, write 1 to
-                                       clear); [8] all tracks settled, [9] some
-                                       track in fault (live, read only)
-0x005   ``PARAM``    R      H, 4       [3:0] H, [7:4] number of tracks
-======= ============ ====== ========== ==========================================
+======= ============== ====== ========== ==========================================
+address name           access reset      fields
+======= ============== ====== ========== ==========================================
+0x000   ``ID``         R      0x50454E43 identification
+0x001   ``CTRL``       RW     0          [0] ``COR_ENABLE``, [1] ``LEARN_ENABLE``
+0x002   ``PROJ``       RW     0          [5:0] projection count P
+0x003   ``NONIUS_TOL`` RW     0x200000   [22:0] rounding tolerance
+0x004   ``STATUS``     R/W1C  0          [0] rounding error seen, [1] table access
+                                         timed out (both sticky, write 1 to
+                                         clear); [8] all tracks settled, [9] some
+                                         track in fault (live, read only)
+0x005   ``PARAM``      R      H, 4       [3:0] H, [7:4] number of tracks
+======= ============== ====== ========== ==========================================
 
 Unlisted top addresses read 0. Bits not listed read 0 and ignore writes.
 ``PROJ`` is driven to all four tiles through registers of equal depth, so
@@ -149,26 +149,26 @@ Tile registers
 
 Tile k's register i is at 0x100 + 0x40 k + i.
 
-===== =============== ====== ======== ==========================================
-i     name            access reset    fields
-===== =============== ====== ======== ==========================================
-0x00  ``OFF_SIN``     RW     0        [15:0] sine offset, signed
-0x01  ``OFF_COS``     RW     0        [15:0] cosine offset, signed
-0x02  ``GAIN_SIN``    RW     0x4000   [15:0] sine gain, unsigned, 0x4000 = 1.0
-0x03  ``GAIN_COS``    RW     0x4000   [15:0] cosine gain
-0x04  ``QUAD``        RW     0        [15:0] quadrature coefficient, signed
-0x05  ``OBS_GAIN``    RW     0x0A04   [3:0] ``KA``, [12:8] ``KV``
-0x06  ``LMS_CTRL``    RW     0x0200   [0] ``LMS_ENABLE``, [15:8] ``MU``
-0x07  ``SETTLE_TOL``  RW     0x4000   [15:0] settle tolerance on ``|E|``
-0x08  ``MAG_MIN``     RW     0x0800   [15:0] least magnitude
-0x10+j ``HCOEF[j]``   RW     0        [15:0] harmonic coefficient j, signed,
-                                      j = 0 to 4(H-1)-1
-0x20  ``ANGLE``       R      0        [23:0] observer angle ``floor(A/256)``
-0x21  ``VELOCITY``    R      0        [31:0] observer velocity V
-0x22  ``MAGNITUDE``   R      0        [15:0] ``MAGREF``
-0x23  ``TRACK_STATUS`` R     0        [0] settled, [1] fault
-0x24  ``TILE_PARAM``  R      H        [3:0] H
-===== =============== ====== ======== ==========================================
+====== ================ ====== ======== ==========================================
+i      name             access reset    fields
+====== ================ ====== ======== ==========================================
+0x00   ``OFF_SIN``      RW     0        [15:0] sine offset, signed
+0x01   ``OFF_COS``      RW     0        [15:0] cosine offset, signed
+0x02   ``GAIN_SIN``     RW     0x4000   [15:0] sine gain, unsigned, 0x4000 = 1.0
+0x03   ``GAIN_COS``     RW     0x4000   [15:0] cosine gain
+0x04   ``QUAD``         RW     0        [15:0] quadrature coefficient, signed
+0x05   ``OBS_GAIN``     RW     0x0A04   [3:0] ``KA``, [12:8] ``KV``
+0x06   ``LMS_CTRL``     RW     0x0200   [0] ``LMS_ENABLE``, [15:8] ``MU``
+0x07   ``SETTLE_TOL``   RW     0x4000   [15:0] settle tolerance on ``|E|``
+0x08   ``MAG_MIN``      RW     0x0800   [15:0] least magnitude
+0x10+j ``HCOEF[j]``     RW     0        [15:0] harmonic coefficient j, signed,
+                                        j = 0 to 4(H-1)-1
+0x20   ``ANGLE``        R      0        [23:0] observer angle ``floor(A/256)``
+0x21   ``VELOCITY``     R      0        [31:0] observer velocity V
+0x22   ``MAGNITUDE``    R      0        [15:0] ``MAGREF``
+0x23   ``TRACK_STATUS`` R      0        [0] settled, [1] fault
+0x24   ``TILE_PARAM``   R      H        [3:0] H
+====== ================ ====== ======== ==========================================
 
 Unlisted tile addresses read 0. Read-only values change every cycle, so a read
 returns their value at some cycle during the access.
@@ -201,7 +201,7 @@ register access and the datapath meet on one resource are these.
 case                            outcome
 =============================== ================================================
 correction table access against the access uses the first cycle in which the
-lookups of its lane              lane issues no lookup. A lookup is never
+lookups of its lane             lane issues no lookup. A lookup is never
                                 displaced, so register traffic never changes
                                 the position output.
 correction table write to a     the sector's entries are invalidated at the

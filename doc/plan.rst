@@ -20,7 +20,7 @@ the register port.
 
 This document is the specification of the function, the number formats and
 the cycle timing. The ports, registers and contention rules are given in
-:doc:`interface`. The bit-exact reference model (``model/``) and the RTL
+``doc/interface.rst``. The bit-exact reference model (``model/``) and the RTL
 (``rtl/``) are both written from these two documents.
 
 Parameters
@@ -94,17 +94,17 @@ output after edge 29, so ``pos_valid`` is high in cycle ``c + 29``.
 Tile pipeline
 -------------
 
-=========== ====== ===========================================================
-stage       edges  function
-=========== ====== ===========================================================
-input       1      ADC pair and valid registered
-conditioning 2-5   offset, gain, quadrature phase, saturation to 16 bits
-harmonic    6      harmonic estimate subtracted, saturated
-CORDIC      7-19   quadrant step, 24 micro-rotations two a stage
-sector      20     correction added, magnitude scaled
-observer    21     angle and velocity update
-projection  22-23  angle + P x velocity, output registers
-=========== ====== ===========================================================
+============ ====== ===========================================================
+stage        edges  function
+============ ====== ===========================================================
+input        1      ADC pair and valid registered
+conditioning 2-5    offset, gain, quadrature phase, saturation to 16 bits
+harmonic     6      harmonic estimate subtracted, saturated
+CORDIC       7-19   quadrant step, 24 micro-rotations two a stage
+sector       20     correction added, magnitude scaled
+observer     21     angle and velocity update
+projection   22-23  angle + P x velocity, output registers
+============ ====== ===========================================================
 
 The sine word is called y and the cosine word x. Every register of stages 1
 to 19 that holds a word of the sample path is a slice register, named
@@ -114,7 +114,7 @@ in the RTL. A valid bit ``v`` travels with every sample.
 Input and conditioning
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Configuration registers are named as in :doc:`interface` (``OFF_SIN``,
+Configuration registers are named as in ``doc/interface.rst`` (``OFF_SIN``,
 ``GAIN_SIN`` and so on).
 
 ====== ========================================================================
@@ -466,7 +466,7 @@ address, data and mask registers have no reset, so the macro pins change
 only where timing is checked. An SRAM access in flight at a reset completes
 or is dropped whole. A register-clock reset (``rst_reg_n``) clears only the
 register port's ``clk_reg`` side. Their interaction with register accesses is
-given in :doc:`interface`.
+given in ``doc/interface.rst``.
 
 Floorplan
 ---------

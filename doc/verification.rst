@@ -2,7 +2,7 @@ Primula-ENC verification
 ========================
 
 The engine is verified at the top by one self-checking testbench
-(``tb/primula_tb.sv``), written from :doc:`plan` and :doc:`interface`, which
+(``tb/primula_tb.sv``), written from ``doc/plan.rst`` and ``doc/interface.rst``, which
 compares every position word with the bit-exact reference model
 (``model/``). The tile is tested where it stands, through the top. The model
 is cycle based: it runs the four tiles and the top pipeline one ``clk_core``
@@ -10,7 +10,7 @@ cycle at a time and writes the stimulus and the expected words of every test
 case into ``tests/cases/``. The register port is not modelled cycle by cycle,
 because its timing depends on the phase of the two clocks. Register accesses
 that matter to the datapath are therefore placed in gaps of ``adc_valid``,
-where their exact cycle makes no difference (:doc:`interface`, Contention).
+where their exact cycle makes no difference (``doc/interface.rst``, Contention).
 
 Test cases
 ----------
