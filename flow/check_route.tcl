@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/metrics.tcl
 set ::clock_tree_built 1
 load_design 5_route
 set block [ord::get_db_block]
@@ -64,15 +65,13 @@ if {![file exists $report]} {
 }
 
 # extraction stops on opens and shorts
-if {[catch {extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules} message]} {
+if {[catch {write_corner_spefs check_route} message]} {
     lappend failures "extraction: $message"
     foreach failure $failures { puts "check_route: FAIL $failure" }
     exit 1
 }
 
 # slack, unless signoff/pending lists it
-write_spef $build/check_route.spef
-read_spef $build/check_route.spef
 set pending {}
 if {[file exists signoff/pending]} {
     set file [open signoff/pending]

@@ -14,9 +14,9 @@ foreach inst $untouched { $inst setDoNotTouch 1 }
 detailed_placement
 
 # clock trees
-# the fanout limit of 8 binds the leaves; the root buffer lands at the clock pin
-# the SRAM clocks run 0.7 ns ahead of the registers for the SRAMs' input hold (about 1 ns at slow);
-# the router's settings have the tree build such a latency as skew
+# the fanout limit of 8 binds the leaves
+# the SRAM clocks run 0.7 ns ahead of the registers, for the SRAMs' input hold of about 1 ns at slow.
+# The router's settings have the tree build that latency as skew.
 if {[llength $sram_masters]} {
     set_clock_latency -0.7 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ ?_CLK"]
 }
@@ -32,7 +32,7 @@ estimate_parasitics -placement
 read_sdc $::env(SDC)
 
 # timing repair
-# hold into the SRAMs needs 0.1 ns of margin on this kit; the tile keeps 0.05 ns
+# hold into the SRAMs needs 0.1 ns of margin on this kit, and the tile keeps 0.05 ns
 set hold_margin [expr {[llength $sram_masters] ? 0.1 : 0.05}]
 repair_design
 repair_timing -setup -setup_margin 0.05

@@ -9,8 +9,8 @@ set reports $build/reports
 set top_layer [lindex [split $signal_layers -] end]
 
 # supply stacks beside the SRAM straps
-# where a rail's via stack up to TopMetal1 stands on a Metal5 strap that has its own TopVia1, the two cut arrays
-# break cut spacing; the rail's Metal5 pad already lies on the strap, so its TopVia1 goes
+# Where a rail's via stack up to TopMetal1 stands on a Metal5 strap that has its own TopVia1, the two cut
+# arrays break cut spacing. The rail's Metal5 pad already lies on the strap, so its TopVia1 is removed.
 proc box_list {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
 proc overlap {a b {gap 0}} {
     lassign $a ax0 ay0 ax1 ay1
@@ -104,15 +104,30 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 }
 puts "eco: $removed TopVia1 arrays removed beside straps, $bridged Metal5 gaps bridged"
 
-# the router checks and mends what is left
+# timing repair on the extracted wires of the routed database
+# estimates at global route read the long band nets faster than extraction at max RC does,
+# so the last setup misses and load limits are mended here
+set hold_margin [expr {[llength $sram_masters] ? 0.1 : 0.05}]
+write_corner_spefs 5_1_eco_before
+report_worst_slack -max
+report_worst_slack -min
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# the router mends the touched nets and checks the whole layout
 detailed_route -output_drc $reports/5_1_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer -verbose 1
-set violations 0
 set file [open $reports/5_1_eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
+set antennas [check_antennas -report_file $reports/5_1_eco_antenna.txt]
 save_stage 5_1_eco
 
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/5_1_eco.spef
-read_spef $build/5_1_eco.spef
-write_stage_metrics 5_1_eco [dict create router_drc $violations removed_vias $removed bridged_gaps $bridged]
+write_corner_spefs 5_1_eco
+write_stage_metrics 5_1_eco [dict create router_drc $violations antenna_nets $antennas removed_vias $removed bridged_gaps $bridged]

@@ -4,14 +4,14 @@ load_design 6_final
 set corner $::env(VIEW_CORNER)
 read_spef [expr {$corner eq "typ" ? "$build/6_final.spef" : "$build/6_final_$corner.spef"}]
 
-# timing view of the routed tile at one corner; its clock tree delays carry the tile's insertion delay
+# timing view of the routed tile at one corner, whose clock tree delays carry the tile's insertion delay
 write_timing_model -corner $corner -library_name ${design}_$corner $build/${design}_$corner.lib
 report_clock_min_period
 if {$corner ne "slow"} { exit }
 
-# abstract: every layer in use blocked over the tile, but for a notch at each pin
-# the notch reaches from the edge past the pin by the Metal2 spacing, since a pin wholly under the blockage
-# has no access point at the top
+# abstract with every layer in use blocked over the tile, but for a notch at each pin.
+# A pin wholly under the blockage has no access point at the top, so the notch reaches from the edge
+# past the pin by the Metal2 spacing.
 write_abstract_lef -bloat_occupied_layers $build/$design.lef
 set block [ord::get_db_block]
 set spacing 0.21

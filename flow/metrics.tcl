@@ -31,3 +31,43 @@ proc write_stage_metrics {stage extra} {
     puts [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, %d cells, %.0f um2 %s" \
         $stage $setup_wns $setup_tns $hold_wns $cells $area $extra]
 }
+
+# extraction at the kit's via resistances, with the slow and fast corners scaled from the nominal rules
+# (capacitance times 1.12 and 0.88) and read back for timing
+proc write_corner_spefs {stage} {
+    global build platform corners
+    # setRC lowers the via resistances for estimates, so the technology LEF's own are set again
+    set file [open $platform/lef/sg13g2_tech.lef]
+    set layer ""
+    set cut 0
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*LAYER (\S+)\s*$} $line -> name]} { set layer $name; set cut 0 }
+        if {[regexp {^\s*TYPE\s+CUT} $line]} { set cut 1 }
+        if {$cut && [regexp {^\s*RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        }
+    }
+    close $file
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    write_spef $build/$stage.spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set source [open $build/$stage.spef]
+        set target [open $build/${stage}_$corner.spef w]
+        set section ""
+        while {[gets $source line] >= 0} {
+            if {[regexp {^\*(CONN|CAP|RES|END)} $line -> section]} {
+            } elseif {[regexp {^\*D_NET (\S+) (\S+)$} $line -> net total]} {
+                set line "*D_NET $net [format %.6g [expr {$total * $scale}]]"
+            } elseif {$section eq "CAP" && [regexp {^(\d+ .*) (\S+)$} $line -> head value]} {
+                set line "$head [format %.6g [expr {$value * $scale}]]"
+            }
+            puts $target $line
+        }
+        close $source
+        close $target
+    }
+    foreach corner $corners {
+        set file [expr {$corner eq "typ" ? "$build/$stage.spef" : "$build/${stage}_$corner.spef"}]
+        read_spef -corner $corner $file
+    }
+}

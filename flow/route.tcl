@@ -58,7 +58,5 @@ set antennas [check_antennas -report_file $reports/5_route_antenna.txt]
 save_stage 5_route
 
 # timing on extracted wires; the checkpoint above keeps the router's patches
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/5_route.spef
-read_spef $build/5_route.spef
+write_corner_spefs 5_route
 write_stage_metrics 5_route [dict create route_overflow $overflow router_drc $violations antenna_nets $antennas]

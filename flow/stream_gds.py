@@ -21,7 +21,7 @@ def main():
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
-    # give every path absolute: the technology's own LEF paths would count from the DEF's folder
+    # every path is made absolute, because the technology's own LEF paths would count from the DEF's folder
     lefdef = options.lefdef_config
     lefdef.map_file = os.path.abspath(args.map)
     lefdef.lef_files = [os.path.abspath(path) for path in args.lef]
@@ -48,7 +48,9 @@ def main():
     if empty:
         print("stream_gds: no GDS for " + ", ".join(sorted(empty)[:20]), file=sys.stderr)
         return 1
-    layout.write(args.out)
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"stream_gds: wrote {args.out}, top cell {top.name}, {layout.cells()} cells")
     return 0
 
