@@ -53,11 +53,12 @@ $(TILE)/track_tile_fast.lib: $(TILE)/6_final.odb flow/final_views.tcl
 $(TILE)/track_tile_typ.lib: $(TILE)/6_final.odb flow/final_views.tcl
 	$(call router,track_tile,final_views,VIEW_CORNER=typ TIMING_VIEW=1,_typ)
 
-# routed layouts for CI: each level's route, then its own check, with constraints that match nothing caught in the log
-ci-route: $(TILE)/5_route.odb $(TOP)/5_route.odb
-	$(call router,track_tile,check_route,,)
+# routed layouts for CI: the tile's route and the top's ECO, each with its own check, and constraints
+# that match nothing caught in the log
+ci-route: $(TILE)/5_route.odb $(TOP)/5_1_eco.odb
+	$(call router,track_tile,check_route,CHECK_STAGE=5_route,)
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(TILE)/check_route.log
-	$(call router,primula_enc,check_route,,)
+	$(call router,primula_enc,check_route,CHECK_STAGE=5_1_eco,)
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(TOP)/check_route.log
 
 # constraints of each mode, for the hand-off

@@ -1,7 +1,8 @@
 source flow/setup.tcl
 source flow/metrics.tcl
 set ::clock_tree_built 1
-load_design 5_route
+set stage $::env(CHECK_STAGE)
+load_design $stage
 set block [ord::get_db_block]
 set failures {}
 
@@ -54,7 +55,7 @@ foreach net [$block getNets] {
     if {[$net getWire] eq "NULL"} { incr unrouted }
 }
 if {$unrouted} { lappend failures "$unrouted nets without wires" }
-set report $build/reports/5_route_drc.rpt
+set report $build/reports/${stage}_drc.rpt
 if {![file exists $report]} {
     lappend failures "no router DRC report"
 } else {
