@@ -35,3 +35,17 @@ R22,2026-12-20,track_tile,place,0.401,0.000,0.108,0,n/a,430318,31754,a2769dd
 R22,2026-12-20,primula_enc,synth,,,,n/a,n/a,914313,17786,a2769dd
 R22,2026-12-20,primula_enc,place,0.287,0.000,-0.656,101,n/a,424432,22157,a2769dd
 R23,2026-12-20,primula_enc,place (SRAM clocks -0.7 ns trial),0.380,0.000,0.040,101,n/a,424432,22157,a2769dd
+R24,2026-12-20,track_tile,cts,0.364,0.000,0.081,n/a,n/a,441434,32047,1dfea19+
+R25,2026-12-20,track_tile,route,0.362,0.000,0.065,0,0,450501,32903,1dfea19+
+R26,2026-12-20,track_tile,cts,0.371,0.000,0.105,n/a,n/a,443858,32308,1dfea19+
+R26,2026-12-20,track_tile,route,0.339,0.000,0.112,0,0,451094,33133,1dfea19+
+R27,2026-12-20,primula_enc,route failed (DRT-0073 no pin access),,,,n/a,n/a,,,1dfea19+
+R28,2026-12-20,primula_enc,cts,0.421,0.000,0.100,n/a,n/a,453874,23584,a2dc0df+
+R29,2026-12-20,primula_enc,route (Metal2 adjustment 0.15),0.166,0.000,0.074,270,7,462654,24489,a2dc0df+
+R29,2026-12-20,primula_enc,route,0.032,0.000,0.070,0,7,465900,24687,a2dc0df+
+R29,2026-12-20,primula_enc,grid eco,0.032,0.000,0.070,0,0,465900,24687,a2dc0df+
+R30,2026-12-20,track_tile,route,0.192,0.000,0.102,0,0,451094,33133,ec519cc+
+R30,2026-12-20,primula_enc,place,0.305,0.000,-0.663,71,n/a,425143,22217,ec519cc+
+R30,2026-12-20,primula_enc,cts,0.373,0.000,0.100,n/a,n/a,454683,23633,ec519cc+
+R30,2026-12-20,primula_enc,route,-0.651,-16.192,0.092,0,7,460529,24392,ec519cc+
+R30,2026-12-20,primula_enc,eco,0.050,0.000,0.119,38,0,466136,25126,ec519cc+
