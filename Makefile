@@ -118,9 +118,13 @@ ci-function:
 	$(SIGNOFF) run signoff/track_tile.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_CI)/track_tile
 	$(SIGNOFF) run signoff/primula_enc.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_CI)/primula_enc
 
-ci: ci-function flow-ci
+# own checks on the routed netlists and the four-state run
+ci-checks: check-table-loop check-scan-tile check-scan-top check-slices-moved
+	$(MAKE) -f tools/sim.mk xcheck
 
-.PHONY: ci ci-function
+ci: ci-function flow-ci ci-route equiv ci-checks
+
+.PHONY: ci ci-function ci-checks
 
 -include checks.mk
 -include backend.mk
