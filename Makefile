@@ -118,8 +118,10 @@ ci-function:
 	$(SIGNOFF) run signoff/track_tile.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_CI)/track_tile
 	$(SIGNOFF) run signoff/primula_enc.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_CI)/primula_enc
 
-# own checks on the routed netlists and the four-state run
-ci-checks: check-table-loop check-scan-tile check-scan-top check-slices-moved
+# own checks on the routed netlists and the four-state run; a second make call, because the checks pick
+# the routed netlists only where they exist when make reads its files
+ci-checks:
+	$(MAKE) check-table-loop check-scan-tile check-scan-top check-slices-moved
 	$(MAKE) -f tools/sim.mk xcheck
 
 ci: ci-function flow-ci ci-route equiv ci-checks
