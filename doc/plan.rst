@@ -551,3 +551,14 @@ high. Every register is a scan flop, and each clock domain has chains of its
 own: two in each tile, two for the top's ``clk_core`` registers and one for
 its ``clk_reg`` registers. In scan mode the resets come straight from the
 reset ports, and ``scan_en`` opens every clock gate.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5df6fc8. At that point the testbench covered 96%
+of the lines and 92% of the branches at the top and 99% and 96% in the tile,
+every mutation bar was met, and the first whole sign-off of the tile had
+called for one last change (the two-port collision assertion, which made the
+gate-level runs from an all-ones start fail). A later RTL change needs a
+reason from a report, a review or a failing test, and is recorded in
+``runs/``.
