@@ -5,6 +5,20 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers
 if {[info exists ::env(ROUTER_SETTINGS)]} { source $::env(ROUTER_SETTINGS) }
 
+# keep-out beside the SRAMs
+# cells and fill beside an SRAM's side break the well rules against its wells and buried layer (NW.b1 1.8 um,
+# NBL.c 3.2 um), so a hard blockage of 5 um flanks each SRAM and legalization moves the cells out
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    set box [$inst getBBox]
+    set margin [dbu 5.0]
+    set bottom [expr {int([$box yMin] - $margin)}]
+    set top [expr {int([$box yMax] + $margin)}]
+    foreach {left right} [list [expr {int([$box xMin] - $margin)}] [$box xMin] [$box xMax] [expr {int([$box xMax] + $margin)}]] {
+        odb::dbBlockage_create $block $left $bottom $right $top
+    }
+}
+
 # a buffer at every switching port
 # the fixed slice registers are dont_touch, which would keep buffers off the ports that feed them
 set untouched [lmap inst [$block getInsts] { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
