@@ -4,6 +4,7 @@ module primula_tb;
 
   localparam int MAX_CYCLES = 1 << 20;
   localparam int MAX_OPS = 1 << 16;
+  localparam int POWER_UP_CYCLES = 3;
   localparam int RESET_CYCLES = 16;
   localparam int PIPELINE_CYCLES = 29;
   localparam int DRAIN_CYCLES = 64;
@@ -27,7 +28,7 @@ module primula_tb;
 
   // design ports
   logic clk_core = 1'b0;
-  logic rst_core_n = 1'b0;
+  logic rst_core_n = 1'b1;
   logic clk_reg = 1'b0;
   logic rst_reg_n = 1'b0;
   logic adc_valid = 1'b0;
@@ -536,7 +537,7 @@ module primula_tb;
     fork
       forever #(period_ns / 2.0) clk_core = ~clk_core;
       begin
-        #(REG_PHASE_NS);
+        #(POWER_UP_CYCLES * period_ns + REG_PHASE_NS);
         forever begin
           clk_reg = 1'b1;
           #(REG_PERIOD_NS / 2.0);
@@ -551,11 +552,15 @@ module primula_tb;
         for (int k = 0; k < op_count; k++)
           if (op_deadline(k) + DRAIN_CYCLES + WATCHDOG_CYCLES > limit)
             limit = op_deadline(k) + DRAIN_CYCLES + WATCHDOG_CYCLES;
-        #(limit * period_ns);
+        #((POWER_UP_CYCLES + limit) * period_ns);
         fail($sformatf("watchdog: run passed %0d cycles", limit));
       end
     join_none
 
+    // power up with rst_core_n released and assert it only after a few clk_core
+    // cycles. a reset held from time 0 leaves the synchronizer no falling edge, and
+    // the flop models behind a closed clock gate then keep their power-up values.
+    #(POWER_UP_CYCLES * period_ns);
     apply_stimulus(0);
     forever begin
       @(posedge clk_core);
