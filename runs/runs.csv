@@ -49,3 +49,6 @@ R30,2026-12-20,primula_enc,place,0.305,0.000,-0.663,71,n/a,425143,22217,ec519cc+
 R30,2026-12-20,primula_enc,cts,0.373,0.000,0.100,n/a,n/a,454683,23633,ec519cc+
 R30,2026-12-20,primula_enc,route,-0.651,-16.192,0.092,0,7,460529,24392,ec519cc+
 R30,2026-12-20,primula_enc,eco,0.050,0.000,0.119,38,0,466136,25126,ec519cc+
+R32,2026-12-20,primula_enc,cts,0.389,0.000,0.100,n/a,n/a,452800,23545,a40dac2+
+R32,2026-12-20,primula_enc,route,-0.590,-0.767,0.089,0,7,467783,24744,a40dac2+
+R32,2026-12-20,primula_enc,eco,0.085,0.000,0.107,25,0,472811,25399,a40dac2+

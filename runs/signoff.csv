@@ -1,0 +1,16 @@
+name,figure,value
+track_tile,bench_cycles,24932
+track_tile,bench_latency_cycles,29
+track_tile,bench_words_per_kcycle,1000
+track_tile,cell_area_um2,451100
+track_tile,core_area_um2,727749
+track_tile,die_area_um2,741103
+track_tile,excepted_endpoints,0
+track_tile,exceptions,1
+track_tile,hold_slack_ns,0.101091
+track_tile,period_ns,6.45
+track_tile,power_mw,41.4881
+track_tile,setup_slack_ns,0.258821
+track_tile,synth_cells,27024
+track_tile,timed_endpoints,14486
+track_tile,wire_length_um,1.66885e+06
