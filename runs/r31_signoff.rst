@@ -43,10 +43,11 @@ every check but gatesim up to LVS, and its DRC deck found the well markers
 beside the SRAMs (R32) and two M1.d markers. It was stopped in the two
 longest decks after 53 minutes, once the rebuilt top was ready.
 
-The second whole run (R32's layout, started at 09:03) passed every check up
-to LVS but gatesim. The final netlist passes all 40 gate-level runs. The
-synthesized netlist fails 19 of its 40 runs from the random start states of
-seeds 1 and 3::
+The second whole run (R32's layout, started at 09:03) passed every check
+that reported, LVS included. Gatesim had not reported when the run was
+stopped. Its logs show the final netlist passing all 40 gate-level runs and
+the synthesized netlist failing 19 of its 40, all from the random start
+states of seeds 1 and 3::
 
     cycle 7669: word 0 expected position 78b33919 velocity 000000 status 2, got position 78b33919 velocity 000000 status 3
 
@@ -56,8 +57,16 @@ The DRC deck again marks two Via1 pads in tile 0 as below the Metal1 area::
 
 Each pad overlaps a 3.1 um Metal1 wire of its own net inside the tile, and
 the same cell is clean in the tile's own run and in tiles 1 to 3, so the
-markers come from a border of the deck's tiling. Both misses stand in
-``signoff/pending``.
+markers come from a border of the deck's tiling. They stand in
+``signoff/pending``. The gate-level misses come from the bench as it was when
+the run started. Commit 7edb06d releases the core reset for three cycles
+before asserting it, after which the top's gate-level runs from random
+starts pass, so they have no row.
+
+The run was stopped at 10:00 with the DRC deck's two largest rule sets
+(``extra0`` and ``extra4``) still running after 44 minutes, so it gave no
+verdict and wrote no figures to ``runs/signoff.csv``. Its other rule sets
+were clean but for the M1.d markers.
 
 ================================ ==============================
 figure                           top (second run)
