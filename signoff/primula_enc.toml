@@ -77,3 +77,8 @@ scheme = "qualified"
 from = ["u_reg_file.rdata"]
 to = ["u_reg_port.reg_rdata"]
 reason = "written by the core before it raises the acknowledgement level and held until the request falls, and captured by reg_port only when the synchronized acknowledgement (u_reg_port.u_sync_ack) is high"
+
+# the extra rule sets ran past 44 minutes on the 4.8 mm2 top in two runs; at this size the
+# release bars leave them out as well, and the tile's own run checks them on every tile cell
+[decks]
+extra_rules = false
