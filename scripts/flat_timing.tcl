@@ -114,6 +114,9 @@ foreach tile $tiles {
 set adc_ports [get_ports {adc_valid adc_sin* adc_cos*}]
 set many 100000
 
+# with a built tree the port budgets count from the registers' mean clock arrival, as at sign-off
+if {$propagated} { set ::clock_tree_built 1 }
+
 foreach mode {func shift} {
     set ::env(SIGNOFF_MODE) $mode
     read_sdc [dict get $inputs FLAT_SDC]
