@@ -66,14 +66,6 @@ $(BUILD_ROOT)/%/2_3_pdn.odb: $(BUILD_ROOT)/%/2_2_scan.odb flow/pdn.tcl
 $(BUILD_ROOT)/%/3_place.odb: $(BUILD_ROOT)/%/2_3_pdn.odb flow/place.tcl flow/scan_stitch.tcl
 	$(call router,$*,place)
 
-# tile views for the top, one corner per session
-$(TILE)/track_tile_slow.lib $(TILE)/track_tile.lef &: $(TILE)/3_place.odb flow/views.tcl
-	$(call router,track_tile,views,VIEW_CORNER=slow TIMING_VIEW=1,_slow)
-$(TILE)/track_tile_fast.lib: $(TILE)/3_place.odb flow/views.tcl
-	$(call router,track_tile,views,VIEW_CORNER=fast TIMING_VIEW=1,_fast)
-$(TILE)/track_tile_typ.lib: $(TILE)/3_place.odb flow/views.tcl
-	$(call router,track_tile,views,VIEW_CORNER=typ TIMING_VIEW=1,_typ)
-
 # pictures of the placed layouts
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PICTURE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \

@@ -21,4 +21,19 @@ record                                  runs
 ``r18_top_congestion.rst``              R17, R18, R20, R21, congestion of the top
 ``r23_sram_clock_advance.rst``          R23, the planned SRAM clock advance
 ``worst_paths.rst``                     R16, R17, worst paths at placement
+``sizing.rst``                          first synthesis at H = 1 to 4, choice of H
+``r24_tile_clock_tree.rst``             R24, the tile's clock tree
+``r25_tile_route.rst``                  R25, R26, tile routing and port buffers
+``r27_tile_abstract.rst``               R27, pin access on the tile's abstract
+``r28_top_clock_tree.rst``              R28, top tree, SRAM advance, tile latency
+``r29_top_route.rst``                   R29, top routing and the grid ECO
+``r30_routed_timing.rst``               R30, timing the routed top as sign-off
+``r31_signoff.rst``                     R31, whole sign-off runs of both levels
+``r32_sram_keepout.rst``                R32, cells beside the SRAMs
+``check_route_bad_input.rst``           the routed-layout check on a bad input
+``checks_selftest.rst``                 the own checks on bad inputs
+``equiv_selftest.rst``                  the equivalence check on a bad netlist
 ======================================= ======================================
+
+``signoff.csv`` holds the figures of each level's last whole sign-off run
+made with ``--record``, which the sign-off command compares later runs with.
