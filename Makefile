@@ -81,6 +81,11 @@ check-tile: $(TILE)/3_place.odb
 check-top: $(TOP)/3_place.odb
 	python3 scripts/check_floorplan.py --level primula_enc --def $(TOP)/3_place.def --block-lef $(TILE)/track_tile.lef
 
+# the same checks on the routed layouts, with utilization held within one point
+check-routed:
+	python3 scripts/check_floorplan.py --level track_tile --routed --def $(TILE)/6_final.def --reference $(TILE)/3_place.def
+	python3 scripts/check_floorplan.py --level primula_enc --routed --def $(TOP)/6_final.def --block-lef $(TILE)/track_tile.lef
+
 # sign-off's early checks of constraints on the placed layouts
 early-tile: $(TILE)/3_place.odb
 	$(SIGNOFF) run signoff/track_tile.toml --early $(TILE)/3_place.def

@@ -82,7 +82,7 @@ handoff: $(TOP)/final.gds $(TOP)/primula_enc_func.sdc $(TOP)/primula_enc_shift.s
 signoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds
 	$(SIGNOFF) run signoff/track_tile.toml
 	$(SIGNOFF) run signoff/primula_enc.toml
-	$(if $(wildcard checks.mk),$(MAKE) checks)
+	$(MAKE) -k check-routed checks
 
 # picture of the routed top for the documents
 doc/primula_enc.png: $(TOP)/6_final.def flow/top_picture.tcl

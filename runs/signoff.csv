@@ -1,4 +1,20 @@
 name,figure,value
+primula_enc,bench_cycles,24932
+primula_enc,bench_latency_cycles,29
+primula_enc,bench_words_per_kcycle,1000
+primula_enc,cell_area_um2,473518
+primula_enc,core_area_um2,4.59359e+06
+primula_enc,die_area_um2,4.78754e+06
+primula_enc,excepted_endpoints,332
+primula_enc,exceptions,7
+primula_enc,hold_slack_ns,0.034164
+primula_enc,max_delays_ns,6.45
+primula_enc,period_ns,6.45
+primula_enc,power_mw,213.895
+primula_enc,setup_slack_ns,0.155083
+primula_enc,synth_cells,17774
+primula_enc,timed_endpoints,25828
+primula_enc,wire_length_um,2.24393e+06
 track_tile,bench_cycles,24932
 track_tile,bench_latency_cycles,29
 track_tile,bench_words_per_kcycle,1000

@@ -336,9 +336,15 @@ def check(args):
         crossing = set()
         for net, layer, coords in design["wires"]:
             points = []
+            last = None
             for point in coords:
-                if len(point) >= 2 and point[0] != "*":
-                    points.append((int(point[0]) / design["scale"], int(point[1]) / design["scale"]))
+                if len(point) < 2:
+                    continue
+                # a '*' repeats the coordinate of the point before it
+                x = last[0] if point[0] == "*" and last else point[0]
+                y = last[1] if point[1] == "*" and last else point[1]
+                last = (x, y)
+                points.append((int(x) / design["scale"], int(y) / design["scale"]))
             for x, y in points:
                 if corner[0] < x < corner[2] and corner[1] < y < corner[3]:
                     crossing.add(net)
