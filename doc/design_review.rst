@@ -190,3 +190,28 @@ Second review
        ends after 256 cycles with an error bit, and is dropped when its
        request level falls.
      - case ``alternate``
+
+Found while building the model
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V-1
+     - Each vernier level rounded its digit from the raw beats. When a finer
+       beat had just crossed a turn that the coarser beat had not reached, a
+       digit came out one off while every residual stayed inside the
+       tolerance, so a wrong position carried no rounding flag (18 words over
+       four cases in the first model runs).
+     - serious
+     - The levels run from the finest up, and each coarser level rounds
+       against the finer beat as refined by the digits already found
+       (``doc/plan.rst``, Nonius).
+     - every case compares each word with the model; case ``projection``
+       requires no word with the rounding flag
