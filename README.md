@@ -111,7 +111,7 @@ from `$PDK_ROOT` and the platform files from `$FLOW_HOME`.
 | `tb/` | the self-checking top testbench and the scan shift bench |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | stage scripts of the physical flow |
-| `scripts/` | own checks and helpers |
+| `scripts/` | own checks and small flow scripts |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `runs/` | the table of runs and the records of runs that decided something |
 | `tools/` | the tool include, the synthesis script and tool notes |
