@@ -65,3 +65,7 @@ min = 1000                     # one position word per cycle, sustained
 [[goal]]
 figure = "bench_latency_cycles"
 max = 34                       # sample to position word
+
+[[goal]]
+figure = "die_area_um2"
+max = 4850000                  # tile row plus a band at 62% of the routed top cells, down to 61% at most; under 5 mm2

@@ -21,3 +21,7 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 40.0               # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.2]
+
+[[goal]]
+figure = "die_area_um2"
+max = 753000                   # 702.72 x 1054.62 um at 62.0% routed, down to 61% at most
