@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it
-and were given only the requirements and the plan. Each finding below came
-with a failing case that they worked through by hand. The plan was fixed for
-every finding except DR-14, and each finding is covered by the test or run
-named in the last column. A second reading of the plan gave the cases R2-1 to
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it and were given only the requirements and the
+plan. Each finding below came with a failing case traced through the plan
+step by step. The plan was fixed for every finding except DR-14, and each
+finding is covered by the test or run named in the last column. A second reading of the plan gave the cases R2-1 to
 R2-6, all of which held and were fixed in ``doc/plan.rst`` and ``doc/interface.rst``.
 
 Test cases are the testbench runs of ``doc/verification.rst``.
