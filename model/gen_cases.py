@@ -14,6 +14,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
 DRAIN = 64
+PULSE_QUIET = 48
 OP_SPACING = 100
 DEADLINE = 400
 TABLE_DEADLINE = 800
@@ -76,11 +77,13 @@ class Case:
         self.positions = []
         self.valid = []
         self.reset = []
+        self.test = []
         # per-cycle angle offsets (periods) and amplitude scales of single tracks
         self.angle_offsets = {}
         self.amp_scales = {}
         self.ops = []
         self.proj_switch = False
+        self.scan_mode = False
 
     @property
     def now(self):
@@ -95,6 +98,7 @@ class Case:
             self.positions.append(self.x)
             self.valid.append(1 if valid and (self.now % every == 0) else 0)
             self.reset.append(0)
+            self.test.append(pm.SCAN_MODE if self.scan_mode else 0)
             self.x = (self.x + self.speed) % 1.0
 
     def idle(self, cycles):
@@ -140,6 +144,19 @@ class Case:
         for c in range(start, start + length):
             self.reset[c] = 1
             self.valid[c] = 0
+        return start
+
+    def scan_pulse(self):
+        # a core reset pulse between two edges with scan_mode high, so that no edge falls
+        # inside the reset. the samples stay off for PULSE_QUIET cycles after it, because
+        # core-ready rises three cycles earlier than after a reset through the synchronizer.
+        if not self.scan_mode:
+            raise RuntimeError("a reset pulse needs scan_mode high")
+        start = self.now
+        self.run(1, valid=0)
+        self.reset[start] = 1
+        self.test[start] |= pm.RESET_PULSE
+        self.idle(PULSE_QUIET)
         return start
 
     # common register sets
@@ -189,7 +206,7 @@ class Case:
                 cos_word = track.off_cos + scale * track.amp_cos * z + noise.gauss(0.0, track.noise)
                 adc.append(clip14(round(sin_word)))
                 adc.append(clip14(round(cos_word)))
-            lines.append((self.reset[c], self.valid[c], tuple(adc)))
+            lines.append((self.reset[c], self.valid[c], tuple(adc), self.test[c]))
         return lines
 
 
@@ -373,6 +390,16 @@ def build_resets(sectors):
     case.op(2, pm.STATUS, at=gap + 400)
     case.idle(DRAIN + 500)
     case.run(300)
+
+    # scan mode: core reset pulses between two edges in traffic. a register that loses its
+    # reset keeps the value it held, where a reset through the synchronizer would span edges
+    case.scan_mode = True
+    case.idle(8)
+    for length in (300, 170, 410):
+        case.run(length)
+        case.scan_pulse()
+    case.run(300)
+    case.scan_mode = False
     case.pause([(2, pm.tile_reg(0, pm.TRACK_STATUS))])
     return case
 
@@ -757,6 +784,25 @@ def check_deadlines(name, ops, results, label):
     return problems
 
 
+def check_pulses(name, stim, ops, results):
+    # scan_mode holds over the pulse and the synchronizer's refill, no sample comes before the
+    # model's core-ready, and no register operation is under way
+    problems = []
+    pulses = [c for c, line in enumerate(stim) if line[3] & pm.RESET_PULSE]
+    for c in pulses:
+        if not all(line[3] & pm.SCAN_MODE for line in stim[c:c + 4]):
+            problems.append("%s: reset pulse at cycle %d without scan_mode over it and 3 cycles after" % (name, c))
+        if any(line[1] for line in stim[c:c + pm.READY_CYCLES + 4]):
+            problems.append("%s: sample within %d cycles of the reset pulse at cycle %d"
+                            % (name, pm.READY_CYCLES + 4, c))
+        for index, ((start, kind, addr, _, _, _), result) in enumerate(zip(ops, results)):
+            end = result.get("complete", start) if result else start
+            if start <= c + 40 and end >= c - 2:
+                problems.append("%s: op %d (addr %03x) under way at the reset pulse at cycle %d"
+                                % (name, index, addr, c))
+    return problems
+
+
 def write_case(name, stim, words, ops, alt_words=None):
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
@@ -818,6 +864,7 @@ def generate(name):
         problems += ["%s: correction enabled at cycle %d before every track settled" % (name, c)
                      for c in unsettled]
     problems += check_deadlines(name, ops, run["results"], "nominal")
+    problems += check_pulses(name, stim, ops, run["results"])
     lines = expected_ops(ops, run["results"])
     folder = write_case(name, stim, run["words"], lines, alt_words)
 

@@ -669,7 +669,7 @@ def run_case(stim, ops, delay=12, fill_seed=1, proj_mode=None, trace=None):
     following = 0
     free_at = 0
     for c, line in enumerate(stim):
-        reset, valid, adc = line
+        reset, valid, adc = line[:3]
         for addr, data in forced.get(c, ()):
             engine.write(addr, data)
 
@@ -753,9 +753,18 @@ def _perform(engine, op, result, skip_write):
 
 
 # vector files
+
+# test bits of a stimulus line: scan_mode high in the cycle, and a core reset pulse that
+# starts and ends between two rising edges. the model takes a pulse as a reset cycle.
+SCAN_MODE = 1
+RESET_PULSE = 2
+
+
 def encode_stim(line):
-    reset, valid, adc = line
-    word = (reset << 113) | (valid << 112)
+    reset, valid, adc = line[:3]
+    test = line[3] if len(line) > 3 else 0
+    pulse = 1 if test & RESET_PULSE else 0
+    word = (pulse << 115) | ((test & SCAN_MODE) << 114) | ((reset & ~pulse & 1) << 113) | (valid << 112)
     for index, value in enumerate(adc):
         word |= (value & 0x3FFF) << (98 - 14 * index)
     return "%029x" % word
@@ -767,7 +776,9 @@ def decode_stim(text):
     for index in range(8):
         value = (word >> (98 - 14 * index)) & 0x3FFF
         adc.append(value - 0x4000 if value & 0x2000 else value)
-    return ((word >> 113) & 1, (word >> 112) & 1, tuple(adc))
+    pulse = (word >> 115) & 1
+    test = (pulse << 1) | ((word >> 114) & 1)
+    return (((word >> 113) & 1) | pulse, (word >> 112) & 1, tuple(adc), test)
 
 
 def encode_op(start, kind, addr, data, mask, deadline):

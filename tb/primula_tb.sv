@@ -109,6 +109,7 @@ module primula_tb;
   bit switched;
   int switch_word;
   bit boot_done;
+  bit pulse_before;
   bit seen_valid;
   int first_sample_cycle;
   int latency;
@@ -147,8 +148,12 @@ module primula_tb;
     return op_start(k) + int'(regops[k][15:0]);
   endfunction
 
+  function automatic bit reset_in(input int c);
+    return c < stim_count && (stim[c][113] || stim[c][115]);
+  endfunction
+
   function automatic bit sample_in(input int c);
-    return c >= RESET_CYCLES && c < stim_count && stim[c][112] && !stim[c][113];
+    return c >= RESET_CYCLES && c < stim_count && stim[c][112] && !reset_in(c);
   endfunction
 
   function automatic string word_text(input logic [59:0] word);
@@ -194,7 +199,7 @@ module primula_tb;
     if (stim[stim_count] !== '1 || stim[stim_count - 1] === '1)
       fail($sformatf("stim.hex does not hold %0d lines", stim_count));
     for (int c = 0; c < stim_count; c++)
-      if ($isunknown(stim[c]) || stim[c][115:114] != 2'b00)
+      if ($isunknown(stim[c]) || (stim[c][115] && stim[c][113]))
         fail($sformatf("stim.hex line %0d is malformed", c + 1));
 
     expected[word_count] = '1;
@@ -237,7 +242,7 @@ module primula_tb;
     first_sample_cycle = -1;
     release_cycle = RESET_CYCLES;
     for (int c = RESET_CYCLES; c < stim_count && first_sample_cycle < 0; c++)
-      if (stim[c][113])
+      if (reset_in(c))
         release_cycle = c + 1;
       else if (stim[c][112] && c >= release_cycle + 32)
         first_sample_cycle = c;
@@ -275,6 +280,7 @@ module primula_tb;
     if (!rst_core_n && reset_n)
       core_reset_rose = $realtime;
     rst_core_n = reset_n;
+    scan_mode = line[114];
     adc_valid = line[112];
     adc_sin0 = line[111:98];
     adc_cos0 = line[97:84];
@@ -299,7 +305,7 @@ module primula_tb;
     end
 
     // the reset is asserted asynchronously, so the outputs must read 0 one cycle in
-    if (!rst_core_n && c > 4) begin
+    if ((!rst_core_n || pulse_before) && c > 4) begin
       if (pos_valid !== 1'b0 || got !== '0)
         fail($sformatf("cycle %0d: outputs not cleared by core reset: expected valid 0, %s, got valid %b, %s",
                        c, word_text('0), pos_valid, word_text(got)));
@@ -522,6 +528,7 @@ module primula_tb;
     switched = 1'b0;
     switch_word = -1;
     boot_done = 1'b0;
+    pulse_before = 1'b0;
     seen_valid = 1'b0;
     latency = -1;
     window_words = 0;
@@ -573,6 +580,17 @@ module primula_tb;
       if (cycle >= stim_count + DRAIN_CYCLES && ops_done >= op_count)
         finish_run();
       apply_stimulus(cycle);
+
+      // a reset pulse from a quarter to three quarters of the period, between two edges
+      pulse_before = cycle >= RESET_CYCLES && cycle < stim_count && stim[cycle][115];
+      if (pulse_before) begin
+        #(period_ns / 8.0);
+        rst_core_n = 1'b0;
+        core_reset_fell = $realtime;
+        #(period_ns / 2.0);
+        rst_core_n = 1'b1;
+        core_reset_rose = $realtime;
+      end
     end
   end
 
