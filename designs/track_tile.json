@@ -60,7 +60,8 @@
       "+test=limits",
       "+test=startup",
       "+test=learnsat",
-      "+test=alternate"
+      "+test=alternate",
+      "+test=suppression"
     ]
   },
   "spec": "doc/plan.rst",

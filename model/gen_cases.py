@@ -704,6 +704,49 @@ def build_alternate(sectors):
     return case
 
 
+# a second harmonic on track 0 alone: sine channel 2% sin 2t, cosine channel -1% cos 2t,
+# shares of the amplitude in the order of Track.harmonics
+SUPPRESSION_SHARES = (0.02, 0.0, 0.0, -0.01)
+SUPPRESSION_SPEEDS = (0.008, 0.003)
+SUPPRESSION_MU = 8
+SUPPRESSION_SETTLE = 1000
+SUPPRESSION_CONVERGE = 4000
+SUPPRESSION_WINDOW = 2000
+
+
+def build_suppression(sectors):
+    # the angle error of track 0 reaches the position words, so each window measures what is
+    # left of the harmonic. 0.008 period per cycle lies above the observer's bandwidth and
+    # 0.003 inside it, where the observer follows part of the error and the LMS sees less.
+    case = Case("suppression", 1212)
+    for k, track in enumerate(case.tracks):
+        track.amp_sin = track.amp_cos = REF_AMPLITUDE
+        track.off_sin = track.off_cos = track.phase = 0.0
+        track.error_amp = 0.0
+        track.harmonics = [(2, list(SUPPRESSION_SHARES))] if k == 0 else []
+    case.park(20.5)
+    case.leading(case.calibration())
+    case.run(300)
+
+    lms_on = (1, pm.tile_reg(0, pm.LMS_CTRL), SUPPRESSION_MU << 8 | 1)
+    lms_off = (1, pm.tile_reg(0, pm.LMS_CTRL), SUPPRESSION_MU << 8)
+    clear = [(1, pm.tile_reg(0, offset), 0) for offset in COEFFICIENTS]
+    case.windows = []
+    for speed in SUPPRESSION_SPEEDS:
+        case.run(600, to_speed=track0_speed(speed))
+        case.run(SUPPRESSION_SETTLE)
+        start = case.now
+        case.run(SUPPRESSION_WINDOW)
+        case.windows.append((speed, 0, start, case.now))
+        case.pause([lms_on])
+        case.run(SUPPRESSION_CONVERGE)
+        start = case.now
+        case.run(SUPPRESSION_WINDOW)
+        case.windows.append((speed, 1, start, case.now))
+        case.pause([lms_off] + tile_reads(COEFFICIENTS, tracks=[0]) + clear)
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "projection": build_projection,
@@ -715,6 +758,7 @@ BUILDERS = {
     "startup": build_startup,
     "learnsat": build_learnsat,
     "alternate": build_alternate,
+    "suppression": build_suppression,
 }
 
 # cases whose correction tables follow the visited sectors
