@@ -101,10 +101,13 @@ module primula_tb;
   int word_count;
   int op_count;
   bit alternate_words;
+  bit unknown_words;
 
   // run state
   int cycle;
   int words_seen;
+  bit undefined_words;
+  int words_skipped;
   int ops_done;
   bit switched;
   int switch_word;
@@ -297,10 +300,20 @@ module primula_tb;
     logic [59:0] got;
     got = {pos_position, pos_velocity, pos_status};
 
+    // with +unknown_words, a word with an unknown bit shows that unwritten table words have reached
+    // the tile state, which only a core reset clears. words up to that reset are not compared,
+    // because a four-state if can turn an unknown condition into a wrong known bit.
+    if (unknown_words && !undefined_words && rst_core_n && pos_valid === 1'b1 && $isunknown(got)) begin
+      undefined_words = 1'b1;
+      $display("cycle %0d: word %0d holds unknown bits, words not compared until a core reset", c, words_seen);
+    end
+
     if (c > RESET_CYCLES) begin
-      if ($isunknown({pos_valid, pos_status}))
-        fail($sformatf("cycle %0d: pos_valid %b pos_status %b unknown after reset", c, pos_valid, pos_status));
-      if (seen_valid && $isunknown({pos_position, pos_velocity}))
+      if ($isunknown(pos_valid))
+        fail($sformatf("cycle %0d: pos_valid %b unknown after reset", c, pos_valid));
+      if (!undefined_words && $isunknown(pos_status))
+        fail($sformatf("cycle %0d: pos_status %b unknown after reset", c, pos_status));
+      if (seen_valid && !undefined_words && $isunknown({pos_position, pos_velocity}))
         fail($sformatf("cycle %0d: position outputs unknown: %h %h", c, pos_position, pos_velocity));
     end
 
@@ -309,6 +322,7 @@ module primula_tb;
       if (pos_valid !== 1'b0 || got !== '0)
         fail($sformatf("cycle %0d: outputs not cleared by core reset: expected valid 0, %s, got valid %b, %s",
                        c, word_text('0), pos_valid, word_text(got)));
+      undefined_words = 1'b0;
     end else if (rst_core_n && pos_valid === 1'b1) begin
       if (c < PIPELINE_CYCLES || !sample_in(c - PIPELINE_CYCLES))
         fail($sformatf("cycle %0d: pos_valid high without a sample in cycle %0d: got %s", c, c - PIPELINE_CYCLES,
@@ -316,7 +330,9 @@ module primula_tb;
       if (words_seen >= word_count)
         fail($sformatf("cycle %0d: word %0d beyond the %0d expected: got %s", c, words_seen, word_count,
                        word_text(got)));
-      if (!alternate_words) begin
+      if (undefined_words) begin
+        words_skipped++;
+      end else if (!alternate_words) begin
         if (got !== expected[words_seen][59:0])
           fail($sformatf("cycle %0d: word %0d expected %s, got %s", c, words_seen,
                          word_text(expected[words_seen][59:0]), word_text(got)));
@@ -508,6 +524,8 @@ module primula_tb;
       fail($sformatf("cycle %0d: no switch to expect_alt.hex seen", cycle));
     if (alternate_words)
       $display("switch to expect_alt.hex at word %0d", switch_word);
+    if (unknown_words)
+      $display("%0d of %0d words not compared", words_skipped, words_seen);
     $display("FIGURE cycles %0d", cycle);
     if (seen_valid && latency >= 0)
       $display("FIGURE latency_cycles %0d", latency);
@@ -520,10 +538,13 @@ module primula_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 6.45;
+    unknown_words = $test$plusargs("unknown_words");
     core_skew_ns = period_ns / 8.0;
     reg_skew_ns = REG_PERIOD_NS / 8.0;
     cycle = 0;
     words_seen = 0;
+    undefined_words = 1'b0;
+    words_skipped = 0;
     ops_done = 0;
     switched = 1'b0;
     switch_word = -1;
