@@ -77,14 +77,20 @@ sim-poppy: $(SIM_DIR)/poppy.f
 	  status=$$?; tail -n 5 $(SIM_DIR)/logs/poppy_$(TEST).log; \
 	  [ $$status -eq 0 ] && $(call SIM_VERDICT,$(SIM_DIR)/logs/poppy_$(TEST).log)
 
-# four-state run: the bench fails on an unknown control output after reset
-XCHECK_TEST ?= resets
+# four-state runs: the bench fails on an unknown control output after reset. startup looks up
+# unwritten correction words with correction on, so its words may be unknown until its core reset
+XCHECK_TEST ?= resets startup
+XCHECK_UNKNOWN_WORDS ?= startup
 
 xcheck: $(SIM_DIR)/poppy.f
 	@mkdir -p $(SIM_DIR)/logs
-	$(SIM_POPPY) +test=$(XCHECK_TEST) +period_ns=$(SIM_PERIOD_NS) \
-	  > $(SIM_DIR)/logs/xcheck.log 2>&1; \
-	  status=$$?; tail -n 5 $(SIM_DIR)/logs/xcheck.log; \
-	  [ $$status -eq 0 ] && $(call SIM_VERDICT,$(SIM_DIR)/logs/xcheck.log)
+	@for test in $(XCHECK_TEST); do \
+	  log=$(SIM_DIR)/logs/xcheck_$$test.log; \
+	  case " $(XCHECK_UNKNOWN_WORDS) " in *" $$test "*) extra=+unknown_words ;; *) extra= ;; esac; \
+	  echo "$(SIM_POPPY) +test=$$test +period_ns=$(SIM_PERIOD_NS) $$extra"; \
+	  $(SIM_POPPY) +test=$$test +period_ns=$(SIM_PERIOD_NS) $$extra > $$log 2>&1; \
+	  status=$$?; tail -n 5 $$log; \
+	  [ $$status -eq 0 ] && $(call SIM_VERDICT,$$log) || exit 1; \
+	done
 
 .DEFAULT_GOAL := $(sim_default_goal)
