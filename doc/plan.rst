@@ -299,6 +299,29 @@ sweep under way completes. The coefficient, accumulator and holding
 registers sit behind a clock gate that is open only while LMS is enabled, a
 sweep runs, the bank is being cleared or a coefficient is written.
 
+The LMS removes a harmonic only where the observer does not follow the angle
+error that the harmonic causes. In case ``suppression``, track 0 carries a
+second harmonic of 2% in its sine channel and 1% in its cosine channel, whose
+angle error at orders 1 and 3 of the track's period reaches the position
+words. ``model/harmonic_residual.py`` fits that error from the case's words
+(commit ea92c13, every word equal between RTL and model), with LMS off and
+4,000 cycles after LMS is enabled with ``MU`` 8. Amplitudes are in LSB of
+``pos_position``.
+
+============== ======= ====== ======== ======== ========
+speed          LMS off LMS on order 1  order 3  total
+period / cycle LSB     LSB    dB       dB       dB
+============== ======= ====== ======== ======== ========
+0.008          1297    28     -29.0    -51.9    -33.2
+0.003          2434    1772   +5.3     -27.3    -2.8
+============== ======= ====== ======== ======== ========
+
+At 0.003 period per cycle the observer follows part of the order-1 error, so
+the fundamental rebuilt from it holds that part, and the sign error no longer
+shows it. The coefficients of tile 0 then lie 417 LSB from the injected ones,
+against 19 LSB at 0.008, and the order-1 error ends above its level with LMS
+off.
+
 Top pipeline
 ------------
 
