@@ -191,6 +191,18 @@ learning            [23:0] sum        signed sum of residuals
                     [31:24] count     number of residuals summed, stops at 255
 =================== ================= ==========================================
 
+Table words hold no defined value until software writes them, and neither
+reset clears them. While ``COR_ENABLE`` is clear no correction word reaches
+an output. Once it is set, the correction of every lookup enters the tile's
+observer, and from there the position, velocity and status of the later
+words, the tile's observer values and the LMS coefficients. These are
+undefined until software has written the correction word of every sector
+that the shaft can reach, and in a four-state simulation they stay unknown
+until the next core reset, because the observer carries the correction on.
+A read of an unwritten word, or of a learning word that counted on from one,
+returns an undefined value. The control outputs ``pos_valid`` and ``reg_ack``
+do not depend on table contents and are known from the end of each reset on.
+
 Contention
 ----------
 
