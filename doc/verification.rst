@@ -34,7 +34,9 @@ case              content
 ``resets``        core reset alone in mid-traffic, register-clock reset alone
                   in mid-access and in idle, an access in the first cycle after
                   each reset ends, core resets at several offsets across a
-                  read's return.
+                  read's return, and three core reset pulses in traffic with
+                  ``scan_mode`` high, each between two rising edges of
+                  ``clk_core``.
 ``tables``        correction-table writes to the held sector, learning-table
                   reads of the sector being learned at standstill, learning
                   disabled mid-update, read out, cleared and enabled again.
@@ -61,6 +63,10 @@ case              content
                   correction write that lands on the edge where a lookup of its
                   sector fills an entry, and learning over three sectors with
                   saturated words written and read in traffic.
+``suppression``   a second harmonic of known size on track 0 alone, at 0.008
+                  and at 0.003 period per cycle, each with LMS off and then on
+                  (``MU`` 8), with the coefficients of tile 0 read back after
+                  each speed.
 ================= ==============================================================
 
 Vector files
@@ -79,7 +85,9 @@ applies in that cycle (changing inputs just after the rising edge):
 ========== ===================================================================
 bits       meaning
 ========== ===================================================================
-115:114    0
+115        core reset pulse: ``rst_core_n`` is low from a quarter to three
+           quarters of this cycle, so that no rising edge falls inside it
+114        ``scan_mode`` is high in this cycle
 113        core reset: ``rst_core_n`` is low in this cycle
 112        ``adc_valid``
 111:98     ``adc_sin0``
@@ -121,3 +129,78 @@ A case starts with ``rst_core_n`` and ``rst_reg_n`` low for the first 16
 cycles of ``clk_core`` and releases them together, then applies the
 stimulus. Its first register operations set the configuration and the
 tables in a leading gap.
+
+Mutation check
+--------------
+
+The sign-off mutation check scores every case at both levels. The tile's
+mutants change the module ``track_tile``, which the bench tests through the
+top. The bars are 26 of 30 drawn mutants and 14 of 20 in control logic. The
+runs below are ``signoff run ... --only bench,coverage,mutants`` (with
+``design`` at ea92c13) on clean clones of the commits named.
+
+=============== ======= ======== ======== ====================================
+level           commit  drawn    control  survivors
+=============== ======= ======== ======== ====================================
+``track_tile``  7251ee1 27 of 30 20 of 20 ``u_input.valid_1``,
+                                          ``u_config.cfg_rdata``,
+                                          ``u_cordic.valid_stage[7]``
+``track_tile``  ea92c13 29 of 30 20 of 20 ``u_config.cfg_rdata``
+``primula_enc`` 7251ee1 29 of 30 20 of 20 ``u_tile2.u_input.valid_1``
+``primula_enc`` ea92c13 30 of 30 20 of 20 none
+=============== ======= ======== ======== ====================================
+
+Every survivor at 7251ee1 was a register that never resets. ``clk_core`` runs
+while the core is in reset, and the reset synchronizer holds the reset over
+at least two rising edges, at which each of these registers loads a value
+equal to its reset value. The reset pulses of ``resets`` with ``scan_mode``
+high fall between two edges, so ``valid_1`` and ``valid_stage[7]`` keep a 1
+from the traffic. The sample they mark goes on through the pipeline, as a
+word that the model does not have or as the observer's first sample after
+the reset, and the bench sees the words differ. Both mutants are caught by
+``resets`` at both levels.
+
+``u_config.cfg_rdata`` loads a new value at the first edge after any reset,
+and the top reads it at least 30 edges after a reset, so no port of the top
+can show its reset. It stands in ``tb/survivors`` with the reasoning, one
+line for each survivor. The file is not named ``tb/pending``, because
+sign-off takes that name as a second list of open items beside
+``signoff/pending`` and then refuses to run. Coverage
+at ea92c13 is 99.33% of lines and 96.39% of branches in the tile, as before,
+and 96.20% and 93.85% at the top (93.58% before).
+
+Four-state runs
+---------------
+
+``make -f tools/sim.mk xcheck`` runs ``resets`` and ``startup`` with every
+register, memory and input starting unknown. ``startup`` looks up correction
+words of tracks 1 to 3 that are not yet written, with correction on, so its
+words become unknown (``doc/interface.rst``, Tables) and it runs with
+``+unknown_words`` (``tb/README.rst``, Checks). At ea92c13 both runs pass.
+In ``startup`` word 15 (cycle 6084) is the first with unknown bits, 1,085 of
+the 2,100 words are not compared until the core reset in sector 0, and the
+1,015 words after it compare exactly. ``pos_valid`` and ``reg_ack`` are known
+in every cycle after reset in both runs.
+
+Checks on bad inputs
+--------------------
+
+Each check written for the cases was run once on a bad input, at ea92c13.
+
+=============================== ======================================= =====================================
+check                           bad input                               result
+=============================== ======================================= =====================================
+four-state control outputs      ``rtl/reg_port.sv`` copied without the  ``cycle 14: reg_ack x during
+                                reset of ``reg_ack``, ``resets``        register-clock reset``, BENCH FAIL
+four-state words                ``startup`` without ``+unknown_words``  ``cycle 6084: pos_status 101x
+                                                                        unknown after reset``, BENCH FAIL
+pulse rules of the generator    ``resets`` with ``scan_mode`` cleared   one ``FAIL`` line for each rule
+                                two cycles after its first pulse, a
+                                sample 20 cycles after it and a read
+                                started 10 cycles before it
+``model/harmonic_residual.py``  ``expect.hex`` missing; a line          ``FAIL ... expect.hex is missing``;
+                                ``zz12``; one word removed with         ``FAIL ... line 100 is not a hex
+                                ``counts.hex`` matching                 number``; ``FAIL 19500 accepted
+                                                                        samples, expect.hex holds 19499
+                                                                        words``, exit 1 each
+=============================== ======================================= =====================================
