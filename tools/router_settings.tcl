@@ -8,3 +8,7 @@ set_opt_config -keep_port_buffers 1
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it; -latency_as_skew builds the
 # SRAMs' negative pin latency into the tree and then drops it
 set tree_settings {-max_skew 0.15 -max_slew 0.15 -latency_as_skew}
+
+# hold repair pads only the ends under its margin; by default it also pads ends that meet the margin
+# narrowly, which put 650 to 730 buffers into the routed top where 6 to 8 ends were under it
+set hold_settings {-hold_missed_only}
