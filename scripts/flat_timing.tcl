@@ -14,6 +14,12 @@ proc fail {text} {
 
 proc ns {seconds} { format %.3f [expr {$seconds * 1e9}] }
 
+proc clock_pin {pin} {
+    set clocks [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+    if {[llength $clocks] != 1} { fail "[get_full_name $pin] has [llength $clocks] clock pins" }
+    return $clocks
+}
+
 # worst slack of the path ends, or an empty string when there are none
 proc worst {ends} {
     set least {}
@@ -47,20 +53,24 @@ set reports [expr {[info exists ::env(FLAT_REPORTS)] ? $::env(FLAT_REPORTS) : "b
 file mkdir $reports
 set note [expr {[llength $estimated] ? ", parasitics of $estimated estimated" : ""}][expr {$propagated ? "" : ", clocks ideal"}]
 
-# each corner is timed in a session of its own. read_spef with -corner keeps only the last file read for that
-# corner, and a file read twice without it adds to the first, so the tiles' parasitics cannot be read per corner.
+# each corner and each mode is timed in a session of its own. read_spef with -corner keeps only the last file read
+# for that corner, and a file read twice without it adds to the first, so the tiles' parasitics cannot be read per
+# corner. An SDC read for a second mode would add to the first mode's constraints rather than replace them.
 if {![info exists ::env(FLAT_CORNER)]} {
     set failed {}
     foreach corner {slow fast} {
-        set ::env(FLAT_CORNER) $corner
-        catch {exec [info nameofexecutable] -no_init -threads $threads -exit [info script] 2>@1} output
-        set verdict {}
-        foreach line [split $output \n] {
-            if {[regexp {^(  |parasitics|clocks|mode|corner|Error)} $line]} { puts $line }
-            if {[regexp {^FLAT TIMING (PASS|FAIL)} $line]} { set verdict $line }
-        }
-        if {![string match "FLAT TIMING PASS*" $verdict]} {
-            lappend failed "$corner: [expr {$verdict eq {} ? "no verdict" : [regsub {^FLAT TIMING FAIL: } $verdict {}]}]"
+        foreach mode {func shift} {
+            set ::env(FLAT_CORNER) $corner
+            set ::env(FLAT_MODE) $mode
+            catch {exec [info nameofexecutable] -no_init -threads $threads -exit [info script] 2>@1} output
+            set verdict {}
+            foreach line [split $output \n] {
+                if {[regexp {^(  |parasitics|clocks|mode|corner|Error)} $line]} { puts $line }
+                if {[regexp {^FLAT TIMING (PASS|FAIL)} $line]} { set verdict $line }
+            }
+            if {![string match "FLAT TIMING PASS*" $verdict]} {
+                lappend failed "$mode $corner: [expr {$verdict eq {} ? "no verdict" : [regsub {^FLAT TIMING FAIL: } $verdict {}]}]"
+            }
         }
     }
     if {[llength $failed]} {
@@ -71,13 +81,19 @@ if {![info exists ::env(FLAT_CORNER)]} {
     exit 0
 }
 set corner $::env(FLAT_CORNER)
-puts "corner $corner"
+if {![info exists ::env(FLAT_MODE)] || $::env(FLAT_MODE) ni {func shift}} { fail "FLAT_MODE is not func or shift" }
+set mode $::env(FLAT_MODE)
+puts "corner $corner, mode $mode"
 
 # libraries of the corner
 array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
 array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
 define_corners $corner
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+# the cells' Liberty is the platform's, which the flow and sign-off time with; the kit's own is a later revision
+if {![info exists ::env(FLAT_PLATFORM)]} { fail "FLAT_PLATFORM is not set" }
+set cell_liberty $::env(FLAT_PLATFORM)/lib/sg13g2_stdcell_$cell_corner($corner).lib
+if {![file readable $cell_liberty]} { fail "cannot read $cell_liberty" }
+read_liberty $cell_liberty
 foreach sram $srams { read_liberty $pdk/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib }
 
 # flat design: the tile netlist stands in for every copy
@@ -87,6 +103,18 @@ if {![link_design primula_enc]} { fail "primula_enc does not link" }
 foreach tile $tiles {
     if {[get_cells -quiet $tile] eq {}} { fail "no instance $tile" }
 }
+
+# with a built tree the port budgets count from the registers' mean clock arrival, as at sign-off
+if {$propagated} { set ::clock_tree_built 1 }
+
+# the constraints come ahead of the parasitics, since a load set after read_spef is timed wrongly until it is read again
+set ::env(SIGNOFF_MODE) $mode
+read_sdc [dict get $inputs FLAT_SDC]
+if {$propagated} { set_propagated_clock [all_clocks] }
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
 set upper [string toupper $corner]
 read_spef [dict get $inputs FLAT_TOP_SPEF_$upper]
 foreach tile $tiles { read_spef -path $tile [dict get $inputs FLAT_TILE_SPEF_$upper] }
@@ -114,73 +142,76 @@ foreach tile $tiles {
 set adc_ports [get_ports {adc_valid adc_sin* adc_cos*}]
 set many 100000
 
-# with a built tree the port budgets count from the registers' mean clock arrival, as at sign-off
-if {$propagated} { set ::clock_tree_built 1 }
+puts "mode $mode: clk_core [get_property [get_clocks clk_core] period] ns"
 
-foreach mode {func shift} {
-    set ::env(SIGNOFF_MODE) $mode
-    read_sdc [dict get $inputs FLAT_SDC]
-    if {$propagated} { set_propagated_clock [all_clocks] }
-    set_timing_derate -early 0.95 -cell_delay
-    set_timing_derate -early 0.95 -net_delay
-    set_timing_derate -late 1.05 -cell_delay
-    set_timing_derate -late 1.05 -net_delay
-    puts "mode $mode: clk_core [get_property [get_clocks clk_core] period] ns"
+judge "$mode $corner setup" [find_timing_paths -path_delay max -group_path_count 1]
+judge "$mode $corner hold" [find_timing_paths -path_delay min -group_path_count 1]
 
-    judge "$mode $corner setup" [find_timing_paths -path_delay max -group_path_count 1]
-    judge "$mode $corner hold" [find_timing_paths -path_delay min -group_path_count 1]
-
-    # paths across the tile boundary
-    foreach {direction pins} [list tile-to-top $tile_outputs top-to-tile $tile_inputs] {
-        foreach {check delay} {setup max hold min} {
-            set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count $many -endpoint_path_count 1]
-            judge "$mode $corner $direction $check" $ends
-        }
+# paths across the tile boundary
+foreach {direction pins} [list tile-to-top $tile_outputs top-to-tile $tile_inputs] {
+    foreach {check delay} {setup max hold min} {
+        set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count $many -endpoint_path_count 1]
+        judge "$mode $corner $direction $check" $ends
     }
+}
 
-    # top and tile register clocks on every crossing path, at the slow corner
-    if {$corner eq "slow"} {
-        set pairs 0
-        set largest 0.0
-        set largest_path {}
-        foreach pins [list $tile_outputs $tile_inputs] {
-            foreach end [find_timing_paths -through $pins -path_delay max -group_path_count $many -endpoint_path_count 8] {
-                set start {}
-                foreach pin [lreverse [[$end path] pins]] {
-                    if {![sta::is_clock $pin]} {
-                        set start $pin
-                        break
-                    }
-                }
-                if {$start eq {} || ![string match */* [get_full_name $start]] || [$end is_output_delay]} continue
-                incr pairs
-                set skew [expr {abs([$end clk_skew])}]
-                if {$skew > $largest} {
-                    set largest $skew
-                    set largest_path "[get_full_name $start] to [get_full_name [$end pin]]"
-                }
+# register pairs on every crossing path, with the timer's clock skew of the path
+set pairs {}
+foreach pins [list $tile_outputs $tile_inputs] {
+    foreach end [find_timing_paths -through $pins -path_delay max -group_path_count $many -endpoint_path_count 8] {
+        set start {}
+        foreach pin [lreverse [[$end path] pins]] {
+            if {![sta::is_clock $pin]} {
+                set start $pin
+                break
             }
         }
-        if {!$propagated || $pairs == 0} {
-            puts "  $mode slow crossing skew           not measured"
-            lappend faults "$mode crossing skew not measured"
-        } else {
-            puts [format "  %-34s %8s ns  (%d register pairs, limit %.3f ns) %s" "$mode slow crossing skew" \
-                [ns $largest] $pairs $skew_limit $largest_path]
-            if {$largest * 1e9 > $skew_limit} { lappend faults "$mode skew [ns $largest] ns" }
-        }
+        if {$start eq {} || ![string match */* [get_full_name $start]] || [$end is_output_delay]} continue
+        lappend pairs [list [clock_pin $start] [clock_pin [$end pin]] [$end clk_skew]]
     }
+}
 
-    # hold into each tile's ADC registers from the top's ports
-    set ends [find_timing_paths -from $adc_ports -path_delay min -group_path_count $many -endpoint_path_count 1]
-    foreach tile $tiles {
-        set own [lmap end $ends { expr {[string match $tile/* [get_full_name [$end pin]]] ? $end : [continue]} }]
-        judge "$mode $corner adc hold $tile" $own
-    }
+# hold into each tile's ADC registers from the top's ports
+set ends [find_timing_paths -from $adc_ports -path_delay min -group_path_count $many -endpoint_path_count 1]
+foreach tile $tiles {
+    set own [lmap end $ends { expr {[string match $tile/* [get_full_name [$end pin]]] ? $end : [continue]} }]
+    judge "$mode $corner adc hold $tile" $own
+}
 
-    set report $reports/flat_timing_${mode}_$corner.rpt
-    report_checks -through $tile_outputs -path_delay min_max -format full_clock_expanded > $report
-    report_checks -through $tile_inputs -path_delay min_max -format full_clock_expanded >> $report
+set report $reports/flat_timing_${mode}_$corner.rpt
+report_checks -through $tile_outputs -path_delay min_max -format full_clock_expanded > $report
+report_checks -through $tile_inputs -path_delay min_max -format full_clock_expanded >> $report
+
+# Skew of each pair is the difference of the two registers' clock arrivals as the trees deliver them, without
+# the derates and the uncertainty that the slack above already takes. The timer's clock skew of the path, late
+# launch against early capture with the common path's credit and the setup uncertainty, is reported beside it.
+set pairs [lsort -unique $pairs]
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -late 1.0 -net_delay
+set skews {}
+foreach pair $pairs {
+    lassign $pair launch capture late
+    set skew [expr {[get_property $launch arrival_max_rise] - [get_property $capture arrival_max_rise]}]
+    lappend skews [list [format %.3f [expr {abs($skew)}]] [format %.3f $skew] [ns $late] \
+        [get_full_name $launch] [get_full_name $capture]]
+}
+set skews [lsort -unique $skews]
+set skews [lsort -real -decreasing -index 0 $skews]
+set file [open $reports/flat_skew_${mode}_$corner.rpt w]
+puts $file "# skew ns, launch - capture ns, timer's path clock skew ns, launch clock pin, capture clock pin"
+foreach skew $skews { puts $file [join $skew { }] }
+close $file
+if {!$propagated || ![llength $skews]} {
+    puts "  $mode $corner crossing skew           not measured"
+    lappend faults "$mode crossing skew not measured"
+} else {
+    lassign [lindex $skews 0] largest signed late from to
+    set worst_path [lindex [lsort -real -decreasing [lmap skew $skews { expr {abs([lindex $skew 2])} }]] 0]
+    puts [format "  %-34s %8s ns  (%d register pairs, limit %.3f ns at slow, path clock skew up to %.3f ns) %s to %s" \
+        "$mode $corner crossing skew" $largest [llength $skews] $skew_limit $worst_path $from $to]
+    if {$corner eq "slow" && $largest > $skew_limit} { lappend faults "$mode skew $largest ns" }
 }
 
 if {[llength $faults]} {
@@ -189,5 +220,5 @@ if {[llength $faults]} {
     puts "FLAT TIMING FAIL: $shown$more$note"
     exit 1
 }
-puts "FLAT TIMING PASS: $corner corner met$note"
+puts "FLAT TIMING PASS: $mode mode at the $corner corner met$note"
 exit 0
