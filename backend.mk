@@ -20,8 +20,12 @@ $(BUILD_ROOT)/%/5_route.odb: $(BUILD_ROOT)/%/4_cts.odb flow/route.tcl $(STAGE_CO
 tile-final: $(TILE)/final.gds
 top-final: $(TOP)/final.gds
 
-# the top's grid needs an ECO on the routed database before the final stage
-$(TOP)/5_1_eco.odb: $(TOP)/5_route.odb flow/eco.tcl $(subst %,primula_enc,$(STAGE_COMMON))
+# flat timing of the routed top with the routed tile gives each tile entry its clock trim
+$(TOP)/clock_trim.txt: $(TOP)/5_route.odb $(TILE)/6_final.odb flow/clock_trim.tcl
+	$(call router,primula_enc,clock_trim,TRIM_FROM=5_route)
+
+# the top's grid and tile entries need an ECO on the routed database before the final stage
+$(TOP)/5_1_eco.odb: $(TOP)/5_route.odb $(TOP)/clock_trim.txt flow/eco.tcl $(subst %,primula_enc,$(STAGE_COMMON))
 	$(call router,primula_enc,eco)
 
 $(TILE)/6_final.odb: $(TILE)/5_route.odb flow/final.tcl $(subst %,track_tile,$(STAGE_COMMON))

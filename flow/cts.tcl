@@ -1,9 +1,11 @@
 source flow/setup.tcl
 source flow/metrics.tcl
 load_design 3_place
+set_lef_via_resistance
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers
 if {[info exists ::env(ROUTER_SETTINGS)]} { source $::env(ROUTER_SETTINGS) }
+if {![info exists hold_settings]} { set hold_settings {} }
 
 # keep-out beside the SRAMs
 # cells and fill beside an SRAM's side break the well rules against its wells and buried layer (NW.b1 1.8 um,
@@ -50,7 +52,7 @@ read_sdc $::env(SDC)
 set hold_margin [expr {[llength $sram_masters] ? 0.1 : 0.05}]
 repair_design
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_settings
 detailed_placement
 check_placement -verbose -report_file_name $build/reports/check_placement_cts.txt
 

@@ -2,9 +2,11 @@ source flow/setup.tcl
 source flow/metrics.tcl
 set ::clock_tree_built 1
 load_design 5_route
+set_lef_via_resistance
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers
 if {[info exists ::env(ROUTER_SETTINGS)]} { source $::env(ROUTER_SETTINGS) }
+if {![info exists hold_settings]} { set hold_settings {} }
 set reports $build/reports
 set top_layer [lindex [split $signal_layers -] end]
 
@@ -113,9 +115,62 @@ report_worst_slack -max
 report_worst_slack -min
 remove_fillers
 global_route -start_incremental
+
+# tile clock entries
+# Each tile's clock pin gets buffers ahead of it until it is late by the trim that flat timing of the routed
+# layout asks for (clock_trim.txt), so that the tile's registers line up with the top's registers that they
+# talk to. Each buffer's delay is read from this session's timing, and the last one is sized to the remainder.
+if {[llength $blocks]} {
+    set file [open $build/clock_trim.txt]
+    set trims {}
+    foreach line [split [read $file] \n] {
+        if {[regexp {^(u_tile\d) (-?[0-9.]+) } $line -> tile trim]} { dict set trims $tile $trim }
+    }
+    close $file
+    if {[dict size $trims] != 4} { error "clock_trim.txt holds [dict size $trims] tiles" }
+    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    dict for {tile trim} $trims {
+        set pin [get_pins $tile/clk_core]
+        set iterm [[ord::get_db_block] findITerm $tile/clk_core]
+        lassign [$iterm getAvgXY] found x y
+        set start [get_property $pin arrival_max_rise]
+        set added 0.0
+        set count 0
+        while {$trim - $added > 0.02} {
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $tile/clk_core] \
+                -location [list [microns $x] [expr {[microns $y] + 10.0}]] \
+                -buffer_name ${tile}_clock_trim -net_name ${tile}_clock_trim]
+            incr count
+            set stage [get_property [get_pins $tile/clk_core] arrival_max_rise]
+            set input [get_property [get_pins [get_full_name $buffer]/A] arrival_max_rise]
+            set delay [expr {$stage - $input}]
+            # the last buffer is sized so that the total comes nearest the trim
+            if {$added + $delay > $trim} {
+                set best {}
+                foreach size $sizes {
+                    [[ord::get_db_block] findInst [get_full_name $buffer]] swapMaster [[ord::get_db] findMaster $size]
+                    set delay [expr {[get_property $pin arrival_max_rise] - [get_property [get_pins [get_full_name $buffer]/A] arrival_max_rise]}]
+                    set miss [expr {abs($added + $delay - $trim)}]
+                    if {$best eq {} || $miss < [lindex $best 1]} { set best [list $size $miss $delay] }
+                }
+                if {[lindex $best 1] >= abs($trim - $added)} {
+                    remove_buffers [list [get_full_name $buffer]]
+                    incr count -1
+                    break
+                }
+                [[ord::get_db_block] findInst [get_full_name $buffer]] swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+                set delay [lindex $best 2]
+            }
+            set added [expr {$added + $delay}]
+            set_dont_touch $buffer
+        }
+        puts [format "eco: %s clock entry %+.3f ns by %d buffers against a trim of %+.3f ns" $tile $added $count $trim]
+    }
+}
+
 repair_design
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_settings
 detailed_placement
 global_route -end_incremental
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}

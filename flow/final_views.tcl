@@ -7,6 +7,41 @@ read_spef [expr {$corner eq "typ" ? "$build/6_final.spef" : "$build/6_final_$cor
 # timing view of the routed tile at one corner, whose clock tree delays carry the tile's insertion delay
 write_timing_model -corner $corner -library_name ${design}_$corner $build/${design}_$corner.lib
 report_clock_min_period
+
+# clock arrival behind each port from the clock pin, at the registers that a port feeds or that drive it,
+# which the top's tree lines up with the top's registers
+# The top's leaf buffers give the clock pin an edge of about 40 ps, sharper than the driver that the
+# constraints assume at every port, which would add some 70 ps.
+set_propagated_clock [all_clocks]
+set_input_transition 0.04 [get_ports clk_core]
+set entry [get_property [get_ports clk_core] arrival_max_rise]
+puts "port clock: entry at $entry ns"
+proc clock_arrival {pin} {
+    set cell [get_cells -of_objects $pin]
+    set clocks [get_pins -of_objects $cell -filter "is_clock"]
+    if {[llength $clocks] != 1} { error "[get_full_name $cell] has [llength $clocks] clock pins" }
+    get_property $clocks arrival_max_rise
+}
+set crossing_inputs [get_ports {cfg_* cor_* proj_cycles* rst_core_n}]
+set crossing_outputs [get_ports {trk_* cfg_rdata*}]
+set file [open $build/${design}_${corner}_port_clock.txt w]
+puts $file "# port, least and largest clock arrival in ns behind the clock pin, registers"
+foreach port [concat $crossing_inputs $crossing_outputs] {
+    set input [expr {[get_property $port direction] eq "input"}]
+    set ends [expr {$input ? [find_timing_paths -from $port -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] : [find_timing_paths -to $port -path_delay max]}]
+    set arrivals {}
+    foreach end $ends {
+        if {$input && [$end is_output_delay]} continue
+        lappend arrivals [expr {[clock_arrival [expr {$input ? [$end pin] : [$end startpoint]}]] - $entry}]
+    }
+    # the upper configuration bits are read nowhere in the tile
+    if {![llength $arrivals]} continue
+    set arrivals [lsort -real $arrivals]
+    puts $file [format "%s %.4f %.4f %d" [get_full_name $port] [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals]]
+}
+close $file
+
 if {$corner ne "slow"} { exit }
 
 # abstract with every layer in use blocked over the tile, but for a notch at each pin.

@@ -36,18 +36,7 @@ proc write_stage_metrics {stage extra} {
 # (capacitance times 1.12 and 0.88) and read back for timing
 proc write_corner_spefs {stage} {
     global build platform corners
-    # setRC lowers the via resistances for estimates, so the technology LEF's own are set again
-    set file [open $platform/lef/sg13g2_tech.lef]
-    set layer ""
-    set cut 0
-    foreach line [split [read $file] \n] {
-        if {[regexp {^\s*LAYER (\S+)\s*$} $line -> name]} { set layer $name; set cut 0 }
-        if {[regexp {^\s*TYPE\s+CUT} $line]} { set cut 1 }
-        if {$cut && [regexp {^\s*RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
-            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-        }
-    }
-    close $file
+    set_lef_via_resistance
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
     write_spef $build/$stage.spef
     foreach {corner scale} {slow 1.12 fast 0.88} {

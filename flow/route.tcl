@@ -2,9 +2,11 @@ source flow/setup.tcl
 source flow/metrics.tcl
 set ::clock_tree_built 1
 load_design 4_cts
+set_lef_via_resistance
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers
 if {[info exists ::env(ROUTER_SETTINGS)]} { source $::env(ROUTER_SETTINGS) }
+if {![info exists hold_settings]} { set hold_settings {} }
 set reports $build/reports
 file mkdir $reports
 set top_layer [lindex [split $signal_layers -] end]
@@ -25,7 +27,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.03
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_settings
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
 set overflow 0
@@ -56,6 +58,7 @@ if {[file exists $reports/5_route_drc.rpt]} {
 }
 set antennas [check_antennas -report_file $reports/5_route_antenna.txt]
 save_stage 5_route
+write_verilog $build/5_route.v
 
 # timing on extracted wires; the checkpoint above keeps the router's patches
 write_corner_spefs 5_route

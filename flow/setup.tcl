@@ -49,6 +49,24 @@ proc load_design {stage} {
     set_dont_use $::dont_use
 }
 
+# setRC lowers the via resistances to 2 ohm, which leaves estimates of clock and long data wires fast against
+# extraction, so estimates from the clock tree on and every extraction take the technology LEF's own
+proc set_lef_via_resistance {} {
+    global platform
+    set file [open $platform/lef/sg13g2_tech.lef]
+    set layer ""
+    set cut 0
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*LAYER (\S+)\s*$} $line -> name]} { set layer $name; set cut 0 }
+        if {[regexp {^\s*TYPE\s+CUT} $line]} { set cut 1 }
+        if {$cut && [regexp {^\s*RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+        }
+    }
+    close $file
+}
+
 proc save_stage {stage} {
     global build
     write_db $build/$stage.odb
