@@ -6,8 +6,9 @@ set learning_master RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # floorplan
 set utilization 0.62
-# area that the clock tree, timing repair and hold buffers add to the scan netlist
-set area_growth 1.15
+# area that the clock tree, timing repair and hold buffers add to the scan netlist, as measured on the
+# routed top of run R34 (459,785 um2 of cells in the band against 391,825 um2 of scan netlist)
+set area_growth 1.18
 # room for the supply ring between core and die
 set ring_space 20.0
 set margin_south 30.0
