@@ -127,3 +127,4 @@ ci: ci-function flow-ci ci-route equiv ci-checks
 
 -include checks.mk
 -include backend.mk
+-include handoff.mk

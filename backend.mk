@@ -65,23 +65,6 @@ ci-route: $(TILE)/5_route.odb $(TOP)/5_1_eco.odb
 	$(call router,primula_enc,check_route,CHECK_STAGE=5_1_eco,)
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(TOP)/check_route.log
 
-# constraints of each mode, for the hand-off
-$(TOP)/primula_enc_%.sdc: $(TOP)/6_final.odb flow/final_sdc.tcl constraints/primula_enc.sdc
-	$(call router,primula_enc,final_sdc,SIGNOFF_MODE=$*,_$*)
-
-HANDOFF := $(BUILD_ROOT)/handoff
-handoff: $(TOP)/final.gds $(TOP)/primula_enc_func.sdc $(TOP)/primula_enc_shift.sdc $(TILE_VIEWS)
-	@mkdir -p $(HANDOFF)
-	cp $(TOP)/final.gds $(HANDOFF)/primula_enc.gds
-	cp $(TOP)/6_final.v $(HANDOFF)/primula_enc.v
-	cp $(TOP)/primula_enc_func.sdc $(TOP)/primula_enc_shift.sdc $(HANDOFF)/
-	cp $(TILE)/track_tile.lef $(TILE)/track_tile_slow.lib $(TILE)/track_tile_fast.lib $(HANDOFF)/
-	cp $(TILE)/6_final.v $(HANDOFF)/track_tile.v
-	for corner in slow fast; do \
-	  cp $(TOP)/6_final_$$corner.spef $(HANDOFF)/primula_enc_$$corner.spef; \
-	  cp $(TILE)/6_final_$$corner.spef $(HANDOFF)/track_tile_$$corner.spef; \
-	done
-
 # both levels from the checkout to GDS, sign-off at the tile and then at the top, then the own checks
 signoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds
 	$(SIGNOFF) run signoff/track_tile.toml

@@ -1,0 +1,83 @@
+# views for chip integration, included by the Makefile after backend.mk: make handoff
+
+HANDOFF := $(BUILD_ROOT)/handoff
+HANDOFF_WORK := $(BUILD_ROOT)/handoff_work
+HANDOFF_THREADS ?= 2
+HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+)
+
+# a whole sign-off run of both levels when there is one, else CI's function run
+HANDOFF_TESTS ?= $(if $(and $(wildcard build/signoff/track_tile/report.json),$(wildcard build/signoff/primula_enc/report.json)),build/signoff,$(SIGNOFF_CI))
+
+HANDOFF_MODEL := model/primula_model.py model/gen_cases.py model/README.rst $(wildcard tests/cases/*/*.hex)
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/, \
+  primula_enc.gds primula_enc.v primula_enc_slow.spef primula_enc_fast.spef primula_enc_func.sdc primula_enc_shift.sdc \
+  track_tile.gds track_tile.lef track_tile.v track_tile_slow.lib track_tile_fast.lib track_tile_typ.lib \
+  track_tile_slow.spef track_tile_fast.spef track_tile_func.sdc track_tile_shift.sdc \
+  test_summary.rst $(HANDOFF_MODEL))
+
+.PHONY: handoff clean-handoff
+
+handoff: $(HANDOFF_VIEWS)
+
+clean-handoff:
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+
+# a copy of a file from a level's build folder; netlists and parasitics come with the final checkpoint
+define copy_view
+@test -s $(1) || (echo "handoff: $(1) is missing or empty"; exit 1)
+@mkdir -p $(@D)
+cp $(1) $@
+endef
+
+$(HANDOFF)/primula_enc.gds: $(TOP)/final.gds
+	$(call copy_view,$<)
+$(HANDOFF)/track_tile.gds: $(TILE)/final.gds
+	$(call copy_view,$<)
+$(HANDOFF)/track_tile.lef: $(TILE)/track_tile.lef
+	$(call copy_view,$<)
+$(HANDOFF)/track_tile_%.lib: $(TILE)/track_tile_%.lib
+	$(call copy_view,$<)
+$(HANDOFF)/primula_enc.v: $(TOP)/6_final.odb
+	$(call copy_view,$(TOP)/6_final.v)
+$(HANDOFF)/track_tile.v: $(TILE)/6_final.odb
+	$(call copy_view,$(TILE)/6_final.v)
+$(HANDOFF)/primula_enc_%.spef: $(TOP)/6_final.odb
+	$(call copy_view,$(TOP)/6_final_$*.spef)
+$(HANDOFF)/track_tile_%.spef: $(TILE)/6_final.odb
+	$(call copy_view,$(TILE)/6_final_$*.spef)
+
+# constraints of each mode without the sign-off helper: a router session on the final checkpoint with both corners'
+# parasitics resolves each clock's port reference and writes the level's SDC out in plain commands
+handoff_sdc = LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) SDC=constraints/$(1).sdc BLOCK_VIEWS=$(TILE) SIGNOFF_MODE=$* \
+  HANDOFF_SDC=$@ HANDOFF_COMMIT=$(HANDOFF_COMMIT) $(ROUTER_RUN) scripts/handoff_sdc.tcl > $(BUILD_ROOT)/$(1)/handoff_sdc_$*.log 2>&1 \
+  || (tail -n 25 $(BUILD_ROOT)/$(1)/handoff_sdc_$*.log; exit 1)
+
+$(TILE)/track_tile_%.sdc: $(TILE)/6_final.odb scripts/handoff_sdc.tcl constraints/track_tile.sdc flow/setup.tcl
+	$(call handoff_sdc,track_tile)
+$(TOP)/primula_enc_%.sdc: $(TOP)/6_final.odb $(TILE)/track_tile.lef $(TILE)/track_tile_slow.lib $(TILE)/track_tile_fast.lib \
+    scripts/handoff_sdc.tcl constraints/primula_enc.sdc flow/setup.tcl
+	$(call handoff_sdc,primula_enc)
+
+# each SDC is read in a fresh timer session with the final netlist before it is handed off
+check_sdc = python3 scripts/check_handoff_sdc.py --level $(1) --sdc $< --netlist $(BUILD_ROOT)/$(1)/6_final.v \
+  --spef slow=$(BUILD_ROOT)/$(1)/6_final_slow.spef --spef fast=$(BUILD_ROOT)/$(1)/6_final_fast.spef \
+  --work $(HANDOFF_WORK) --threads $(HANDOFF_THREADS)
+
+$(HANDOFF)/track_tile_%.sdc: $(TILE)/track_tile_%.sdc scripts/check_handoff_sdc.py
+	$(call check_sdc,track_tile)
+	$(call copy_view,$<)
+$(HANDOFF)/primula_enc_%.sdc: $(TOP)/primula_enc_%.sdc scripts/check_handoff_sdc.py
+	$(call check_sdc,primula_enc) --block-liberty slow=$(TILE)/track_tile_slow.lib --block-liberty fast=$(TILE)/track_tile_fast.lib
+	$(call copy_view,$<)
+
+# test results of both levels, from the sign-off reports and the bench logs beside them
+$(HANDOFF)/test_summary.rst: scripts/test_summary.py design.json designs/track_tile.json $(wildcard $(HANDOFF_TESTS)/*/report.json)
+	@mkdir -p $(@D)
+	python3 scripts/test_summary.py --reports $(HANDOFF_TESTS) --out $@
+
+# the bit-exact model, with the case vectors that its trace replays
+$(HANDOFF)/model/%: model/%
+	$(call copy_view,$<)
+$(HANDOFF)/tests/cases/%: tests/cases/%
+	$(call copy_view,$<)
