@@ -1,83 +1,457 @@
 Primula-ENC integration notes
 =============================
 
-Primula-ENC is delivered as one hard macro, ``primula_enc``, that contains
-its four track tiles and its eight SRAMs. The chip sees only the top's ports
-(``doc/interface.rst``) and its supply pins. This document lists what is handed to
-chip integration and what the chip must provide.
+Primula-ENC is delivered as one hard macro, ``primula_enc``, of 2990.08 x
+1601.14 um (4.79 mm2, run R32). It contains its four ``track_tile``
+partitions in a row along the south edge, the eight SRAMs in two rows above
+them and the top's own logic in the band around the SRAMs. The chip connects
+to the ports of ``doc/interface.rst`` (section Top ports) and to the supply
+pins, and provides the two clocks, the two resets, the ADC samples and a
+register host. Each figure below names the run that made it. Runs are
+recorded in ``runs/``, and the sign-off figures of both levels in
+``runs/signoff.csv``. The outline and the top's clock tree are being
+reworked, so positions, insertion delays and skews will change with the
+final run.
 
-Hand-off views
---------------
+Pins
+----
 
-``make handoff`` rebuilds every view from the checkout and gathers them in
-``build/handoff/``.
+Coordinates are in um from the die's lower left corner, as the routed top's
+DEF of run R32 gives them. Signal pins are 0.2 x 0.72 um on Metal2 (south
+edge) and Metal3 (west edge).
 
-============================== ===================================================
-view                           content
-============================== ===================================================
-``primula_enc.gds``            top GDS, tiles and SRAMs merged
-``primula_enc.v``              routed netlist of the top, tiles as instances
-``primula_enc_<corner>.spef``  top parasitics at slow and fast
-``primula_enc_func.sdc``       constraints in functional mode
-``primula_enc_shift.sdc``      constraints in scan shift
-``track_tile.lef``             tile abstract
-``track_tile_slow.lib``        tile timing model, slow_1p08V_125C
-``track_tile_fast.lib``        tile timing model, fast_1p32V_m40C
-``track_tile.v``               routed netlist of the tile
-``track_tile_<corner>.spef``   tile parasitics, read with ``-path u_tile<k>``
-============================== ===================================================
+=========================================== ===== ====== ===================================
+ports                                       edge  layer  position
+=========================================== ===== ====== ===================================
+``adc_sin0``, ``adc_cos0``                  south Metal2 x 72.48 to 277.92, under tile 0
+``adc_sin1``, ``adc_cos1``                  south Metal2 x 794.88 to 1000.32, under tile 1
+``adc_sin2``, ``adc_cos2``                  south Metal2 x 1517.28 to 1722.72, under tile 2
+``adc_sin3``, ``adc_cos3``                  south Metal2 x 2239.68 to 2445.12, under tile 3
+``adc_valid``                               south Metal2 x 1495.20, channel of tiles 1 and 2
+``scan_in[10:0]``                           west  Metal3 y 580.80 to 1110.72
+``scan_out[10:0]``                          west  Metal3 y 1100.16 to 1171.20
+``pos_valid``, ``pos_position``,            west  Metal3 y 1128.96 to 1252.80
+``pos_velocity``, ``pos_status``
+``scan_en``, ``scan_mode``                  west  Metal3 y 1163.52, 1162.56
+``clk_core``, ``rst_core_n``                west  Metal3 y 1181.46, 1185.66
+``reg_addr``, ``reg_rdata``, ``reg_wdata``, west  Metal3 y 1392.00 to 1489.92
+``reg_write``, ``reg_req``, ``reg_ack``
+``clk_reg``, ``rst_reg_n``                  west  Metal3 y 1501.08, 1505.28
+=========================================== ===== ====== ===================================
 
-The tile views are for flat timing of the whole block. The SRAM views are
-the kit's own (``RM_IHPSG13_1P_256x32_c2_bm_bist`` and
-``RM_IHPSG13_2P_256x32_c2_bm_bist``), with the fast_1p32V_m55C file at the
-fast corner.
+Each ADC pin stands under the column of the stage-1 register that it feeds
+in its tile, so the ADC front end belongs south of the block. Every switching
+port has a buffer next to its pin.
 
-Clocks and resets
------------------
+Fuse keep-out
+~~~~~~~~~~~~~
 
-``clk_core`` (155 MHz) and ``clk_reg`` (25 MHz) are asynchronous and enter on
-the west edge. The block synchronizes each reset in its own domain, so
-``rst_core_n`` and ``rst_reg_n`` can be asserted at any time and released
-without regard to the clocks. Either reset can be applied alone. SRAM
-contents survive both, so the correction tables need not be loaded again
-after a reset.
+The north-east corner of the core is left to the chip's trim fuse bank.
 
-Port timing
------------
+================= ============================================= =================================
+area              the block keeps out                           left to the chip
+================= ============================================= =================================
+x 2669.76 to      cells and fill (hard placement blockage),     cells, and routing on every
+2969.76,          rows, signal routing on Metal1 to Metal5;     layer, inside the block's ring
+y 1280.04 to      the grid's straps stop at its edges
+1580.04
+================= ============================================= =================================
 
-Port budgets count from the mean arrival of the block's clock at its port
-registers. The chip's clock tree must therefore deliver ``clk_core`` to the
-ADC front end and to the position consumer with the same latency as to this
-block's clock pin, within the chip's own skew budget.
+The supply ring runs outside the core and therefore passes around the
+keep-out on the east and north sides.
 
-=================== ===============================================
-ports               budget
-=================== ===============================================
-``adc_*``           input delay at most 2.6 ns, at least 0 ns
-``pos_*``           output delay at most 3.2 ns, at least 0 ns
-``reg_*``           18 ns each way on ``clk_reg``
-``scan_*``          18 ns each way in scan shift at 25 MHz
-=================== ===============================================
+Clocks
+------
 
-Every input is characterized with a ``sg13g2_buf_4`` driver and every output
-with a 20 fF load.
+``clk_core`` (6.45 ns, 155 MHz) and ``clk_reg`` (40 ns, 25 MHz) are
+asynchronous to each other and enter on the west edge. ``clk_core`` drives
+the top's registers, the twelve SRAM clock pins and the clock pin at the
+centre of each tile's north edge, below which every tile has a tree of its
+own. ``clk_reg`` drives only the register port.
 
-Physical
---------
+Port budgets count from the mean arrival of each clock at the block's
+registers (section Timing), so the chip's tree must treat each clock pin as a
+sink with the insertion delay below, and clock the chip registers that talk to
+the block's ports at that arrival.
 
-The ADC inputs are on the south edge, each track's pins under its tile, and
-every other port is on the west edge. The block routes signals on Metal1 to
-Metal5 and must not be routed over by the chip on those layers. Its supply
-enters through the TopMetal1 and TopMetal2 ring, which the chip's grid
-connects to. A 300 x 300 um area at the north-east corner is kept free of
-cells and of signal routing on Metal1 to Metal5 for the trim fuse bank.
+=========================================== ============ ============ =============================
+insertion delay                             slow         fast         run
+=========================================== ============ ============ =============================
+``clk_core`` pin to the top's registers     2.84 ns      not recorded R28 (run b)
+(mean)
+``clk_core`` pin to the SRAM clock pins     1.98 to      not recorded R28 (run b), advanced by
+                                            2.29 ns                   0.7 ns for the SRAMs' hold
+``clk_core`` pin to the tile clock pins     1.64 to      not recorded R28
+                                            1.70 ns
+tile clock pin to the tile's registers      1.18 ns      0.50 ns      R31 sign-off (slow), R24
+                                                                      by the tile's fast view
+                                                                      (estimate)
+``clk_reg`` pin to the register port        0.91 ns      not recorded R28, 7 levels
+=========================================== ============ ============ =============================
+
+The hand-off constraints name the mean arrival of both clocks at both corners
+of the handed-off layout in a comment (section Hand-off views), and are the
+source for the final figures.
+
+============================================ ========= ============== ==================================
+skew                                         limit     recorded       run
+============================================ ========= ============== ==================================
+tile registers, ``clk_core``                 none      0.107 ns       R31 sign-off
+top register to tile register on one path    0.15 ns   0.886 ns       ``check-flat-timing`` on de535c0
+(slow, with 5% derates)                                (open)         (flat, both levels extracted)
+top register to tile register, nominal       0.15 ns   0.19 ns        R28, flat on the R30 layout
+============================================ ========= ============== ==================================
+
+The top's tree balances each tile pin against the tile's latest registers,
+so the tile's earlier registers run ahead of the top's (run record R28,
+section Tile latency). This is the open skew item of ``signoff/pending``.
+
+Resets
+------
+
+Both resets are active low, may be asserted at any time and are released
+through a synchronizer of the block's own, so the chip needs no reset
+synchronizer for them.
+
+============== ======================== ============ ======================================================
+port           synchronizer             domain       release
+============== ======================== ============ ======================================================
+``rst_core_n`` ``u_reset_core``         ``clk_core`` two ``clk_core`` edges after the port rises; the
+               (``reset_sync``)                      flops are fixed above the channel of tiles 1 and 2
+                                                     (R17), and an edge-aligned copy drives the SRAM
+                                                     enables
+``rst_reg_n``  ``u_reset_reg``          ``clk_reg``  two ``clk_reg`` edges after the port rises
+               (``reset_sync``)
+============== ======================== ============ ======================================================
+
+In scan mode (``scan_mode`` high) both synchronizers are bypassed and the
+reset ports reach the registers directly, as tester inputs. In functional
+mode each reset port is timed as an asynchronous input with a bound of one
+core period (6.45 ns) to the synchronizer and no hold check.
+
+Each domain can be reset alone. The outcome is given in ``doc/plan.rst``
+(section Reset) and ``doc/interface.rst`` (section Resets and the register
+port), and is tested by the ``resets`` case.
+
+=========================== ==============================================================================
+reset alone                 outcome
+=========================== ==============================================================================
+``rst_core_n``              every core register is cleared: the observers start again from the next valid
+                            sample, the table entries are invalid, the LMS coefficients are 0 and the
+                            configuration returns to its reset values. ``pos_valid`` and the position
+                            outputs read 0 in the cycle after each reset cycle, samples are dropped until
+                            32 cycles after the release, and register accesses wait for core-ready. An
+                            access under way is carried out again afterwards. The SRAM contents, and so
+                            the correction and learning tables, survive.
+``rst_reg_n``               only the ``clk_reg`` side of the register port returns to idle. The datapath
+                            runs on and the position words continue. An access under way is completed by
+                            the core, its acknowledgement is dropped, and the next request starts once the
+                            core's acknowledgement has fallen.
+=========================== ==============================================================================
 
 Scan
 ----
 
-The block has 11 scan chains (``scan_in[10:0]``, ``scan_out[10:0]``). Chains 0
-to 7 run through the tiles, chains 8 and 9 through the top's ``clk_core``
-registers and chain 10 through its ``clk_reg`` registers, so no chain
-crosses a clock domain. Chain lengths are listed in the build's
-``scan_chains.txt``. In scan mode the resets come straight from the reset
-ports, and ``scan_en`` opens every clock gate.
+Each chain stays in one clock domain. In scan shift both clocks run at 40 ns
+with ``scan_en`` and ``scan_mode`` high, the resets come straight from the
+reset ports, and ``scan_en`` opens every clock gate. Lengths are those of the
+layouts' ``scan_chains.txt`` (``build/track_tile`` and ``build/primula_enc``),
+and the scan shift through every chain of the routed netlists passes
+(``check-scan-top``, ``README.md``, section Status).
+
+========== ========================== ============ ======= ===========================================
+chain      ports                      clock        flops   registers
+========== ========================== ============ ======= ===========================================
+0 to 7     ``scan_in[k]``,            ``clk_core`` 1,197   the tiles: tile t holds chains 2t and
+           ``scan_out[k]``                         each    2t + 1 (its own chains 0 and 1)
+8, 9       ``scan_in[8]``, ``[9]``,   ``clk_core`` 2,037   the top's ``clk_core`` registers
+           ``scan_out[8]``, ``[9]``                each
+10         ``scan_in[10]``,           ``clk_reg``  90      the register port's ``clk_reg`` registers
+           ``scan_out[10]``
+========== ========================== ============ ======= ===========================================
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS`` (1.2 V nominal; 1.08 V at the
+slow and 1.32 V at the fast corner). Both are pins on TopMetal1 and TopMetal2.
+
+======================== ============================================================================
+layer                    content
+======================== ============================================================================
+TopMetal1, TopMetal2     ring of 5 um per net, 2 um apart, around the core, and straps of 6 um at a
+                         pitch of 75.6 um over the whole die (TopMetal1 vertical, TopMetal2
+                         horizontal), joined to the ring; these are the block's supply pins
+Metal5                   straps in the band and across the SRAMs' Metal4 supply pins; each tile's
+                         Metal5 straps are its supply pins, reached from TopMetal1 by TopVia1
+Metal4                   a strap pair in each channel and side margin, and straps under the TopMetal1
+                         straps in the band
+Metal1                   rails of every row
+======================== ============================================================================
+
+The chip's grid connects to the ring or to the straps. Signals of the block
+are routed on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry its grid,
+so the chip must not route over the block on any layer outside the fuse
+keep-out.
+
+The static drop limit of 3% of the supply is shared as 1% inside each tile
+and 2% in the top, since the drops add.
+
+==================== ============== ==================================== ====================
+part                 limit          static drop at the workload           run
+==================== ============== ==================================== ====================
+tile                 1%             0.05%                                R31 sign-off
+top                  2%             0.13% VDD, 0.11% VSS (estimate)      R32 sign-off
+==================== ============== ==================================== ====================
+
+Both figures are taken at the typical corner with the workload's power,
+which is 214 mW in all (213.9 mW, with 41.5 mW for each tile, runs R31 and
+R32).
+
+Timing
+------
+
+Both levels are timed in two modes, ``func`` and ``shift``. Setup binds at
+the slow corner and hold at the fast one, and the typical corner gives the
+power and the static drop.
+
+======== ==================== ==================== ======================== ===============================
+corner   cells                SRAMs                tile view                parasitics
+======== ==================== ==================== ======================== ===============================
+slow     slow_1p08V_125C      slow_1p08V_125C      ``track_tile_slow.lib``  maximum: capacitance x 1.12
+fast     fast_1p32V_m40C      fast_1p32V_m55C      ``track_tile_fast.lib``  minimum: capacitance x 0.88
+typical  typ_1p20V_25C        typ_1p20V_25C        ``track_tile_typ.lib``   nominal
+======== ==================== ==================== ======================== ===============================
+
+Parasitics are extracted with the kit's rules and the technology LEF's via
+resistances (run R30). The SRAM views are the kit's own
+(``RM_IHPSG13_1P_256x32_c2_bm_bist`` for correction and
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` for learning tables). Every clock has an
+uncertainty of 0.2 ns for setup and 0.05 ns for hold, every cell and net a
+derate of 5% early and late, every input a ``sg13g2_buf_4`` driver and every
+output a 20 fF load.
+
+Port budgets are in ns after the mean arrival of the port's clock at the
+block's registers: an input may arrive at most the maximum and at least the
+minimum after it, and an output is required the maximum before the next edge
+of that arrival. The limits come from ``signoff/primula_enc.limits.toml`` and
+the values from ``constraints/primula_enc.sdc``.
+
+======================================= ============ =================== ===================
+ports                                   clock        func max / min      shift max / min
+======================================= ============ =================== ===================
+``adc_valid``, ``adc_sin*``,            ``clk_core`` in 2.6 / 0.0        in 18.0 / 0.0
+``adc_cos*``
+``pos_*``                               ``clk_core`` out 3.2 / 0.0       out 18.0 / 0.0
+``reg_req``, ``reg_write``,             ``clk_reg``  in 18.0 / 0.0       in 18.0 / 0.0
+``reg_addr``, ``reg_wdata``
+``reg_ack``, ``reg_rdata``              ``clk_reg``  out 18.0 / 0.0      out 18.0 / 0.0
+``scan_en``, ``scan_mode``,             ``clk_core`` in 2.0 / 0.0        in 18.0 / 0.0
+``scan_in[9:0]``
+``scan_out[9:0]``                       ``clk_core`` out 2.0 / 0.0       out 18.0 / 0.0
+``scan_in[10]``, ``scan_out[10]``       ``clk_reg``  2.0 / 0.0           18.0 / 0.0
+``rst_core_n``, ``rst_reg_n``           own clock    at most 6.45 to the in 18.0 / 0.0
+                                                     synchronizer
+======================================= ============ =================== ===================
+
+In ``func`` ``clk_core`` has a period of 6.45 ns and ``clk_reg`` of 40 ns, and
+``scan_en`` and ``scan_mode`` are held at 0. In ``shift`` both clocks run at
+40 ns and both test inputs are held at 1. The paths between the two clocks
+are bounded to 6.45 ns with no hold check in both modes. The tile's own port
+budgets are derived in ``flow/README.rst`` (section Tile port budgets).
+
+Hand-off views
+--------------
+
+``make handoff`` copies every view from the build folders of the checkout's
+layouts into ``build/handoff/``, after making whatever is missing, and a
+second call copies only what is missing or stale. The run column names the
+layout that the views come from until the final run replaces it.
+
+================================== ======================================== =============== ======================
+path under ``build/handoff/``      content                                  corner          run
+================================== ======================================== =============== ======================
+``primula_enc.gds``                top GDS, tiles and SRAMs merged          all             R32
+``primula_enc.v``                  routed netlist of the top, tiles and     all             R32
+                                   SRAMs as instances
+``primula_enc_slow.spef``          top parasitics                           slow            R32
+``primula_enc_fast.spef``          top parasitics                           fast            R32
+``primula_enc_func.sdc``           top constraints in ``func``              both            R32 layout
+``primula_enc_shift.sdc``          top constraints in ``shift``             both            R32 layout
+``track_tile.gds``                 tile GDS                                 all             R31 (R26 layout)
+``track_tile.lef``                 tile abstract, every layer blocked but   all             R31 (R27 notches)
+                                   a notch at each pin
+``track_tile_slow.lib``            tile timing view                         slow            R31
+``track_tile_fast.lib``            tile timing view                         fast            R31
+``track_tile_typ.lib``             tile timing view                         typical         R31
+``track_tile.v``                   routed netlist of the tile               all             R31
+``track_tile_slow.spef``           tile parasitics, read with ``-path``     slow            R31
+                                   ``u_tile<k>`` for each copy
+``track_tile_fast.spef``           as above                                 fast            R31
+``track_tile_func.sdc``            tile constraints in ``func``             both            R31 layout
+``track_tile_shift.sdc``           tile constraints in ``shift``            both            R31 layout
+``test_summary.rst``               every case with its compared words,      n/a             the sign-off reports
+                                   coverage and mutants of both levels,                     read
+                                   with the commit tested
+``model/primula_model.py``         bit-exact reference model, with its      n/a             checkout
+                                   generator ``gen_cases.py`` and notes
+                                   (``README.rst``); standard Python 3.11
+``tests/cases/<case>/*.hex``       vectors of every case, which the model's n/a             checkout
+                                   trace replays
+================================== ======================================== =============== ======================
+
+The tile views serve flat timing of the whole block. A single SDC serves both
+corners, since each port budget refers to a register clock pin whose arrival
+the timer finds at either corner.
+
+Constraints
+~~~~~~~~~~~
+
+The committed constraints take each port's reference from a helper of the
+installed sign-off command. The hand-off SDC stands alone. It is written by
+``scripts/handoff_sdc.tcl`` in a router session on the level's final
+checkpoint with the parasitics of both corners read and the clocks
+propagated, one session for each mode. For each clock the script takes from
+the sign-off helper the register clock pin that the clock reaches at its mean
+arrival at both corners, and then runs the committed constraints again with
+the mode fixed, writing every SDC command out as plain text with its values
+resolved. The
+``-reference_pin`` of every port delay names that pin, and a comment above
+the port budgets gives the mean arrival at each corner and the commit of the
+layout. The file has no ``source`` line and no Tcl beyond object queries, and
+it sets the clocks as propagated.
+
+``scripts/check_handoff_sdc.py`` then reads each file in a fresh sta session
+with the level's final netlist, the platform's cell views, the kit's SRAM
+views, the tile's views at the top, and both corners' parasitics. It fails
+on any error or warning (an object query that finds nothing warns), on a
+finding of ``check_setup`` (unconstrained endpoint, unclocked register, loop,
+several clocks), on a line that needs the helper, and when the session does
+not finish. It prints the worst setup and hold slack of each corner, and only
+a file that passes is copied. The check log lies in
+``build/handoff_work/``.
+
+Test summary
+~~~~~~~~~~~~
+
+``scripts/test_summary.py`` writes ``test_summary.rst`` from
+``build/signoff/<level>/report.json`` of a whole sign-off run of both levels,
+or else from ``build/signoff_ci/<level>/report.json`` of CI's function run,
+and from the bench logs beside each report (``bench/run.test=<case>.log``).
+It names the newest commit whose sources equal those that the reports hash.
+It fails when a report, a check, an item, a bench log or a case line is
+missing or cannot be read, when a log and its report disagree, and when a
+check failed.
+
+Tile views against flat timing
+------------------------------
+
+At the top, sign-off times each tile by its Liberty view, and only the flat
+check (``make check-flat-timing``) times the paths across the tile boundary
+through the tiles' netlists and parasitics. The table compares the two on the
+crossing paths of mode ``func``.
+
+**To be filled from the final run.**
+
+=============================== ======== ==================== ==================== ============
+paths                           corner   slack by tile view   slack flat           difference
+=============================== ======== ==================== ==================== ============
+top to tile, setup              slow     (final run)          (final run)          (final run)
+top to tile, hold               fast     (final run)          (final run)          (final run)
+tile to top, setup              slow     (final run)          (final run)          (final run)
+tile to top, hold               fast     (final run)          (final run)          (final run)
+ADC ports to tile, hold         fast     (final run)          (final run)          (final run)
+top to tile register skew       slow     (final run)          (final run)          (final run)
+=============================== ======== ==================== ==================== ============
+
+Estimates
+---------
+
+Figures that rest on the tile's abstract or Liberty view are estimates:
+
+* the top's setup (+0.155 ns) and hold (+0.122 ns in ``func``, +0.034 ns in
+  ``shift``) of run R32, on every path that ends at or starts from a tile
+  pin, where the tile is its Liberty view;
+* the tile's insertion delay as the top sees it, taken from the tile's view;
+* the router's clean result at the top (R32), which saw each tile as its
+  abstract (the DRC deck and LVS read the merged GDS);
+* the top's static drop (R32), in which each tile is its abstract.
+
+The SRAMs have the kit's views at all three corners, so no figure rests on a
+typical-only SRAM view.
+
+Weaknesses and what was not run
+-------------------------------
+
+These are open at the time of writing:
+
+* Flat timing of both routed levels read -0.137 ns of setup at slow in
+  ``func`` and 0.886 ns of skew between top and tile registers against
+  0.15 ns (``check-flat-timing`` on de535c0). Its shift readings (-22 ns)
+  disagreed with sign-off. The check and the top's clock tree have been
+  changed since, and no flat figure of the changed layout is recorded.
+* The flow, sign-off and the hand-off check read the platform's copy of the
+  cell Liberty (revision 0.1.3). The kit's own file is revision 0.1.4, and
+  with it the same layouts, parasitics and hand-off SDC read -0.083 ns of
+  setup at slow in the tile (against +0.192 ns) and -0.137 ns at the top
+  (against +0.085 ns), timed in sta on the layouts that the flow built from
+  commit 650e4d4. ``check-flat-timing`` read the kit's file until commit
+  ca4231a, so its -0.137 ns on de535c0 was taken with it.
+* The routed top's band holds 65.4% of its free area against 62 +- 1 points
+  (``check-routed``, R32).
+* The routed ECO adds 650 to 730 hold buffers where only 6 to 8 endpoints are
+  under its margin (R30, R32).
+* Some registers whose lost reset no test at the ports shows survive as
+  mutants (the test summary lists them). The LMS leaves part of the second
+  harmonic, and a four-state run of the startup case reads unknown position
+  words while an unwritten correction word is looked up (``README.md``,
+  section Status).
+
+Not run: the top's DRC deck with the kit's extra rule sets (each tile's own
+run checks them); metal density (the GDS holds no metal fill); current
+density; dynamic drop; crosstalk, since the router's noise repair is off;
+timing of the hand-off SDC by sign-off itself; any simulation with delays;
+and test pattern generation for the scan chains.
+
+Checks of the hand-off on bad inputs
+------------------------------------
+
+Each check of ``make handoff`` was run on good and on broken inputs. The SDC
+check passed on all four files of a layout built from commit 6eaf628 with
+the flow changes then in the work tree (top ``func`` setup +0.053 ns at
+slow, hold +0.100 ns at fast), and its broken inputs are copies of the top's
+``func`` file. The test
+summary read the reports of a function run (``--only
+bench,coverage,mutants``) of both levels on the sources of commit ebe327b,
+where it passed with 11 cases and 63,619 compared words at each level, 30 of
+30 mutants caught at the top and 29 of 30 in the tile. Every broken input
+failed.
+
+===================== ================================================ ==================================================
+check                 input                                            result
+===================== ================================================ ==================================================
+SDC check             the committed ``constraints/primula_enc.sdc``    FAIL, line 2 needs the sign-off helper
+SDC check             ``pos_valid`` renamed ``pos_valid_x``            FAIL, ``Warning 366: ... port 'pos_valid_x' not
+                                                                       found``
+SDC check             reference pin on ``slot_update[9]``, which does  FAIL, does not read: ``Warning 363: ... pin
+                      not exist                                        '...slot_update[9]$_DFF_PP0_/CLK' not found``
+SDC check             fast parasitics missing                          FAIL, no input
+test summary          no report of the top                             FAIL, no sign-off report
+test summary          reports made before the ``suppression`` case     FAIL, the bench has no run ``test=suppression``
+                      was added
+test summary          the ``gaps`` log without its case line           FAIL, no line ``case NAME: ... words ...``
+test summary          the top's mutants item reading ``found``         FAIL, the item is not read
+                      for ``caught``
+test summary          the ``limits`` log ending in ``BENCH FAIL``      FAIL, the log ends in fail but the report says
+                                                                       pass
+test summary          the tile's coverage marked failed                FAIL, track_tile coverage failed
+===================== ================================================ ==================================================
+
+The second case, as run::
+
+    python3 scripts/check_handoff_sdc.py --level primula_enc --sdc primula_enc_func_port.sdc \
+      --netlist build/primula_enc/6_final.v --spef slow=build/primula_enc/6_final_slow.spef \
+      --spef fast=build/primula_enc/6_final_fast.spef --block-liberty slow=build/track_tile/track_tile_slow.lib \
+      --block-liberty fast=build/track_tile/track_tile_fast.lib
+
+    HANDOFF SDC FAIL: Warning 366: primula_enc_func_port.sdc line 36, port 'pos_valid_x' not found. and 2 more
