@@ -502,7 +502,9 @@ edge, which faces the band.
 Tile. The outline is 1:1.5 (width to height) and sized so that the placed
 cells, with 15% allowed for the clock tree and repair, fill 62% of the core.
 At the first placement (run R22) the synthesized tile of 356,736 um2 gave an
-outline of 702.72 x 1054.62 um. Every register of stages 1 to 19 is placed by
+outline of 702.72 x 1054.62 um (0.741 mm2). The routed tile of run R35 has
+454,823 um2 of cells against 391,593 um2 of scan netlist, a growth of 16%,
+and its core holds 62.5%. Every register of stages 1 to 19 is placed by
 the slice script in its column, one column per bit in bit order from the
 west, with x and y interleaved and the CORDIC angle east of them, and in its
 row band by stage, stage 1 at the south edge. The observer, LMS and
@@ -516,12 +518,23 @@ multiple of the site width up to 20 um). The core has a south margin of
 Metal1 rails, and margins of 39.84 um west and east. The band height is
 derived from the top's cell area A (with scan flops) as
 
-``band = (1.15 A / 0.62 + A_SRAM + 300 x 300 um2) / core width``
+``band = (g A / 0.62 + A_SRAM + 300 x 300 um2) / core width``
 
 with ``A_SRAM`` = 583,020 um2 for the eight SRAMs, and never less than two
-SRAM rows, a channel and 20 rows of logic. Run R22 gave a die of 2990.08 x
-1601.14 um (4.79 mm2, 1.87:1). The top is less than 2:1 wide because the
-tiles came out narrower than the first estimate of 721 um.
+SRAM rows, a channel and 20 rows of logic. The growth g from the scan
+netlist to the routed band is measured, not assumed. With g = 1.15 the
+routed band of run R34 held 459,785 um2 of cells against A = 391,825 um2, a
+growth of 17.3%, and 63.8% of its free area, so g is 1.18. Run R35 then gave
+a band of 483.8 um, a die of 2990.08 x 1608.70 um (4.81 mm2) and a routed
+band at 62.2%.
+
+The row of tiles fixes the width: four tiles of 702.72 um, three channels
+and the two side margins give a core 2949.6 um wide. The height is the south
+margin, the tile and the band, so the top is 1.86:1 rather than 2:1. A 2:1
+die of this width would leave a band of about 370 um, which cannot hold two
+SRAM rows, the channel and the top's cells at 62%. A 2:1 die with this band
+would be 3,217 um wide and 5.18 mm2, over the 5 mm2 limit, with the tiles
+spread apart. The die stays within the 4.85 mm2 outline goal.
 
 The keep-out of 300 x 300 um at the north-east corner of the core holds a
 hard placement blockage and routing blockages on Metal1 to Metal5, and the

@@ -30,6 +30,9 @@ record                                  runs
 ``r30_routed_timing.rst``               R30, timing the routed top as sign-off
 ``r31_signoff.rst``                     R31, whole sign-off runs of both levels
 ``r32_sram_keepout.rst``                R32, cells beside the SRAMs
+``r33_flat_timing.rst``                 R33, flat timing in both modes, cell Liberty, skew
+``r34_clock_alignment.rst``             R34, tile clock entries, via resistance, hold repair
+``r35_outline.rst``                     R35, band utilization and the outline
 ``check_route_bad_input.rst``           the routed-layout check on a bad input
 ``checks_selftest.rst``                 the own checks on bad inputs
 ``equiv_selftest.rst``                  the equivalence check on a bad netlist

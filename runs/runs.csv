@@ -52,3 +52,19 @@ R30,2026-12-20,primula_enc,eco,0.050,0.000,0.119,38,0,466136,25126,ec519cc+
 R32,2026-12-20,primula_enc,cts,0.389,0.000,0.100,n/a,n/a,452800,23545,a40dac2+
 R32,2026-12-20,primula_enc,route,-0.590,-0.767,0.089,0,7,467783,24744,a40dac2+
 R32,2026-12-20,primula_enc,eco,0.085,0.000,0.107,25,0,472811,25399,a40dac2+
+R33,2026-12-20,track_tile,route (rebuild of R31 from an empty build),0.192,0.000,0.102,0,0,451094,33133,650e4d4
+R33,2026-12-20,primula_enc,cts (rebuild of R32),0.389,0.000,0.100,n/a,n/a,452800,23545,650e4d4
+R33,2026-12-20,primula_enc,route,-0.590,-0.767,0.089,0,7,467783,24744,650e4d4
+R33,2026-12-20,primula_enc,eco,0.085,0.000,0.107,25,0,472811,25399,650e4d4
+R34,2026-12-20,track_tile,place,0.401,0.000,0.108,0,n/a,430318,31754,020c47f
+R34,2026-12-20,track_tile,cts,0.326,0.000,0.104,n/a,n/a,443590,32480,020c47f
+R34,2026-12-20,track_tile,route,0.218,0.000,0.080,0,0,454823,33369,020c47f
+R34,2026-12-20,primula_enc,place,0.304,0.000,-0.668,n/a,n/a,425130,22273,020c47f
+R34,2026-12-20,primula_enc,cts,0.374,0.000,0.097,n/a,n/a,454103,23764,020c47f
+R34,2026-12-20,primula_enc,route,-0.196,-0.350,0.055,0,7,460281,24505,020c47f
+R34,2026-12-20,primula_enc,eco (tile entries trimmed),0.054,0.000,0.100,n/a,0,461429,24555,020c47f
+R35,2026-12-20,track_tile,route,0.218,0.000,0.080,0,0,454823,33369,ebe327b
+R35,2026-12-20,primula_enc,place,0.284,0.000,-0.620,121,n/a,426034,22259,ebe327b
+R35,2026-12-20,primula_enc,cts,0.577,0.000,0.100,n/a,n/a,453910,23491,ebe327b
+R35,2026-12-20,primula_enc,route,0.198,0.000,0.068,0,12,462890,24255,ebe327b
+R35,2026-12-20,primula_enc,eco,0.198,0.000,0.101,n/a,0,463793,24322,ebe327b
