@@ -70,6 +70,7 @@ signoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds
 	$(SIGNOFF) run signoff/track_tile.toml
 	$(SIGNOFF) run signoff/primula_enc.toml
 	$(MAKE) -k check-routed checks
+	$(MAKE) -f tools/sim.mk xcheck
 
 # picture of the routed top for the documents
 doc/primula_enc.png: $(TOP)/6_final.def flow/top_picture.tcl
