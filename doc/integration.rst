@@ -2,23 +2,25 @@ Primula-ENC integration notes
 =============================
 
 Primula-ENC is delivered as one hard macro, ``primula_enc``, of 2990.08 x
-1601.14 um (4.79 mm2, run R32). It contains its four ``track_tile``
-partitions in a row along the south edge, the eight SRAMs in two rows above
-them and the top's own logic in the band around the SRAMs. The chip connects
-to the ports of ``doc/interface.rst`` (section Top ports) and to the supply
-pins, and provides the two clocks, the two resets, the ADC samples and a
-register host. Each figure below names the run that made it. Runs are
-recorded in ``runs/``, and the sign-off figures of both levels in
-``runs/signoff.csv``. The outline and the top's clock tree are being
-reworked, so positions, insertion delays and skews will change with the
-final run.
+1608.70 um (4.81 mm2, an aspect ratio of 1.86:1, run R35). It contains its
+four ``track_tile`` partitions in a row along the south edge, the eight SRAMs
+in two rows above them and the top's own logic in the band around the SRAMs.
+The chip connects to the ports of ``doc/interface.rst`` (section Top ports)
+and to the supply pins, and provides the two clocks, the two resets, the ADC
+samples and a register host.
+
+The layouts of both levels are those of run R35 (commit ebe327b), and R36 is
+the whole sign-off run of those layouts. Each figure below names the run
+that made it. Runs are recorded in ``runs/``, and the sign-off figures of
+both levels in ``runs/signoff.csv``.
 
 Pins
 ----
 
-Coordinates are in um from the die's lower left corner, as the routed top's
-DEF of run R32 gives them. Signal pins are 0.2 x 0.72 um on Metal2 (south
-edge) and Metal3 (west edge).
+Coordinates are in um from the die's lower left corner and give the centre
+of each pin, as the routed top's DEF of run R35 gives them. Signal pins are
+0.2 um wide and 0.72 um long across the edge, on Metal2 at the south edge
+and on Metal3 at the west edge.
 
 =========================================== ===== ====== ===================================
 ports                                       edge  layer  position
@@ -29,19 +31,24 @@ ports                                       edge  layer  position
 ``adc_sin3``, ``adc_cos3``                  south Metal2 x 2239.68 to 2445.12, under tile 3
 ``adc_valid``                               south Metal2 x 1495.20, channel of tiles 1 and 2
 ``scan_in[10:0]``                           west  Metal3 y 580.80 to 1110.72
-``scan_out[10:0]``                          west  Metal3 y 1100.16 to 1171.20
-``pos_valid``, ``pos_position``,            west  Metal3 y 1128.96 to 1252.80
+``scan_out[10:0]``                          west  Metal3 y 1100.16 to 1174.08
+``pos_valid``, ``pos_position``,            west  Metal3 y 1132.80 to 1260.48
 ``pos_velocity``, ``pos_status``
-``scan_en``, ``scan_mode``                  west  Metal3 y 1163.52, 1162.56
-``clk_core``, ``rst_core_n``                west  Metal3 y 1181.46, 1185.66
-``reg_addr``, ``reg_rdata``, ``reg_wdata``, west  Metal3 y 1392.00 to 1489.92
+``scan_en``, ``scan_mode``                  west  Metal3 y 1159.68, 1171.20
+``clk_core``, ``rst_core_n``                west  Metal3 y 1185.24, 1189.44
+``reg_addr``, ``reg_rdata``, ``reg_wdata``, west  Metal3 y 1399.68 to 1474.56
 ``reg_write``, ``reg_req``, ``reg_ack``
-``clk_reg``, ``rst_reg_n``                  west  Metal3 y 1501.08, 1505.28
+``clk_reg``, ``rst_reg_n``                  west  Metal3 y 1508.64, 1512.84
 =========================================== ===== ====== ===================================
 
 Each ADC pin stands under the column of the stage-1 register that it feeds
 in its tile, so the ADC front end belongs south of the block. Every switching
 port has a buffer next to its pin.
+
+Note that the pins placed by hand are centred on the die's edge, so half of
+each lies outside the die. The ADC pins and ``adc_valid`` span y -0.36 to
+0.36, and ``clk_core``, ``clk_reg``, ``rst_core_n`` and ``rst_reg_n`` span
+x -0.36 to 0.36. The other west pins lie inside the die, at x 0 to 0.72.
 
 Fuse keep-out
 ~~~~~~~~~~~~~
@@ -53,8 +60,8 @@ area              the block keeps out                           left to the chip
 ================= ============================================= =================================
 x 2669.76 to      cells and fill (hard placement blockage),     cells, and routing on every
 2969.76,          rows, signal routing on Metal1 to Metal5;     layer, inside the block's ring
-y 1280.04 to      the grid's straps stop at its edges
-1580.04
+y 1287.60 to      the grid's straps stop at its edges
+1587.60
 ================= ============================================= =================================
 
 The supply ring runs outside the core and therefore passes around the
@@ -67,44 +74,82 @@ Clocks
 asynchronous to each other and enter on the west edge. ``clk_core`` drives
 the top's registers, the twelve SRAM clock pins and the clock pin at the
 centre of each tile's north edge, below which every tile has a tree of its
-own. ``clk_reg`` drives only the register port.
+own. A clock buffer ahead of each tile pin delays the tile's entry so that
+its registers line up with the top's registers that they exchange data
+with. ``clk_reg`` drives only the register port.
 
 Port budgets count from the mean arrival of each clock at the block's
 registers (section Timing), so the chip's tree must treat each clock pin as a
 sink with the insertion delay below, and clock the chip registers that talk to
-the block's ports at that arrival.
+the block's ports at that arrival. The means are those that the hand-off
+constraints of the R35 layouts name in a comment (section Hand-off views).
 
-=========================================== ============ ============ =============================
+=========================================== ============ ============ ===============================
 insertion delay                             slow         fast         run
-=========================================== ============ ============ =============================
-``clk_core`` pin to the top's registers     2.84 ns      not recorded R28 (run b)
+=========================================== ============ ============ ===============================
+``clk_core`` pin to the top's registers     2.710 ns     1.172 ns     R35, top hand-off SDC
 (mean)
-``clk_core`` pin to the SRAM clock pins     1.98 to      not recorded R28 (run b), advanced by
-                                            2.29 ns                   0.7 ns for the SRAMs' hold
-``clk_core`` pin to the tile clock pins     1.64 to      not recorded R28
-                                            1.70 ns
-tile clock pin to the tile's registers      1.18 ns      0.50 ns      R31 sign-off (slow), R24
-                                                                      by the tile's fast view
-                                                                      (estimate)
-``clk_reg`` pin to the register port        0.91 ns      not recorded R28, 7 levels
-=========================================== ============ ============ =============================
+``clk_reg`` pin to the register port's      1.097 ns     0.470 ns     R35, top hand-off SDC
+registers (mean)
+tile clock pin to the tile's registers      1.138 ns     0.478 ns     R35, tile hand-off SDC
+(mean)
+tile clock pin to the registers behind the  1.08 to      0.47 to      R35,
+tile's ports, reset excepted                1.13 ns      0.49 ns      ``track_tile_CORNER_port_clock.txt``
+tile clock pin to every tile register       1.08 to      0.47 to      R35, as above
+                                            1.19 ns      0.51 ns
+=========================================== ============ ============ ===============================
 
-The hand-off constraints name the mean arrival of both clocks at both corners
-of the handed-off layout in a comment (section Hand-off views), and are the
-source for the final figures.
+Sign-off's clock check of the same layouts (R36) puts the mean at the port
+registers at 2.695 ns (slow) and 1.168 ns (fast) for ``clk_core``, 1.089 ns
+and 0.468 ns for ``clk_reg``, and 1.131 ns and 0.476 ns in the tile, within
+15 ps of the figures above.
 
-============================================ ========= ============== ==================================
-skew                                         limit     recorded       run
-============================================ ========= ============== ==================================
-tile registers, ``clk_core``                 none      0.107 ns       R31 sign-off
-top register to tile register on one path    0.15 ns   0.886 ns       ``check-flat-timing`` on de535c0
-(slow, with 5% derates)                                (open)         (flat, both levels extracted)
-top register to tile register, nominal       0.15 ns   0.19 ns        R28, flat on the R30 layout
-============================================ ========= ============== ==================================
+On the routed top of R35, before the ECO, the late arrival at the four tile
+pins was 1.61 to 1.69 ns at slow with the 5% derate
+(``build/primula_enc/clock_trim.txt``). From the register pairs across each
+tile's edge the flow then asked for a later tile entry by 0.070 to 0.124 ns,
+and the ECO put one buffer ahead of each pin.
 
-The top's tree balances each tile pin against the tile's latest registers,
-so the tile's earlier registers run ahead of the top's (run record R28,
-section Tile latency). This is the open skew item of ``signoff/pending``.
+=========== ============ ============ ============ ===============
+tile        trim         buffer       pairs        run
+=========== ============ ============ ============ ===============
+``u_tile0`` +0.070 ns    +0.109 ns    2,752        R35, slow
+``u_tile1`` +0.078 ns    +0.111 ns    2,704        R35, slow
+``u_tile2`` +0.124 ns    +0.128 ns    2,704        R35, slow
+``u_tile3`` +0.098 ns    +0.116 ns    2,704        R35, slow
+=========== ============ ============ ============ ===============
+
+The ECO's buffers are recorded in ``runs/r34_clock_alignment.rst`` (section
+Skew). The SRAM clock pins are clocked about 0.7 ns ahead of the lane
+registers for the SRAMs' input hold (``doc/plan.rst``, section Clocking). No
+arrival at the SRAM clock pins or at the tile pins at the fast corner is
+recorded for the R35 layout.
+
+Skew between a top register and a tile register on one path is judged flat,
+with both levels' netlists and parasitics, as the difference of the two
+registers' clock arrivals without derates and uncertainty. The figures are
+those of ``make check-flat-timing`` on the R35 layout.
+
+============================================ ========= =========== =========== ========================
+skew                                         limit     slow        fast        run
+============================================ ========= =========== =========== ========================
+top register to tile register on one path,   0.15 ns   0.085 ns    0.055 ns    R35, flat, 10,036 pairs
+``func``                                     at slow                           at slow
+top register to tile register on one path,   0.15 ns   0.083 ns    0.055 ns    R35, flat, 460 pairs at
+``shift``                                    at slow                           slow
+tile registers, ``clk_core``, spread         none      0.109 ns    0.044 ns    R35, ``track_tile_CORNER_``
+                                                                               ``port_clock.txt``
+tile registers from their mean, ``func``     0.3 ns    0.067 ns    0.023 ns    R36 sign-off of the tile
+top port registers from their mean,          0.5 ns    0.074 ns    0.037 ns    R36 sign-off of the top
+``clk_core``, ``func``
+top port registers from their mean,          1.2 ns    0.006 ns    0.007 ns    R36 sign-off of the top
+``clk_reg``, ``func``
+============================================ ========= =========== =========== ========================
+
+The worst pair at slow is ``u_reset_core.second_stage`` against tile 0's
+CORDIC registers, and at fast ``u_tile0/u_projection.trk_angle[21]`` against
+``u_nonius.angle_24[21]``. Sign-off gives a clock skew of 0.110 ns for the
+tile's tree and 0.179 ns for the top's (R36), without naming the corner.
 
 Resets
 ------
@@ -200,13 +245,13 @@ and 2% in the top, since the drops add.
 ==================== ============== ==================================== ====================
 part                 limit          static drop at the workload           run
 ==================== ============== ==================================== ====================
-tile                 1%             0.05%                                R31 sign-off
-top                  2%             0.13% VDD, 0.11% VSS (estimate)      R32 sign-off
+tile                 1%             0.048% VDD (0.58 mV), 0.044% VSS     R36 sign-off
+top                  2%             0.114% VDD (1.37 mV), 0.103% VSS     R36 sign-off
+                                    (estimate)
 ==================== ============== ==================================== ====================
 
 Both figures are taken at the typical corner with the workload's power,
-which is 214 mW in all (213.9 mW, with 41.5 mW for each tile, runs R31 and
-R32).
+which is 214.1 mW in all, with 41.47 mW for each tile (R36).
 
 Timing
 ------
@@ -260,38 +305,55 @@ In ``func`` ``clk_core`` has a period of 6.45 ns and ``clk_reg`` of 40 ns, and
 are bounded to 6.45 ns with no hold check in both modes. The tile's own port
 budgets are derived in ``flow/README.rst`` (section Tile port budgets).
 
+Sign-off of the R35 layouts (R36) gives these worst slacks, with hold
+including removal. The top's worst paths are the SRAMs' read data at slow,
+the SRAMs' data inputs in ``func`` hold and ``rst_reg_n`` at its
+synchronizer in ``shift`` removal.
+
+=============== ============= ============= ============= =============
+level           func setup    func hold     shift setup   shift hold
+                (slow)        (fast)        (slow)        (fast)
+=============== ============= ============= ============= =============
+``track_tile``  +0.277 ns     +0.124 ns     +14.521 ns    +0.124 ns
+``primula_enc`` +0.227 ns     +0.096 ns     +3.633 ns     +0.042 ns
+=============== ============= ============= ============= =============
+
 Hand-off views
 --------------
 
 ``make handoff`` copies every view from the build folders of the checkout's
 layouts into ``build/handoff/``, after making whatever is missing, and a
-second call copies only what is missing or stale. The run column names the
-layout that the views come from until the final run replaces it.
+second call copies only what is missing or stale. Every layout view below is
+that of run R35. The hand-off SDC names the commit of the layout in its
+comment, which is the checkout's unless ``HANDOFF_COMMIT`` gives another.
+The views of R35 were made with ``HANDOFF_COMMIT=ebe327b``, because no
+later commit changed what builds the layouts. The test summary names commit
+9ad4863, the newest whose sources equal those that the R36 reports hash.
 
 ================================== ======================================== =============== ======================
 path under ``build/handoff/``      content                                  corner          run
 ================================== ======================================== =============== ======================
-``primula_enc.gds``                top GDS, tiles and SRAMs merged          all             R32
-``primula_enc.v``                  routed netlist of the top, tiles and     all             R32
+``primula_enc.gds``                top GDS, tiles and SRAMs merged          all             R35
+``primula_enc.v``                  routed netlist of the top, tiles and     all             R35
                                    SRAMs as instances
-``primula_enc_slow.spef``          top parasitics                           slow            R32
-``primula_enc_fast.spef``          top parasitics                           fast            R32
-``primula_enc_func.sdc``           top constraints in ``func``              both            R32 layout
-``primula_enc_shift.sdc``          top constraints in ``shift``             both            R32 layout
-``track_tile.gds``                 tile GDS                                 all             R31 (R26 layout)
-``track_tile.lef``                 tile abstract, every layer blocked but   all             R31 (R27 notches)
+``primula_enc_slow.spef``          top parasitics                           slow            R35
+``primula_enc_fast.spef``          top parasitics                           fast            R35
+``primula_enc_func.sdc``           top constraints in ``func``              both            R35 layout
+``primula_enc_shift.sdc``          top constraints in ``shift``             both            R35 layout
+``track_tile.gds``                 tile GDS                                 all             R35
+``track_tile.lef``                 tile abstract, every layer blocked but   all             R35
                                    a notch at each pin
-``track_tile_slow.lib``            tile timing view                         slow            R31
-``track_tile_fast.lib``            tile timing view                         fast            R31
-``track_tile_typ.lib``             tile timing view                         typical         R31
-``track_tile.v``                   routed netlist of the tile               all             R31
-``track_tile_slow.spef``           tile parasitics, read with ``-path``     slow            R31
+``track_tile_slow.lib``            tile timing view                         slow            R35
+``track_tile_fast.lib``            tile timing view                         fast            R35
+``track_tile_typ.lib``             tile timing view                         typical         R35
+``track_tile.v``                   routed netlist of the tile               all             R35
+``track_tile_slow.spef``           tile parasitics, read with ``-path``     slow            R35
                                    ``u_tile<k>`` for each copy
-``track_tile_fast.spef``           as above                                 fast            R31
-``track_tile_func.sdc``            tile constraints in ``func``             both            R31 layout
-``track_tile_shift.sdc``           tile constraints in ``shift``            both            R31 layout
-``test_summary.rst``               every case with its compared words,      n/a             the sign-off reports
-                                   coverage and mutants of both levels,                     read
+``track_tile_fast.spef``           as above                                 fast            R35
+``track_tile_func.sdc``            tile constraints in ``func``             both            R35 layout
+``track_tile_shift.sdc``           tile constraints in ``shift``            both            R35 layout
+``test_summary.rst``               every case with its compared words,      n/a             R36 sign-off
+                                   coverage and mutants of both levels,                     reports
                                    with the commit tested
 ``model/primula_model.py``         bit-exact reference model, with its      n/a             checkout
                                    generator ``gen_cases.py`` and notes
@@ -302,7 +364,17 @@ path under ``build/handoff/``      content                                  corn
 
 The tile views serve flat timing of the whole block. A single SDC serves both
 corners, since each port budget refers to a register clock pin whose arrival
-the timer finds at either corner.
+the timer finds at either corner. Each hand-off SDC of R35 read cleanly in
+the check below, which gave these worst slacks:
+
+================= =========== =========== =========== ===========
+file              setup slow  setup fast  hold slow   hold fast
+================= =========== =========== =========== ===========
+top ``func``      +0.213 ns   +2.581 ns   +0.228 ns   +0.101 ns
+top ``shift``     +3.602 ns   +5.439 ns   +0.188 ns   +0.043 ns
+tile ``func``     +0.218 ns   +1.902 ns   +0.252 ns   +0.125 ns
+tile ``shift``    +14.511 ns  +15.328 ns  +0.252 ns   +0.125 ns
+================= =========== =========== =========== ===========
 
 Constraints
 ~~~~~~~~~~~
@@ -351,31 +423,41 @@ check (``make check-flat-timing``) times the paths across the tile boundary
 through the tiles' netlists and parasitics. The table compares the two on the
 crossing paths of mode ``func``.
 
-**To be filled from the final run.**
+The figures are from the layouts of run R35 (commit ebe327b): the tile view
+side from the router's timing of the routed top with each tile's Liberty
+view and the top's parasitics at one corner, the flat side from
+``make check-flat-timing``.
 
 =============================== ======== ==================== ==================== ============
 paths                           corner   slack by tile view   slack flat           difference
 =============================== ======== ==================== ==================== ============
-top to tile, setup              slow     (final run)          (final run)          (final run)
-top to tile, hold               fast     (final run)          (final run)          (final run)
-tile to top, setup              slow     (final run)          (final run)          (final run)
-tile to top, hold               fast     (final run)          (final run)          (final run)
-ADC ports to tile, hold         fast     (final run)          (final run)          (final run)
-top to tile register skew       slow     (final run)          (final run)          (final run)
+top to tile, setup              slow     +0.854 ns            +0.833 ns            -0.021 ns
+top to tile, hold               fast     +0.113 ns            +0.132 ns            +0.019 ns
+tile to top, setup              slow     +0.723 ns            +0.744 ns            +0.021 ns
+tile to top, hold               fast     +0.177 ns            +0.176 ns            -0.001 ns
+ADC ports to tile, hold         fast     +0.103 ns            +0.132 ns            +0.029 ns
 =============================== ======== ==================== ==================== ============
+
+The views agree with flat timing within 30 ps on every class of crossing
+path. The skew between top and tile registers is measured only flat, since
+a view carries one insertion delay for each corner: 0.085 ns at slow and
+0.055 ns at fast against the 0.15 ns limit.
 
 Estimates
 ---------
 
 Figures that rest on the tile's abstract or Liberty view are estimates:
 
-* the top's setup (+0.155 ns) and hold (+0.122 ns in ``func``, +0.034 ns in
-  ``shift``) of run R32, on every path that ends at or starts from a tile
-  pin, where the tile is its Liberty view;
+* the top's sign-off slack (R36) on every path that ends at or starts from
+  a tile pin, where the tile is its Liberty view (the section above compares
+  these paths with flat timing);
 * the tile's insertion delay as the top sees it, taken from the tile's view;
-* the router's clean result at the top (R32), which saw each tile as its
-  abstract (the DRC deck and LVS read the merged GDS);
-* the top's static drop (R32), in which each tile is its abstract.
+* the router's clean result at the top (R35), which saw each tile as its
+  abstract;
+* the top's DRC and LVS (R36), which read the merged GDS but leave each tile
+  and SRAM as a black box (the tile's own run checks the tile, and the SRAMs
+  are the kit's);
+* the top's static drop (R36), in which each tile is its abstract.
 
 The SRAMs have the kit's views at all three corners, so no figure rests on a
 typical-only SRAM view.
@@ -383,35 +465,42 @@ typical-only SRAM view.
 Weaknesses and what was not run
 -------------------------------
 
-These are open at the time of writing:
+Both levels pass a whole sign-off (R36, with 28 checks passed in the tile
+and 30 at the top, the others not applicable), flat timing passes in both
+modes at both corners (R35), and no sign-off item is left open. These
+weaknesses remain:
 
-* Flat timing of both routed levels read -0.137 ns of setup at slow in
-  ``func`` and 0.886 ns of skew between top and tile registers against
-  0.15 ns (``check-flat-timing`` on de535c0). Its shift readings (-22 ns)
-  disagreed with sign-off. The check and the top's clock tree have been
-  changed since, and no flat figure of the changed layout is recorded.
-* The flow, sign-off and the hand-off check read the platform's copy of the
-  cell Liberty (revision 0.1.3). The kit's own file is revision 0.1.4, and
-  with it the same layouts, parasitics and hand-off SDC read -0.083 ns of
-  setup at slow in the tile (against +0.192 ns) and -0.137 ns at the top
-  (against +0.085 ns), timed in sta on the layouts that the flow built from
-  commit 650e4d4. ``check-flat-timing`` read the kit's file until commit
-  ca4231a, so its -0.137 ns on de535c0 was taken with it.
-* The routed top's band holds 65.4% of its free area against 62 +- 1 points
-  (``check-routed``, R32).
-* The routed ECO adds 650 to 730 hold buffers where only 6 to 8 endpoints are
-  under its margin (R30, R32).
-* Some registers whose lost reset no test at the ports shows survive as
-  mutants (the test summary lists them). The LMS leaves part of the second
-  harmonic, and a four-state run of the startup case reads unknown position
-  words while an unwritten correction word is looked up (``README.md``,
-  section Status).
+* The flow, sign-off, flat timing and the hand-off check read the
+  platform's copy of the cell Liberty (revision 0.1.3). The kit's own file
+  is revision 0.1.4 and reads each cell 3% to 4% slower. With it the tile of
+  R34 alone read -0.043 ns of setup at slow (against +0.218 ns) and both
+  levels flat -0.112 ns (against +0.053 ns), as recorded in
+  ``runs/r33_flat_timing.rst`` (section Setup at slow). No figure of the R35
+  layouts with the kit's file is recorded.
+* The LMS removes a second harmonic only where the observer does not follow
+  the angle error that it causes. In case ``suppression`` it leaves -33.2 dB
+  at 0.008 period per cycle but only -2.8 dB at 0.003, where the order-1
+  error grows by 5.3 dB (``doc/plan.rst``, section Sign-error LMS).
+* One mutant of the tile survives (``tb/survivors``): ``u_config.cfg_rdata``
+  has no reset, and no port of ``primula_enc`` shows a lost reset there. The
+  tile catches 29 of 30 mutants and the top 30 of 30 (R36).
+* A four-state run of the startup case reads unknown position words while an
+  unwritten correction word is looked up with correction on
+  (``doc/interface.rst``, section Tables).
+* The top's DRC deck (590 rules in R36) runs without the kit's extra rule
+  sets, as sign-off does for a design of over 10,000 cells, because they ran
+  past 44 minutes on the whole die. Each tile's own whole run checks them on
+  every tile cell (862 rules in R36).
+* The die is 1.86:1 rather than 2:1, because the row of tiles fixes the
+  width and a 2:1 die would either leave a band too low for the SRAM rows or
+  exceed 5 mm2 (``doc/plan.rst``, section Floorplan).
 
-Not run: the top's DRC deck with the kit's extra rule sets (each tile's own
-run checks them); metal density (the GDS holds no metal fill); current
-density; dynamic drop; crosstalk, since the router's noise repair is off;
-timing of the hand-off SDC by sign-off itself; any simulation with delays;
-and test pattern generation for the scan chains.
+Not run: the top's DRC deck with the kit's extra rule sets; metal density
+(the GDS holds no metal fill); current density; dynamic drop; glitch power,
+since the activity comes from a simulation without delays; crosstalk, since
+the router's noise repair is off; timing of the hand-off SDC by sign-off
+itself; any simulation with delays; and test pattern generation for the scan
+chains.
 
 Checks of the hand-off on bad inputs
 ------------------------------------
