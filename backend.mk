@@ -65,10 +65,11 @@ ci-route: $(TILE)/5_route.odb $(TOP)/5_1_eco.odb
 	$(call router,primula_enc,check_route,CHECK_STAGE=5_1_eco,)
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(TOP)/check_route.log
 
-# both levels from the checkout to GDS, sign-off at the tile and then at the top, then the own checks
+# both levels from the checkout to GDS, sign-off at the tile and then at the top, then the own checks;
+# SIGNOFF_FLAGS=--record writes the figures of a run that moves them to runs/signoff.csv
 signoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds
-	$(SIGNOFF) run signoff/track_tile.toml
-	$(SIGNOFF) run signoff/primula_enc.toml
+	$(SIGNOFF) run signoff/track_tile.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/primula_enc.toml $(SIGNOFF_FLAGS)
 	$(MAKE) -k check-routed checks
 	$(MAKE) -f tools/sim.mk xcheck
 

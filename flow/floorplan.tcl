@@ -198,11 +198,16 @@ if {[llength $blocks]} {
 }
 
 # pins
+# a pin's location is its centre, so pins placed by hand stand half their length inside the edge
+set pin_length 0.72
+set inset [expr {$pin_length / 2.0}]
+set vertical_pin [list 0.2 $pin_length]
+set horizontal_pin [list $pin_length 0.2]
 if {![llength $blocks]} {
     # tile: clock at the middle of the north edge, adc_* on the south edge under their bit columns,
     # everything else on the north edge
     set x [expr {round($die_width / 2.0 / 0.48) * 0.48}]
-    place_pin -pin_name $clock_port -layer $pin_layer -location [list $x $die_height]
+    place_pin -pin_name $clock_port -layer $pin_layer -pin_size $vertical_pin -location [list $x [expr {$die_height - $inset}]]
 
     set registers [slice_registers]
     set grid [slice_grid $registers]
@@ -234,7 +239,7 @@ if {![llength $blocks]} {
         set x [expr {round($x / 0.48) * 0.48}]
         while {$x in $used} { set x [expr {$x + 0.96}] }
         lappend used $x
-        place_pin -pin_name $name -layer $pin_layer -location [list $x 0]
+        place_pin -pin_name $name -layer $pin_layer -pin_size $vertical_pin -location [list $x $inset]
     }
     set north {}
     foreach port [$block getBTerms] {
@@ -254,14 +259,14 @@ if {![llength $blocks]} {
             set box [$term getBBox]
             set x [expr {round([microns [expr {([$box xMin] + [$box xMax]) / 2}]] / 0.48) * 0.48}]
             foreach port [$net getBTerms] {
-                place_pin -pin_name [$port getName] -layer $pin_layer_vertical -location [list $x 0]
+                place_pin -pin_name [$port getName] -layer $pin_layer_vertical -pin_size $vertical_pin -location [list $x $inset]
             }
         }
     }
 
     # adc_valid in the channel between tiles 1 and 2
     set x [expr {round(([lindex $tile_centres 1] + [lindex $tile_centres 2]) / 2.0 / 0.48) * 0.48}]
-    place_pin -pin_name adc_valid -layer $pin_layer_vertical -location [list $x 0]
+    place_pin -pin_name adc_valid -layer $pin_layer_vertical -pin_size $vertical_pin -location [list $x $inset]
 
     # west edge: clocks, resets and position outputs at the logic strip above the tiles, the register
     # port beside the north row, scan beside the tiles; the lower SRAM row's west end leaves no room
@@ -270,12 +275,12 @@ if {![llength $blocks]} {
     set step 4.2
     set y [expr {round($strip_y / 0.42) * 0.42}]
     foreach port {clk_core rst_core_n} {
-        place_pin -pin_name $port -layer $pin_layer_horizontal -location [list 0 $y]
+        place_pin -pin_name $port -layer $pin_layer_horizontal -pin_size $horizontal_pin -location [list $inset $y]
         set y [expr {$y + $step}]
     }
     set y [expr {round(($north_y + $learning_height / 2.0) / 0.42) * 0.42}]
     foreach port {clk_reg rst_reg_n} {
-        place_pin -pin_name $port -layer $pin_layer_horizontal -location [list 0 $y]
+        place_pin -pin_name $port -layer $pin_layer_horizontal -pin_size $horizontal_pin -location [list $inset $y]
         set y [expr {$y + $step}]
     }
     set register_port {}
