@@ -33,6 +33,7 @@ record                                  runs
 ``r33_flat_timing.rst``                 R33, flat timing in both modes, cell Liberty, skew
 ``r34_clock_alignment.rst``             R34, tile clock entries, via resistance, hold repair
 ``r35_outline.rst``                     R35, band utilization and the outline
+``r36_signoff.rst``                     R36 to R38, whole sign-off, pins, make signoff, release
 ``check_route_bad_input.rst``           the routed-layout check on a bad input
 ``checks_selftest.rst``                 the own checks on bad inputs
 ``equiv_selftest.rst``                  the equivalence check on a bad netlist

@@ -68,3 +68,14 @@ R35,2026-12-20,primula_enc,place,0.284,0.000,-0.620,121,n/a,426034,22259,ebe327b
 R35,2026-12-20,primula_enc,cts,0.577,0.000,0.100,n/a,n/a,453910,23491,ebe327b
 R35,2026-12-20,primula_enc,route,0.198,0.000,0.068,0,12,462890,24255,ebe327b
 R35,2026-12-20,primula_enc,eco,0.198,0.000,0.101,n/a,0,463793,24322,ebe327b
+R36,2026-12-20,track_tile,whole sign-off of R35 (SIGNOFF PASS),0.277,0.000,0.124,n/a,0,454839,33372,ebe327b
+R36,2026-12-20,primula_enc,whole sign-off of R35 (SIGNOFF PASS),0.227,0.000,0.042,n/a,0,464702,24489,ebe327b
+R37,2026-12-20,track_tile,place (pins inside the die),0.425,0.000,0.107,0,n/a,429993,31618,805f9d2
+R37,2026-12-20,track_tile,cts,0.336,0.000,0.107,n/a,n/a,443378,32345,805f9d2
+R37,2026-12-20,track_tile,route,0.161,0.000,0.102,0,0,452898,33386,805f9d2
+R37,2026-12-20,track_tile,make signoff (SIGNOFF PASS),0.245,0.000,0.111,n/a,0,452909,33388,805f9d2
+R37,2026-12-20,primula_enc,place,0.353,0.000,-0.662,36,n/a,422443,21899,805f9d2
+R37,2026-12-20,primula_enc,cts,0.526,0.000,0.100,n/a,n/a,452943,23352,805f9d2
+R37,2026-12-20,primula_enc,route,-0.328,-0.363,0.057,0,12,463082,24396,805f9d2
+R37,2026-12-20,primula_enc,eco,0.045,0.000,0.100,n/a,0,464327,24474,805f9d2
+R37,2026-12-20,primula_enc,make signoff (SIGNOFF PASS),0.112,0.000,0.045,n/a,0,465236,24641,805f9d2

@@ -1,0 +1,82 @@
+R36 to R38: whole sign-off, pins inside the die, make signoff and the release
+=============================================================================
+
+R36: whole sign-off of the R35 layouts
+--------------------------------------
+
+Both levels passed whole on the layouts of R35 (commit ebe327b), each run
+with ``--record``::
+
+    SIGNOFF PASS track_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS primula_enc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Pins
+----
+
+Reading the routed top's DEF for the hand-off showed that every pin that the
+floorplan script places by hand was centred on the die's edge, so half of it
+stood outside the die::
+
+    - adc_valid ... + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + FIXED ( 1495200 0 ) N ;
+    - clk_core  ... + LAYER Metal3 ( -360 -100 ) ( 360 100 ) + FIXED ( 0 1185240 ) N ;
+
+That held for the 112 ADC pins, ``adc_valid``, both clocks and both resets
+of the top, and for the tile's clock pin and ADC pins. The pins that the pin
+placer puts on the west edge stood inside it (``PLACED ( 360 1448640 )``).
+Sign-off fails only a pin that lies wholly outside the die, so no check saw
+it. ``flow/floorplan.tcl`` now gives these pins their size and centres them
+half their length inside the edge. R37 is the layout of both levels with
+that change (commit 805f9d2). Its routed band holds 62.3% and the tile's
+core 62.2%, and flat timing passed with a crossing skew of 0.108 ns at slow
+(run in a scratch folder on the same commit, which gave the same layouts as
+R37).
+
+R37: make signoff
+-----------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit
+805f9d2 with an empty build folder. It synthesized and laid out both levels
+to GDS, ran the whole sign-off of the tile and then of the top, recording
+their figures, and then ran every own check.
+
+It took 51 minutes and ended with exit status 0::
+
+    SIGNOFF PASS track_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS primula_enc: 30 passed; not applicable: frozen, rebuilt, faults, record
+    TABLE LOOP PASS: track 0 13..13, track 1 13..13, track 2 13..13, track 3 13..13 register stages (limit 14, plan 13)
+    FLAT TIMING PASS: both modes at both corners met, crossing skew within 150.0 ps
+    IR SUM PASS: tile 0.05% + top 0.12% = 0.17% of the supply (limits 1.0, 2.0, 3.0%)
+    SCAN SHIFT PASS: 11 chains intact, lengths 1197 1197 1197 1197 1197 1197 1197 1197 2037 2037 90, 2293 shifts each
+    SLICES MOVED PASS: 0 of 1124 slice registers moved, 0 missing, 0 new (3_place.def to 6_final.def)
+
+The floorplan check passed on both routed layouts (tile 8 of 8, top 15 of
+15), and the four-state runs of cases resets and startup passed.
+
+================================== ================== ================== ==================
+figure                             limit              R36 (R35 layout)   R37
+================================== ================== ================== ==================
+tile setup / hold (sign-off)       >= 0               +0.277 / +0.124 ns +0.245 / +0.111 ns
+top setup / hold (sign-off)        >= 0               +0.227 / +0.042 ns +0.112 / +0.045 ns
+flat func setup at slow            >= 0               +0.213 ns          +0.042 ns
+flat hold at fast, worst mode      >= 0               +0.040 ns          +0.043 ns
+crossing skew at slow / fast       <= 0.15 ns at slow 0.085 / 0.055 ns   0.108 / 0.046 ns
+band / tile core utilization       62 +- 1%           62.2% / 62.5%      62.3% / 62.2%
+top die                            <= 4,850,000 um2   4,810,142 um2      4,810,142 um2
+static drop, tile + top            1% + 2%            0.05% + 0.11%      0.05% + 0.12%
+power                                                 214.1 mW           212.1 mW
+top hold buffers, CTS/route/ECO                       357 / 265 / 63     404 / 262 / 74
+================================== ================== ================== ==================
+
+The tile entry trims of R37 were +0.057 to +0.079 ns, and one buffer gave
++0.111 to +0.112 ns at each tile, so every tile sits past the middle of its
+spread. The worst pair at slow is the core reset synchronizer against a
+register of tile 3, at 0.108 ns.
+
+Not run in R37: the kit's extra DRC rule sets at the top (``[decks]
+extra_rules = false``; the tile's whole run checks them), and timing with
+the kit's later cell Liberty revision (``runs/r33_flat_timing.rst``).
+
+R38: release
+------------
+
+RESULTS_R38
