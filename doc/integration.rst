@@ -2,23 +2,23 @@ Primula-ENC integration notes
 =============================
 
 Primula-ENC is delivered as one hard macro, ``primula_enc``, of 2990.08 x
-1608.70 um (4.81 mm2, an aspect ratio of 1.86:1, run R35). It contains its
+1608.70 um (4.81 mm2, an aspect ratio of 1.86:1, run R37). It contains its
 four ``track_tile`` partitions in a row along the south edge, the eight SRAMs
 in two rows above them and the top's own logic in the band around the SRAMs.
 The chip connects to the ports of ``doc/interface.rst`` (section Top ports)
 and to the supply pins, and provides the two clocks, the two resets, the ADC
 samples and a register host.
 
-The layouts of both levels are those of run R35 (commit ebe327b), and R36 is
-the whole sign-off run of those layouts. Each figure below names the run
-that made it. Runs are recorded in ``runs/``, and the sign-off figures of
-both levels in ``runs/signoff.csv``.
+The layouts of both levels are those of run R37 (commit 805f9d2), which also
+ran the whole sign-off of both levels (``make signoff``). Each figure below
+names the run that made it. Runs are recorded in ``runs/``, and the sign-off
+figures of both levels in ``runs/signoff.csv``.
 
 Pins
 ----
 
 Coordinates are in um from the die's lower left corner and give the centre
-of each pin, as the routed top's DEF of run R35 gives them. Signal pins are
+of each pin, as the routed top's DEF of run R37 gives them. Signal pins are
 0.2 um wide and 0.72 um long across the edge, on Metal2 at the south edge
 and on Metal3 at the west edge.
 
@@ -34,7 +34,7 @@ ports                                       edge  layer  position
 ``scan_out[10:0]``                          west  Metal3 y 1100.16 to 1174.08
 ``pos_valid``, ``pos_position``,            west  Metal3 y 1132.80 to 1260.48
 ``pos_velocity``, ``pos_status``
-``scan_en``, ``scan_mode``                  west  Metal3 y 1159.68, 1171.20
+``scan_en``, ``scan_mode``                  west  Metal3 y 1169.28, 1171.20
 ``clk_core``, ``rst_core_n``                west  Metal3 y 1185.24, 1189.44
 ``reg_addr``, ``reg_rdata``, ``reg_wdata``, west  Metal3 y 1399.68 to 1474.56
 ``reg_write``, ``reg_req``, ``reg_ack``
@@ -45,10 +45,9 @@ Each ADC pin stands under the column of the stage-1 register that it feeds
 in its tile, so the ADC front end belongs south of the block. Every switching
 port has a buffer next to its pin.
 
-Note that the pins placed by hand are centred on the die's edge, so half of
-each lies outside the die. The ADC pins and ``adc_valid`` span y -0.36 to
-0.36, and ``clk_core``, ``clk_reg``, ``rst_core_n`` and ``rst_reg_n`` span
-x -0.36 to 0.36. The other west pins lie inside the die, at x 0 to 0.72.
+Every pin lies inside the die with one end on its edge. The pins that the
+floorplan places by hand (the ADC pins, ``adc_valid``, the clocks and the
+resets) are centred half their length inside the edge, as the others are.
 
 Fuse keep-out
 ~~~~~~~~~~~~~
@@ -82,74 +81,78 @@ Port budgets count from the mean arrival of each clock at the block's
 registers (section Timing), so the chip's tree must treat each clock pin as a
 sink with the insertion delay below, and clock the chip registers that talk to
 the block's ports at that arrival. The means are those that the hand-off
-constraints of the R35 layouts name in a comment (section Hand-off views).
+constraints of the R37 layouts name in a comment (section Hand-off views).
 
 =========================================== ============ ============ ===============================
 insertion delay                             slow         fast         run
 =========================================== ============ ============ ===============================
-``clk_core`` pin to the top's registers     2.710 ns     1.172 ns     R35, top hand-off SDC
+``clk_core`` pin to the top's registers     2.851 ns     1.243 ns     R37, top hand-off SDC
 (mean)
-``clk_reg`` pin to the register port's      1.097 ns     0.470 ns     R35, top hand-off SDC
+``clk_reg`` pin to the register port's      1.168 ns     0.506 ns     R37, top hand-off SDC
 registers (mean)
-tile clock pin to the tile's registers      1.138 ns     0.478 ns     R35, tile hand-off SDC
+tile clock pin to the tile's registers      1.219 ns     0.510 ns     R37, tile hand-off SDC
 (mean)
-tile clock pin to the registers behind the  1.08 to      0.47 to      R35,
-tile's ports, reset excepted                1.13 ns      0.49 ns      ``track_tile_CORNER_port_clock.txt``
-tile clock pin to every tile register       1.08 to      0.47 to      R35, as above
-                                            1.19 ns      0.51 ns
+tile clock pin to the registers behind the  1.17 to      0.49 to      R37,
+tile's ports, reset excepted                1.22 ns      0.53 ns      ``track_tile_CORNER_port_clock.txt``
+tile clock pin to every tile register       1.16 to      0.49 to      R37, as above
+                                            1.30 ns      0.55 ns
 =========================================== ============ ============ ===============================
 
-Sign-off's clock check of the same layouts (R36) puts the mean at the port
-registers at 2.695 ns (slow) and 1.168 ns (fast) for ``clk_core``, 1.089 ns
-and 0.468 ns for ``clk_reg``, and 1.131 ns and 0.476 ns in the tile, within
+Sign-off's clock check of the same layouts (R37) puts the mean at the port
+registers at 2.836 ns (slow) and 1.238 ns (fast) for ``clk_core``, 1.162 ns
+and 0.504 ns for ``clk_reg``, and 1.212 ns and 0.508 ns in the tile, within
 15 ps of the figures above.
 
-On the routed top of R35, before the ECO, the late arrival at the four tile
-pins was 1.61 to 1.69 ns at slow with the 5% derate
+On the routed top of R37, before the ECO, the late arrival at the four tile
+pins was 1.68 to 1.71 ns at slow with the 5% derate
 (``build/primula_enc/clock_trim.txt``). From the register pairs across each
-tile's edge the flow then asked for a later tile entry by 0.070 to 0.124 ns,
-and the ECO put one buffer ahead of each pin.
+tile's edge the flow then asked for a later tile entry by 0.057 to 0.079 ns,
+and the ECO put one buffer ahead of each pin
+(``build/primula_enc/eco.log``). Every buffer adds more than its trim, so
+each tile entry is 0.033 to 0.055 ns later than asked, and the flat skew
+below includes this.
 
 =========== ============ ============ ============ ===============
 tile        trim         buffer       pairs        run
 =========== ============ ============ ============ ===============
-``u_tile0`` +0.070 ns    +0.109 ns    2,752        R35, slow
-``u_tile1`` +0.078 ns    +0.111 ns    2,704        R35, slow
-``u_tile2`` +0.124 ns    +0.128 ns    2,704        R35, slow
-``u_tile3`` +0.098 ns    +0.116 ns    2,704        R35, slow
+``u_tile0`` +0.064 ns    +0.111 ns    2,752        R37, slow
+``u_tile1`` +0.079 ns    +0.112 ns    2,704        R37, slow
+``u_tile2`` +0.063 ns    +0.112 ns    2,704        R37, slow
+``u_tile3`` +0.057 ns    +0.112 ns    2,704        R37, slow
 =========== ============ ============ ============ ===============
 
-The ECO's buffers are recorded in ``runs/r34_clock_alignment.rst`` (section
-Skew). The SRAM clock pins are clocked about 0.7 ns ahead of the lane
-registers for the SRAMs' input hold (``doc/plan.rst``, section Clocking). No
-arrival at the SRAM clock pins or at the tile pins at the fast corner is
-recorded for the R35 layout.
+The alignment of the tile entries is described in
+``runs/r34_clock_alignment.rst`` (section Skew). The SRAM clock pins are
+clocked about 0.7 ns ahead of the lane registers for the SRAMs' input hold
+(``doc/plan.rst``, section Clocking). No arrival at the SRAM clock pins or at
+the tile pins at the fast corner is recorded for the R37 layout.
 
 Skew between a top register and a tile register on one path is judged flat,
 with both levels' netlists and parasitics, as the difference of the two
 registers' clock arrivals without derates and uncertainty. The figures are
-those of ``make check-flat-timing`` on the R35 layout.
+those of ``make check-flat-timing`` on the R37 layout.
 
 ============================================ ========= =========== =========== ========================
 skew                                         limit     slow        fast        run
 ============================================ ========= =========== =========== ========================
-top register to tile register on one path,   0.15 ns   0.085 ns    0.055 ns    R35, flat, 10,036 pairs
+top register to tile register on one path,   0.15 ns   0.108 ns    0.046 ns    R37, flat, 10,027 pairs
 ``func``                                     at slow                           at slow
-top register to tile register on one path,   0.15 ns   0.083 ns    0.055 ns    R35, flat, 460 pairs at
+top register to tile register on one path,   0.15 ns   0.089 ns    0.046 ns    R37, flat, 451 pairs at
 ``shift``                                    at slow                           slow
-tile registers, ``clk_core``, spread         none      0.109 ns    0.044 ns    R35, ``track_tile_CORNER_``
+tile registers, ``clk_core``, spread         none      0.140 ns    0.056 ns    R37, ``track_tile_CORNER_``
                                                                                ``port_clock.txt``
-tile registers from their mean, ``func``     0.3 ns    0.067 ns    0.023 ns    R36 sign-off of the tile
-top port registers from their mean,          0.5 ns    0.074 ns    0.037 ns    R36 sign-off of the top
+tile registers from their mean, ``func``     0.3 ns    0.090 ns    0.028 ns    R37 sign-off of the tile
+top port registers from their mean,          0.5 ns    0.081 ns    0.025 ns    R37 sign-off of the top
 ``clk_core``, ``func``
-top port registers from their mean,          1.2 ns    0.006 ns    0.007 ns    R36 sign-off of the top
+top port registers from their mean,          1.2 ns    0.016 ns    0.005 ns    R37 sign-off of the top
 ``clk_reg``, ``func``
 ============================================ ========= =========== =========== ========================
 
-The worst pair at slow is ``u_reset_core.second_stage`` against tile 0's
-CORDIC registers, and at fast ``u_tile0/u_projection.trk_angle[21]`` against
-``u_nonius.angle_24[21]``. Sign-off gives a clock skew of 0.110 ns for the
-tile's tree and 0.179 ns for the top's (R36), without naming the corner.
+In ``func`` the worst pair at both corners is ``u_reset_core.second_stage``
+against tile 3's CORDIC registers (``u_tile3/u_cordic.slice_x_10[6]`` at
+slow, ``u_tile3/u_cordic.slice_y_7[3]`` at fast). Sign-off gives a clock skew
+of 0.138 ns for the tile's tree and 0.232 ns for the top's (R37), without
+naming the corner.
 
 Resets
 ------
@@ -245,13 +248,13 @@ and 2% in the top, since the drops add.
 ==================== ============== ==================================== ====================
 part                 limit          static drop at the workload           run
 ==================== ============== ==================================== ====================
-tile                 1%             0.048% VDD (0.58 mV), 0.044% VSS     R36 sign-off
-top                  2%             0.114% VDD (1.37 mV), 0.103% VSS     R36 sign-off
+tile                 1%             0.051% VDD (0.61 mV), 0.049% VSS     R37 sign-off
+top                  2%             0.118% VDD (1.42 mV), 0.107% VSS     R37 sign-off
                                     (estimate)
 ==================== ============== ==================================== ====================
 
 Both figures are taken at the typical corner with the workload's power,
-which is 214.1 mW in all, with 41.47 mW for each tile (R36).
+which is 212.1 mW in all, with 41.01 mW for each tile (R37).
 
 Timing
 ------
@@ -305,17 +308,17 @@ In ``func`` ``clk_core`` has a period of 6.45 ns and ``clk_reg`` of 40 ns, and
 are bounded to 6.45 ns with no hold check in both modes. The tile's own port
 budgets are derived in ``flow/README.rst`` (section Tile port budgets).
 
-Sign-off of the R35 layouts (R36) gives these worst slacks, with hold
-including removal. The top's worst paths are the SRAMs' read data at slow,
-the SRAMs' data inputs in ``func`` hold and ``rst_reg_n`` at its
-synchronizer in ``shift`` removal.
+Sign-off of the R37 layouts gives these worst slacks, with hold including
+removal. The top's worst paths are ``u_table.u_lane0.learn_done`` to
+``u_table.table_rdata[9]`` at slow, the SRAMs' data inputs in ``func`` hold
+and ``rst_reg_n`` at its synchronizer in ``shift`` removal.
 
 =============== ============= ============= ============= =============
 level           func setup    func hold     shift setup   shift hold
                 (slow)        (fast)        (slow)        (fast)
 =============== ============= ============= ============= =============
-``track_tile``  +0.277 ns     +0.124 ns     +14.521 ns    +0.124 ns
-``primula_enc`` +0.227 ns     +0.096 ns     +3.633 ns     +0.042 ns
+``track_tile``  +0.245 ns     +0.111 ns     +14.587 ns    +0.111 ns
+``primula_enc`` +0.112 ns     +0.097 ns     +2.454 ns     +0.045 ns
 =============== ============= ============= ============= =============
 
 Hand-off views
@@ -323,36 +326,39 @@ Hand-off views
 
 ``make handoff`` copies every view from the build folders of the checkout's
 layouts into ``build/handoff/``, after making whatever is missing, and a
-second call copies only what is missing or stale. Every layout view below is
-that of run R35. The hand-off SDC names the commit of the layout in its
-comment, which is the checkout's unless ``HANDOFF_COMMIT`` gives another.
-The views of R35 were made with ``HANDOFF_COMMIT=ebe327b``, because no
-later commit changed what builds the layouts. The test summary names commit
-9ad4863, the newest whose sources equal those that the R36 reports hash.
+second call copies only what is missing or stale. Every layout view below
+comes from the layouts of run R37 (commit 805f9d2). The hand-off SDC names
+the commit of the layout in its comment, which is the checkout's, marked
+``+`` when tracked files are changed, unless ``HANDOFF_COMMIT`` gives
+another. The views were made in the clone that ran R37, with
+``HANDOFF_COMMIT=805f9d2``, because its only change was
+``runs/signoff.csv``, which the sign-off's record wrote after the layouts
+were built. The test summary names commit 805f9d2, the newest whose sources
+equal those that the R37 reports hash.
 
 ================================== ======================================== =============== ======================
 path under ``build/handoff/``      content                                  corner          run
 ================================== ======================================== =============== ======================
-``primula_enc.gds``                top GDS, tiles and SRAMs merged          all             R35
-``primula_enc.v``                  routed netlist of the top, tiles and     all             R35
+``primula_enc.gds``                top GDS, tiles and SRAMs merged          all             R37
+``primula_enc.v``                  routed netlist of the top, tiles and     all             R37
                                    SRAMs as instances
-``primula_enc_slow.spef``          top parasitics                           slow            R35
-``primula_enc_fast.spef``          top parasitics                           fast            R35
-``primula_enc_func.sdc``           top constraints in ``func``              both            R35 layout
-``primula_enc_shift.sdc``          top constraints in ``shift``             both            R35 layout
-``track_tile.gds``                 tile GDS                                 all             R35
-``track_tile.lef``                 tile abstract, every layer blocked but   all             R35
+``primula_enc_slow.spef``          top parasitics                           slow            R37
+``primula_enc_fast.spef``          top parasitics                           fast            R37
+``primula_enc_func.sdc``           top constraints in ``func``              both            R37 layout
+``primula_enc_shift.sdc``          top constraints in ``shift``             both            R37 layout
+``track_tile.gds``                 tile GDS                                 all             R37
+``track_tile.lef``                 tile abstract, every layer blocked but   all             R37
                                    a notch at each pin
-``track_tile_slow.lib``            tile timing view                         slow            R35
-``track_tile_fast.lib``            tile timing view                         fast            R35
-``track_tile_typ.lib``             tile timing view                         typical         R35
-``track_tile.v``                   routed netlist of the tile               all             R35
-``track_tile_slow.spef``           tile parasitics, read with ``-path``     slow            R35
+``track_tile_slow.lib``            tile timing view                         slow            R37
+``track_tile_fast.lib``            tile timing view                         fast            R37
+``track_tile_typ.lib``             tile timing view                         typical         R37
+``track_tile.v``                   routed netlist of the tile               all             R37
+``track_tile_slow.spef``           tile parasitics, read with ``-path``     slow            R37
                                    ``u_tile<k>`` for each copy
-``track_tile_fast.spef``           as above                                 fast            R35
-``track_tile_func.sdc``            tile constraints in ``func``             both            R35 layout
-``track_tile_shift.sdc``           tile constraints in ``shift``            both            R35 layout
-``test_summary.rst``               every case with its compared words,      n/a             R36 sign-off
+``track_tile_fast.spef``           as above                                 fast            R37
+``track_tile_func.sdc``            tile constraints in ``func``             both            R37 layout
+``track_tile_shift.sdc``           tile constraints in ``shift``            both            R37 layout
+``test_summary.rst``               every case with its compared words,      n/a             R37 sign-off
                                    coverage and mutants of both levels,                     reports
                                    with the commit tested
 ``model/primula_model.py``         bit-exact reference model, with its      n/a             checkout
@@ -364,17 +370,24 @@ path under ``build/handoff/``      content                                  corn
 
 The tile views serve flat timing of the whole block. A single SDC serves both
 corners, since each port budget refers to a register clock pin whose arrival
-the timer finds at either corner. Each hand-off SDC of R35 read cleanly in
+the timer finds at either corner. Each hand-off SDC of R37 read cleanly in
 the check below, which gave these worst slacks:
 
 ================= =========== =========== =========== ===========
 file              setup slow  setup fast  hold slow   hold fast
 ================= =========== =========== =========== ===========
-top ``func``      +0.213 ns   +2.581 ns   +0.228 ns   +0.101 ns
-top ``shift``     +3.602 ns   +5.439 ns   +0.188 ns   +0.043 ns
-tile ``func``     +0.218 ns   +1.902 ns   +0.252 ns   +0.125 ns
-tile ``shift``    +14.511 ns  +15.328 ns  +0.252 ns   +0.125 ns
+top ``func``      +0.042 ns   +2.617 ns   +0.230 ns   +0.100 ns
+top ``shift``     +2.421 ns   +5.073 ns   +0.224 ns   +0.044 ns
+tile ``func``     +0.161 ns   +1.875 ns   +0.202 ns   +0.112 ns
+tile ``shift``    +14.579 ns  +15.360 ns  +0.202 ns   +0.112 ns
 ================= =========== =========== =========== ===========
+
+Note that the hand-off SDC leaves less setup slack at slow than sign-off
+does on the same layouts, 0.070 ns less at the top and 0.084 ns less in the
+tile (section Timing). A timer session with the check's inputs finds the
+top's worst path where sign-off does, from ``u_table.u_lane0.learn_done`` to
+``u_table.table_rdata[9]``, and flat timing of R37 reads the same +0.042 ns.
+The cause of the difference was not examined.
 
 Constraints
 ~~~~~~~~~~~
@@ -423,41 +436,48 @@ check (``make check-flat-timing``) times the paths across the tile boundary
 through the tiles' netlists and parasitics. The table compares the two on the
 crossing paths of mode ``func``.
 
-The figures are from the layouts of run R35 (commit ebe327b): the tile view
+The figures are from the layouts of run R37 (commit 805f9d2): the tile view
 side from the router's timing of the routed top with each tile's Liberty
 view and the top's parasitics at one corner, the flat side from
-``make check-flat-timing``.
+``make check-flat-timing`` of R37.
 
 =============================== ======== ==================== ==================== ============
 paths                           corner   slack by tile view   slack flat           difference
 =============================== ======== ==================== ==================== ============
-top to tile, setup              slow     +0.854 ns            +0.833 ns            -0.021 ns
-top to tile, hold               fast     +0.113 ns            +0.132 ns            +0.019 ns
-tile to top, setup              slow     +0.723 ns            +0.744 ns            +0.021 ns
-tile to top, hold               fast     +0.177 ns            +0.176 ns            -0.001 ns
-ADC ports to tile, hold         fast     +0.103 ns            +0.132 ns            +0.029 ns
+top to tile, setup              slow     +0.771 ns            +0.745 ns            -0.026 ns
+top to tile, hold               fast     +0.123 ns            +0.145 ns            +0.022 ns
+tile to top, setup              slow     +0.941 ns            +1.193 ns            +0.252 ns
+tile to top, hold               fast     +0.185 ns            +0.184 ns            -0.001 ns
+ADC ports to tile, hold         fast     +0.152 ns            +0.174 ns            +0.022 ns
 =============================== ======== ==================== ==================== ============
 
-The views agree with flat timing within 30 ps on every class of crossing
-path. The skew between top and tile registers is measured only flat, since
-a view carries one insertion delay for each corner: 0.085 ns at slow and
-0.055 ns at fast against the 0.15 ns limit.
+The views agree with flat timing within 26 ps on every class of crossing
+path but tile-to-top setup. There both find the same worst path, from tile
+3 through its ``scan_out[1]`` to the ``scan_out[7]`` port, and both put its
+data at the port at 6.07 ns. The port's output budget counts from a
+reference register, which is ``u_table.u_lane0.slot_residual[1][11]`` with
+the tile views and ``u_tile0/u_config.gain_cos[0]`` in the flat session,
+and the clock reaches the second 0.32 ns later. The difference therefore
+lies in the budget's reference and not in the tile's view.
+
+The skew between top and tile registers is measured only flat (section
+Clocks), since a view carries one insertion delay for each corner.
 
 Estimates
 ---------
 
 Figures that rest on the tile's abstract or Liberty view are estimates:
 
-* the top's sign-off slack (R36) on every path that ends at or starts from
+* the top's sign-off slack (R37) on every path that ends at or starts from
   a tile pin, where the tile is its Liberty view (the section above compares
   these paths with flat timing);
 * the tile's insertion delay as the top sees it, taken from the tile's view;
-* the router's clean result at the top (R35), which saw each tile as its
+* the router's clean result at the top (R37), which saw each tile as its
   abstract;
-* the top's DRC and LVS (R36), which read the merged GDS but leave each tile
+* the top's DRC and LVS (R37), which read the merged GDS but leave each tile
   and SRAM as a black box (the tile's own run checks the tile, and the SRAMs
   are the kit's);
-* the top's static drop (R36), in which each tile is its abstract.
+* the top's static drop (R37), in which each tile is its abstract.
 
 The SRAMs have the kit's views at all three corners, so no figure rests on a
 typical-only SRAM view.
@@ -465,9 +485,9 @@ typical-only SRAM view.
 Weaknesses and what was not run
 -------------------------------
 
-Both levels pass a whole sign-off (R36, with 28 checks passed in the tile
+Both levels pass a whole sign-off (R37, with 28 checks passed in the tile
 and 30 at the top, the others not applicable), flat timing passes in both
-modes at both corners (R35), and no sign-off item is left open. These
+modes at both corners (R37), and no sign-off item is left open. These
 weaknesses remain:
 
 * The flow, sign-off, flat timing and the hand-off check read the
@@ -475,22 +495,26 @@ weaknesses remain:
   is revision 0.1.4 and reads each cell 3% to 4% slower. With it the tile of
   R34 alone read -0.043 ns of setup at slow (against +0.218 ns) and both
   levels flat -0.112 ns (against +0.053 ns), as recorded in
-  ``runs/r33_flat_timing.rst`` (section Setup at slow). No figure of the R35
-  layouts with the kit's file is recorded.
+  ``runs/r33_flat_timing.rst`` (section Setup at slow). Flat timing of R37
+  leaves less setup slack at slow than that of R34, and no figure of the
+  R37 layouts with the kit's file is recorded.
+* Sign-off reads more setup slack at slow than the hand-off SDC and flat
+  timing on the same layouts, and the cause was not examined (section
+  Hand-off views).
 * The LMS removes a second harmonic only where the observer does not follow
   the angle error that it causes. In case ``suppression`` it leaves -33.2 dB
   at 0.008 period per cycle but only -2.8 dB at 0.003, where the order-1
   error grows by 5.3 dB (``doc/plan.rst``, section Sign-error LMS).
 * One mutant of the tile survives (``tb/survivors``): ``u_config.cfg_rdata``
   has no reset, and no port of ``primula_enc`` shows a lost reset there. The
-  tile catches 29 of 30 mutants and the top 30 of 30 (R36).
+  tile catches 29 of 30 mutants and the top 30 of 30 (R37).
 * A four-state run of the startup case reads unknown position words while an
   unwritten correction word is looked up with correction on
   (``doc/interface.rst``, section Tables).
-* The top's DRC deck (590 rules in R36) runs without the kit's extra rule
+* The top's DRC deck (590 rules in R37) runs without the kit's extra rule
   sets, as sign-off does for a design of over 10,000 cells, because they ran
   past 44 minutes on the whole die. Each tile's own whole run checks them on
-  every tile cell (862 rules in R36).
+  every tile cell (862 rules in R37).
 * The die is 1.86:1 rather than 2:1, because the row of tiles fixes the
   width and a 2:1 die would either leave a band too low for the SRAM rows or
   exceed 5 mm2 (``doc/plan.rst``, section Floorplan).
