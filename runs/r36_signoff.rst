@@ -79,4 +79,24 @@ the kit's later cell Liberty revision (``runs/r33_flat_timing.rst``).
 R38: release
 ------------
 
-RESULTS_R38
+``signoff run --release`` ran at both levels in the same clone after R37,
+on its layouts and with its recorded figures, with its own output folders::
+
+    SIGNOFF PASS track_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS primula_enc: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release bars that it applied were these:
+
+* nothing may be open, and neither ``signoff/pending`` nor ``tb/pending``
+  exists;
+* the record check compares the main figures with ``runs/signoff.csv``,
+  within 2% (17 of 17 at the tile and 18 of 18 at the top passed);
+* the kit's extra DRC rule sets are left out of a release of over 10,000
+  cells. The tile has 26,503 cells, so its release run left them out, and
+  R36 and R37 ran them on the tile with no marker. The top leaves them out
+  on every run;
+* another bench (``[[extra_bench]]``) would not count, and no fault is
+  listed for a release. Neither applies here.
+
+Release 1.0 is the design of commit 805f9d2, with the sign-off figures of
+commit 39776f5.

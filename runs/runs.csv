@@ -79,3 +79,5 @@ R37,2026-12-20,primula_enc,cts,0.526,0.000,0.100,n/a,n/a,452943,23352,805f9d2
 R37,2026-12-20,primula_enc,route,-0.328,-0.363,0.057,0,12,463082,24396,805f9d2
 R37,2026-12-20,primula_enc,eco,0.045,0.000,0.100,n/a,0,464327,24474,805f9d2
 R37,2026-12-20,primula_enc,make signoff (SIGNOFF PASS),0.112,0.000,0.045,n/a,0,465236,24641,805f9d2
+R38,2026-12-20,track_tile,release sign-off of R37 (SIGNOFF PASS),0.245,0.000,0.111,n/a,0,452909,33388,39776f5
+R38,2026-12-20,primula_enc,release sign-off of R37 (SIGNOFF PASS),0.112,0.000,0.045,n/a,0,465236,24641,39776f5
