@@ -579,7 +579,12 @@ advance is sized from the SRAMs' input hold at the slow corner (about 1 ns on
 address and mask against about 0.4 ns from a lane register) and it also
 helps the SRAMs' 5.3 ns read, while their input setup has about 5 ns to
 spare. Skew between a top register and a tile register on one path must stay
-within 150 ps at the slow corner. ``clk_reg`` has a small tree at the west
+within 150 ps at the slow corner. It is the difference of the two registers'
+clock arrivals in flat timing of both routed levels, without the derates
+and uncertainty that the path's slack already takes. After routing, flat
+timing sets a trim for each tile entry at the middle of the spread of its
+register pairs, and the ECO puts a clock buffer sized to it ahead of the
+tile's clock pin (run record R34). ``clk_reg`` has a small tree at the west
 end.
 
 In scan shift both clocks run at 40 ns with ``scan_en`` and ``scan_mode``
