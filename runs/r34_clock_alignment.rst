@@ -103,15 +103,15 @@ from 65.4% to 63.8% of its free area before R35 resized the outline.
 Results
 -------
 
-======================================= ============== ============== ==============
+======================================= ============== ============== ==================
 figure                                  R33            R34            R35
-======================================= ============== ============== ==============
-flat crossing skew at slow (limit 0.15) 0.44 ns (a)   0.105 ns       0.085 ns
+======================================= ============== ============== ==================
+flat crossing skew at slow (limit 0.15) 0.44 ns (a)    0.105 ns       0.085 ns
 flat func setup at slow                 -0.137 ns (a)  +0.053 ns      +0.213 ns
 flat hold at fast, worst mode           +0.017 ns (a)  +0.041 ns      +0.040 ns
 top setup at the ECO (flow)             +0.085 ns      +0.054 ns      +0.198 ns
 top setup and hold, sign-off slack      n/a            n/a            +0.227, +0.042 ns
-======================================= ============== ============== ==============
+======================================= ============== ============== ==================
 
 (a) With the kit's cell Liberty, which the check read until R34 (R33);
 R33's layout was not timed flat with the platform's. R34 is commit 020c47f
