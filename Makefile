@@ -75,11 +75,13 @@ $(BUILD_ROOT)/%/reports/place.png: $(BUILD_ROOT)/%/3_place.odb scripts/picture.t
 	LEFS="$(PICTURE_LEFS) $(TILE)/track_tile.lef" DEF=$(BUILD_ROOT)/$*/3_place.def IMAGE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -no_init scripts/picture.tcl > $(BUILD_ROOT)/$*/picture.log 2>&1
 
-# own checks of floorplan, scan and slices on the placed design
+# own checks of floorplan, scan and slices on the placed design; cell area grew from placement to routing
+# by 5% in the tile's core and 9% in the top's band in run R37
 check-tile: $(TILE)/3_place.odb
-	python3 scripts/check_floorplan.py --level track_tile --def $(TILE)/3_place.def
+	python3 scripts/check_floorplan.py --level track_tile --def $(TILE)/3_place.def --place-growth 1.05
 check-top: $(TOP)/3_place.odb
-	python3 scripts/check_floorplan.py --level primula_enc --def $(TOP)/3_place.def --block-lef $(TILE)/track_tile.lef
+	python3 scripts/check_floorplan.py --level primula_enc --def $(TOP)/3_place.def --block-lef $(TILE)/track_tile.lef \
+	  --place-growth 1.09
 
 # the same checks on the routed layouts, with utilization held within one point
 check-routed:

@@ -100,3 +100,27 @@ The release bars that it applied were these:
 
 Release 1.0 is the design of commit 805f9d2, with the sign-off figures of
 commit 39776f5.
+
+
+CI on the release's layouts
+---------------------------
+
+CI on a clean clone of 47f58ec failed in the check of the placed top::
+
+    FAIL utilization: band 56.9% of 742964 um2 free (target 62 +- 5)
+
+The check holds a placed design to 62% within 5 points, while the
+specification sets 62% on the routed design, which R37 meets (62.3%). Since
+R35 sizes the band for the measured growth of 18% from the scan netlist to
+routing, the placed band reads lower, and the pin change of R37 took it 0.1
+point under the bound. The check now projects a placed design to the routed
+one by the growth that the clock tree and repair still add, as measured in
+R37 from placement to routing (5% in the tile's core, 9% in the top's
+band), and holds that to 62 within 5 points::
+
+    PASS utilization: band 56.9% of 742964 um2 free, 62.0% with 9% growth to routing (target 62 +- 5)
+    PASS utilization: core 59.1%, 62.0% with 5% growth to routing (target 62 +- 5)
+
+With a growth of 20% given for the tile, the same check failed::
+
+    FAIL utilization: core 59.1%, 70.9% with 20% growth to routing (target 62 +- 5)

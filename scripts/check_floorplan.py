@@ -231,13 +231,20 @@ def check(args):
     def cell_area(items):
         return sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in items)
 
-    # utilization
+    # utilization, which the specification sets on the routed design; a placed design is held to it
+    # after the growth that the clock tree and repair still add
     tolerance = 1.0 if args.routed else args.place_tolerance
+    growth = 1.0 if args.routed else args.place_growth
+
+    def projection(routed):
+        return "" if args.routed else f", {routed:.1f}% with {100.0 * (growth - 1.0):.0f}% growth to routing"
+
     if level == "track_tile":
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         utilization = 100.0 * cell_area(cells.values()) / core_area
-        report.result("utilization", abs(utilization - TARGET_UTILIZATION) <= tolerance,
-                      f"core {utilization:.1f}% (target {TARGET_UTILIZATION:.0f} +- {tolerance:g})")
+        routed = utilization * growth
+        report.result("utilization", abs(routed - TARGET_UTILIZATION) <= tolerance,
+                      f"core {utilization:.1f}%{projection(routed)} (target {TARGET_UTILIZATION:.0f} +- {tolerance:g})")
     else:
         tiles = sorted((c["at"][0], n) for n, c in blocks.items() if c["master"] == "track_tile")
         band_bottom = max(box_of(blocks[n], macros)[3] for _, n in tiles)
@@ -251,8 +258,9 @@ def check(args):
         taken += KEEPOUT * KEEPOUT
         band_cells = [c for c in cells.values() if c["at"][1] >= band_bottom]
         utilization = 100.0 * cell_area(band_cells) / (band_area - taken)
-        report.result("utilization", abs(utilization - TARGET_UTILIZATION) <= tolerance,
-                      f"band {utilization:.1f}% of {band_area - taken:.0f} um2 free "
+        routed = utilization * growth
+        report.result("utilization", abs(routed - TARGET_UTILIZATION) <= tolerance,
+                      f"band {utilization:.1f}% of {band_area - taken:.0f} um2 free{projection(routed)} "
                       f"(target {TARGET_UTILIZATION:.0f} +- {tolerance:g})")
 
     # routing layers
@@ -576,6 +584,8 @@ def main():
     parser.add_argument("--block-lef", default="build/track_tile/track_tile.lef")
     parser.add_argument("--routed", action="store_true", help="hold utilization within one point")
     parser.add_argument("--place-tolerance", type=float, default=5.0)
+    parser.add_argument("--place-growth", type=float, default=1.0,
+                        help="cell area growth from placement to the routed design")
     parser.add_argument("--reference", help="an earlier DEF whose slice registers must not have moved")
     args = parser.parse_args()
     try:
