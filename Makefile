@@ -77,11 +77,13 @@ $(BUILD_ROOT)/%/reports/place.png: $(BUILD_ROOT)/%/3_place.odb scripts/picture.t
 
 # own checks of floorplan, scan and slices on the placed design; cell area grew from placement to routing
 # by 5% in the tile's core and 9% in the top's band in run R37
+TILE_PLACE_GROWTH := 1.05
+TOP_PLACE_GROWTH := 1.09
 check-tile: $(TILE)/3_place.odb
-	python3 scripts/check_floorplan.py --level track_tile --def $(TILE)/3_place.def --place-growth 1.05
+	python3 scripts/check_floorplan.py --level track_tile --def $(TILE)/3_place.def --place-growth $(TILE_PLACE_GROWTH)
 check-top: $(TOP)/3_place.odb
 	python3 scripts/check_floorplan.py --level primula_enc --def $(TOP)/3_place.def --block-lef $(TILE)/track_tile.lef \
-	  --place-growth 1.09
+	  --place-growth $(TOP_PLACE_GROWTH)
 
 # the same checks on the routed layouts, with utilization held within one point
 check-routed:
@@ -96,7 +98,8 @@ early-top: $(TOP)/3_place.odb
 
 # the same check on copies broken on purpose must fail
 check-bad: $(TILE)/3_place.odb $(TOP)/3_place.odb
-	python3 scripts/break_layout.py $(TILE)/3_place.def $(TOP)/3_place.def $(TILE)/track_tile.lef
+	python3 scripts/break_layout.py $(TILE)/3_place.def $(TOP)/3_place.def $(TILE)/track_tile.lef \
+	  $(TILE_PLACE_GROWTH) $(TOP_PLACE_GROWTH)
 
 flow-ci: check-tile check-top check-bad early-tile early-top
 

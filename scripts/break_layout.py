@@ -25,9 +25,9 @@ def run_check(arguments, expected):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: break_layout.py TILE_DEF TOP_DEF TILE_LEF")
-    tile_def, top_def, tile_lef = sys.argv[1:]
+    if len(sys.argv) != 6:
+        sys.exit("usage: break_layout.py TILE_DEF TOP_DEF TILE_LEF TILE_GROWTH TOP_GROWTH")
+    tile_def, top_def, tile_lef, tile_growth, top_growth = sys.argv[1:]
     folder = "build/check_bad"
     os.makedirs(folder, exist_ok=True)
 
@@ -36,7 +36,7 @@ def main():
                    lambda m: m.group(1) + str(int(m.group(2)) + 30000) + m.group(3))
     broken_tile = os.path.join(folder, "tile_slice_moved.def")
     open(broken_tile, "w").write(text)
-    run_check(["--level", "track_tile", "--def", broken_tile], {"slices"})
+    run_check(["--level", "track_tile", "--def", broken_tile, "--place-growth", tile_growth], {"slices"})
 
     text = open(top_def).read()
     text = shifted(text, r"(- \S*u_learn_ram\.u_macro RM_\S+ \+ FIXED \( \d+ \d+ \) )N", r"\1FS")
@@ -47,7 +47,7 @@ def main():
     text = shifted(text, r"(- \S+ sg13g2_sdf\S+ \+ PLACED \( )\d+ \d+( \) \w+)", r"\g<1>" + corner + r"\2")
     broken_top = os.path.join(folder, "top_macro_keepout.def")
     open(broken_top, "w").write(text)
-    run_check(["--level", "primula_enc", "--def", broken_top, "--block-lef", tile_lef],
+    run_check(["--level", "primula_enc", "--def", broken_top, "--block-lef", tile_lef, "--place-growth", top_growth],
               {"macro_orientation", "keepout_cells"})
 
 
