@@ -112,8 +112,8 @@ It runs the machine's `signoff` command (lock, design, bench, coverage and
 mutants at both levels), the flow of both levels through routing with the
 floorplan, scan and routed-layout checks and sign-off's early constraint
 checks, equivalence of the final netlists with the RTL, the table-loop,
-scan-shift and slice checks, and a four-state simulation. It took 21 minutes
-on a clean clone of commit c89708c. `make signoff` rebuilds every level and
+scan-shift and slice checks, and a four-state simulation. It took 14 minutes
+on a clean clone of commit aabd499. `make signoff` rebuilds every level and
 runs the whole sign-off and the own checks; `make handoff` gathers the views
 for chip integration (`doc/integration.rst`).
 
