@@ -13,7 +13,7 @@ EQUIV_TILE_LAYOUT := build/track_tile/6_final.odb
 EQUIV_TOP_LAYOUT := build/primula_enc/6_final.odb
 
 # slow views, as in synthesis
-EQUIV_CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+EQUIV_CELL_LIB = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 EQUIV_SRAM_LIBS = $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 

@@ -8,7 +8,7 @@ set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 file mkdir $out
 
 # libraries, standard cells first for the units, macros last
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
     read_liberty $sram_lib/${macro}_slow_1p08V_125C.lib
 }
