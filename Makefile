@@ -1,7 +1,9 @@
 include tools/tools.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-export PLATFORM_DIR PDK_ROOT
+# standard cells are timed with the kit's own Liberty, revision 0.1.4; release 1.0 read the platform's copy, 0.1.3
+CELL_LIB_DIR ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export PLATFORM_DIR PDK_ROOT CELL_LIB_DIR
 
 BUILD_ROOT := build
 # file lists from the design files, else the package first and the rest of rtl/

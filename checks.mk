@@ -8,7 +8,7 @@ CHECKS_TOP := build/primula_enc
 CHECKS_THREADS ?= 4
 CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECKS_PDK := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
-CHECKS_LIBERTY := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+CHECKS_LIBERTY := $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(CHECKS_PDK)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(CHECKS_PDK)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
@@ -60,7 +60,7 @@ check-flat-timing: $(LAYOUT_ESTIMATES)
 	FLAT_TOP_SPEF_SLOW=$(call top_spef,slow) FLAT_TOP_SPEF_FAST=$(call top_spef,fast) \
 	FLAT_TILE_SPEF_SLOW=$(call tile_spef,slow) FLAT_TILE_SPEF_FAST=$(call tile_spef,fast) \
 	FLAT_SDC=constraints/primula_enc.sdc FLAT_ESTIMATED="$(strip $(FLAT_ESTIMATED))" FLAT_CLOCKS=$(FLAT_CLOCKS) \
-	FLAT_REPORTS=$(CHECKS) FLAT_THREADS=$(CHECKS_THREADS) FLAT_PLATFORM=$(CHECKS_PLATFORM) \
+	FLAT_REPORTS=$(CHECKS) FLAT_THREADS=$(CHECKS_THREADS) FLAT_CELL_LIB_DIR=$(CELL_LIB_DIR) \
 	  sta -no_init -threads $(CHECKS_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing.log 2>&1; \
 	  status=$$?; grep -E '^(  |parasitics|clocks|mode|corner|FLAT|Error)' $(CHECKS)/flat_timing.log; \
 	  [ $$status -eq 0 ] && tail -n 1 $(CHECKS)/flat_timing.log | grep -q '^FLAT TIMING PASS'

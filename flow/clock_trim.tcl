@@ -8,7 +8,7 @@ set stage $::env(TRIM_FROM)
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
 
 define_corners slow
-read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
     read_liberty $pdk/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 }

@@ -10,9 +10,9 @@ source flow/$level.tcl
 # corners: setup at slow, hold at fast; a timing view is written with its own corner alone
 set corners {slow fast}
 if {[info exists ::env(VIEW_CORNER)]} { set corners [list $::env(VIEW_CORNER)] }
-set stdcell_lib(slow) $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set stdcell_lib(fast) $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-set stdcell_lib(typ) $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set stdcell_lib(slow) $::env(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
+set stdcell_lib(fast) $::env(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
+set stdcell_lib(typ) $::env(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
 set sram_corner(slow) slow_1p08V_125C
 set sram_corner(fast) fast_1p32V_m55C
 set sram_corner(typ) typ_1p20V_25C

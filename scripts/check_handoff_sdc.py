@@ -6,9 +6,7 @@ import subprocess
 import sys
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-# cells from the platform's copy of their Liberty, as the flow and the tile's views read them; the kit's own
-# file is a later revision and times the same layouts up to 0.28 ns slower
-PLATFORM = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2")
+CELL_LIB_DIR = os.environ.get("CELL_LIB_DIR") or os.path.join(KIT, "sg13g2_stdcell", "lib")
 CELL_LIBERTY = {"slow": "sg13g2_stdcell_slow_1p08V_125C.lib", "fast": "sg13g2_stdcell_fast_1p32V_m40C.lib"}
 SRAM_CORNER = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m55C"}
 SRAMS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
@@ -34,7 +32,7 @@ def corner_files(pairs, what):
 def session_script(args, spefs, blocks):
     lines = [f"define_corners {' '.join(CELL_LIBERTY)}"]
     for corner in CELL_LIBERTY:
-        lines.append(f"read_liberty -corner {corner} {{{PLATFORM}/lib/{CELL_LIBERTY[corner]}}}")
+        lines.append(f"read_liberty -corner {corner} {{{CELL_LIB_DIR}/{CELL_LIBERTY[corner]}}}")
         for sram in SRAMS:
             lines.append(f"read_liberty -corner {corner} {{{KIT}/sg13g2_sram/lib/{sram}_{SRAM_CORNER[corner]}.lib}}")
         if corner in blocks:

@@ -89,9 +89,8 @@ puts "corner $corner, mode $mode"
 array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
 array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
 define_corners $corner
-# the cells' Liberty is the platform's, which the flow and sign-off time with; the kit's own is a later revision
-if {![info exists ::env(FLAT_PLATFORM)]} { fail "FLAT_PLATFORM is not set" }
-set cell_liberty $::env(FLAT_PLATFORM)/lib/sg13g2_stdcell_$cell_corner($corner).lib
+if {![info exists ::env(FLAT_CELL_LIB_DIR)]} { fail "FLAT_CELL_LIB_DIR is not set" }
+set cell_liberty $::env(FLAT_CELL_LIB_DIR)/sg13g2_stdcell_$cell_corner($corner).lib
 if {![file readable $cell_liberty]} { fail "cannot read $cell_liberty" }
 read_liberty $cell_liberty
 foreach sram $srams { read_liberty $pdk/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib }

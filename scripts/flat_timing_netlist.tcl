@@ -9,7 +9,7 @@ foreach path [list $::env(DEF) {*}$::env(BLOCK_LEFS) {*}$::env(BLOCK_LIBS)] {
     }
 }
 
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach sram $srams { read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib }
 foreach lib $::env(BLOCK_LIBS) { read_liberty $lib }
 read_lef $platform/lef/sg13g2_tech.lef

@@ -1,4 +1,4 @@
-include = "signoff/track_tile.limits.toml"
+include = ["signoff/track_tile.limits.toml", "signoff/corners.toml"]
 design = "designs/track_tile.json"
 
 [files]
