@@ -23,8 +23,11 @@ set_timing_derate -late 1.05 -net_delay
 
 # test controls
 if {!$flow_mode} {
-    # scan_en and scan_mode are static in each mode: 0 in func, 1 in shift
-    set_case_analysis $shift [get_ports {scan_en scan_mode}]
+    # scan_mode is static in each mode: 0 in func, 1 in shift
+    set_case_analysis $shift [get_ports scan_mode]
+    # scan_en is held at 0 in func; in shift it stays free, because the tester switches it between shift and
+    # capture under the 40 ns clock, so its tree is timed to every scan flop and clock gate from its port budget
+    if {!$shift} { set_case_analysis 0 [get_ports scan_en] }
 } else {
     # scan_mode only bypasses reset synchronizers and is static in every mode, so the flow holds it at 0
     set_case_analysis 0 [get_ports scan_mode]
@@ -66,6 +69,14 @@ set_input_delay {*}$reg_outside -max $scan_delay [get_ports {scan_in[10]}]
 set_input_delay {*}$reg_outside -min 0.0 [get_ports {scan_in[10]}]
 set_output_delay {*}$reg_outside -max $scan_delay [get_ports {scan_out[10]}]
 set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[10]}]
+if {$shift} {
+    # chain 10 shifts on clk_reg, so the tester also times scan_en against clk_reg
+    set_input_delay {*}$reg_outside -max $scan_delay -add_delay [get_ports scan_en]
+    set_input_delay {*}$reg_outside -min 0.0 -add_delay [get_ports scan_en]
+    # each launch of scan_en is timed into its own clock's registers, never as a crossing
+    set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+    set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
+}
 
 # resets
 if {$shift} {

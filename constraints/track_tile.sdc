@@ -19,8 +19,11 @@ set_timing_derate -late 1.05 -net_delay
 # test controls
 if {!$flow_mode} {
     set test_level [expr {$mode eq "shift" ? 1 : 0}]
-    # scan_en and scan_mode are static in each mode: 0 in func, 1 in shift
-    set_case_analysis $test_level [get_ports {scan_en scan_mode}]
+    # scan_mode is static in each mode: 0 in func, 1 in shift
+    set_case_analysis $test_level [get_ports scan_mode]
+    # scan_en is held at 0 in func; in shift it stays free, because the tester switches it between shift and
+    # capture under the 40 ns clock, so its tree is timed to every scan flop and clock gate from its port budget
+    if {!$test_level} { set_case_analysis 0 [get_ports scan_en] }
 } else {
     # scan_mode only bypasses reset synchronizers and is static in every mode, so the flow holds it at 0
     set_case_analysis 0 [get_ports scan_mode]
