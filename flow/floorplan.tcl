@@ -180,6 +180,9 @@ if {[llength $blocks]} {
     foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
         odb::dbObstruction_create $block [[$db getTech] findLayer $layer] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
     }
+    # rows stop short of the keep-out's metal: against it, a pin at a cell's east edge (the Q of
+    # sg13g2_sdfrbpq_1) had no via but one on the cell's own VDD bar, and the router left that short
+    set keepout_gap 0.96
     foreach row [$block getRows] {
         set box [$row getBBox]
         if {[$box yMin] >= [dbu $y2] || [$box yMax] <= [dbu $y1] || [$box xMax] <= [dbu $x1]} continue
@@ -189,7 +192,7 @@ if {[llength $blocks]} {
         set orient [$row getOrient]
         set row_site [$row getSite]
         set spacing [$row getSpacing]
-        set sites [expr {([dbu $x1] - $origin_x) / $spacing}]
+        set sites [expr {([dbu [expr {$x1 - $keepout_gap}]] - $origin_x) / $spacing}]
         odb::dbRow_destroy $row
         if {$sites > 0} {
             odb::dbRow_create $block $name $row_site $origin_x $origin_y $orient HORIZONTAL $sites $spacing

@@ -180,6 +180,8 @@ foreach tile $tiles {
 set report $reports/flat_timing_${mode}_$corner.rpt
 report_checks -through $tile_outputs -path_delay min_max -format full_clock_expanded > $report
 report_checks -through $tile_inputs -path_delay min_max -format full_clock_expanded >> $report
+report_checks -path_delay min_max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap} \
+    -format full_clock_expanded >> $report
 
 # Skew of each pair is the difference of the two registers' clock arrivals as the trees deliver them, without
 # the derates and the uncertainty that the slack above already takes. The timer's clock skew of the path, late
