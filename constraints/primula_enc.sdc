@@ -2,6 +2,7 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 # with no mode set (the flow), func is timed with scan_en and scan_mode free, so that shift paths get hold repair
+# and the scan_en tree is built to the func port budget, well inside its shift budget
 set flow_mode [expr {![info exists ::env(SIGNOFF_MODE)] && ![info exists ::SIGNOFF_MODE]}]
 set shift [expr {$mode eq "shift"}]
 
@@ -101,9 +102,3 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 6.45 -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
-
-# flow only
-if {$flow_mode} {
-    # scan_en is static in func and switches only under the 40 ns shift clock, so the flow repairs its hold but not its setup
-    set_false_path -setup -from [get_ports scan_en]
-}

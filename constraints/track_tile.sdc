@@ -2,6 +2,7 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 # with no mode set (the flow), func is timed with scan_en and scan_mode free, so that shift paths get hold repair
+# and the scan_en tree is built to the func port budget, well inside its shift budget
 set flow_mode [expr {![info exists ::env(SIGNOFF_MODE)] && ![info exists ::SIGNOFF_MODE]}]
 
 # clk_core
@@ -61,9 +62,3 @@ set_input_delay {*}$outside -max $scan_delay $scan_inputs
 set_input_delay {*}$outside -min 0.1 $scan_inputs
 set_output_delay {*}$outside -max $scan_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
-
-# flow only
-if {$flow_mode} {
-    # scan_en is static in func and switches only under the 40 ns shift clock, so the flow repairs its hold but not its setup
-    set_false_path -setup -from [get_ports scan_en]
-}
