@@ -1,7 +1,7 @@
 ROUTER_SETTINGS ?= tools/router_settings.tcl
 export ROUTER_SETTINGS
 
-STAGE_COMMON := flow/setup.tcl flow/metrics.tcl flow/%.tcl constraints/%.sdc $(ROUTER_SETTINGS)
+STAGE_COMMON := flow/setup.tcl flow/metrics.tcl flow/extract.tcl flow/%.tcl constraints/%.sdc $(ROUTER_SETTINGS)
 
 .PHONY: tile-cts tile-route tile-final top-cts top-route top-final handoff ci-route signoff
 

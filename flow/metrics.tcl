@@ -33,12 +33,30 @@ proc write_stage_metrics {stage extra} {
 }
 
 # extraction at the kit's via resistances, with the slow and fast corners scaled from the nominal rules
-# (capacitance times 1.12 and 0.88) and read back for timing
+# (capacitance times 1.12 and 0.88, as sign-off scales them) and read back for timing
 proc write_corner_spefs {stage} {
-    global build platform corners
+    global build platform corners sram_dir sram_masters blocks
     set_lef_via_resistance
+    write_def $build/${stage}_rc.def
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-    write_spef $build/$stage.spef
+
+    # The router's own extraction stays for its check of opens and shorts, but it counts capacitance at vias
+    # and patches that sign-off's extractor leaves out (6% on the median net of the R37 top) and read the worst
+    # top paths 40 to 90 ps slower. The SPEF comes from OpenROAD's extractor on the same DEF, rules and vias.
+    set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+    foreach master $sram_masters { lappend lefs $sram_dir/lef/$master.lef }
+    foreach block $blocks { lappend lefs $::env(BLOCK_VIEWS)/$block.lef }
+    set cuts {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "CUT"} { lappend cuts [$layer getName] [$layer getResistance] }
+    }
+    set ::env(EXTRACT_LEFS) $lefs
+    set ::env(EXTRACT_DEF) $build/${stage}_rc.def
+    set ::env(EXTRACT_CUTS) $cuts
+    set ::env(EXTRACT_RULES) $platform/IHP_rcx_patterns.rules
+    set ::env(EXTRACT_SPEF) $build/$stage.spef
+    exec openroad -no_init -no_splash -exit flow/extract.tcl >& $build/${stage}_rc.log
+    file delete $build/${stage}_rc.def
     foreach {corner scale} {slow 1.12 fast 0.88} {
         set source [open $build/$stage.spef]
         set target [open $build/${stage}_$corner.spef w]
