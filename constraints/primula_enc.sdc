@@ -70,6 +70,11 @@ set_input_delay {*}$reg_outside -max $scan_delay [get_ports {scan_in[10]}]
 set_input_delay {*}$reg_outside -min 0.0 [get_ports {scan_in[10]}]
 set_output_delay {*}$reg_outside -max $scan_delay [get_ports {scan_out[10]}]
 set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[10]}]
+if {$flow_mode} {
+    # the flow gives scan_en the whole core period for its tree to the top's flops and the tile pins: it is
+    # static in func, and in shift it has 18 ns of budget in a 40 ns period
+    set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]
+}
 if {$shift} {
     # chain 10 shifts on clk_reg, so the tester also times scan_en against clk_reg
     set_input_delay {*}$reg_outside -max $scan_delay -add_delay [get_ports scan_en]
