@@ -50,13 +50,30 @@ check_placement -verbose -report_file_name $reports/check_placement_route.txt
 # detailed route
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
     -droute_end_iter 64 -verbose 1
-set violations 0
-if {[file exists $reports/5_route_drc.rpt]} {
-    set file [open $reports/5_route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+proc route_violations {report} {
+    if {![file exists $report]} { return {} }
+    set file [open $report]
+    set text [read $file]
     close $file
+    regexp -all -inline -line {^\s*violation type:.*\n\s*srcs:.*$} $text
 }
+proc signal_violations {violations} {
+    llength [lsearch -all -inline -not -regexp $violations {srcs:( net:(VDD|VSS))+\s*$}]
+}
+set violations [route_violations $reports/5_route_drc.rpt]
 set antennas [check_antennas -report_file $reports/5_route_antenna.txt]
+
+# antenna nets and signal violations that the route left get diodes or bridges and another pass, up to
+# three times; violations on the top's grid wait for the ECO, which changes the grid
+for {set round 1} {$round <= 3 && ($antennas > 0 || [signal_violations $violations] > 0)} {incr round} {
+    puts "route: pass $round for $antennas antenna nets and [signal_violations $violations] signal violations"
+    if {$antennas > 0} { repair_antennas sg13g2_antennanp -ratio_margin 10 }
+    detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
+        -droute_end_iter 64 -verbose 1
+    set violations [route_violations $reports/5_route_drc.rpt]
+    set antennas [check_antennas -report_file $reports/5_route_antenna.txt]
+}
+set violations [llength $violations]
 save_stage 5_route
 write_verilog $build/5_route.v
 
