@@ -2,7 +2,7 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 # with no mode set (the flow), func is timed with scan_en and scan_mode free, so that shift paths get hold repair
-# and the scan_en tree is built to the func port budget, well inside its shift budget
+# and scan_en gets a tree
 set flow_mode [expr {![info exists ::env(SIGNOFF_MODE)] && ![info exists ::SIGNOFF_MODE]}]
 set shift [expr {$mode eq "shift"}]
 
@@ -70,10 +70,10 @@ set_input_delay {*}$reg_outside -max $scan_delay [get_ports {scan_in[10]}]
 set_input_delay {*}$reg_outside -min 0.0 [get_ports {scan_in[10]}]
 set_output_delay {*}$reg_outside -max $scan_delay [get_ports {scan_out[10]}]
 set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[10]}]
-if {$flow_mode} {
-    # the flow gives scan_en the whole core period for its tree to the top's flops and the tile pins: it is
-    # static in func, and in shift it has 18 ns of budget in a 40 ns period
-    set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]
+if {$flow_mode && ![info exists ::env(TIMING_VIEW)]} {
+    # scan_en is static in func and switches only under the 40 ns shift clock, where sign-off times it, so the
+    # flow builds its tree to two core periods rather than to one
+    set_max_delay 12.9 -from [get_ports scan_en]
 }
 if {$shift} {
     # chain 10 shifts on clk_reg, so the tester also times scan_en against clk_reg

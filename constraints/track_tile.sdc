@@ -2,7 +2,7 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 # with no mode set (the flow), func is timed with scan_en and scan_mode free, so that shift paths get hold repair
-# and the scan_en tree is built to the func port budget, well inside its shift budget
+# and scan_en gets a tree
 set flow_mode [expr {![info exists ::env(SIGNOFF_MODE)] && ![info exists ::SIGNOFF_MODE]}]
 
 # clk_core
@@ -62,3 +62,8 @@ set_input_delay {*}$outside -max $scan_delay $scan_inputs
 set_input_delay {*}$outside -min 0.1 $scan_inputs
 set_output_delay {*}$outside -max $scan_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+if {$flow_mode && ![info exists ::env(TIMING_VIEW)]} {
+    # scan_en is static in func and switches only under the 40 ns shift clock, where sign-off times it, so the
+    # flow builds its tree to two core periods rather than to one; the timing views carry its plain arcs
+    set_max_delay 12.9 -from [get_ports scan_en]
+}
