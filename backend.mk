@@ -28,8 +28,12 @@ $(TOP)/clock_trim.txt: $(TOP)/5_route.odb $(TILE)/6_final.odb flow/clock_trim.tc
 $(TOP)/5_1_eco.odb: $(TOP)/5_route.odb $(TOP)/clock_trim.txt flow/eco.tcl $(subst %,primula_enc,$(STAGE_COMMON))
 	$(call router,primula_enc,eco)
 
-$(TILE)/6_final.odb: $(TILE)/5_route.odb flow/final.tcl $(subst %,track_tile,$(STAGE_COMMON))
-	$(call router,track_tile,final,FINAL_FROM=5_route)
+# the tile's setup is repaired on its extracted route
+$(TILE)/5_1_eco.odb: $(TILE)/5_route.odb flow/eco.tcl $(subst %,track_tile,$(STAGE_COMMON))
+	$(call router,track_tile,eco)
+
+$(TILE)/6_final.odb: $(TILE)/5_1_eco.odb flow/final.tcl $(subst %,track_tile,$(STAGE_COMMON))
+	$(call router,track_tile,final,FINAL_FROM=5_1_eco)
 $(TOP)/6_final.odb: $(TOP)/5_1_eco.odb flow/final.tcl $(subst %,primula_enc,$(STAGE_COMMON))
 	$(call router,primula_enc,final,FINAL_FROM=5_1_eco)
 
@@ -59,8 +63,8 @@ $(TILE)/track_tile_typ.lib: $(TILE)/6_final.odb flow/final_views.tcl
 
 # routed layouts for CI: the tile's route and the top's ECO, each with its own check, and constraints
 # that match nothing caught in the log
-ci-route: $(TILE)/5_route.odb $(TOP)/5_1_eco.odb
-	$(call router,track_tile,check_route,CHECK_STAGE=5_route,)
+ci-route: $(TILE)/5_1_eco.odb $(TOP)/5_1_eco.odb
+	$(call router,track_tile,check_route,CHECK_STAGE=5_1_eco,)
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(TILE)/check_route.log
 	$(call router,primula_enc,check_route,CHECK_STAGE=5_1_eco,)
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(TOP)/check_route.log

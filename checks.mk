@@ -28,7 +28,7 @@ LAYOUT_ESTIMATES := $(if $(TILE_ROUTED),,$(CHECKS)/track_tile.v) $(if $(TOP_ROUT
 
 LOOP_TILE_NETLIST ?= $(if $(TILE_ROUTED),$(ROUTED_TILE_NETLIST),$(CHECKS_TILE)/synth.v)
 LOOP_TOP_NETLIST ?= $(if $(TOP_ROUTED),$(ROUTED_TOP_NETLIST),$(CHECKS_TOP)/synth.v)
-SLICES_ROUTED_DEF ?= $(firstword $(wildcard $(CHECKS_TILE)/6_final.def $(CHECKS_TILE)/5_route.def) $(CHECKS_TILE)/6_final.def)
+SLICES_ROUTED_DEF ?= $(firstword $(wildcard $(CHECKS_TILE)/6_final.def $(CHECKS_TILE)/5_1_eco.def) $(CHECKS_TILE)/6_final.def)
 
 .PHONY: checks check-table-loop check-flat-timing check-ir-sum check-scan-tile check-scan-top check-slices-moved
 

@@ -38,3 +38,6 @@ set ring_gap 2.0
 set place_density 0.58
 set reset_anchor u_reset_core
 set scan_chains {8 clk_core 9 clk_core 10 clk_reg}
+
+# routing: setup is repaired on the estimates at global route and again on the extracted route (ECO stage)
+set route_setup_repair 1

@@ -26,7 +26,7 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.03
+if {$route_setup_repair} { repair_timing -setup -setup_margin 0.03 }
 repair_timing -hold -hold_margin $hold_margin {*}$hold_settings
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt

@@ -25,4 +25,8 @@ set strap5_pitch 40.32
 
 # placement
 set place_density 0.68
+
+# routing: the estimates at global route read the tile's setup 0.2 ns worse than extraction, and repair on them
+# took 2.8% more cell area, so the tile's setup is repaired on the extracted route (ECO stage) alone
+set route_setup_repair 0
 set scan_chains {0 clk_core 1 clk_core}
