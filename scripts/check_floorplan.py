@@ -465,7 +465,8 @@ def check(args):
             return False
         readers = [c for c in nets.get(pin_net.get((inst, "Q"), ""), [])
                    if c[0] != "PIN" and c[1] != "SCD" and macros[components[c[0]]["master"]]["pins"].get(c[1]) == "INPUT"]
-        return len(readers) == 1
+        # a register held at a constant, which synthesis keeps by name, feeds logic; a first stage feeds a second
+        return len(readers) == 1 and readers[0][0] in domains and readers[0][1] == "D"
 
     def reached(net):
         """Loads of a net, seen through buffers and inverters that repair put in."""
