@@ -60,7 +60,7 @@ set_output_delay {*}$reg_outside -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 
 # scan ports; chain 10 shifts on clk_reg, the others on clk_core
 set scan_delay [expr {$shift ? 18.0 : 2.0}]
-set core_scan_in [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set core_scan_in [get_ports {scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_input_delay {*}$core_outside -max $scan_delay $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
@@ -75,13 +75,19 @@ if {$flow_mode && ![info exists ::env(TIMING_VIEW)]} {
     # flow builds its tree to two core periods rather than to one
     set_max_delay 12.9 -from [get_ports scan_en]
 }
+
+# scan_en in shift is timed against one clock at a time, since either launch into the other clock's registers is
+# a crossing, which the 6.45 ns bound on crossings cannot hold with an 18 ns budget. Sign-off times it against
+# clk_core, and flat timing also against clk_reg (SCAN_EN_CLOCK).
+set scan_en_clock clk_core
+if {[info exists ::env(SCAN_EN_CLOCK)]} { set scan_en_clock $::env(SCAN_EN_CLOCK) }
+set scan_en_outside [expr {$scan_en_clock eq "clk_reg" ? $reg_outside : $core_outside}]
+set_input_delay {*}$scan_en_outside -max $scan_delay [get_ports scan_en]
+set_input_delay {*}$scan_en_outside -min 0.0 [get_ports scan_en]
 if {$shift} {
-    # chain 10 shifts on clk_reg, so the tester also times scan_en against clk_reg
-    set_input_delay {*}$reg_outside -max $scan_delay -add_delay [get_ports scan_en]
-    set_input_delay {*}$reg_outside -min 0.0 -add_delay [get_ports scan_en]
-    # each launch of scan_en is timed into its own clock's registers, never as a crossing
-    set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
-    set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
+    # the other clock's registers keep scan_en at 1
+    set other_clock [expr {$scan_en_clock eq "clk_reg" ? "clk_core" : "clk_reg"}]
+    set_case_analysis 1 [get_pins -of_objects [all_registers -clock $other_clock] -filter "lib_pin_name == SCE"]
 }
 
 # resets

@@ -587,11 +587,34 @@ register pairs, and the ECO puts a clock buffer sized to it ahead of the
 tile's clock pin (run record R34). ``clk_reg`` has a small tree at the west
 end.
 
-In scan shift both clocks run at 40 ns with ``scan_en`` and ``scan_mode``
-high. Every register is a scan flop, and each clock domain has chains of its
-own: two in each tile, two for the top's ``clk_core`` registers and one for
-its ``clk_reg`` registers. In scan mode the resets come straight from the
-reset ports, and ``scan_en`` opens every clock gate.
+In scan shift both clocks run at 40 ns with ``scan_mode`` high. Every
+register is a scan flop, and each clock domain has chains of its own: two in
+each tile, two for the top's ``clk_core`` registers and one for its
+``clk_reg`` registers. In scan mode the resets come straight from the reset
+ports, and ``scan_en`` opens every clock gate. The tester switches
+``scan_en`` between shift and capture under the shift clock, so shift mode
+times it from its port budget of 18 ns to every scan flop and clock gate,
+against ``clk_core`` and, for chain 10, ``clk_reg``. The tile's share of that
+budget is 24 ns at its pin. In func ``scan_en`` is held at 0.
+
+Corners
+-------
+
+Setup is signed off at the slow corner and hold at the fast and slow
+corners, each in both modes. The standard cells are timed with the kit's own
+Liberty, revision 0.1.4. Release 1.0 was timed with the flow platform's copy,
+revision 0.1.3, whose pin capacitances were single values
+(``runs/r39_kit_liberty.rst``). Parasitics are extracted with the kit's rules
+and the technology LEF's via resistances, and the slow and fast files scale
+the nominal capacitance by 1.12 and 0.88.
+
+================== ============================== ============================ ========== ===============
+corner             standard cells (kit, 0.1.4)    SRAMs (kit)                  RC         used for
+================== ============================== ============================ ========== ===============
+slow_1p08V_125C    sg13g2_stdcell_slow_1p08V_125C ``*_slow_1p08V_125C``        maximum    setup, hold
+typ_1p20V_25C      sg13g2_stdcell_typ_1p20V_25C   ``*_typ_1p20V_25C``          nominal    power, clock slew
+fast_1p32V_m40C    sg13g2_stdcell_fast_1p32V_m40C ``*_fast_1p32V_m55C``        minimum    hold
+================== ============================== ============================ ========== ===============
 
 RTL freeze
 ----------

@@ -59,7 +59,7 @@ set note [expr {[llength $estimated] ? ", parasitics of $estimated estimated" : 
 if {![info exists ::env(FLAT_CORNER)]} {
     set failed {}
     foreach corner {slow fast} {
-        foreach mode {func shift} {
+        foreach mode {func shift shift_reg} {
             set ::env(FLAT_CORNER) $corner
             set ::env(FLAT_MODE) $mode
             catch {exec [info nameofexecutable] -no_init -threads $threads -exit [info script] 2>@1} output
@@ -81,7 +81,9 @@ if {![info exists ::env(FLAT_CORNER)]} {
     exit 0
 }
 set corner $::env(FLAT_CORNER)
-if {![info exists ::env(FLAT_MODE)] || $::env(FLAT_MODE) ni {func shift}} { fail "FLAT_MODE is not func or shift" }
+if {![info exists ::env(FLAT_MODE)] || $::env(FLAT_MODE) ni {func shift shift_reg}} {
+    fail "FLAT_MODE is not func, shift or shift_reg"
+}
 set mode $::env(FLAT_MODE)
 puts "corner $corner, mode $mode"
 
@@ -107,8 +109,12 @@ foreach tile $tiles {
 if {$propagated} { set ::clock_tree_built 1 }
 
 # the constraints come ahead of the parasitics, since a load set after read_spef is timed wrongly until it is read again
-set ::env(SIGNOFF_MODE) $mode
+# shift_reg is shift with scan_en timed against clk_reg, which the constraints otherwise time against clk_core
+set ::env(SIGNOFF_MODE) [expr {$mode eq "shift_reg" ? "shift" : $mode}]
+if {$mode eq "shift_reg"} { set ::env(SCAN_EN_CLOCK) clk_reg }
 read_sdc [dict get $inputs FLAT_SDC]
+# the constraints set a mode variable of their own
+set mode $::env(FLAT_MODE)
 if {$propagated} { set_propagated_clock [all_clocks] }
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -142,6 +148,22 @@ set adc_ports [get_ports {adc_valid adc_sin* adc_cos*}]
 set many 100000
 
 puts "mode $mode: clk_core [get_property [get_clocks clk_core] period] ns"
+
+# shift_reg judges scan_en into the clk_reg registers' scan enables alone
+if {$mode eq "shift_reg"} {
+    set enables [get_pins -of_objects [all_registers -clock clk_reg] -filter "lib_pin_name == SCE"]
+    if {![llength $enables]} { fail "no scan enables of clk_reg registers" }
+    foreach {check delay} {setup max hold min} {
+        judge "scan_en to clk_reg $corner $check" \
+            [find_timing_paths -from [get_ports scan_en] -to $enables -path_delay $delay -group_path_count $many -endpoint_path_count 1]
+    }
+    if {[llength $faults]} {
+        puts "FLAT TIMING FAIL: [join $faults {; }]$note"
+        exit 1
+    }
+    puts "FLAT TIMING PASS: scan_en into the clk_reg registers at the $corner corner met$note"
+    exit 0
+}
 
 judge "$mode $corner setup" [find_timing_paths -path_delay max -group_path_count 1]
 judge "$mode $corner hold" [find_timing_paths -path_delay min -group_path_count 1]
