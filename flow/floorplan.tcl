@@ -120,6 +120,10 @@ if {[llength $blocks]} {
     set north_y [expr {floor(($north_y - $core_bottom) / $row_height) * $row_height + $core_bottom}]
     set lower_y [expr {$north_y - $row_channel - $learning_height}]
     set lower_y [expr {floor(($lower_y - $core_bottom) / $row_height) * $row_height + $core_bottom}]
+    # A correction table ends 0.42 of a row below a row edge. On an odd row the first row left above it is
+    # flipped, so its cells' N-well faces the SRAM 2.2 um away and joins the SRAM's well, which broke NW.b1
+    # inside the SRAM (R45); the row then goes one lower.
+    if {int(round(($lower_y - $core_bottom) / $row_height)) % 2} { set lower_y [expr {$lower_y - $row_height}] }
 
     # lower row: learning table of track 0 at the west end, then each correction table over its own tile
     set west [expr {$core_left + [snap $margin_west $site_width]}]

@@ -81,3 +81,25 @@ R37,2026-12-20,primula_enc,eco,0.045,0.000,0.100,n/a,0,464327,24474,805f9d2
 R37,2026-12-20,primula_enc,make signoff (SIGNOFF PASS),0.112,0.000,0.045,n/a,0,465236,24641,805f9d2
 R38,2026-12-20,track_tile,release sign-off of R37 (SIGNOFF PASS),0.245,0.000,0.111,n/a,0,452909,33388,39776f5
 R38,2026-12-20,primula_enc,release sign-off of R37 (SIGNOFF PASS),0.112,0.000,0.045,n/a,0,465236,24641,39776f5
+R39,2026-12-20,track_tile,sign-off slack of the R37 layout with the kit's Liberty,-0.094,n/a,0.095,n/a,n/a,452909,33388,2383373
+R39,2026-12-20,primula_enc,sign-off slack of the R37 layout with the kit's Liberty,0.031,n/a,0.029,n/a,n/a,465236,24641,2383373
+R40a,2026-12-20,track_tile,route,0.067,0.000,0.107,0,0,455503,33450,9249a5d
+R40a,2026-12-20,track_tile,sign-off slack,0.131,n/a,0.107,n/a,n/a,n/a,n/a,9249a5d
+R40a,2026-12-20,primula_enc,route (two shorts at the keep-out; extraction stopped),n/a,n/a,n/a,n/a,9,n/a,n/a,2383373+
+R40a,2026-12-20,primula_enc,route,-0.065,-0.111,0.070,4,7,467322,24448,9249a5d
+R40a,2026-12-20,primula_enc,eco,0.132,0.000,0.101,n/a,0,467769,24484,9249a5d
+R40a,2026-12-20,primula_enc,sign-off slack,0.168,n/a,0.040,n/a,n/a,n/a,n/a,9249a5d
+R40b,2026-12-20,track_tile,route,0.094,0.000,0.091,0,1,462173,34060,d271bc9
+R40b,2026-12-20,primula_enc,route,-0.543,-3.744,0.071,0,7,463225,24235,d271bc9
+R41,2026-12-20,track_tile,route,0.191,0.000,0.090,0,1,462173,34060,a52552b
+R41,2026-12-20,primula_enc,route,-0.227,-0.775,0.077,0,7,466814,24637,a52552b
+R41,2026-12-20,primula_enc,eco,0.045,0.000,0.100,n/a,0,467415,24678,a52552b
+R42,2026-12-20,track_tile,route (antenna pass),0.191,0.000,0.090,0,0,462173,34060,a03c3b7
+R43,2026-12-20,track_tile,route,0.243,0.000,0.065,0,0,466043,34553,179ae60
+R43,2026-12-20,track_tile,route without setup repair (trial),-0.223,-5.358,0.061,0,0,453420,33608,179ae60+
+R44,2026-12-20,track_tile,route,-0.223,-5.358,0.061,0,0,453420,33608,607fc55
+R44,2026-12-20,track_tile,eco,0.048,0.000,0.061,n/a,0,454480,33608,607fc55
+R44,2026-12-20,track_tile,sign-off partial (slack electrical clocks routing antenna),0.048,n/a,0.097,n/a,n/a,454480,33608,607fc55
+R44,2026-12-20,primula_enc,route,0.009,0.000,0.071,1,7,469173,24622,607fc55
+R44,2026-12-20,primula_enc,eco,0.047,0.000,0.101,n/a,0,469665,24681,607fc55
+R44,2026-12-20,primula_enc,sign-off partial (slack electrical clocks),0.048,n/a,0.021,n/a,n/a,469665,24681,607fc55

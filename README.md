@@ -12,95 +12,102 @@ the block every cycle, 29 cycles after its samples.
 
 ![Routed top: four tiles along the south edge, the SRAM rows and the top's logic in the north band, the fuse keep-out at the north-east corner](doc/primula_enc.png)
 
-The picture shows the routed top of run R37 (made by `make doc/primula_enc.png`).
+The picture shows the routed top of run R45 (made by `make doc/primula_enc.png`).
 
 ## Targets and results
 
-The block is signed off. `make signoff SIGNOFF_FLAGS=--record` on a clean
-clone of commit 805f9d2, with an empty build folder, rebuilt both levels to
-GDS and gave SIGNOFF PASS at both levels, `track_tile` with 28 checks and
-`primula_enc` with 30 checks, and every own check passed (run R37, 51
-minutes, `runs/r36_signoff.rst`). Its figures are recorded in
-`runs/signoff.csv`, and `signoff/pending` is empty and removed. Figures name
-the run that made them; runs are listed in `runs/runs.csv` with their
-commits.
+The block is signed off as release 1.1, timed with the kit's own standard-cell
+Liberty (revision 0.1.4). `make signoff SIGNOFF_FLAGS=--record` on a clean
+clone of commit COMMIT45, with an empty build folder, rebuilt both levels to
+GDS and gave SIGNOFF PASS at both levels, `track_tile` with 27 checks and
+`primula_enc` with TOPCHECKS checks, and every own check passed (run R45,
+`runs/r45_release.rst`). Its figures are recorded in `runs/signoff.csv`, and
+no item is open. Figures name the run that made them; runs are listed in
+`runs/runs.csv` with their commits.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV | 6.45 ns, slack >= 0 | tile +0.245 ns, top +0.112 ns (tile by its Liberty view) | R37 sign-off |
-| hold at fast and slow | slack >= 0 | tile +0.111 ns, top +0.097 ns (func), +0.045 ns (shift) | R37 sign-off |
-| scan shift at 25 MHz | slack >= 0 | setup tile +14.6 ns, top +2.45 ns | R37 sign-off |
-| flat timing across the hierarchy, both modes, both corners | slack >= 0 | func setup +0.042 ns at slow, hold +0.043 ns at fast (shift) | check-flat-timing, R37 |
-| skew, top register to tile register | <= 150 ps at slow | 108 ps at slow, 46 ps at fast | check-flat-timing, R37 |
-| latency, sample to position word | <= 34 cycles | 29 cycles | bench, workload case, R37 |
-| throughput | 1,000 words per 1,000 cycles | 1,000 | bench, workload case, R37 |
-| table loop, observer register to tile correction register | <= 14 cycles | 13 on every track | check-table-loop, R37 |
-| tile outline and utilization | 1:1.5, 62% +- 1, die <= 753,000 um2 | 702.72 x 1054.62 um, 741,103 um2, core 62.2% routed | R37 sign-off, check-routed |
-| top outline and band utilization | about 2:1, <= 4,850,000 um2, 62% +- 1 | 2990.08 x 1608.70 um, 1.86:1, 4,810,142 um2; band 62.3% routed | R37 sign-off, check-routed |
-| channels between tiles | <= 20 um | 19.68 um | floorplan check, R37 |
-| keep-out, pin edges, macro orientation | as specified | floorplan check passes | floorplan check, R37 |
-| slice registers in column, not moved | 0 out, 0 moved | 0 of 1,124 out of column, 0 moved | floorplan and slice checks, R37 |
-| static IR drop | tile 1%, top 2%, 3% in all | tile 0.05%, top 0.12%, 0.17% in all | R37 sign-off, check-ir-sum |
-| DRC, LVS, antennas, routing | clean | clean at both levels (top without the deck's extra rule sets) | R37 sign-off |
-| scan chains | every chain shifts | all 11 chains of the routed netlists | check-scan-tile, check-scan-top, R37 |
-| four-state run | no control output unknown after reset | passes (cases resets and startup) | xcheck, R37 |
-| power, workload | | 212 mW (each tile 41.0 mW) | R37 sign-off |
-| size | about 130,000 cells | 4 x 27,024 + 17,774 synthesized, 123,197 after layout (H = 2) | R37 sign-off |
+| core clock, setup at slow with 5% OCV | 6.45 ns, slack >= 0 | tile +0.048 ns, top +0.048 ns (tile by its Liberty view) | R45 sign-off |
+| hold at fast and slow | slack >= 0 | tile +0.097 ns, top +0.087 ns (func), +0.021 ns (shift) | R45 sign-off |
+| scan shift at 25 MHz, `scan_en` timed | slack >= 0 | setup tile +8.92 ns, top +3.18 ns; `scan_en` into the `clk_reg` registers +17.7 ns (flat) | R45 sign-off, check-flat-timing |
+| flat timing across the hierarchy, both modes, both corners | slack >= 0 | func setup +0.048 ns at slow, hold +0.020 ns at fast (shift) | check-flat-timing, R45 |
+| skew, top register to tile register | <= 150 ps at slow | 77 ps at slow, 61 ps at fast | check-flat-timing, R45 |
+| latency, sample to position word | <= 34 cycles | 29 cycles | bench, workload case, R45 |
+| throughput | 1,000 words per 1,000 cycles | 1,000 | bench, workload case, R45 |
+| table loop, observer register to tile correction register | <= 14 cycles | LOOP on every track | check-table-loop, R45 |
+| tile outline and utilization | 1:1.5, 62% +- 1, die <= 753,000 um2 | 703.68 x 1058.40 um, 744,775 um2, core 62.1% routed | R45 sign-off, check-routed |
+| top outline and band utilization | about 2:1, <= 4,850,000 um2, 62% +- 1 | 2993.92 x 1612.48 um, 1.86:1, 4,827,636 um2; band 62.9% routed | R45 sign-off, check-routed |
+| channels between tiles | <= 20 um | 19.68 um | floorplan check, R45 |
+| keep-out, pin edges, macro orientation | as specified | floorplan check passes | floorplan check, R45 |
+| slice registers in column, not moved | 0 out, 0 moved | 0 of 1,124 out of column, 0 moved | floorplan and slice checks, R45 |
+| static IR drop | tile 1%, top 2%, 3% in all | IRDROP | R45 sign-off, check-ir-sum |
+| DRC, LVS, antennas, routing | clean | clean at both levels; the top's whole deck with the extra rule sets clean (DECKTIME) | R45 sign-off, R46 |
+| scan chains | every chain shifts | all 11 chains of the routed netlists | check-scan-tile, check-scan-top, R45 |
+| four-state run | no control output unknown after reset | passes (cases resets and startup) | xcheck, R45 |
+| power, workload | | POWER | R45 sign-off |
+| size | about 130,000 cells | SIZE | R45 sign-off |
 
 ## Status
 
 Closed: the specification and the bit-exact reference model; the RTL of
 both levels, frozen at 5df6fc8; the testbench (eleven cases, every position
-word compared with the model) at 96% line and 94% branch coverage at the top,
-99% and 96% in the tile, with the mutation bars met (top 30 of 30 and 20 of
-20 control mutants, tile 29 of 30 and 20 of 20); both levels placed,
-clocked, routed and streamed to GDS on their designed floorplans; a whole
-sign-off that passes at both levels; flat timing of both levels in both
+word compared with the model), locked for release 1.1, at COVERAGE, with the
+mutation bars met (MUTANTS); both levels placed, clocked, routed and
+streamed to GDS on their designed floorplans; a whole sign-off that passes at
+both levels with the kit's cell Liberty; flat timing of both levels in both
 modes at both corners, with the tile clock entries trimmed from it;
 equivalence of both routed netlists with the RTL; the scan shift through
-all 11 chains of the routed netlists; the table-loop latency; the summed
-static drop; a four-state run in which every control output is known after
-reset. The records of the closure are `runs/r33_flat_timing.rst`,
-`runs/r34_clock_alignment.rst`, `runs/r35_outline.rst` and
-`runs/r36_signoff.rst`.
-
-The top's deck check runs without the kit's extra rule sets, as a release of
-over 10,000 cells does, because they ran past 44 minutes on the whole die;
-the tile's own whole run checks them on every tile cell.
+all 11 chains of the routed netlists; `scan_en` timed in shift; the
+table-loop latency; the summed static drop; a four-state run in which every
+control output is known after reset; the top's whole DRC deck. The records
+of release 1.1 are `runs/r39_kit_liberty.rst` to `runs/r45_release.rst`.
 
 Weaknesses:
-- the kit holds a later revision of the cell Liberty (0.1.4) than the
-  platform's copy (0.1.3) that the flow, sign-off and the flat check read;
-  it reads cells 3% to 4% slower, and put the tile's worst path of R34 at
-  -0.043 ns against +0.218 ns (`runs/r33_flat_timing.rst`);
+- setup closes with 48 ps at both levels, and the top's shift hold with
+  21 ps on `rst_reg_n` into `u_reset_reg`, which the flow does not repair,
+  since func takes the resets as asynchronous inputs (`runs/r42_closure.rst`);
+- in shift, sign-off times `scan_en` against `clk_core` and holds the 89
+  scan enables of the `clk_reg` registers at 1, since the locked 6.45 ns
+  bound on crossings cannot hold either launch into the other clock's
+  registers with an 18 ns budget; only flat timing times those 89 against
+  `clk_reg` (`runs/r42_closure.rst`, section scan_en and the register clock);
 - the LMS removes a second harmonic by 33 dB at 0.008 period per cycle but
   only 3 dB at 0.003, where the observer follows the order-1 error and that
   error grows by 5 dB (`doc/plan.rst`, section LMS);
-- one tile mutant survives, a lost reset of `u_config.cfg_rdata` that no
-  port of the top can show (`tb/survivors`);
+- two tile mutants survive, lost resets of `u_config.cfg_rdata` and of
+  `u_harmonic_subtract.slice_x_6` that no port shows; sign-off proved the
+  second equivalent in R37 but not in R45 (`tb/survivors`);
 - a four-state run of the startup case reads unknown position words while
   unwritten correction words are looked up, which `doc/interface.rst`
   states; the bench then checks only the control outputs until a reset;
 - the tile clock entries are trimmed by one buffer each, whose 0.11 ns is
-  the smallest step, so every tile sits 33 to 55 ps past its trim of 0.06 to
-  0.08 ns (R37);
-- flat timing and the hand-off constraints read the top's setup at slow as
-  +0.042 ns against sign-off's +0.112 ns, because the flow's parasitics are
-  a scaled nominal extraction and sign-off extracts afresh; the margin for
-  the chip's own extraction is small (`doc/integration.rst`);
+  the smallest step, so every tile sits past its trim (TRIMS, R45);
+- the kit's Liberty and the platform's LEF and GDS differ in the area of
+  two cells, `sg13g2_a22oi_1` and `sg13g2_sdfrbpq_2`; layout area figures
+  come from the LEF (`runs/r39_kit_liberty.rst`);
 - the top is 1.86:1, because the row of tiles fixes its width.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design of commit 805f9d2, signed off by run R37 (both
-levels SIGNOFF PASS, every own check passing), with the figures of commit
-39776f5 in `runs/signoff.csv`. `signoff run --release` then passed at both
-levels on the same layouts (run R38): `track_tile` with 29 checks and
-`primula_enc` with 31, under the release bars (nothing open, figures within
-2% of the record, the kit's extra DRC rule sets left out above 10,000 cells;
-`runs/r36_signoff.rst`). `make handoff` builds the views for chip
-integration from those layouts into `build/handoff/`, and
-`doc/integration.rst` lists them with their corners and runs.
+Release 1.1 is the design of commit COMMIT45, signed off by run R45 with
+the kit's standard-cell Liberty, revision 0.1.4, at all three corners.
+`signoff run --release` then passed at both levels on the same layouts (run
+R46). Since release 1.0 the flow reads the kit's Liberty in place of the
+platform's copy (0.1.3), whose single-valued pin capacitances had read the
+R37 tile 0.34 ns faster (`runs/r39_kit_liberty.rst`); the flow's parasitics
+come from the same extractor as sign-off's, which removed a 70 ps gap between
+flat timing and sign-off (`runs/r41_extraction.rst`); shift times `scan_en`
+(`runs/r40_scan_enable.rst`); the tile repairs setup on its extracted route;
+and the top's rows stop short of the keep-out (`runs/r42_closure.rst`). The
+RTL and the testbench are unchanged.
+
+Release 1.0 is the design of commit 805f9d2, signed off by run R37 with the
+platform's Liberty and released by run R38. It stays buildable from its own
+commit.
+
+`make handoff` builds the views for chip integration from the layouts into
+`build/handoff/`, and `doc/integration.rst` lists them with their corners
+and runs.
 
 ## Use
 
