@@ -85,9 +85,10 @@ set scan_en_outside [expr {$scan_en_clock eq "clk_reg" ? $reg_outside : $core_ou
 set_input_delay {*}$scan_en_outside -max $scan_delay [get_ports scan_en]
 set_input_delay {*}$scan_en_outside -min 0.0 [get_ports scan_en]
 if {$shift} {
-    # the other clock's registers keep scan_en at 1
+    # the other clock's registers' scan enables are left untimed
     set other_clock [expr {$scan_en_clock eq "clk_reg" ? "clk_core" : "clk_reg"}]
-    set_case_analysis 1 [get_pins -of_objects [all_registers -clock $other_clock] -filter "lib_pin_name == SCE"]
+    set scan_flops [get_cells -of_objects [get_pins -of_objects [all_registers -clock $other_clock] -filter "lib_pin_name == SCE"]]
+    set_disable_timing -from CLK -to SCE $scan_flops
 }
 
 # resets

@@ -91,6 +91,13 @@ the paths to u_reg_port.count[0]/SCE and 88 more``). A bound of 40 ns failed
 ``sdc`` (``set_max_delay: 40 (at most 6.45)``), and a bound of 6.45 ns from
 the port failed by 24 ns, since the 18 ns input delay counts into it. Shift
 therefore times ``scan_en`` against ``clk_core`` into every ``clk_core``
-register and clock gate, in both levels, and holds the 89 scan enables of the
-``clk_reg`` registers at 1. Flat timing times those 89 against ``clk_reg``
-in sessions of their own (``SCAN_EN_CLOCK``).
+register and clock gate, in both levels, and leaves the setup and hold checks
+of the 90 ``clk_reg`` registers' scan enables out. Flat timing times those 90
+against ``clk_reg`` in sessions of their own (``SCAN_EN_CLOCK``), where they
+met with +18.4 ns of setup and +1.37 ns of hold at slow (R46). Holding the
+pins at 1 by case analysis served the timing checks as well, but then
+sign-off's ``crossings`` check saw the ``clk_reg`` registers in scan mode in
+shift and failed two crossings of the register port (run R47,
+``runs/r45_release.rst``). The constraints therefore disable the
+``CLK``-to-``SCE`` check arcs of those registers instead, which leaves the
+crossings' structure as func has it.

@@ -66,11 +66,12 @@ Weaknesses:
 - setup closes with 48 ps at both levels, and the top's shift hold with
   21 ps on `rst_reg_n` into `u_reset_reg`, which the flow does not repair,
   since func takes the resets as asynchronous inputs (`runs/r42_closure.rst`);
-- in shift, sign-off times `scan_en` against `clk_core` and holds the 89
-  scan enables of the `clk_reg` registers at 1, since the locked 6.45 ns
-  bound on crossings cannot hold either launch into the other clock's
-  registers with an 18 ns budget; only flat timing times those 89 against
-  `clk_reg` (`runs/r42_closure.rst`, section scan_en and the register clock);
+- in shift, sign-off times `scan_en` against `clk_core` and leaves the
+  checks of the 90 scan enables of the `clk_reg` registers out, since the
+  locked 6.45 ns bound on crossings cannot hold either launch into the other
+  clock's registers with an 18 ns budget; only flat timing times those 90
+  against `clk_reg` (`runs/r42_closure.rst`, section scan_en and the register
+  clock);
 - the LMS removes a second harmonic by 33 dB at 0.008 period per cycle but
   only 3 dB at 0.003, where the observer follows the order-1 error and that
   error grows by 5 dB (`doc/plan.rst`, section LMS);
