@@ -38,7 +38,7 @@ record                                  runs
 ``r40_scan_enable.rst``                 R40, scan_en timed in shift
 ``r41_extraction.rst``                  R41, the flow's parasitics against sign-off's
 ``r42_closure.rst``                     R40 to R44, closure with the kit's Liberty
-``r45_release.rst``                     R45, R46, release 1.1 and the top's whole DRC deck
+``r45_release.rst``                     R45 to R49, release 1.1 and the top's whole DRC deck
 ``check_route_bad_input.rst``           the routed-layout check on a bad input
 ``checks_selftest.rst``                 the own checks on bad inputs
 ``equiv_selftest.rst``                  the equivalence check on a bad netlist

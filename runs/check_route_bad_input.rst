@@ -29,3 +29,14 @@ The first version also counted the rings of wire that ``check_wiring``
 reports (3 on the tile) as faults, though the router leaves them by design
 and sign-off's routing check passes them. Opens and shorts are now left to
 the extraction, which stops on them.
+
+Since release 1.1 the tile is checked after its ECO stage (``5_1_eco``),
+whose repair takes away the port buffers of the 16 configuration inputs that
+nothing reads (``cfg_wdata[31:16]``), which the timer then lists as
+unconstrained endpoints. The check now passes an input port without loads and
+fails every other unconstrained endpoint. With a copy of the tile's SDC that
+leaves ``trk_valid`` without an output delay, the check failed on the R46
+tile::
+
+    Warning: There are 17 unconstrained endpoints.
+    check_route: FAIL unconstrained endpoint trk_valid

@@ -76,6 +76,23 @@ unannotated than the 128 unused ``B_DOUT`` pins of the learning SRAMs.
 ``FLAT_CLOCKS=ideal`` times with ideal clocks for a placed layout and then
 fails because the skew is not measured.
 
+Since release 1.1 a third kind of session, ``shift_reg``, times ``scan_en``
+against ``clk_reg`` into the scan enables of the ``clk_reg`` registers alone,
+whose checks the shift constraints leave out (``SCAN_EN_CLOCK``, and
+``runs/r42_closure.rst``). With a copy of the top's SDC that gives ``scan_en``
+39.5 ns of input delay in shift, that session failed on the R46 layout::
+
+    scan_en to clk_reg slow setup        -3.774 ns  (90 endpoints)
+    FLAT TIMING FAIL: scan_en to clk_reg slow setup -3.774 ns
+
+The floorplan check's rule that no scan chain ends on a synchronizer's first
+stage was narrowed in release 1.1: a first stage must feed a register's D
+pin, since a register that synthesis keeps at a constant feeds logic.
+``scripts/break_layout.py`` now also takes ``u_reset_core``'s first stage out
+of its chain in a copy of the top's placed DEF and hangs it at the end of
+chain 8, and the check then failed with ``chain 8 ends on the synchronizer
+stage u_reset_core.first_stage$_DFF_PN0_``.
+
 Results on the current data
 ---------------------------
 

@@ -1,4 +1,4 @@
-R45 to R48: release 1.1
+R45 to R49: release 1.1
 =======================
 
 R45
@@ -29,7 +29,32 @@ which puts it back where R37 had it. The rebuilt top (R46, local build) passed
 R47
 ---
 
-RESULTS47
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit b5adb6f
+rebuilt the same layouts as R46 (equal GDS). The tile passed its whole
+sign-off with 27 checks. At the top every check passed but ``crossings``,
+which failed in shift on two register-port crossings::
+
+    fail synchroniser/u_reg_file.ack_level: in mode shift, u_reg_port.request_level to
+        u_reg_file.u_sync_request.first_stage: stage 1 of 2 ... feeds nothing
+    fail qualified/u_reg_port.held_write: in mode shift, u_reg_file.access_addr[0] takes
+        u_reg_port.held_addr with no select, enable or clock gate that follows from a listed
+        synchroniser out of clk_reg
+
+The shift constraints held the ``SCE`` pins of the ``clk_reg`` registers at 1
+by case analysis (``runs/r42_closure.rst``), and the crossing search, which
+honours case analysis on inner pins, then found the register port's
+registers in scan mode. The partial runs of R44 and R46 had not included
+``crossings``. The constraints now disable the ``CLK``-to-``SCE`` check arcs
+of those registers instead (commit b3cfcc9). On the R46 layout sign-off then
+passed ``crossings``, ``slack``, ``constrained``, ``sdc`` and ``exceptions``,
+and noted that 90 register inputs are timed in no mode. Flat timing of
+``scan_en`` against ``clk_reg`` gave +18.404 ns of setup and +1.366 ns of
+hold at slow on those 90.
+
+R48
+---
+
+RESULTS48
 
 The whole DRC deck
 ------------------

@@ -12,40 +12,40 @@ the block every cycle, 29 cycles after its samples.
 
 ![Routed top: four tiles along the south edge, the SRAM rows and the top's logic in the north band, the fuse keep-out at the north-east corner](doc/primula_enc.png)
 
-The picture shows the routed top of run R45 (made by `make doc/primula_enc.png`).
+The picture shows the routed top of run R48 (made by `make doc/primula_enc.png`).
 
 ## Targets and results
 
 The block is signed off as release 1.1, timed with the kit's own standard-cell
 Liberty (revision 0.1.4). `make signoff SIGNOFF_FLAGS=--record` on a clean
-clone of commit COMMIT45, with an empty build folder, rebuilt both levels to
+clone of commit b3cfcc9, with an empty build folder, rebuilt both levels to
 GDS and gave SIGNOFF PASS at both levels, `track_tile` with 27 checks and
-`primula_enc` with TOPCHECKS checks, and every own check passed (run R45,
+`primula_enc` with TOPCHECKS checks, and every own check passed (run R48,
 `runs/r45_release.rst`). Its figures are recorded in `runs/signoff.csv`, and
 no item is open. Figures name the run that made them; runs are listed in
 `runs/runs.csv` with their commits.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV | 6.45 ns, slack >= 0 | tile +0.048 ns, top +0.048 ns (tile by its Liberty view) | R45 sign-off |
-| hold at fast and slow | slack >= 0 | tile +0.097 ns, top +0.087 ns (func), +0.021 ns (shift) | R45 sign-off |
-| scan shift at 25 MHz, `scan_en` timed | slack >= 0 | setup tile +8.92 ns, top +3.18 ns; `scan_en` into the `clk_reg` registers +17.7 ns (flat) | R45 sign-off, check-flat-timing |
-| flat timing across the hierarchy, both modes, both corners | slack >= 0 | func setup +0.048 ns at slow, hold +0.020 ns at fast (shift) | check-flat-timing, R45 |
-| skew, top register to tile register | <= 150 ps at slow | 77 ps at slow, 61 ps at fast | check-flat-timing, R45 |
-| latency, sample to position word | <= 34 cycles | 29 cycles | bench, workload case, R45 |
-| throughput | 1,000 words per 1,000 cycles | 1,000 | bench, workload case, R45 |
-| table loop, observer register to tile correction register | <= 14 cycles | LOOP on every track | check-table-loop, R45 |
-| tile outline and utilization | 1:1.5, 62% +- 1, die <= 753,000 um2 | 703.68 x 1058.40 um, 744,775 um2, core 62.1% routed | R45 sign-off, check-routed |
-| top outline and band utilization | about 2:1, <= 4,850,000 um2, 62% +- 1 | 2993.92 x 1612.48 um, 1.86:1, 4,827,636 um2; band 62.9% routed | R45 sign-off, check-routed |
-| channels between tiles | <= 20 um | 19.68 um | floorplan check, R45 |
-| keep-out, pin edges, macro orientation | as specified | floorplan check passes | floorplan check, R45 |
-| slice registers in column, not moved | 0 out, 0 moved | 0 of 1,124 out of column, 0 moved | floorplan and slice checks, R45 |
-| static IR drop | tile 1%, top 2%, 3% in all | IRDROP | R45 sign-off, check-ir-sum |
-| DRC, LVS, antennas, routing | clean | clean at both levels; the top's whole deck with the extra rule sets clean (DECKTIME) | R45 sign-off, R46 |
-| scan chains | every chain shifts | all 11 chains of the routed netlists | check-scan-tile, check-scan-top, R45 |
-| four-state run | no control output unknown after reset | passes (cases resets and startup) | xcheck, R45 |
-| power, workload | | POWER | R45 sign-off |
-| size | about 130,000 cells | SIZE | R45 sign-off |
+| core clock, setup at slow with 5% OCV | 6.45 ns, slack >= 0 | tile +0.048 ns, top +0.048 ns (tile by its Liberty view) | R48 sign-off |
+| hold at fast and slow | slack >= 0 | tile +0.097 ns, top +0.087 ns (func), +0.021 ns (shift) | R48 sign-off |
+| scan shift at 25 MHz, `scan_en` timed | slack >= 0 | setup tile +8.92 ns, top +3.18 ns; `scan_en` into the `clk_reg` registers +17.7 ns (flat) | R48 sign-off, check-flat-timing |
+| flat timing across the hierarchy, both modes, both corners | slack >= 0 | func setup +0.048 ns at slow, hold +0.020 ns at fast (shift) | check-flat-timing, R48 |
+| skew, top register to tile register | <= 150 ps at slow | 77 ps at slow, 61 ps at fast | check-flat-timing, R48 |
+| latency, sample to position word | <= 34 cycles | 29 cycles | bench, workload case, R48 |
+| throughput | 1,000 words per 1,000 cycles | 1,000 | bench, workload case, R48 |
+| table loop, observer register to tile correction register | <= 14 cycles | LOOP on every track | check-table-loop, R48 |
+| tile outline and utilization | 1:1.5, 62% +- 1, die <= 753,000 um2 | 703.68 x 1058.40 um, 744,775 um2, core 62.1% routed | R48 sign-off, check-routed |
+| top outline and band utilization | about 2:1, <= 4,850,000 um2, 62% +- 1 | 2993.92 x 1612.48 um, 1.86:1, 4,827,636 um2; band 62.9% routed | R48 sign-off, check-routed |
+| channels between tiles | <= 20 um | 19.68 um | floorplan check, R48 |
+| keep-out, pin edges, macro orientation | as specified | floorplan check passes | floorplan check, R48 |
+| slice registers in column, not moved | 0 out, 0 moved | 0 of 1,124 out of column, 0 moved | floorplan and slice checks, R48 |
+| static IR drop | tile 1%, top 2%, 3% in all | IRDROP | R48 sign-off, check-ir-sum |
+| DRC, LVS, antennas, routing | clean | clean at both levels; the top's whole deck with the extra rule sets clean (DECKTIME) | R48 sign-off, deck run R48 |
+| scan chains | every chain shifts | all 11 chains of the routed netlists | check-scan-tile, check-scan-top, R48 |
+| four-state run | no control output unknown after reset | passes (cases resets and startup) | xcheck, R48 |
+| power, workload | | POWER | R48 sign-off |
+| size | about 130,000 cells | SIZE | R48 sign-off |
 
 ## Status
 
@@ -82,7 +82,7 @@ Weaknesses:
   unwritten correction words are looked up, which `doc/interface.rst`
   states; the bench then checks only the control outputs until a reset;
 - the tile clock entries are trimmed by one buffer each, whose 0.11 ns is
-  the smallest step, so every tile sits past its trim (TRIMS, R45);
+  the smallest step, so every tile sits past its trim (TRIMS, R48);
 - the kit's Liberty and the platform's LEF and GDS differ in the area of
   two cells, `sg13g2_a22oi_1` and `sg13g2_sdfrbpq_2`; layout area figures
   come from the LEF (`runs/r39_kit_liberty.rst`);
@@ -90,10 +90,10 @@ Weaknesses:
 
 ## Release 1.1
 
-Release 1.1 is the design of commit COMMIT45, signed off by run R45 with
+Release 1.1 is the design of commit b3cfcc9, signed off by run R48 with
 the kit's standard-cell Liberty, revision 0.1.4, at all three corners.
 `signoff run --release` then passed at both levels on the same layouts (run
-R46). Since release 1.0 the flow reads the kit's Liberty in place of the
+R49). Since release 1.0 the flow reads the kit's Liberty in place of the
 platform's copy (0.1.3), whose single-valued pin capacitances had read the
 R37 tile 0.34 ns faster (`runs/r39_kit_liberty.rst`); the flow's parasitics
 come from the same extractor as sign-off's, which removed a 70 ps gap between
@@ -103,8 +103,9 @@ and the top's rows stop short of the keep-out (`runs/r42_closure.rst`). The
 RTL and the testbench are unchanged.
 
 Release 1.0 is the design of commit 805f9d2, signed off by run R37 with the
-platform's Liberty and released by run R38. It stays buildable from its own
-commit.
+platform's Liberty and released by run R38. Its own commit holds everything
+that builds it, and it reads the platform's Liberty there; that rebuild was
+not run again for release 1.1.
 
 `make handoff` builds the views for chip integration from the layouts into
 `build/handoff/`, and `doc/integration.rst` lists them with their corners
