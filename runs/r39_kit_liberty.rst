@@ -1,5 +1,5 @@
 R39: the R37 layouts with the kit's cell Liberty
-===============================================
+================================================
 
 Release 1.0 was timed throughout with the platform's copy of the standard-cell
 Liberty (revision 0.1.3, June 2025). The kit's own files under

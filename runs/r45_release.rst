@@ -54,9 +54,88 @@ hold at slow on those 90.
 R48
 ---
 
-RESULTS48
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit b3cfcc9
+with an empty build folder rebuilt both levels (the GDS files equal R46's
+and R47's) and gave SIGNOFF PASS at both levels, ``track_tile`` with 27 checks
+and ``primula_enc`` with 29. Every own check passed: the floorplan checks of
+both routed layouts, the table loop, flat timing, the IR sum, the scan shift
+through all 11 chains, the slice check and the four-state run. Its figures are
+in ``runs/signoff.csv``.
+
+=========================================== ================= =================
+figure                                      track_tile        primula_enc
+=========================================== ================= =================
+setup, func slow                            +0.048 ns         +0.070 ns
+hold, func fast                             +0.097 ns         +0.101 ns
+setup, shift slow                           +8.922 ns         +3.533 ns
+hold, shift fast                            +0.097 ns         +0.025 ns
+clock skew / port skew                      0.083 / 0.045 ns  0.166 / 0.123 ns
+static drop                                 0.048%            0.161%
+power, workload                             42.8 mW           219.7 mW
+die                                         703.68 x 1058.40  2993.92 x 1612.48
+utilization                                 core 62.1%        band 62.1%
+mutants, all / control                      29 of 30 / 20/20  30 of 30 / 20/20
+line / branch coverage                      99.3% / 96.4%     96.2% / 93.9%
+=========================================== ================= =================
+
+Flat timing of both routed levels (``make checks``):
+
+=================================== =========== =========== =========== ===========
+worst slack (ns)                    func slow   func fast   shift slow  shift fast
+=================================== =========== =========== =========== ===========
+whole design, setup                 +0.048      +2.627      +3.532      +5.424
+whole design, hold                  +0.240      +0.097      +0.177      +0.026
+top to tile, setup                  +0.864      +2.771      +11.650     +17.688
+tile to top, hold                   +0.553      +0.177      +0.553      +0.177
+crossing skew (limit 0.150 at slow) 0.142       0.098       0.142       0.098
+scan_en to clk_reg, setup / hold    n/a         n/a         +18.4/+1.37 +20.4/+0.52
+=================================== =========== =========== =========== ===========
+
+The worst setup path is inside the tiles
+(``u_projection.advance_22[8]`` to ``u_projection.trk_angle[23]``), where flat
+timing and the tile's sign-off both read +0.048 ns. The crossing skew of
+0.142 ns is between tile 3's ``u_config.cfg_rdata`` registers and
+``u_reg_file.rdata``. Tiles 2 and 3 asked for 0.143 and 0.151 ns of clock
+trim and got one buffer of 0.124 ns each (``build/primula_enc/eco.log``).
+
+R49
+---
+
+``signoff run --release`` ran at both levels on the layouts of R48, in the
+same clone, with its own output folders: ``track_tile`` SIGNOFF PASS with 28
+checks, ``primula_enc`` RELEASETOP. The release bars were met: nothing open,
+figures within 2% of the record, and the kit's extra DRC rule sets left out
+above 10,000 cells.
 
 The whole DRC deck
 ------------------
 
-DECK
+The top's DRC had never run with the kit's extra rule sets. It ran whole on
+the top GDS of release 1.1 with ``signoff/primula_enc_deck.toml``, which
+differs from ``signoff/primula_enc.toml`` only in leaving the extra sets in
+and in a patience of 4, as ``signoff run signoff/primula_enc_deck.toml --only
+drc``. The run was made on the local build of R46, whose top and tile GDS
+equal R48's byte for byte (sha256 ``48d3f417...`` for the top and
+``2687050e...`` for the tile), with the tile's own ``drc`` and ``lvs`` of
+the same tile GDS passed beforehand::
+
+    PASS  drc          3 of 3 items passed, 5056 s
+            note: black boxes, not checked inside: track_tile (passed in build/signoff/track_tile/report.json)
+    ran 862 KLayout rules
+
+It took 84 minutes, most of it in the two largest extra sets (``extra0``
+and ``extra4``), which ran on one core each. Every rule set but one was
+empty. ``extra5`` held one ``M1.d`` marker (Metal1 area under 0.09 um2) at
+(61.955, 685.935), which lies inside tile 0, on the Metal1 pad of a Via1 at
+the foot of a Metal2 wire in the tile's west margin. Sign-off does not count
+markers inside a black box, and the tile's own whole run of all 862 rules
+on the same tile GDS found no marker there, where the pad joins a Metal1 wire
+of 0.57 um2. The marker was not examined further.
+
+A first whole run on the R37 top GDS, started early, passed in 74 minutes
+with every set empty. A run on the R44 GDS was stopped once R45 had shown
+the NW.b1 markers.
+
+The release run (R49) leaves the extra sets out, as the release bars do for
+a design of over 10,000 cells. The README names the layout on which they last
+ran clean.
