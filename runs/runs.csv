@@ -103,3 +103,14 @@ R44,2026-12-20,track_tile,sign-off partial (slack electrical clocks routing ante
 R44,2026-12-20,primula_enc,route,0.009,0.000,0.071,1,7,469173,24622,607fc55
 R44,2026-12-20,primula_enc,eco,0.047,0.000,0.101,n/a,0,469665,24681,607fc55
 R44,2026-12-20,primula_enc,sign-off partial (slack electrical clocks),0.048,n/a,0.021,n/a,n/a,469665,24681,607fc55
+R45,2026-12-20,track_tile,make signoff (SIGNOFF PASS),0.048,0.000,0.097,n/a,0,454491,33610,5d97658
+R45,2026-12-20,primula_enc,make signoff (SIGNOFF FAIL: drc NW.b1 528),0.048,0.000,0.021,n/a,0,469665,24681,5d97658
+R46,2026-12-20,primula_enc,route (lower SRAM row on an even row),0.062,0.000,0.057,0,4,462991,24531,b5adb6f
+R46,2026-12-20,primula_enc,eco,0.062,0.000,0.100,n/a,0,463897,24636,b5adb6f
+R46,2026-12-20,primula_enc,sign-off partial (drc slack electrical clocks sdc constrained exceptions),0.070,n/a,0.025,n/a,0,464800,24802,b5adb6f
+R47,2026-12-20,track_tile,make signoff (SIGNOFF PASS),0.048,0.000,0.097,n/a,0,454491,33610,b5adb6f
+R47,2026-12-20,primula_enc,make signoff (SIGNOFF FAIL: crossings in shift),0.070,0.000,0.025,n/a,0,464800,24802,b5adb6f
+R48,2026-12-20,track_tile,make signoff (SIGNOFF PASS),0.048,0.000,0.097,n/a,0,454491,33610,b3cfcc9
+R48,2026-12-20,primula_enc,make signoff (SIGNOFF PASS),0.070,0.000,0.025,n/a,0,464800,24802,b3cfcc9
+R48,2026-12-20,primula_enc,whole DRC deck with the extra rule sets (PASS),n/a,n/a,n/a,n/a,0,n/a,n/a,b5adb6f
+R49,2026-12-20,track_tile,release sign-off of R48 (SIGNOFF PASS),0.048,0.000,0.097,n/a,0,454491,33610,b3cfcc9
