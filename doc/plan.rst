@@ -502,9 +502,13 @@ edge, which faces the band.
 Tile. The outline is 1:1.5 (width to height) and sized so that the placed
 cells, with 15% allowed for the clock tree and repair, fill 62% of the core.
 At the first placement (run R22) the synthesized tile of 356,736 um2 gave an
-outline of 702.72 x 1054.62 um (0.741 mm2). The routed tile of run R35 has
+outline of 702.72 x 1054.62 um (0.741 mm2). The routed tile of run R48 has
+454,491 um2 of cells against 392,867 um2 of scan netlist, a growth of 15.7%,
+in an outline of 703.68 x 1058.40 um, and its core holds 62.1%. The tile
+repairs setup after routing on its extracted parasitics, since repair on the
+estimates at global route took 2.8% more area (run record R42). Run R35 had
 454,823 um2 of cells against 391,593 um2 of scan netlist, a growth of 16%,
-and its core holds 62.5%. Every register of stages 1 to 19 is placed by
+and a core at 62.5%. Every register of stages 1 to 19 is placed by
 the slice script in its column, one column per bit in bit order from the
 west, with x and y interleaved and the CORDIC angle east of them, and in its
 row band by stage, stage 1 at the south edge. The observer, LMS and
@@ -538,15 +542,19 @@ spread apart. The die stays within the 4.85 mm2 outline goal.
 
 The keep-out of 300 x 300 um at the north-east corner of the core holds a
 hard placement blockage and routing blockages on Metal1 to Metal5, and the
-grid stops at its edges. Every SRAM lies west of it, in R0 with its pins
-facing south. The lower row holds the learning table of track 0 at the west
+grid stops at its edges. The rows beside it stop 0.96 um short of its metal,
+so that a pin at a cell's east edge keeps a track for its via. Every SRAM
+lies west of it, in R0 with its pins facing south. The lower row holds the learning table of track 0 at the west
 end and the four correction tables. The learning table of track 0 (702.8 um)
 is as wide as tile 0, so the correction table of track 0 stands over the west
 part of tile 1, and those of tracks 1 to 3 over their own tiles. The north
 row holds the learning tables of tracks 1 to 3, and its west end is left to
 the register port, the register file and the output stage. The lanes, the
 interface registers and the nonius lie in the strip between the lower row
-and the tiles.
+and the tiles. The lower row starts on an even row. A correction table ends
+0.42 of a row below a row edge, and on an odd row the first row above it
+would be flipped, with its cells' N-well 2.2 um from the SRAM's own, which
+breaks the well spacing rule NW.b1 (run record R45).
 
 Pins. The ADC inputs are on the south edge, each track's pins under its tile
 and under the column of the stage-1 register they feed. Clocks, resets, the
