@@ -59,8 +59,16 @@ $replay eval {
         if {$file ne $::helper} { error "only $::helper may be sourced" }
     }
     proc at_mean_arrival {clock} { reference [caller] $clock }
-    foreach query {get_ports get_clocks get_pins} {
-        proc $query {patterns} "return \"\\\[$query {\$patterns}\\\]\""
+    # a pattern is braced, and options and nested queries stay as they are
+    proc query_text {name args} {
+        set parts [list $name]
+        foreach value $args {
+            lappend parts [expr {[string match -* $value] || [regexp {^\[.*\]$} $value] ? $value : "{$value}"}]
+        }
+        return "\[[join $parts { }]\]"
+    }
+    foreach query {get_ports get_clocks get_pins get_cells all_registers} {
+        proc $query {args} "query_text $query {*}\$args"
     }
     foreach query {all_inputs all_outputs all_clocks} {
         proc $query {} "return {\[$query\]}"
@@ -71,7 +79,7 @@ $replay eval {
     }
     foreach command {create_clock set_clock_uncertainty set_clock_latency set_timing_derate set_case_analysis
                      set_driving_cell set_load set_input_delay set_output_delay set_max_delay set_min_delay
-                     set_false_path set_multicycle_path set_clock_groups set_propagated_clock} {
+                     set_false_path set_multicycle_path set_clock_groups set_propagated_clock set_disable_timing} {
         proc $command {args} "emit \[caller\] \[join \[list $command {*}\[lmap value \$args { word \$value }\]\] { }\]"
     }
 }
@@ -79,7 +87,7 @@ $replay eval [list source_file $source_sdc]
 interp delete $replay
 if {![llength $events]} { error "$source_sdc gave no constraints" }
 
-# the file's own comments: the first line of a paragraph labels it, and the lines right above a command give its reason
+# the file's own comments: the comment lines that open a paragraph label it, and the lines right above a command give its reason
 set file [open $source_sdc]
 set lines [split [read $file] \n]
 close $file
@@ -105,9 +113,9 @@ foreach event $events {
     set first [paragraph $line]
     if {$first != $last_paragraph} {
         if {$text ne ""} { append text \n }
-        if {[comment_line [lindex $lines $first]] && $first ni $written} {
-            append text [string trim [lindex $lines $first]] \n
-            lappend written $first
+        for {set index $first} {[comment_line [lindex $lines $index]] && $index ni $written} {incr index} {
+            append text [string trim [lindex $lines $index]] \n
+            lappend written $index
         }
         set last_paragraph $first
     }
