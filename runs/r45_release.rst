@@ -103,9 +103,32 @@ R49
 
 ``signoff run --release`` ran at both levels on the layouts of R48, in the
 same clone, with its own output folders: ``track_tile`` SIGNOFF PASS with 28
-checks, ``primula_enc`` RELEASETOP. The release bars were met: nothing open,
+checks, ``primula_enc`` SIGNOFF PASS with 30. The release bars were met: nothing open,
 figures within 2% of the record, and the kit's extra DRC rule sets left out
 above 10,000 cells.
+
+Hand-off
+--------
+
+``make handoff`` in the same clone, with ``HANDOFF_COMMIT=b3cfcc9``, first
+stopped in the writer of the hand-off SDC, which did not yet take the queries
+of the new shift constraints (``invalid command name "all_registers"``).
+With the writer mended (commit e9d54cc) every view was built, and each
+hand-off SDC read cleanly in a fresh timer session with the same worst
+slacks as sign-off:
+
+================= =========== =========== =========== ===========
+file              setup slow  setup fast  hold slow   hold fast
+================= =========== =========== =========== ===========
+top ``func``      +0.070 ns   +2.619 ns   +0.240 ns   +0.101 ns
+top ``shift``     +3.532 ns   +5.424 ns   +0.167 ns   +0.026 ns
+tile ``func``     +0.048 ns   +1.877 ns   +0.208 ns   +0.097 ns
+tile ``shift``    +8.921 ns   +13.017 ns  +0.208 ns   +0.097 ns
+================= =========== =========== =========== ===========
+
+In release 1.0 the top's ``func`` file read +0.042 ns against sign-off's
++0.112 ns. Both now read +0.070 ns, since the flow's parasitics come from
+the same extractor as sign-off's (``runs/r41_extraction.rst``).
 
 The whole DRC deck
 ------------------

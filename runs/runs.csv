@@ -114,3 +114,4 @@ R48,2026-12-20,track_tile,make signoff (SIGNOFF PASS),0.048,0.000,0.097,n/a,0,45
 R48,2026-12-20,primula_enc,make signoff (SIGNOFF PASS),0.070,0.000,0.025,n/a,0,464800,24802,b3cfcc9
 R48,2026-12-20,primula_enc,whole DRC deck with the extra rule sets (PASS),n/a,n/a,n/a,n/a,0,n/a,n/a,b5adb6f
 R49,2026-12-20,track_tile,release sign-off of R48 (SIGNOFF PASS),0.048,0.000,0.097,n/a,0,454491,33610,b3cfcc9
+R49,2026-12-20,primula_enc,release sign-off of R48 (SIGNOFF PASS),0.070,0.000,0.025,n/a,0,464800,24802,b3cfcc9

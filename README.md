@@ -112,9 +112,14 @@ platform's Liberty and released by run R38. Its own commit holds everything
 that builds it, and it reads the platform's Liberty there; that rebuild was
 not run again for release 1.1.
 
-`make handoff` builds the views for chip integration from the layouts into
-`build/handoff/`, and `doc/integration.rst` lists them with their corners
-and runs.
+The top's DRC with the kit's extra rule sets last ran whole and clean on
+the top GDS of R48 (862 rules in 84 minutes, `runs/r45_release.rst`); the
+release run leaves them out, as its bars do above 10,000 cells.
+
+`make handoff` built the views for chip integration from the layouts of R48
+into `build/handoff/`, and every hand-off SDC read cleanly with the same
+worst slacks as sign-off (top func setup +0.070 ns at slow).
+`doc/integration.rst` lists the views with their corners and runs.
 
 ## Use
 
@@ -126,8 +131,8 @@ It runs the machine's `signoff` command (lock, design, bench, coverage and
 mutants at both levels), the flow of both levels through routing with the
 floorplan, scan and routed-layout checks and sign-off's early constraint
 checks, equivalence of the final netlists with the RTL, the table-loop,
-scan-shift and slice checks, and a four-state simulation. It took 14 minutes
-on a clean clone of commit aabd499. `make signoff` rebuilds every level and
+scan-shift and slice checks, and a four-state simulation. It took 29 minutes
+on a clean clone of commit 2915934, beside other runs. `make signoff` rebuilds every level and
 runs the whole sign-off and the own checks; `make handoff` gathers the views
 for chip integration (`doc/integration.rst`).
 
