@@ -1,44 +1,51 @@
 Primula-ENC integration notes
 =============================
 
-Primula-ENC is delivered as one hard macro, ``primula_enc``, of 2990.08 x
-1608.70 um (4.81 mm2, an aspect ratio of 1.86:1, run R37). It contains its
+Primula-ENC is delivered as one hard macro, ``primula_enc``, of 2993.92 x
+1612.48 um (4.83 mm2, an aspect ratio of 1.86:1, run R48). It contains its
 four ``track_tile`` partitions in a row along the south edge, the eight SRAMs
 in two rows above them and the top's own logic in the band around the SRAMs.
 The chip connects to the ports of ``doc/interface.rst`` (section Top ports)
 and to the supply pins, and provides the two clocks, the two resets, the ADC
 samples and a register host.
 
-The layouts of both levels are those of run R37 (commit 805f9d2), which also
-ran the whole sign-off of both levels (``make signoff``). Each figure below
-names the run that made it. Runs are recorded in ``runs/``, and the sign-off
-figures of both levels in ``runs/signoff.csv``.
+This is release 1.1. The layouts of both levels are those of run R48, which
+rebuilt both levels from a clean clone of commit b3cfcc9 and ran the whole
+sign-off of both levels and the own checks (``make signoff
+SIGNOFF_FLAGS=--record``). Release 1.1 replaces release 1.0, the layouts of
+run R37 (commit 805f9d2). Its die is 3.84 um wider and 3.78 um taller, so
+every pin, the keep-out and the clock figures below have moved, and shift
+mode now times ``scan_en`` (section Scan). The RTL and the testbench are
+unchanged, and ``README.md`` (section Release 1.1) lists the other changes.
+
+Each figure below names the run that made it. Runs are recorded in
+``runs/``, and the sign-off figures of both levels in ``runs/signoff.csv``.
 
 Pins
 ----
 
 Coordinates are in um from the die's lower left corner and give the centre
-of each pin, as the routed top's DEF of run R37 gives them. Signal pins are
+of each pin, as the routed top's DEF of run R48 gives them. Signal pins are
 0.2 um wide and 0.72 um long across the edge, on Metal2 at the south edge
 and on Metal3 at the west edge.
 
 =========================================== ===== ====== ===================================
 ports                                       edge  layer  position
 =========================================== ===== ====== ===================================
-``adc_sin0``, ``adc_cos0``                  south Metal2 x 72.48 to 277.92, under tile 0
-``adc_sin1``, ``adc_cos1``                  south Metal2 x 794.88 to 1000.32, under tile 1
-``adc_sin2``, ``adc_cos2``                  south Metal2 x 1517.28 to 1722.72, under tile 2
-``adc_sin3``, ``adc_cos3``                  south Metal2 x 2239.68 to 2445.12, under tile 3
-``adc_valid``                               south Metal2 x 1495.20, channel of tiles 1 and 2
-``scan_in[10:0]``                           west  Metal3 y 580.80 to 1110.72
-``scan_out[10:0]``                          west  Metal3 y 1100.16 to 1174.08
-``pos_valid``, ``pos_position``,            west  Metal3 y 1132.80 to 1260.48
+``adc_sin0``, ``adc_cos0``                  south Metal2 x 72.48 to 278.40, under tile 0
+``adc_sin1``, ``adc_cos1``                  south Metal2 x 795.84 to 1001.76, under tile 1
+``adc_sin2``, ``adc_cos2``                  south Metal2 x 1519.20 to 1725.12, under tile 2
+``adc_sin3``, ``adc_cos3``                  south Metal2 x 2242.56 to 2448.48, under tile 3
+``adc_valid``                               south Metal2 x 1496.64, channel of tiles 1 and 2
+``scan_in[10:0]``                           west  Metal3 y 582.72 to 1114.56
+``scan_out[10:0]``                          west  Metal3 y 1104.00 to 1176.00
+``pos_valid``, ``pos_position``,            west  Metal3 y 1167.36 to 1260.48
 ``pos_velocity``, ``pos_status``
-``scan_en``, ``scan_mode``                  west  Metal3 y 1169.28, 1171.20
-``clk_core``, ``rst_core_n``                west  Metal3 y 1185.24, 1189.44
-``reg_addr``, ``reg_rdata``, ``reg_wdata``, west  Metal3 y 1399.68 to 1474.56
+``scan_en``, ``scan_mode``                  west  Metal3 y 1170.24, 1173.12
+``clk_core``, ``rst_core_n``                west  Metal3 y 1186.92, 1191.12
+``reg_addr``, ``reg_rdata``, ``reg_wdata``, west  Metal3 y 1399.68 to 1488.00
 ``reg_write``, ``reg_req``, ``reg_ack``
-``clk_reg``, ``rst_reg_n``                  west  Metal3 y 1508.64, 1512.84
+``clk_reg``, ``rst_reg_n``                  west  Metal3 y 1512.42, 1516.62
 =========================================== ===== ====== ===================================
 
 Each ADC pin stands under the column of the stage-1 register that it feeds
@@ -52,19 +59,24 @@ resets) are centred half their length inside the edge, as the others are.
 Fuse keep-out
 ~~~~~~~~~~~~~
 
-The north-east corner of the core is left to the chip's trim fuse bank.
+The north-east corner of the core is left to the chip's trim fuse bank. The
+area is that of the routed top's DEF of run R48.
 
 ================= ============================================= =================================
 area              the block keeps out                           left to the chip
 ================= ============================================= =================================
-x 2669.76 to      cells and fill (hard placement blockage),     cells, and routing on every
-2969.76,          rows, signal routing on Metal1 to Metal5;     layer, inside the block's ring
-y 1287.60 to      the grid's straps stop at its edges
-1587.60
+x 2673.60 to      cells and fill (hard placement blockage),     cells, and routing on every
+2973.60,          rows, signal routing on Metal1 to Metal5;     layer, inside the block's ring
+y 1291.38 to      the grid's straps stop at its edges
+1591.38
 ================= ============================================= =================================
 
 The supply ring runs outside the core and therefore passes around the
-keep-out on the east and north sides.
+keep-out on the east and north sides. The rows beside the keep-out end
+0.96 um short of its west edge (at x 2672.64). With rows up to the edge, the
+routing blockage had taken the only track beside the output pin of a flop
+placed against it, and the router shorted that net to the cell's supply
+(``runs/r40_scan_enable.rst``, section First layout with the kit's files).
 
 Clocks
 ------
@@ -81,78 +93,79 @@ Port budgets count from the mean arrival of each clock at the block's
 registers (section Timing), so the chip's tree must treat each clock pin as a
 sink with the insertion delay below, and clock the chip registers that talk to
 the block's ports at that arrival. The means are those that the hand-off
-constraints of the R37 layouts name in a comment (section Hand-off views).
+constraints of the R48 layouts name in a comment (section Hand-off views).
 
 =========================================== ============ ============ ===============================
 insertion delay                             slow         fast         run
 =========================================== ============ ============ ===============================
-``clk_core`` pin to the top's registers     2.851 ns     1.243 ns     R37, top hand-off SDC
+``clk_core`` pin to the top's registers     2.915 ns     1.270 ns     R48, top hand-off SDC
 (mean)
-``clk_reg`` pin to the register port's      1.168 ns     0.506 ns     R37, top hand-off SDC
+``clk_reg`` pin to the register port's      1.012 ns     0.444 ns     R48, top hand-off SDC
 registers (mean)
-tile clock pin to the tile's registers      1.219 ns     0.510 ns     R37, tile hand-off SDC
+tile clock pin to the tile's registers      1.197 ns     0.505 ns     R48, tile hand-off SDC
 (mean)
-tile clock pin to the registers behind the  1.17 to      0.49 to      R37,
-tile's ports, reset excepted                1.22 ns      0.53 ns      ``track_tile_CORNER_port_clock.txt``
-tile clock pin to every tile register       1.16 to      0.49 to      R37, as above
-                                            1.30 ns      0.55 ns
+tile clock pin to the registers behind the  1.16 to      0.51 to      R48,
+tile's ports, reset excepted                1.18 ns      0.52 ns      ``track_tile_CORNER_port_clock.txt``
+tile clock pin to every tile register       1.15 to      0.50 to      R48, as above
+                                            1.24 ns      0.55 ns
 =========================================== ============ ============ ===============================
 
-Sign-off's clock check of the same layouts (R37) puts the mean at the port
-registers at 2.836 ns (slow) and 1.238 ns (fast) for ``clk_core``, 1.162 ns
-and 0.504 ns for ``clk_reg``, and 1.212 ns and 0.508 ns in the tile, within
-15 ps of the figures above.
+Sign-off's clock check of the same layouts (R48) puts the mean at the port
+registers at 2.917 ns (slow) and 1.271 ns (fast) for ``clk_core``, 1.012 ns
+and 0.444 ns for ``clk_reg``, and 1.197 ns and 0.505 ns in the tile, within
+2 ps of the figures above.
 
-On the routed top of R37, before the ECO, the late arrival at the four tile
-pins was 1.68 to 1.71 ns at slow with the 5% derate
+On the routed top of R48, before the ECO, the late arrival at the four tile
+pins was 1.80 to 1.88 ns at slow with the 5% derate
 (``build/primula_enc/clock_trim.txt``). From the register pairs across each
-tile's edge the flow then asked for a later tile entry by 0.057 to 0.079 ns,
+tile's edge the flow then asked for a later tile entry by 0.077 to 0.151 ns,
 and the ECO put one buffer ahead of each pin
-(``build/primula_enc/eco.log``). Every buffer adds more than its trim, so
-each tile entry is 0.033 to 0.055 ns later than asked, and the flat skew
-below includes this.
+(``build/primula_enc/eco.log``). A single buffer is the smallest step, so
+tiles 0 and 1 enter 0.034 and 0.001 ns later than asked and tiles 2 and 3
+0.019 and 0.027 ns earlier. The flat skew below includes this.
 
 =========== ============ ============ ============ ===============
 tile        trim         buffer       pairs        run
 =========== ============ ============ ============ ===============
-``u_tile0`` +0.064 ns    +0.111 ns    2,752        R37, slow
-``u_tile1`` +0.079 ns    +0.112 ns    2,704        R37, slow
-``u_tile2`` +0.063 ns    +0.112 ns    2,704        R37, slow
-``u_tile3`` +0.057 ns    +0.112 ns    2,704        R37, slow
+``u_tile0`` +0.077 ns    +0.111 ns    2,752        R48, slow
+``u_tile1`` +0.121 ns    +0.122 ns    2,704        R48, slow
+``u_tile2`` +0.143 ns    +0.124 ns    2,704        R48, slow
+``u_tile3`` +0.151 ns    +0.124 ns    2,704        R48, slow
 =========== ============ ============ ============ ===============
 
 The alignment of the tile entries is described in
 ``runs/r34_clock_alignment.rst`` (section Skew). The SRAM clock pins are
 clocked about 0.7 ns ahead of the lane registers for the SRAMs' input hold
 (``doc/plan.rst``, section Clocking). No arrival at the SRAM clock pins or at
-the tile pins at the fast corner is recorded for the R37 layout.
+the tile pins at the fast corner is recorded for the R48 layout.
 
 Skew between a top register and a tile register on one path is judged flat,
 with both levels' netlists and parasitics, as the difference of the two
 registers' clock arrivals without derates and uncertainty. The figures are
-those of ``make check-flat-timing`` on the R37 layout.
+those of ``make check-flat-timing`` on the R48 layout.
 
 ============================================ ========= =========== =========== ========================
 skew                                         limit     slow        fast        run
 ============================================ ========= =========== =========== ========================
-top register to tile register on one path,   0.15 ns   0.108 ns    0.046 ns    R37, flat, 10,027 pairs
+top register to tile register on one path,   0.15 ns   0.142 ns    0.098 ns    R48, flat, 10,049 pairs
 ``func``                                     at slow                           at slow
-top register to tile register on one path,   0.15 ns   0.089 ns    0.046 ns    R37, flat, 451 pairs at
+top register to tile register on one path,   0.15 ns   0.142 ns    0.098 ns    R48, flat, 844 pairs at
 ``shift``                                    at slow                           slow
-tile registers, ``clk_core``, spread         none      0.140 ns    0.056 ns    R37, ``track_tile_CORNER_``
+tile registers, ``clk_core``, spread         none      0.088 ns    0.046 ns    R48, ``track_tile_CORNER_``
                                                                                ``port_clock.txt``
-tile registers from their mean, ``func``     0.3 ns    0.090 ns    0.028 ns    R37 sign-off of the tile
-top port registers from their mean,          0.5 ns    0.081 ns    0.025 ns    R37 sign-off of the top
+tile registers from their mean, ``func``     0.3 ns    0.045 ns    0.021 ns    R48 sign-off of the tile
+top port registers from their mean,          0.5 ns    0.027 ns    0.018 ns    R48 sign-off of the top
 ``clk_core``, ``func``
-top port registers from their mean,          1.2 ns    0.016 ns    0.005 ns    R37 sign-off of the top
+top port registers from their mean,          1.2 ns    0.012 ns    0.005 ns    R48 sign-off of the top
 ``clk_reg``, ``func``
 ============================================ ========= =========== =========== ========================
 
-In ``func`` the worst pair at both corners is ``u_reset_core.second_stage``
-against tile 3's CORDIC registers (``u_tile3/u_cordic.slice_x_10[6]`` at
-slow, ``u_tile3/u_cordic.slice_y_7[3]`` at fast). Sign-off gives a clock skew
-of 0.138 ns for the tile's tree and 0.232 ns for the top's (R37), without
-naming the corner.
+In ``func`` the worst pair at both corners is a configuration read register
+of tile 3 against the top's register file, which captures its word
+(``u_tile3/u_config.cfg_rdata[23]`` and ``u_reg_file.rdata[23]`` at slow, bit
+30 at fast), and the tile register is the one clocked earlier. Sign-off gives
+a clock skew of 0.082 ns for the tile's tree and 0.166 ns for the top's
+(R48), without naming the corner.
 
 Resets
 ------
@@ -203,9 +216,9 @@ Scan
 Each chain stays in one clock domain. In scan shift both clocks run at 40 ns
 with ``scan_en`` and ``scan_mode`` high, the resets come straight from the
 reset ports, and ``scan_en`` opens every clock gate. Lengths are those of the
-layouts' ``scan_chains.txt`` (``build/track_tile`` and ``build/primula_enc``),
-and the scan shift through every chain of the routed netlists passes
-(``check-scan-top``, ``README.md``, section Status).
+layouts' ``scan_chains.txt`` (``build/track_tile`` and ``build/primula_enc``)
+of R48, and the scan shift through every chain of the routed netlists passes
+(``check-scan-tile`` and ``check-scan-top`` of R48).
 
 ========== ========================== ============ ======= ===========================================
 chain      ports                      clock        flops   registers
@@ -217,6 +230,26 @@ chain      ports                      clock        flops   registers
 10         ``scan_in[10]``,           ``clk_reg``  90      the register port's ``clk_reg`` registers
            ``scan_out[10]``
 ========== ========================== ============ ======= ===========================================
+
+The tester switches ``scan_en`` between shift and capture under the 40 ns
+shift clock. Shift mode therefore no longer holds it at 1 but times it from
+its port budget of 18 ns (section Timing), 24 ns at each tile's pin, to
+every scan flop and clock gate on ``clk_core`` at both levels. The scan
+enables of the 90 ``clk_reg`` registers are timed against ``clk_reg`` by
+flat timing alone. A launch on either clock into the other clock's registers
+is a crossing, which the 6.45 ns bound on crossings cannot hold with an 18 ns
+budget, so sign-off leaves those 90 checks out.
+
+=============================== ============ ============ ============ ======= ==========================
+``scan_en`` to                  clock        setup, slow  hold, fast   ends    run
+=============================== ============ ============ ============ ======= ==========================
+scan flops and clock gates of   ``clk_core`` +8.922 ns    +0.253 ns    2,395   R48 sign-off of the tile
+the tile, from its pin
+the top's scan flops, clock     ``clk_core`` +11.658 ns   +0.340 ns    4,082   R48 sign-off of the top
+gates and tile pins
+the register port's scan flops  ``clk_reg``  +18.404 ns   +0.523 ns    90      R48 flat, mode
+                                                                               ``shift_reg``
+=============================== ============ ============ ============ ======= ==========================
 
 Supply
 ------
@@ -248,13 +281,13 @@ and 2% in the top, since the drops add.
 ==================== ============== ==================================== ====================
 part                 limit          static drop at the workload           run
 ==================== ============== ==================================== ====================
-tile                 1%             0.051% VDD (0.61 mV), 0.049% VSS     R37 sign-off
-top                  2%             0.118% VDD (1.42 mV), 0.107% VSS     R37 sign-off
+tile                 1%             0.043% VDD (0.51 mV), 0.048% VSS     R48 sign-off
+top                  2%             0.161% VDD (1.93 mV), 0.109% VSS     R48 sign-off
                                     (estimate)
 ==================== ============== ==================================== ====================
 
 Both figures are taken at the typical corner with the workload's power,
-which is 212.1 mW in all, with 41.01 mW for each tile (R37).
+which is 219.7 mW in all, with 42.76 mW for each tile (R48).
 
 Timing
 ------
@@ -263,21 +296,34 @@ Both levels are timed in two modes, ``func`` and ``shift``. Setup binds at
 the slow corner and hold at the fast one, and the typical corner gives the
 power and the static drop.
 
-======== ==================== ==================== ======================== ===============================
-corner   cells                SRAMs                tile view                parasitics
-======== ==================== ==================== ======================== ===============================
-slow     slow_1p08V_125C      slow_1p08V_125C      ``track_tile_slow.lib``  maximum: capacitance x 1.12
-fast     fast_1p32V_m40C      fast_1p32V_m55C      ``track_tile_fast.lib``  minimum: capacitance x 0.88
-typical  typ_1p20V_25C        typ_1p20V_25C        ``track_tile_typ.lib``   nominal
-======== ==================== ==================== ======================== ===============================
+======== ======================== ==================== ======================== ===============================
+corner   cells (kit, 0.1.4)       SRAMs (kit)          tile view                parasitics
+======== ======================== ==================== ======================== ===============================
+slow     slow_1p08V_125C          slow_1p08V_125C      ``track_tile_slow.lib``  maximum: capacitance x 1.12
+fast     fast_1p32V_m40C          fast_1p32V_m55C      ``track_tile_fast.lib``  minimum: capacitance x 0.88
+typical  typ_1p20V_25C            typ_1p20V_25C        ``track_tile_typ.lib``   nominal
+======== ======================== ==================== ======================== ===============================
 
-Parasitics are extracted with the kit's rules and the technology LEF's via
-resistances (run R30). The SRAM views are the kit's own
+The standard cells are timed with the kit's own Liberty, revision 0.1.4
+(``sg13g2_stdcell_<corner>.lib`` under
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``), in the flow, the
+tile's views, flat timing, the hand-off SDC check and sign-off, which reads
+them through the ``[[corner]]`` entries of ``signoff/corners.toml``. Release
+1.0 was timed with the flow platform's copy, revision 0.1.3, whose
+single-valued pin capacitances read the R37 tile 0.34 ns faster at slow
+(``runs/r39_kit_liberty.rst``). The SRAM views are the kit's own
 (``RM_IHPSG13_1P_256x32_c2_bm_bist`` for correction and
-``RM_IHPSG13_2P_256x32_c2_bm_bist`` for learning tables). Every clock has an
-uncertainty of 0.2 ns for setup and 0.05 ns for hold, every cell and net a
-derate of 5% early and late, every input a ``sg13g2_buf_4`` driver and every
-output a 20 fF load.
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` for learning tables).
+
+Parasitics are extracted by OpenROAD's extractor with the kit's rules
+(``IHP_rcx_patterns.rules``) and the technology LEF's via resistances, in the
+flow the same way as in sign-off, and both scale the nominal capacitance for
+the slow and fast files (``runs/r41_extraction.rst``). The nominal files of
+both R48 levels equal sign-off's but for their date line.
+
+Every clock has an uncertainty of 0.2 ns for setup and 0.05 ns for hold,
+every cell and net a derate of 5% early and late, every input a
+``sg13g2_buf_4`` driver and every output a 20 fF load.
 
 Port budgets are in ns after the mean arrival of the port's clock at the
 block's registers: an input may arrive at most the maximum and at least the
@@ -294,8 +340,8 @@ ports                                   clock        func max / min      shift m
 ``reg_req``, ``reg_write``,             ``clk_reg``  in 18.0 / 0.0       in 18.0 / 0.0
 ``reg_addr``, ``reg_wdata``
 ``reg_ack``, ``reg_rdata``              ``clk_reg``  out 18.0 / 0.0      out 18.0 / 0.0
-``scan_en``, ``scan_mode``,             ``clk_core`` in 2.0 / 0.0        in 18.0 / 0.0
-``scan_in[9:0]``
+``scan_mode``, ``scan_in[9:0]``         ``clk_core`` in 2.0 / 0.0        in 18.0 / 0.0
+``scan_en``                             ``clk_core`` held at 0           in 18.0 / 0.0
 ``scan_out[9:0]``                       ``clk_core`` out 2.0 / 0.0       out 18.0 / 0.0
 ``scan_in[10]``, ``scan_out[10]``       ``clk_reg``  2.0 / 0.0           18.0 / 0.0
 ``rst_core_n``, ``rst_reg_n``           own clock    at most 6.45 to the in 18.0 / 0.0
@@ -304,21 +350,30 @@ ports                                   clock        func max / min      shift m
 
 In ``func`` ``clk_core`` has a period of 6.45 ns and ``clk_reg`` of 40 ns, and
 ``scan_en`` and ``scan_mode`` are held at 0. In ``shift`` both clocks run at
-40 ns and both test inputs are held at 1. The paths between the two clocks
-are bounded to 6.45 ns with no hold check in both modes. The tile's own port
-budgets are derived in ``flow/README.rst`` (section Tile port budgets).
+40 ns and ``scan_mode`` is held at 1. ``scan_en`` is timed there against
+``clk_core`` into every ``clk_core`` scan flop and clock gate of both levels,
+and the ``CLK``-to-``SCE`` check arcs of the 90 ``clk_reg`` registers are
+disabled. Flat timing times ``scan_en`` into those 90 registers against
+``clk_reg`` in sessions of its own (mode ``shift_reg``, selected by
+``SCAN_EN_CLOCK``). The paths between the two clocks are bounded to 6.45 ns
+with no hold check in both modes. The tile's own port budgets are derived in
+``flow/README.rst`` (section Tile port budgets).
 
-Sign-off of the R37 layouts gives these worst slacks, with hold including
-removal. The top's worst paths are ``u_table.u_lane0.learn_done`` to
-``u_table.table_rdata[9]`` at slow, the SRAMs' data inputs in ``func`` hold
-and ``rst_reg_n`` at its synchronizer in ``shift`` removal.
+Sign-off of the R48 layouts gives these worst slacks, with hold including
+removal. The top's worst paths are ``u_reg_file.access_wdata[15]`` to
+``u_table.u_lane3.write_data[15]`` in ``func`` setup, the learning SRAMs'
+data inputs in ``func`` hold, ``u_reg_port.held_write`` to
+``u_reg_file.access_write`` in ``shift`` setup (a crossing under the 6.45 ns
+bound) and ``rst_reg_n`` at its synchronizer in ``shift`` removal. The tile's
+setup binds in the CORDIC (``u_cordic.slice_y_7[25]`` to
+``u_cordic.slice_x_8[25]``) in ``func`` and on ``scan_en`` in ``shift``.
 
 =============== ============= ============= ============= =============
 level           func setup    func hold     shift setup   shift hold
                 (slow)        (fast)        (slow)        (fast)
 =============== ============= ============= ============= =============
-``track_tile``  +0.245 ns     +0.111 ns     +14.587 ns    +0.111 ns
-``primula_enc`` +0.112 ns     +0.097 ns     +2.454 ns     +0.045 ns
+``track_tile``  +0.048 ns     +0.097 ns     +8.922 ns     +0.097 ns
+``primula_enc`` +0.070 ns     +0.101 ns     +3.532 ns     +0.025 ns
 =============== ============= ============= ============= =============
 
 Hand-off views
@@ -327,38 +382,39 @@ Hand-off views
 ``make handoff`` copies every view from the build folders of the checkout's
 layouts into ``build/handoff/``, after making whatever is missing, and a
 second call copies only what is missing or stale. Every layout view below
-comes from the layouts of run R37 (commit 805f9d2). The hand-off SDC names
+comes from the layouts of run R48 (commit b3cfcc9). The hand-off SDC names
 the commit of the layout in its comment, which is the checkout's, marked
 ``+`` when tracked files are changed, unless ``HANDOFF_COMMIT`` gives
-another. The views were made in the clone that ran R37, with
-``HANDOFF_COMMIT=805f9d2``, because its only change was
-``runs/signoff.csv``, which the sign-off's record wrote after the layouts
-were built. The test summary names commit 805f9d2, the newest whose sources
-equal those that the R37 reports hash.
+another. The views were made in the clone that ran R48, checked out at
+commit e9d54cc, with ``HANDOFF_COMMIT=b3cfcc9``. Commit e9d54cc mends the
+writer of the hand-off SDC, which had stopped on the queries of the new shift
+constraints, and changes no input of the layouts (``runs/r45_release.rst``,
+section Hand-off). The test summary names commit e9d54cc, the newest whose
+sources equal those that the R48 reports hash.
 
 ================================== ======================================== =============== ======================
 path under ``build/handoff/``      content                                  corner          run
 ================================== ======================================== =============== ======================
-``primula_enc.gds``                top GDS, tiles and SRAMs merged          all             R37
-``primula_enc.v``                  routed netlist of the top, tiles and     all             R37
+``primula_enc.gds``                top GDS, tiles and SRAMs merged          all             R48
+``primula_enc.v``                  routed netlist of the top, tiles and     all             R48
                                    SRAMs as instances
-``primula_enc_slow.spef``          top parasitics                           slow            R37
-``primula_enc_fast.spef``          top parasitics                           fast            R37
-``primula_enc_func.sdc``           top constraints in ``func``              both            R37 layout
-``primula_enc_shift.sdc``          top constraints in ``shift``             both            R37 layout
-``track_tile.gds``                 tile GDS                                 all             R37
-``track_tile.lef``                 tile abstract, every layer blocked but   all             R37
+``primula_enc_slow.spef``          top parasitics                           slow            R48
+``primula_enc_fast.spef``          top parasitics                           fast            R48
+``primula_enc_func.sdc``           top constraints in ``func``              both            R48 layout
+``primula_enc_shift.sdc``          top constraints in ``shift``             both            R48 layout
+``track_tile.gds``                 tile GDS                                 all             R48
+``track_tile.lef``                 tile abstract, every layer blocked but   all             R48
                                    a notch at each pin
-``track_tile_slow.lib``            tile timing view                         slow            R37
-``track_tile_fast.lib``            tile timing view                         fast            R37
-``track_tile_typ.lib``             tile timing view                         typical         R37
-``track_tile.v``                   routed netlist of the tile               all             R37
-``track_tile_slow.spef``           tile parasitics, read with ``-path``     slow            R37
+``track_tile_slow.lib``            tile timing view                         slow            R48
+``track_tile_fast.lib``            tile timing view                         fast            R48
+``track_tile_typ.lib``             tile timing view                         typical         R48
+``track_tile.v``                   routed netlist of the tile               all             R48
+``track_tile_slow.spef``           tile parasitics, read with ``-path``     slow            R48
                                    ``u_tile<k>`` for each copy
-``track_tile_fast.spef``           as above                                 fast            R37
-``track_tile_func.sdc``            tile constraints in ``func``             both            R37 layout
-``track_tile_shift.sdc``           tile constraints in ``shift``            both            R37 layout
-``test_summary.rst``               every case with its compared words,      n/a             R37 sign-off
+``track_tile_fast.spef``           as above                                 fast            R48
+``track_tile_func.sdc``            tile constraints in ``func``             both            R48 layout
+``track_tile_shift.sdc``           tile constraints in ``shift``            both            R48 layout
+``test_summary.rst``               every case with its compared words,      n/a             R48 sign-off
                                    coverage and mutants of both levels,                     reports
                                    with the commit tested
 ``model/primula_model.py``         bit-exact reference model, with its      n/a             checkout
@@ -370,24 +426,43 @@ path under ``build/handoff/``      content                                  corn
 
 The tile views serve flat timing of the whole block. A single SDC serves both
 corners, since each port budget refers to a register clock pin whose arrival
-the timer finds at either corner. Each hand-off SDC of R37 read cleanly in
+the timer finds at either corner. Each hand-off SDC of R48 read cleanly in
 the check below, which gave these worst slacks:
 
 ================= =========== =========== =========== ===========
 file              setup slow  setup fast  hold slow   hold fast
 ================= =========== =========== =========== ===========
-top ``func``      +0.042 ns   +2.617 ns   +0.230 ns   +0.100 ns
-top ``shift``     +2.421 ns   +5.073 ns   +0.224 ns   +0.044 ns
-tile ``func``     +0.161 ns   +1.875 ns   +0.202 ns   +0.112 ns
-tile ``shift``    +14.579 ns  +15.360 ns  +0.202 ns   +0.112 ns
+top ``func``      +0.070 ns   +2.619 ns   +0.240 ns   +0.101 ns
+top ``shift``     +3.532 ns   +5.424 ns   +0.167 ns   +0.026 ns
+tile ``func``     +0.048 ns   +1.877 ns   +0.208 ns   +0.097 ns
+tile ``shift``    +8.921 ns   +13.017 ns  +0.208 ns   +0.097 ns
 ================= =========== =========== =========== ===========
 
-Note that the hand-off SDC leaves less setup slack at slow than sign-off
-does on the same layouts, 0.070 ns less at the top and 0.084 ns less in the
-tile (section Timing). A timer session with the check's inputs finds the
-top's worst path where sign-off does, from ``u_table.u_lane0.learn_done`` to
-``u_table.table_rdata[9]``, and flat timing of R37 reads the same +0.042 ns.
-The cause of the difference was not examined.
+In release 1.0 the check and flat timing left 70 ps less setup slack at slow
+than sign-off on the top's worst path (+0.042 against +0.112 ns on the R37
+layouts). Both read the flow's SPEF files, which the router's own extraction
+wrote, while sign-off extracts the final DEF with OpenROAD's extractor. The
+two used the same rules and via resistances, but the router's extraction read
+2% more capacitance at the top and 3% more in the tile, about 0.04 fF more at
+each Via1 and Via2 and 6% more on Metal2, and the cells of the worst paths
+drove that load more slowly (``runs/r41_extraction.rst``, section Cause). The
+flow now writes its SPEF files with sign-off's extractor.
+
+On the R48 layouts the check's worst slacks equal sign-off's (section Timing)
+within 2 ps in every file. A timer session with the check's inputs finds the
+top's worst ``func`` setup path at slow where sign-off does, from
+``u_reg_file.access_wdata[15]`` to ``u_table.u_lane3.write_data[15]``, and a
+flat session with the inputs of ``make check-flat-timing`` finds it there too,
+among the top's own paths. All three read +0.070 ns. The worst hold paths,
+into the learning SRAMs' data inputs, read +0.240 ns at slow and +0.101 ns at
+fast in all three. What remains lies on port paths, whose budgets count from
+the register that each session finds at the clock's mean arrival. The hand-off
+SDC fixes one register for both corners, sign-off finds one at each corner,
+and flat timing takes the mean over the tiles' registers as well. At the
+``pos_position[21]`` output, the top's worst setup at fast, the check reads
++2.619 ns, sign-off +2.621 ns and flat timing +2.627 ns. At ``rst_reg_n``,
+the top's worst ``shift`` removal at fast, the check and flat timing read
++0.026 ns and sign-off +0.025 ns.
 
 Constraints
 ~~~~~~~~~~~
@@ -407,8 +482,8 @@ layout. The file has no ``source`` line and no Tcl beyond object queries, and
 it sets the clocks as propagated.
 
 ``scripts/check_handoff_sdc.py`` then reads each file in a fresh sta session
-with the level's final netlist, the platform's cell views, the kit's SRAM
-views, the tile's views at the top, and both corners' parasitics. It fails
+with the level's final netlist, the kit's cell views (revision 0.1.4) and
+SRAM views, the tile's views at the top, and both corners' parasitics. It fails
 on any error or warning (an object query that finds nothing warns), on a
 finding of ``check_setup`` (unconstrained endpoint, unclocked register, loop,
 several clocks), on a line that needs the helper, and when the session does
@@ -436,29 +511,34 @@ check (``make check-flat-timing``) times the paths across the tile boundary
 through the tiles' netlists and parasitics. The table compares the two on the
 crossing paths of mode ``func``.
 
-The figures are from the layouts of run R37 (commit 805f9d2): the tile view
-side from the router's timing of the routed top with each tile's Liberty
-view and the top's parasitics at one corner, the flat side from
-``make check-flat-timing`` of R37.
+The figures are from the layouts of run R48 (commit b3cfcc9). The tile view
+side comes from a timer session on the routed top with each tile's Liberty
+view, the top's parasitics at one corner and the committed constraints, as
+sign-off reads them. The flat side comes from ``make check-flat-timing`` of
+R48, except the hold from the top's registers into the tiles, which that
+check reports only together with the ADC ports and which was taken from a
+flat session with the same inputs.
 
 =============================== ======== ==================== ==================== ============
 paths                           corner   slack by tile view   slack flat           difference
 =============================== ======== ==================== ==================== ============
-top to tile, setup              slow     +0.771 ns            +0.745 ns            -0.026 ns
-top to tile, hold               fast     +0.123 ns            +0.145 ns            +0.022 ns
-tile to top, setup              slow     +0.941 ns            +1.193 ns            +0.252 ns
-tile to top, hold               fast     +0.185 ns            +0.184 ns            -0.001 ns
-ADC ports to tile, hold         fast     +0.152 ns            +0.174 ns            +0.022 ns
+top registers to tile, setup    slow     +0.866 ns            +0.864 ns            -0.002 ns
+top registers to tile, hold     fast     +0.200 ns            +0.202 ns            +0.002 ns
+tile to top, setup              slow     +0.765 ns            +0.755 ns            -0.010 ns
+tile to top, hold               fast     +0.179 ns            +0.177 ns            -0.002 ns
+ADC ports to tile, hold         fast     +0.102 ns            +0.129 ns            +0.027 ns
 =============================== ======== ==================== ==================== ============
 
-The views agree with flat timing within 26 ps on every class of crossing
-path but tile-to-top setup. There both find the same worst path, from tile
-3 through its ``scan_out[1]`` to the ``scan_out[7]`` port, and both put its
-data at the port at 6.07 ns. The port's output budget counts from a
-reference register, which is ``u_table.u_lane0.slot_residual[1][11]`` with
-the tile views and ``u_tile0/u_config.gain_cos[0]`` in the flat session,
-and the clock reaches the second 0.32 ns later. The difference therefore
-lies in the budget's reference and not in the tile's view.
+The views agree with flat timing within 2 ps on the paths between registers
+in both directions. On paths to or from a port the difference lies in the
+budget's reference. Each port budget counts from the register clock pin that
+the constraints find at the clock's mean arrival, and flat timing takes that
+mean over the tiles' registers as well, which the views hide. At fast the
+flat reference pin is reached 27 ps later than the one chosen with the
+views, so the ADC inputs arrive 27 ps later and keep that much more hold. At
+slow it is reached 14 ps earlier, and the worst tile-to-top path, from tile
+3 through its ``scan_out[0]`` to the ``scan_out[6]`` port in both, keeps
+10 ps less setup flat.
 
 The skew between top and tile registers is measured only flat (section
 Clocks), since a view carries one insertion delay for each corner.
@@ -468,16 +548,16 @@ Estimates
 
 Figures that rest on the tile's abstract or Liberty view are estimates:
 
-* the top's sign-off slack (R37) on every path that ends at or starts from
+* the top's sign-off slack (R48) on every path that ends at or starts from
   a tile pin, where the tile is its Liberty view (the section above compares
   these paths with flat timing);
 * the tile's insertion delay as the top sees it, taken from the tile's view;
-* the router's clean result at the top (R37), which saw each tile as its
+* the router's clean result at the top (R48), which saw each tile as its
   abstract;
-* the top's DRC and LVS (R37), which read the merged GDS but leave each tile
+* the top's DRC and LVS (R48), which read the merged GDS but leave each tile
   and SRAM as a black box (the tile's own run checks the tile, and the SRAMs
   are the kit's);
-* the top's static drop (R37), in which each tile is its abstract.
+* the top's static drop (R48), in which each tile is its abstract.
 
 The SRAMs have the kit's views at all three corners, so no figure rests on a
 typical-only SRAM view.
@@ -485,46 +565,57 @@ typical-only SRAM view.
 Weaknesses and what was not run
 -------------------------------
 
-Both levels pass a whole sign-off (R37, with 28 checks passed in the tile
-and 30 at the top, the others not applicable), flat timing passes in both
-modes at both corners (R37), and no sign-off item is left open. These
+Both levels pass a whole sign-off (R48, with 27 checks passed in the tile
+and 29 at the top, the others not applicable), flat timing passes in both
+modes at both corners (R48), and no sign-off item is left open. These
 weaknesses remain:
 
-* The flow, sign-off, flat timing and the hand-off check read the
-  platform's copy of the cell Liberty (revision 0.1.3). The kit's own file
-  is revision 0.1.4 and reads each cell 3% to 4% slower. With it the tile of
-  R34 alone read -0.043 ns of setup at slow (against +0.218 ns) and both
-  levels flat -0.112 ns (against +0.053 ns), as recorded in
-  ``runs/r33_flat_timing.rst`` (section Setup at slow). Flat timing of R37
-  leaves less setup slack at slow than that of R34, and no figure of the
-  R37 layouts with the kit's file is recorded.
-* Sign-off reads more setup slack at slow than the hand-off SDC and flat
-  timing on the same layouts, and the cause was not examined (section
-  Hand-off views).
+* Setup closes with 48 ps in the tile and 70 ps at the top, and the top's shift
+  hold with 25 ps on ``rst_reg_n`` into ``u_reset_reg`` (R48 sign-off). The
+  flow does not repair that path, since ``func`` takes the resets as
+  asynchronous inputs (``runs/r42_closure.rst``).
+* In ``shift``, sign-off times ``scan_en`` against ``clk_core`` and leaves
+  out the checks of the 90 scan enables of the ``clk_reg`` registers, and
+  only flat timing times those against ``clk_reg`` (section Scan,
+  ``runs/r42_closure.rst``, section scan_en and the register clock).
 * The LMS removes a second harmonic only where the observer does not follow
   the angle error that it causes. In case ``suppression`` it leaves -33.2 dB
   at 0.008 period per cycle but only -2.8 dB at 0.003, where the order-1
   error grows by 5.3 dB (``doc/plan.rst``, section Sign-error LMS).
-* One mutant of the tile survives (``tb/survivors``): ``u_config.cfg_rdata``
+* One mutant of the tile survives (``tb/survivors``). ``u_config.cfg_rdata``
   has no reset, and no port of ``primula_enc`` shows a lost reset there. The
-  tile catches 29 of 30 mutants and the top 30 of 30 (R37).
+  tile catches 29 of 30 mutants and the top 30 of 30 (R48). A second tile
+  mutant, a lost reset of ``u_harmonic_subtract.slice_x_6``, was proved
+  equivalent by sign-off in R37 and R48 but survived in R45.
 * A four-state run of the startup case reads unknown position words while an
   unwritten correction word is looked up with correction on
-  (``doc/interface.rst``, section Tables).
-* The top's DRC deck (590 rules in R37) runs without the kit's extra rule
-  sets, as sign-off does for a design of over 10,000 cells, because they ran
-  past 44 minutes on the whole die. Each tile's own whole run checks them on
-  every tile cell (862 rules in R37).
+  (``doc/interface.rst``, section Tables). The bench then checks only the
+  control outputs until a reset.
+* The tile clock entries are trimmed by one buffer each, of 0.111 to
+  0.124 ns, which is the smallest step. The tiles therefore sit from
+  0.027 ns short of their trims to 0.034 ns past them, and the flat crossing
+  skew is 0.142 ns against its limit of 0.15 ns (R48, section Clocks).
+* The kit's Liberty and the platform's LEF and GDS differ in the area of two
+  cells, ``sg13g2_a22oi_1`` and ``sg13g2_sdfrbpq_2``. The layouts' area
+  figures come from the LEF (``runs/r39_kit_liberty.rst``, section Cell
+  views).
 * The die is 1.86:1 rather than 2:1, because the row of tiles fixes the
   width and a 2:1 die would either leave a band too low for the SRAM rows or
   exceed 5 mm2 (``doc/plan.rst``, section Floorplan).
 
-Not run: the top's DRC deck with the kit's extra rule sets; metal density
-(the GDS holds no metal fill); current density; dynamic drop; glitch power,
-since the activity comes from a simulation without delays; crosstalk, since
-the router's noise repair is off; timing of the hand-off SDC by sign-off
-itself; any simulation with delays; and test pattern generation for the scan
-chains.
+The top's whole DRC deck, with the kit's extra rule sets that sign-off leaves
+out for a design of over 10,000 cells, was run on the R48 GDS apart from
+sign-off. It passed with all 862 rules in 84 minutes and no counted marker.
+One ``M1.d`` marker of the extra rules lies inside tile 0, on a Via1 pad in
+the tile's west margin, which sign-off does not count inside the tile's box
+and the tile's own whole run did not find (``runs/r45_release.rst``, section
+The whole DRC deck).
+
+Not run: metal density (the GDS holds no metal fill); current density;
+dynamic drop; glitch power, since the activity comes from a simulation
+without delays; crosstalk, since the router's noise repair is off; timing of
+the hand-off SDC by sign-off itself; any simulation with delays; and test
+pattern generation for the scan chains.
 
 Checks of the hand-off on bad inputs
 ------------------------------------
@@ -538,7 +629,8 @@ summary read the reports of a function run (``--only
 bench,coverage,mutants``) of both levels on the sources of commit ebe327b,
 where it passed with 11 cases and 63,619 compared words at each level, 30 of
 30 mutants caught at the top and 29 of 30 in the tile. Every broken input
-failed.
+failed. These runs were made while the SDC check still read the platform's
+cell Liberty.
 
 ===================== ================================================ ==================================================
 check                 input                                            result

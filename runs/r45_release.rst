@@ -92,7 +92,7 @@ scan_en to clk_reg, setup / hold    n/a         n/a         +18.4/+1.37 +20.4/+0
 =================================== =========== =========== =========== ===========
 
 The worst setup path is inside the tiles
-(``u_projection.advance_22[8]`` to ``u_projection.trk_angle[23]``), where flat
+(``u_cordic.slice_y_7[25]`` to ``u_cordic.slice_x_8[25]``), where flat
 timing and the tile's sign-off both read +0.048 ns. The crossing skew of
 0.142 ns is between tile 3's ``u_config.cfg_rdata`` registers and
 ``u_reg_file.rdata``. Tiles 2 and 3 asked for 0.143 and 0.151 ns of clock
