@@ -131,8 +131,8 @@ It runs the machine's `signoff` command (lock, design, bench, coverage and
 mutants at both levels), the flow of both levels through routing with the
 floorplan, scan and routed-layout checks and sign-off's early constraint
 checks, equivalence of the final netlists with the RTL, the table-loop,
-scan-shift and slice checks, and a four-state simulation. It took 29 minutes
-on a clean clone of commit 2915934, beside other runs. `make signoff` rebuilds every level and
+scan-shift and slice checks, and a four-state simulation. It took 26 minutes
+on a clean clone of commit b9c8e0b. `make signoff` rebuilds every level and
 runs the whole sign-off and the own checks; `make handoff` gathers the views
 for chip integration (`doc/integration.rst`).
 
