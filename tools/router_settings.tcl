@@ -12,3 +12,7 @@ set tree_settings {-max_skew 0.15 -max_slew 0.15 -latency_as_skew}
 # hold repair pads only the ends under its margin; by default it also pads ends that meet the margin
 # narrowly, which put 650 to 730 buffers into the routed top where 6 to 8 ends were under it
 set hold_settings {-hold_missed_only}
+
+# functional ECO: the routed design takes on the patched netlist, keeping every cell and wire that still serves;
+# new cells get a place nearby, which the ECO stage legalizes
+proc take_netlist {netlist} { update_netlist $netlist }
