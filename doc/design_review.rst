@@ -215,3 +215,85 @@ Found while building the model
        (``doc/plan.rst``, Nonius).
      - every case compares each word with the model; case ``projection``
        requires no word with the rounding flag
+
+Review of ECO 1
+---------------
+
+The speed gate of the LMS (``doc/plan.rst``, Speed gate) was reviewed before
+its RTL patch was written. The reviewer had no part in the change and was
+given the plan's sections on the tile pipeline, the observer, the harmonic
+estimate, the LMS and reset, ``doc/interface.rst``, the change itself and the
+reference model. The reviewer traced the cases below through the plan and ran
+them on a copy of the model with the gate added. The change was then fixed for
+every finding, and the RTL and the model were written from the fixed text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - ECO1-01
+     - The shaft holds a speed at the threshold after learning at 0.008
+       period per cycle. The harmonic's own error moves ``V / 2^22`` between
+       4.99 and 5.007 at setting 5, so the gate opened and closed about 450
+       times in 15,500 cycles, samples were accumulated in only part of each
+       period, and the coefficients ended 121 to 151 LSB from the injected
+       ones.
+     - moderate
+     - Hysteresis of one step. ``below_min_speed`` is set below the setting,
+       cleared above it and kept at it.
+     - case ``lms_speed``, hold at the gate (67.8 LSB total against 30.2 LSB
+       learned at 0.008)
+   * - ECO1-02
+     - A write of ``LMS_MIN_SPEED`` in traffic. The text gave the velocity
+       "as it stands before the edge" but not the field, so an RTL that fed
+       the write data through, as the gains do, would differ from the model
+       by one frame's update.
+     - minor
+     - The field is taken from its register, so a write reaches
+       ``below_min_speed`` at the edge after the register takes it and
+       ``adapt`` one edge later. ``doc/interface.rst`` states it.
+     - case ``lms_speed``, part c, field written in traffic at settings on
+       both sides of the speed and equal to its step
+   * - ECO1-03
+     - ``adapt`` falls while a sweep runs. The coefficients are updated in
+       the sweep's remaining edges, which contradicted "the coefficients keep
+       their values while adapt is clear".
+     - minor
+     - Reworded: no new frame completes, a sweep under way completes and
+       register writes still apply.
+     - case ``lms_speed``, part c
+   * - ECO1-04
+     - The text named no clock for the new registers. Behind the LMS clock
+       gate, ``below_min_speed`` would be stale when the LMS is enabled, and
+       a field write with ``LMS_ENABLE`` clear would be lost.
+     - minor
+     - The field and ``below_min_speed`` run on the free core clock.
+     - case ``lms_speed``, LMS switched off and on while gated; the ECO
+       layout puts the five registers on free clock leaves
+   * - ECO1-05
+     - At H = 1 the field's existence was not stated.
+     - minor
+     - The field is absent at H = 1 and reads 0. The design is built at
+       H = 2, so no test covers H = 1.
+     - none (H = 2)
+   * - ECO1-06
+     - The cost left out the nine XOR gates of the ones' complement and the
+       loads on ``V[31:22]``, and ``doc/interface.rst`` still showed the old
+       ``LMS_CTRL``. Software that wrote ones into bits 7:4, which release
+       1.1 ignored, now switches the gate on.
+     - minor
+     - Cost corrected, the field added to ``doc/interface.rst`` with a note
+       on bits 7:4.
+     - the ECO record gives the cells added
+
+The cases that held were the slowdown from 0.008 to 0.003, 0.001 and
+standstill, a reversal to -0.008 period per cycle, writes during an update
+sweep, LMS enable and disable below and above the speed, a core reset in
+mid-frame, and the setting 0, which replayed four release cases word for word.
+The reviewer did not check RTL, synthesis or timing, observer gains other
+than the reset values, or tiles 1 to 3.

@@ -158,7 +158,8 @@ i      name             access reset    fields
 0x03   ``GAIN_COS``     RW     0x4000   [15:0] cosine gain
 0x04   ``QUAD``         RW     0        [15:0] quadrature coefficient, signed
 0x05   ``OBS_GAIN``     RW     0x0A04   [3:0] ``KA``, [12:8] ``KV``
-0x06   ``LMS_CTRL``     RW     0x0200   [0] ``LMS_ENABLE``, [15:8] ``MU``
+0x06   ``LMS_CTRL``     RW     0x0200   [0] ``LMS_ENABLE``, [7:4]
+                                        ``LMS_MIN_SPEED`` (ECO 1), [15:8] ``MU``
 0x07   ``SETTLE_TOL``   RW     0x4000   [15:0] settle tolerance on ``|E|``
 0x08   ``MAG_MIN``      RW     0x0800   [15:0] least magnitude
 0x10+j ``HCOEF[j]``     RW     0        [15:0] harmonic coefficient j, signed,
@@ -177,6 +178,14 @@ returns their value at some cycle during the access.
 channel's sin(k theta) term, 1 for its cos(k theta) term, 2 and 3 for the
 cosine channel's. A register write to a coefficient at the edge of its LMS
 update wins.
+
+``LMS_MIN_SPEED`` (ECO 1) stops the LMS from adapting while the track is
+slower than the setting, in steps of 2^-10 period per cycle, with a band of
+one step (``doc/plan.rst``, Speed gate). At 0 the LMS adapts at every speed,
+as in release 1.1, which read bits 7:4 as 0 and ignored writes to them.
+Software that wrote ones there must now write the setting it wants. A new
+setting reaches the LMS one core cycle later than an ``LMS_ENABLE`` written
+with it. The field reads 0 at H = 1.
 
 Tables
 ~~~~~~

@@ -322,6 +322,103 @@ shows it. The coefficients of tile 0 then lie 417 LSB from the injected ones,
 against 19 LSB at 0.008, and the order-1 error ends above its level with LMS
 off.
 
+The observer follows a larger share of that error as the speed falls, so the
+sign error loses the part that points towards the injected coefficients. At
+low speed the coefficients then move away from them for as long as the LMS
+runs, and at standstill they drift without bound until the track's angle
+leaves the nonius tolerance. The release 1.1 column of the table below shows
+both: a cold start at standstill ends at an RMS error of 10,315 LSB, and
+coefficients learned at 0.008 leave 1,580 LSB of error at 0.001 period per
+cycle.
+
+Speed gate (ECO 1)
+~~~~~~~~~~~~~~~~~~
+
+The LMS adapts only while the track turns at least at the speed that
+``LMS_MIN_SPEED`` (``LMS_CTRL[7:4]``, reset 0) sets. The speed is taken from
+the observer velocity ``V`` as
+
+``s = floor(m / 2^22)``, with ``m = V`` for ``V >= 0`` and ``m = -V - 1``
+(the ones' complement) for ``V < 0``,
+
+so that one step of ``s`` is 2^-10 period per cycle of the track. The register ``below_min_speed`` (reset 0) runs on the free core clock
+and is loaded at every edge from ``V`` and ``LMS_MIN_SPEED`` as both stand
+before that edge:
+
+* it is set when ``s < LMS_MIN_SPEED``;
+* it is cleared when ``s > LMS_MIN_SPEED``;
+* it keeps its value when ``s = LMS_MIN_SPEED``.
+
+A setting N therefore closes the gate below N x 2^-10 period per cycle and
+opens it again from (N + 1) x 2^-10, and after a core reset, where ``V``
+starts at 0, the gate stays closed until the track reaches (N + 1) x 2^-10.
+The band of one step keeps the gate from following the small swing of ``V``
+that the harmonic itself causes. A gate that opened and closed with that swing
+would accumulate samples in only part of each period of the harmonic and bias
+the coefficients.
+
+At edge 7 the LMS uses ``adapt = LMS_ENABLE and not below_min_speed``, with
+both values as they stand before the edge, in place of ``LMS_ENABLE`` in the
+rules of the accumulation. A sample is accumulated only while ``adapt`` is
+set, and while it is clear ``G`` and the frame counter are cleared, so no new
+frame completes. A sweep under way completes, and register writes to the
+coefficients still apply. Coefficients learned at speed therefore stay in use
+when the shaft slows down. The clock gate's enable is unchanged: it opens on
+``LMS_ENABLE``, on the cycle after ``LMS_ENABLE`` falls, during a sweep and on
+a coefficient write.
+
+A write of ``LMS_CTRL`` reaches ``below_min_speed`` at the edge after the
+register takes the new value, and ``adapt`` one edge later. A core reset
+clears the field and ``below_min_speed``.
+
+With ``LMS_MIN_SPEED`` at 0 the register is never set, so the function is
+exactly that of release 1.1. At H = 1 the field is absent and reads 0.
+
+The gate costs each tile five registers (the field and ``below_min_speed``),
+nine XOR gates for the ones' complement, a 9-bit magnitude comparison and an
+equality test against the field, one AND gate, and four bits of the
+read-back multiplexer. The observer's ``V[31:22]`` gains one load each.
+
+Case ``lms_speed`` measures the gate at setting 7 (closed below 0.0068 and
+open from 0.0078 period per cycle) on track 0 of case ``suppression``'s
+set-up with ``MU`` 8. The case, its generator and ``model/lms_speed.py`` are
+part of ECO 1's patch (``eco/eco1/``). ``model/lms_speed.py`` fits the order
+1 to 3 error of the position words in
+windows of 2,000 cycles. The ECO 1 column comes from the case's vectors,
+which the RTL matches word for word (run R52), and the release 1.1 column
+from the same stimulus with ``LMS_CTRL[7:4]`` cleared
+(``model/lms_speed.py --release``). A cold start runs from a core reset with
+zero coefficients, the LMS-on window following 1,500 cycles of convergence
+(5,000 at 0.008). The slowdown learns at 0.008 and keeps the LMS enabled
+down to 0.003 and 0.001 and through a reversal to -0.008. Totals are in LSB
+of ``pos_position``, and at standstill the RMS error is given.
+
+================== ======= =========== ======= ==========
+window             LMS off release 1.1 ECO 1   ECO 1 dB
+================== ======= =========== ======= ==========
+cold, 0 (RMS)      7.2     10315.4     7.2     0.0
+cold, 0.001        3014.6  3101.4      3014.6  0.0
+cold, 0.002        2849.7  2198.2      2849.7  0.0
+cold, 0.003        2434.7  1739.2      2434.7  0.0
+cold, 0.004        2080.7  1205.2      2080.7  0.0
+cold, 0.006        1601.7  547.1       1601.7  0.0
+cold, 0.008        1297.6  35.2        30.2    -32.7
+cold, 0.01         1084.9  108.2       110.7   -19.8
+slowed to 0.003    2434.7  455.8       83.8    -29.3
+slowed to 0.001    3014.6  1580.5      76.2    -31.9
+reversed to -0.008 \-      484.0       4.5     \-
+================== ======= =========== ======= ==========
+
+Below the threshold the gate keeps the coefficients at what was learned at
+speed, or at zero from a cold start, so the error never ends above its level
+with the LMS off. The price is that a cold start between 0.004 and 0.0078
+period per cycle learns nothing, where release 1.1 gained up to 9 dB within
+1,500 cycles. With the case generated at setting 5 (``SPEED_GATE`` in
+``model/gen_cases.py``) the slowdown ended at -14.9 and -16.7 dB, short of
+the target, because the gate closed later in the deceleration, where the
+coefficients are already biased. The shaft held at the threshold after
+learning (7/1024 period per cycle for 4,000 cycles) ends at 67.8 LSB.
+
 Top pipeline
 ------------
 
