@@ -128,10 +128,11 @@ ci-checks:
 	$(MAKE) check-table-loop check-scan-tile check-scan-top check-slices-moved
 	$(MAKE) -f tools/sim.mk xcheck
 
-ci: ci-function flow-ci ci-route equiv ci-checks
+ci: ci-function flow-ci ci-route equiv ci-checks ci-eco1
 
 .PHONY: ci ci-function ci-checks
 
 -include checks.mk
 -include backend.mk
 -include handoff.mk
+-include eco.mk

@@ -69,13 +69,17 @@ ci-route: $(TILE)/5_1_eco.odb $(TOP)/5_1_eco.odb
 	$(call router,primula_enc,check_route,CHECK_STAGE=5_1_eco,)
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(TOP)/check_route.log
 
-# both levels from the checkout to GDS, sign-off at the tile and then at the top, then the own checks;
-# SIGNOFF_FLAGS=--record writes the figures of a run that moves them to runs/signoff.csv
-signoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds
+# both levels from the checkout to GDS and ECO 1 on their routed layouts, sign-off of the release and the ECO at
+# the tile and then at the top, then the own checks of both hierarchies; SIGNOFF_FLAGS=--record writes the
+# figures of a run that moves them to runs/signoff.csv
+signoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds eco1
 	$(SIGNOFF) run signoff/track_tile.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/primula_enc.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/track_tile_eco1.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/primula_enc_eco1.toml $(SIGNOFF_FLAGS)
 	$(MAKE) -k check-routed checks
 	$(MAKE) -f tools/sim.mk xcheck
+	$(MAKE) eco1-checks
 
 # picture of the routed top for the documents
 doc/primula_enc.png: $(TOP)/6_final.def flow/top_picture.tcl

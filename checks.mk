@@ -29,6 +29,12 @@ LAYOUT_ESTIMATES := $(if $(TILE_ROUTED),,$(CHECKS)/track_tile.v) $(if $(TOP_ROUT
 LOOP_TILE_NETLIST ?= $(if $(TILE_ROUTED),$(ROUTED_TILE_NETLIST),$(CHECKS_TILE)/synth.v)
 LOOP_TOP_NETLIST ?= $(if $(TOP_ROUTED),$(ROUTED_TOP_NETLIST),$(CHECKS_TOP)/synth.v)
 SLICES_ROUTED_DEF ?= $(firstword $(wildcard $(CHECKS_TILE)/6_final.def $(CHECKS_TILE)/5_1_eco.def) $(CHECKS_TILE)/6_final.def)
+SLICES_PLACED_DEF ?= $(CHECKS_TILE)/3_place.def
+
+# sign-off reports of the two levels, for the drop of the hierarchy
+IR_REPORTS ?= build/signoff
+IR_TILE ?= track_tile
+IR_TOP ?= primula_enc
 
 .PHONY: checks check-table-loop check-flat-timing check-ir-sum check-scan-tile check-scan-top check-slices-moved
 
@@ -36,7 +42,7 @@ checks: check-table-loop check-flat-timing check-ir-sum check-scan-tile check-sc
 
 check-table-loop:
 	python3 scripts/table_loop.py --tile-netlist $(LOOP_TILE_NETLIST) --top-netlist $(LOOP_TOP_NETLIST) \
-	  --liberty $(CHECKS_LIBERTY)
+	  --liberty $(CHECKS_LIBERTY) $(TABLE_LOOP_FLAGS)
 
 # netlists and parasitics of the placed layouts
 $(CHECKS)/track_tile.v $(CHECKS)/track_tile.spef &: $(wildcard $(CHECKS_TILE)/3_place.def) scripts/flat_timing_netlist.tcl
@@ -66,7 +72,7 @@ check-flat-timing: $(LAYOUT_ESTIMATES)
 	  [ $$status -eq 0 ] && tail -n 1 $(CHECKS)/flat_timing.log | grep -q '^FLAT TIMING PASS'
 
 check-ir-sum:
-	python3 scripts/ir_sum.py --reports build/signoff
+	python3 scripts/ir_sum.py --reports $(IR_REPORTS) --tile $(IR_TILE) --top $(IR_TOP)
 
 check-scan-tile: $(if $(TILE_ROUTED),,$(LAYOUT_TILE_NETLIST))
 	python3 scripts/scan_shift.py --level track_tile --netlist $(LAYOUT_TILE_NETLIST) \
@@ -78,6 +84,6 @@ check-scan-top: $(LAYOUT_ESTIMATES)
 	  --tile-chains $(CHECKS_TILE)/scan_chains.txt --work $(CHECKS)/scan --threads $(CHECKS_THREADS)
 
 check-slices-moved:
-	python3 scripts/check_slices_moved.py --placed $(CHECKS_TILE)/3_place.def --routed $(SLICES_ROUTED_DEF)
+	python3 scripts/check_slices_moved.py --placed $(SLICES_PLACED_DEF) --routed $(SLICES_ROUTED_DEF)
 
 .DEFAULT_GOAL := $(checks_default_goal)

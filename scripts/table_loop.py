@@ -330,6 +330,7 @@ def main():
     parser.add_argument("--tile-netlist", required=True)
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--expect", type=int, help="stage count that every track's loop must equal, as after an ECO")
     args = parser.parse_args()
 
     try:
@@ -396,6 +397,9 @@ def main():
             if high > LIMIT:
                 failed.append(track)
                 print(f"track {track}, longest in the top: " + " > ".join(longest))
+            elif args.expect is not None and (low, high) != (args.expect, args.expect):
+                failed.append(track)
+                print(f"track {track}: {low}..{high} stages, expected {args.expect}")
         print(f"registers cut: {len(cut_names)} lane state by name, {len(top_graph.looped)} top and "
               f"{len(tile_graph.looped)} tile on loops")
     except (CheckError, OSError, ValueError) as error:
