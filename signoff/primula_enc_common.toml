@@ -1,13 +1,3 @@
-design = "design.json"
-
-[vars]
-tile = "build/track_tile"
-
-[files]
-synth = "build/primula_enc/synth.v"
-def = "build/primula_enc/6_final.def"
-gds = "build/primula_enc/final.gds"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/primula_enc.sdc"]
