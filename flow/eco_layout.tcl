@@ -26,7 +26,9 @@ remove_fillers
 set changed [take_netlist $::env(ECO_NETLIST)]
 puts "eco: $changed nets change their pins"
 
-# new registers go on the clock leaf of the nearest register of their own clock or clock gate
+# new registers go on the clock leaf of the nearest register of their own clock or clock gate whose leaf has
+# room under the cells' fanout limit
+set max_fanout 8
 proc clock_root {term} {
     for {set step 0} {$step < 32} {incr step} {
         set net [$term getNet]
@@ -54,6 +56,9 @@ foreach inst [$block getInsts] {
     set best ""
     foreach other $registers {
         if {[clock_root [$other findITerm CLK]] ne $root} continue
+        set sinks 0
+        foreach term [[[$other findITerm CLK] getNet] getITerms] { if {[$term isInputSignal]} { incr sinks } }
+        if {$sinks >= $max_fanout} continue
         lassign [$other getLocation] other_x other_y
         set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
         if {$best eq "" || $distance < [lindex $best 1]} { set best [list $other $distance] }
@@ -86,13 +91,48 @@ foreach inst [$block getInsts] {
     if {$count} { $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] }
 }
 
-# only cells that are new or changed size move, into free sites
+# a net that the patch takes over the fanout limit feeds its new loads through buffers of their own, beside
+# them, so that no release cell changes; the ones' complement of the velocity loads its sign bit nine times
+set buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads {}
+    set new_loads {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        lappend loads $term
+        if {![dict exists $start [[$term getInst] getName]]} { lappend new_loads $term }
+    }
+    if {[llength $loads] <= $max_fanout || ![llength $new_loads]} continue
+    set groups [expr {int(ceil([llength $new_loads] / double($max_fanout)))}]
+    set size [expr {int(ceil([llength $new_loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $new_loads]} {incr first $size} {
+        set group [lrange $new_loads $first [expr {$first + $size - 1}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach term $group {
+            lassign [[$term getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend pins [sta::db_to_sta_pin $term]
+        }
+        incr buffers
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pins \
+            -location [list [microns [expr {$sum_x / [llength $group]}]] [microns [expr {$sum_y / [llength $group]}]]] \
+            -buffer_name eco_fanout_$buffers -net_name eco_fanout_$buffers
+    }
+    puts "eco: [$net getName] feeds [llength $new_loads] new loads through $groups buffers"
+}
+
+# only new cells move, into free sites; release cells keep their places, resized ones within their footprint
 proc place_changed_cells {} {
+    set db [ord::get_db]
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[dict exists $::start $name] && [lindex [dict get $::start $name] 1] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-        }
+        if {![dict exists $::start $name]} continue
+        set width [[$db findMaster [lindex [dict get $::start $name] 1]] getWidth]
+        if {[[$inst getMaster] getWidth] == $width} { $inst setPlacementStatus LOCKED }
     }
     detailed_placement
     foreach inst [[ord::get_db_block] getInsts] {
@@ -101,6 +141,7 @@ proc place_changed_cells {} {
 }
 global_route -start_incremental
 place_changed_cells
+
 global_route -end_incremental
 
 # fill, then the router wires the changed nets
@@ -149,8 +190,8 @@ set added 0
 dict for {name entry} $start {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { incr removed; puts "eco: removed $name"; continue }
-    if {[[$inst getMaster] getName] ne [lindex $entry 1]} { incr resized }
-    if {[$inst getLocation] ne [lindex $entry 0]} { incr moved }
+    if {[[$inst getMaster] getName] ne [lindex $entry 1]} { incr resized; puts "eco: resized $name" }
+    if {[$inst getLocation] ne [lindex $entry 0]} { incr moved; puts "eco: moved $name" }
 }
 foreach inst [$block getInsts] {
     if {![dict exists $start [$inst getName]] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} { incr added }
