@@ -134,5 +134,5 @@ ci: ci-function flow-ci ci-route equiv ci-checks ci-eco1
 
 -include checks.mk
 -include backend.mk
--include handoff.mk
 -include eco.mk
+-include handoff.mk

@@ -1,14 +1,23 @@
-# views for chip integration, included by the Makefile after backend.mk: make handoff
+# views for chip integration from the layouts of ECO 1, included by the Makefile after eco.mk: make handoff
 
 HANDOFF := $(BUILD_ROOT)/handoff
 HANDOFF_WORK := $(BUILD_ROOT)/handoff_work
 HANDOFF_THREADS ?= 2
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+)
 
-# a whole sign-off run of both levels when there is one, else CI's function run
-HANDOFF_TESTS ?= $(if $(and $(wildcard build/signoff/track_tile/report.json),$(wildcard build/signoff/primula_enc/report.json)),build/signoff,$(SIGNOFF_CI))
+# the levels handed off, and the sources of their model and cases
+HANDOFF_TILE := $(ECO1_TILE)
+HANDOFF_TOP := $(ECO1_TOP)
+HANDOFF_SOURCES := $(ECO1_SRC)
+handoff_build = $(if $(filter track_tile,$(1)),$(HANDOFF_TILE),$(HANDOFF_TOP))
 
-HANDOFF_MODEL := model/primula_model.py model/gen_cases.py model/README.rst $(wildcard tests/cases/*/*.hex)
+# a whole sign-off run of both ECO levels when there is one, else CI's function run
+HANDOFF_LEVELS := track_tile_eco1=$(ECO1)/track_tile.json primula_enc_eco1=$(ECO1)/primula_enc.json
+HANDOFF_TESTS ?= $(if $(and $(wildcard build/signoff/track_tile_eco1/report.json),$(wildcard build/signoff/primula_enc_eco1/report.json)),build/signoff,$(SIGNOFF_CI))
+
+ECO1_CASES := $(addprefix tests/cases/lms_speed/,counts.hex expect.hex regops.hex stim.hex)
+HANDOFF_MODEL := model/primula_model.py model/gen_cases.py model/lms_speed.py model/harmonic_residual.py model/README.rst \
+  $(wildcard tests/cases/*/*.hex) $(ECO1_CASES)
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/, \
   primula_enc.gds primula_enc.v primula_enc_slow.spef primula_enc_fast.spef primula_enc_func.sdc primula_enc_shift.sdc \
@@ -30,54 +39,56 @@ define copy_view
 cp $(1) $@
 endef
 
-$(HANDOFF)/primula_enc.gds: $(TOP)/final.gds
+$(HANDOFF)/primula_enc.gds: $(HANDOFF_TOP)/final.gds
 	$(call copy_view,$<)
-$(HANDOFF)/track_tile.gds: $(TILE)/final.gds
+$(HANDOFF)/track_tile.gds: $(HANDOFF_TILE)/final.gds
 	$(call copy_view,$<)
-$(HANDOFF)/track_tile.lef: $(TILE)/track_tile.lef
+$(HANDOFF)/track_tile.lef: $(HANDOFF_TILE)/track_tile.lef
 	$(call copy_view,$<)
-$(HANDOFF)/track_tile_%.lib: $(TILE)/track_tile_%.lib
+$(HANDOFF)/track_tile_%.lib: $(HANDOFF_TILE)/track_tile_%.lib
 	$(call copy_view,$<)
-$(HANDOFF)/primula_enc.v: $(TOP)/6_final.odb
-	$(call copy_view,$(TOP)/6_final.v)
-$(HANDOFF)/track_tile.v: $(TILE)/6_final.odb
-	$(call copy_view,$(TILE)/6_final.v)
-$(HANDOFF)/primula_enc_%.spef: $(TOP)/6_final.odb
-	$(call copy_view,$(TOP)/6_final_$*.spef)
-$(HANDOFF)/track_tile_%.spef: $(TILE)/6_final.odb
-	$(call copy_view,$(TILE)/6_final_$*.spef)
+$(HANDOFF)/primula_enc.v: $(HANDOFF_TOP)/6_final.odb
+	$(call copy_view,$(HANDOFF_TOP)/6_final.v)
+$(HANDOFF)/track_tile.v: $(HANDOFF_TILE)/6_final.odb
+	$(call copy_view,$(HANDOFF_TILE)/6_final.v)
+$(HANDOFF)/primula_enc_%.spef: $(HANDOFF_TOP)/6_final.odb
+	$(call copy_view,$(HANDOFF_TOP)/6_final_$*.spef)
+$(HANDOFF)/track_tile_%.spef: $(HANDOFF_TILE)/6_final.odb
+	$(call copy_view,$(HANDOFF_TILE)/6_final_$*.spef)
 
 # constraints of each mode without the sign-off helper: a router session on the final checkpoint with both corners'
 # parasitics resolves each clock's port reference and writes the level's SDC out in plain commands
-handoff_sdc = LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) SDC=constraints/$(1).sdc BLOCK_VIEWS=$(TILE) SIGNOFF_MODE=$* \
-  HANDOFF_SDC=$@ HANDOFF_COMMIT=$(HANDOFF_COMMIT) $(ROUTER_RUN) scripts/handoff_sdc.tcl > $(BUILD_ROOT)/$(1)/handoff_sdc_$*.log 2>&1 \
-  || (tail -n 25 $(BUILD_ROOT)/$(1)/handoff_sdc_$*.log; exit 1)
+handoff_sdc = LEVEL=$(1) BUILD=$(call handoff_build,$(1)) SDC=constraints/$(1).sdc BLOCK_VIEWS=$(HANDOFF_TILE) SIGNOFF_MODE=$* \
+  HANDOFF_SDC=$@ HANDOFF_COMMIT=$(HANDOFF_COMMIT) $(ROUTER_RUN) scripts/handoff_sdc.tcl > $(call handoff_build,$(1))/handoff_sdc_$*.log 2>&1 \
+  || (tail -n 25 $(call handoff_build,$(1))/handoff_sdc_$*.log; exit 1)
 
-$(TILE)/track_tile_%.sdc: $(TILE)/6_final.odb scripts/handoff_sdc.tcl constraints/track_tile.sdc flow/setup.tcl
+$(HANDOFF_TILE)/track_tile_%.sdc: $(HANDOFF_TILE)/6_final.odb scripts/handoff_sdc.tcl constraints/track_tile.sdc flow/setup.tcl
 	$(call handoff_sdc,track_tile)
-$(TOP)/primula_enc_%.sdc: $(TOP)/6_final.odb $(TILE)/track_tile.lef $(TILE)/track_tile_slow.lib $(TILE)/track_tile_fast.lib \
+$(HANDOFF_TOP)/primula_enc_%.sdc: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TILE)/track_tile.lef $(HANDOFF_TILE)/track_tile_slow.lib \
+    $(HANDOFF_TILE)/track_tile_fast.lib \
     scripts/handoff_sdc.tcl constraints/primula_enc.sdc flow/setup.tcl
 	$(call handoff_sdc,primula_enc)
 
 # each SDC is read in a fresh timer session with the final netlist before it is handed off
-check_sdc = python3 scripts/check_handoff_sdc.py --level $(1) --sdc $< --netlist $(BUILD_ROOT)/$(1)/6_final.v \
-  --spef slow=$(BUILD_ROOT)/$(1)/6_final_slow.spef --spef fast=$(BUILD_ROOT)/$(1)/6_final_fast.spef \
+check_sdc = python3 scripts/check_handoff_sdc.py --level $(1) --sdc $< --netlist $(call handoff_build,$(1))/6_final.v \
+  --spef slow=$(call handoff_build,$(1))/6_final_slow.spef --spef fast=$(call handoff_build,$(1))/6_final_fast.spef \
   --work $(HANDOFF_WORK) --threads $(HANDOFF_THREADS)
 
-$(HANDOFF)/track_tile_%.sdc: $(TILE)/track_tile_%.sdc scripts/check_handoff_sdc.py
+$(HANDOFF)/track_tile_%.sdc: $(HANDOFF_TILE)/track_tile_%.sdc scripts/check_handoff_sdc.py
 	$(call check_sdc,track_tile)
 	$(call copy_view,$<)
-$(HANDOFF)/primula_enc_%.sdc: $(TOP)/primula_enc_%.sdc scripts/check_handoff_sdc.py
-	$(call check_sdc,primula_enc) --block-liberty slow=$(TILE)/track_tile_slow.lib --block-liberty fast=$(TILE)/track_tile_fast.lib
+$(HANDOFF)/primula_enc_%.sdc: $(HANDOFF_TOP)/primula_enc_%.sdc scripts/check_handoff_sdc.py
+	$(call check_sdc,primula_enc) --block-liberty slow=$(HANDOFF_TILE)/track_tile_slow.lib \
+	  --block-liberty fast=$(HANDOFF_TILE)/track_tile_fast.lib
 	$(call copy_view,$<)
 
 # test results of both levels, from the sign-off reports and the bench logs beside them
-$(HANDOFF)/test_summary.rst: scripts/test_summary.py design.json designs/track_tile.json $(wildcard $(HANDOFF_TESTS)/*/report.json)
+$(HANDOFF)/test_summary.rst: scripts/test_summary.py $(ECO1_SRC)/patched $(wildcard $(HANDOFF_TESTS)/*/report.json)
 	@mkdir -p $(@D)
-	python3 scripts/test_summary.py --reports $(HANDOFF_TESTS) --out $@
+	python3 scripts/test_summary.py --reports $(HANDOFF_TESTS) $(addprefix --level ,$(HANDOFF_LEVELS)) --out $@
 
 # the bit-exact model, with the case vectors that its trace replays
-$(HANDOFF)/model/%: model/%
-	$(call copy_view,$<)
-$(HANDOFF)/tests/cases/%: tests/cases/%
-	$(call copy_view,$<)
+$(HANDOFF)/model/%: $(HANDOFF_SOURCES)/patched
+	$(call copy_view,$(HANDOFF_SOURCES)/model/$*)
+$(HANDOFF)/tests/cases/%: $(HANDOFF_SOURCES)/patched
+	$(call copy_view,$(HANDOFF_SOURCES)/tests/cases/$*)

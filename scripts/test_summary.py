@@ -143,7 +143,7 @@ def summarize(folder):
         raise SummaryError("the reports hash no inputs")
     commit = commit_of(inputs)
 
-    version = levels["primula_enc"]["report"].get("version", "unknown")
+    version = levels[list(levels)[-1]]["report"].get("version", "unknown")
     text = ["Test results", "============", ""]
     text += textwrap.wrap(
         f"The testbench, coverage and mutants of both levels were run by sign-off {version} on the sources of "
@@ -164,7 +164,7 @@ def summarize(folder):
     for level, data in levels.items():
         title = f"``{level}``"
         text += ["", title, "-" * len(title), ""]
-        if level == "track_tile":
+        if level.startswith("track_tile"):
             text += ["The tile is tested where it stands, through the top's bench, so its cases are those of the",
                      "top.", ""]
         text += table(["case", "cycles", "words compared", "register operations", "result"],
@@ -185,7 +185,17 @@ def main():
     parser = argparse.ArgumentParser(description="summary of the test results of both levels for the hand-off")
     parser.add_argument("--reports", required=True, help="folder that holds <level>/report.json and <level>/bench/")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--level", action="append", default=[],
+                        help="NAME=DESIGN_FILE of a level, in place of the release levels")
     args = parser.parse_args()
+    if args.level:
+        LEVELS.clear()
+        for entry in args.level:
+            name, _, design = entry.partition("=")
+            if not name or not design:
+                print(f"TEST SUMMARY FAIL: --level {entry} is not NAME=DESIGN_FILE")
+                return 1
+            LEVELS[name] = design
 
     try:
         text, levels, commit = summarize(args.reports)
