@@ -111,7 +111,7 @@ ci-eco1: $(ECO1_SRC)/patched $(ECO1_TILE)/6_final.odb
 	$(SIGNOFF) run signoff/track_tile_eco1.toml --only $(ECO1_CI_CHECKS) --out $(SIGNOFF_CI)/track_tile_eco1
 	$(SIGNOFF) run signoff/primula_enc_eco1.toml --only $(ECO1_CI_CHECKS) --out $(SIGNOFF_CI)/primula_enc_eco1
 	python3 $(ECO1_SRC)/model/lms_speed.py --cases $(ECO1_SRC)/tests/cases
-	$(call eco_router,track_tile,check_route,$(ECO1_TILE),CHECK_STAGE=6_final,)
+	$(call eco_router,track_tile,check_route,$(ECO1_TILE),CHECK_STAGE=eco,)
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(ECO1_TILE)/check_route.log
 	$(MAKE) equiv-tile TILE_FILES="$(ECO1_TILE_FILES)" EQUIV_TILE_NETLIST=$(ECO1_TILE)/6_final.v \
 	  EQUIV_TILE_LAYOUT=$(ECO1_TILE)/6_final.odb EQUIV=$(ECO1)/equiv

@@ -67,6 +67,14 @@ case              content
                   and at 0.003 period per cycle, each with LMS off and then on
                   (``MU`` 8), with the coefficients of tile 0 read back after
                   each speed.
+``lms_speed``     ECO 1 only, from its patch: the speed gate at setting 7 on
+                  ``suppression``'s track 0, with cold starts from standstill
+                  to 0.01 period per cycle with LMS off and on, learning at
+                  0.008 and slowing to 0.003, 0.001 and standstill, a hold at
+                  the gate, a reversal, gate and ``LMS_CTRL`` writes in
+                  traffic and in gaps, writes during sweeps and a core reset
+                  in mid-frame. ``model/lms_speed.py`` holds its words to
+                  the targets of ECO 1.
 ================= ==============================================================
 
 Vector files

@@ -10,7 +10,7 @@ gds = "build/eco1/track_tile/final.gds"
 start = "build/track_tile/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["_25579_", "_25583_", "_25584_", "_25617_", "_25621_", "_25622_", "_25632_", "_25635_", "_25636_", "_25637_", "_31433_"]
-reason = "ECO 1 rebuilds the LMS_CTRL read-back of bits 4, 6 and 7 (ten a22oi and and4 gates) and drops the inverter of LMS_ENABLE that the accumulator clear no longer reads"
+reason = "ECO 1 rebuilds the LMS_CTRL read-back of bits 4, 6 and 7 (seven a22oi and three and4 gates) and drops an inverter on LMS_ENABLE whose loads in the accumulate and clear logic now read the speed gate's adapt"
 
 # ECO 1 keeps the release's latency and throughput on every locked case, with LMS_MIN_SPEED at its reset value
 [[goal]]
