@@ -83,11 +83,14 @@ $(ECO1_TOP)/scan_chains.txt: $(TOP)/6_final.odb
 	@mkdir -p $(ECO1_TOP)
 	cp $(TOP)/scan_chains.txt $@
 
-# own checks on the ECO's hierarchy: the speed-gate targets on the patched model's vectors, the routed layouts
+# own checks on the ECO's hierarchy: the speed-gate targets on the patched model's vectors, the top's layout and
+# netlist unchanged since release 1.1, the routed layouts
 # against the floorplan, the release checks with the ECO's netlists, parasitics and sign-off reports, with the
 # table loop held to its release count, then equivalence and the four-state run on the patched RTL
 eco1-checks: $(ECO1_SRC)/patched
 	python3 $(ECO1_SRC)/model/lms_speed.py --cases $(ECO1_SRC)/tests/cases
+	cmp $(TOP)/6_final.def $(ECO1_TOP)/6_final.def
+	cmp $(TOP)/6_final.v $(ECO1_TOP)/6_final.v
 	python3 scripts/check_floorplan.py --level track_tile --routed --def $(ECO1_TILE)/6_final.def --reference $(TILE)/3_place.def
 	python3 scripts/check_floorplan.py --level primula_enc --routed --def $(ECO1_TOP)/6_final.def --block-lef $(ECO1_TILE)/track_tile.lef
 	$(MAKE) -k checks CHECKS=$(ECO1)/checks CHECKS_TILE=$(ECO1_TILE) CHECKS_TOP=$(ECO1_TOP) \

@@ -10,9 +10,12 @@ synth = "build/primula_enc/synth.v"
 def = "build/eco1/primula_enc/6_final.def"
 gds = "build/eco1/primula_enc/final.gds"
 
+# The top's DEF after ECO 1 is byte-equal to release 1.1's, and sign-off refuses a DEF start equal to the final
+# layout, so the frozen check compares ports and netlist with the release netlist, and make's eco1-checks holds
+# the DEF byte-equal to release 1.1's, which keeps placement, pins and outline
 [frozen]
-start = "build/primula_enc/6_final.def"
-keep = ["ports", "netlist", "placement", "pins", "outline"]
+start = "build/primula_enc/6_final.v"
+keep = ["ports", "netlist"]
 reason = "ECO 1 changes only the tiles, so the top keeps its release netlist, placement, pins and outline and takes the patched tile's views"
 
 [decks]
