@@ -14,11 +14,13 @@ set reports $build/reports
 file mkdir $reports
 set top_layer [lindex [split $signal_layers -] end]
 
-# cells of the release layout, with their places and masters
+# cells of the release layout, with their places, masters and placement status (the slice registers are fixed)
 set start {}
+set start_status {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
     dict set start [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
 
 # the patched netlist; cells and wires that still serve stay
@@ -136,7 +138,8 @@ proc place_changed_cells {} {
     }
     detailed_placement
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+        set name [$inst getName]
+        if {[dict exists $::start_status $name]} { $inst setPlacementStatus [dict get $::start_status $name] }
     }
 }
 global_route -start_incremental
