@@ -8,6 +8,10 @@ EQUIV := build/equiv
 EQUIV_TILE_NETLIST ?= build/track_tile/6_final.v
 EQUIV_TOP_NETLIST ?= build/primula_enc/6_final.v
 
+# the RTL of each level; an ECO gives its patched sources here, never as TILE_FILES, which the layouts depend on
+EQUIV_TILE_FILES ?= $(TILE_FILES)
+EQUIV_TOP_FILES ?= $(TOP_FILES)
+
 # the netlists are written with the final checkpoints
 EQUIV_TILE_LAYOUT := build/track_tile/6_final.odb
 EQUIV_TOP_LAYOUT := build/primula_enc/6_final.odb
@@ -21,9 +25,9 @@ equiv_clocks = $(shell python3 -c 'import json,sys; print(" ".join(c["port"] for
 
 EQUIV_RUN = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equiv.sh
 
-equiv_tile = EQUIV_FILES="$(TILE_FILES)" EQUIV_LIBS="$(EQUIV_CELL_LIB)" \
+equiv_tile = EQUIV_FILES="$(EQUIV_TILE_FILES)" EQUIV_LIBS="$(EQUIV_CELL_LIB)" \
   EQUIV_CLOCKS="$(call equiv_clocks,designs/track_tile.json)" $(EQUIV_RUN) track_tile $(EQUIV_TILE_NETLIST)
-equiv_top = EQUIV_FILES="$(TOP_FILES)" EQUIV_LIBS="$(EQUIV_CELL_LIB) $(EQUIV_SRAM_LIBS)" EQUIV_BLACKBOX=track_tile \
+equiv_top = EQUIV_FILES="$(EQUIV_TOP_FILES)" EQUIV_LIBS="$(EQUIV_CELL_LIB) $(EQUIV_SRAM_LIBS)" EQUIV_BLACKBOX=track_tile \
   EQUIV_CLOCKS="$(call equiv_clocks,design.json)" $(EQUIV_RUN) primula_enc $(EQUIV_TOP_NETLIST)
 
 .PHONY: equiv equiv-tile equiv-top equiv-bad
