@@ -98,9 +98,9 @@ eco1-checks: $(ECO1_SRC)/patched
 	$(MAKE) eco1-equiv eco1-xcheck
 
 eco1-equiv: $(ECO1_TILE)/6_final.odb $(ECO1_TOP)/6_final.odb $(ECO1_SRC)/patched
-	$(MAKE) equiv-tile TILE_FILES="$(ECO1_TILE_FILES)" EQUIV_TILE_NETLIST=$(ECO1_TILE)/6_final.v \
+	$(MAKE) equiv-tile EQUIV_TILE_FILES="$(ECO1_TILE_FILES)" EQUIV_TILE_NETLIST=$(ECO1_TILE)/6_final.v \
 	  EQUIV_TILE_LAYOUT=$(ECO1_TILE)/6_final.odb EQUIV=$(ECO1)/equiv
-	$(MAKE) equiv-top TOP_FILES="$(addprefix $(ECO1_SRC)/,$(TOP_FILES))" EQUIV_TOP_NETLIST=$(ECO1_TOP)/6_final.v \
+	$(MAKE) equiv-top EQUIV_TOP_FILES="$(addprefix $(ECO1_SRC)/,$(TOP_FILES))" EQUIV_TOP_NETLIST=$(ECO1_TOP)/6_final.v \
 	  EQUIV_TOP_LAYOUT=$(ECO1_TOP)/6_final.odb EQUIV=$(ECO1)/equiv
 
 eco1-xcheck: $(ECO1_SRC)/patched
@@ -116,7 +116,7 @@ ci-eco1: $(ECO1_SRC)/patched $(ECO1_TILE)/6_final.odb
 	python3 $(ECO1_SRC)/model/lms_speed.py --cases $(ECO1_SRC)/tests/cases
 	$(call eco_router,track_tile,check_route,$(ECO1_TILE),CHECK_STAGE=eco,)
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(ECO1_TILE)/check_route.log
-	$(MAKE) equiv-tile TILE_FILES="$(ECO1_TILE_FILES)" EQUIV_TILE_NETLIST=$(ECO1_TILE)/6_final.v \
+	$(MAKE) equiv-tile EQUIV_TILE_FILES="$(ECO1_TILE_FILES)" EQUIV_TILE_NETLIST=$(ECO1_TILE)/6_final.v \
 	  EQUIV_TILE_LAYOUT=$(ECO1_TILE)/6_final.odb EQUIV=$(ECO1)/equiv
 
 .PHONY: ci-eco1
