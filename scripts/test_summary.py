@@ -55,7 +55,14 @@ def bench_runs(folder, level, path, report):
     statuses = {entry.get("name"): entry.get("status") for entry in report["checks"]["bench"].get("items", [])}
     runs = []
     for arguments in plusargs:
-        name = ",".join(word.lstrip("+") for word in arguments.split())
+        # sign-off names a run by its plusargs, with a path cut to its last part
+        words = []
+        for word in arguments.split():
+            key, equals, value = word.lstrip("+").partition("=")
+            if equals and "/" in value:
+                value = os.path.basename(value.rstrip("/"))
+            words.append(key + equals + value)
+        name = ",".join(words)
         if f"run/{name}" not in statuses:
             raise SummaryError(f"{path}: the bench has no run {name}")
         log = os.path.join(folder, level, "bench", f"run.{name}.log")
