@@ -9,14 +9,16 @@ The chip connects to the ports of ``doc/interface.rst`` (section Top ports)
 and to the supply pins, and provides the two clocks, the two resets, the ADC
 samples and a register host.
 
-This is release 1.1. The layouts of both levels are those of run R48, which
-rebuilt both levels from a clean clone of commit b3cfcc9 and ran the whole
-sign-off of both levels and the own checks (``make signoff
-SIGNOFF_FLAGS=--record``). Release 1.1 replaces release 1.0, the layouts of
-run R37 (commit 805f9d2). Its die is 3.84 um wider and 3.78 um taller, so
-every pin, the keep-out and the clock figures below have moved, and shift
-mode now times ``scan_en`` (section Scan). The RTL and the testbench are
-unchanged, and ``README.md`` (section Release 1.1) lists the other changes.
+This is release 1.2, release 1.1 with ECO 1 (run R52). ECO 1 adds the speed
+gate of the tiles' LMS and its field ``LMS_MIN_SPEED`` (``doc/interface.rst``,
+Tile registers), laid onto the routed tile of release 1.1 with no release
+cell moved or resized. The top's layout, netlist, pins and parasitics are
+those of release 1.1 (run R48, commit b3cfcc9) byte for byte, and so is every
+top figure below. Of the hand-off views, ECO 1 changes the tile's GDS,
+netlist, parasitics and Liberty views, and the top's GDS, which holds the
+tile. The tile's LEF, the top's netlist, parasitics and constraints, and the
+pin positions are unchanged. Section ECO 1 gives the figures that changed.
+Release 1.1 replaced release 1.0, the layouts of run R37 (commit 805f9d2).
 
 Each figure below names the run that made it. Runs are recorded in
 ``runs/``, and the sign-off figures of both levels in ``runs/signoff.csv``.
@@ -376,52 +378,98 @@ level           func setup    func hold     shift setup   shift hold
 ``primula_enc`` +0.070 ns     +0.101 ns     +3.532 ns     +0.025 ns
 =============== ============= ============= ============= =============
 
+ECO 1
+-----
+
+ECO 1 adds five registers to each tile (``LMS_MIN_SPEED`` and
+``below_min_speed``), 60 gates and six buffers, on existing clock leaves of
+``clk_core`` and in the tile's scan chain 1, which grows from 1,197 to 1,202
+flops, and with it the top's chains 1, 3, 5 and 7. The
+tile's ports, pins and outline are those of release 1.1. The figures that it
+moves are these, from sign-off of the tile and the own checks of each
+hierarchy.
+
+============================================== =========== ===========
+figure                                         release 1.1 ECO 1
+                                               (R48)       (R52)
+============================================== =========== ===========
+tile setup, slow                               +0.048 ns   +0.047 ns
+tile hold, fast                                +0.097 ns   +0.097 ns
+flat ``func`` setup, slow                      +0.048 ns   +0.047 ns
+flat ``shift`` hold, fast                      +0.026 ns   +0.026 ns
+crossing skew, top to tile register, slow      0.142 ns    0.141 ns
+crossing skew, fast                            0.098 ns    0.098 ns
+``scan_en`` into the ``clk_reg`` registers,    +18.40 ns   +18.40 ns
+setup at slow (flat)
+tile clock pin to the registers behind the     1.15 to     1.16 to
+tile's ports, slow                             1.24 ns     1.24 ns
+tile cells after layout, fill aside            33,610      33,670
+tile core utilization                          62.1%       62.3%
+power of one tile, workload                    42.76 mW    42.81 mW
+power of the block, workload                   219.7 mW    219.9 mW
+============================================== =========== ===========
+
+Every tile port's clock arrival moved by at most 4 ps at slow and 1.3 ps at
+fast, so the top's tile clock entries, which were trimmed against release
+1.1's tile, stand as they are. The top's checkpoint, netlist, parasitics and
+constraints are unchanged, and its sign-off figures with the new tile views
+equal release 1.1's (R52, ``primula_enc_eco1``).
+
+With ``LMS_MIN_SPEED`` at its reset value of 0 the block behaves exactly as
+release 1.1. Software that wants the LMS to keep its coefficients at low
+speed sets the field, for example to 7 (``doc/plan.rst``, Speed gate).
+
 Hand-off views
 --------------
 
-``make handoff`` copies every view from the build folders of the checkout's
-layouts into ``build/handoff/``, after making whatever is missing, and a
-second call copies only what is missing or stale. Every layout view below
-comes from the layouts of run R48 (commit b3cfcc9). The hand-off SDC names
-the commit of the layout in its comment, which is the checkout's, marked
-``+`` when tracked files are changed, unless ``HANDOFF_COMMIT`` gives
-another. The views were made in the clone that ran R48, checked out at
-commit e9d54cc, with ``HANDOFF_COMMIT=b3cfcc9``. Commit e9d54cc mends the
-writer of the hand-off SDC, which had stopped on the queries of the new shift
-constraints, and changes no input of the layouts (``runs/r45_release.rst``,
-section Hand-off). The test summary names commit e9d54cc, the newest whose
-sources equal those that the R48 reports hash.
+``make handoff`` copies every view from the build folders of ECO 1's layouts
+(``build/eco1/``) into ``build/handoff/``, after making whatever is missing,
+and a second call copies only what is missing or stale. The top's views other
+than its GDS are release 1.1's (run R48, commit b3cfcc9), which R52 rebuilt
+byte for byte; the tile's views and the top's GDS come from ECO 1 in run R52
+(commit 592744a). The model and the cases are the patched ones, case
+``lms_speed`` included. The hand-off SDC names the commit of the layout in
+its comment, which is the checkout's, marked ``+`` when tracked files are
+changed, unless ``HANDOFF_COMMIT`` gives another. The views were made in the
+clone that ran R52, checked out at commit e533e1c (c84ad4b for the test
+summary), with ``HANDOFF_COMMIT=592744a``; the commits between them change no
+input of the layouts. The test summary is written from the sign-off reports of the two ECO
+configurations.
 
 ================================== ======================================== =============== ======================
 path under ``build/handoff/``      content                                  corner          run
 ================================== ======================================== =============== ======================
-``primula_enc.gds``                top GDS, tiles and SRAMs merged          all             R48
+``primula_enc.gds``                top GDS, tiles and SRAMs merged          all             R52, ECO 1
 ``primula_enc.v``                  routed netlist of the top, tiles and     all             R48
                                    SRAMs as instances
 ``primula_enc_slow.spef``          top parasitics                           slow            R48
 ``primula_enc_fast.spef``          top parasitics                           fast            R48
 ``primula_enc_func.sdc``           top constraints in ``func``              both            R48 layout
 ``primula_enc_shift.sdc``          top constraints in ``shift``             both            R48 layout
-``track_tile.gds``                 tile GDS                                 all             R48
-``track_tile.lef``                 tile abstract, every layer blocked but   all             R48
+``track_tile.gds``                 tile GDS                                 all             R52, ECO 1
+``track_tile.lef``                 tile abstract, every layer blocked but   all             R48 (unchanged)
                                    a notch at each pin
-``track_tile_slow.lib``            tile timing view                         slow            R48
-``track_tile_fast.lib``            tile timing view                         fast            R48
-``track_tile_typ.lib``             tile timing view                         typical         R48
-``track_tile.v``                   routed netlist of the tile               all             R48
-``track_tile_slow.spef``           tile parasitics, read with ``-path``     slow            R48
+``track_tile_slow.lib``            tile timing view                         slow            R52, ECO 1
+``track_tile_fast.lib``            tile timing view                         fast            R52, ECO 1
+``track_tile_typ.lib``             tile timing view                         typical         R52, ECO 1
+``track_tile.v``                   routed netlist of the tile               all             R52, ECO 1
+``track_tile_slow.spef``           tile parasitics, read with ``-path``     slow            R52, ECO 1
                                    ``u_tile<k>`` for each copy
-``track_tile_fast.spef``           as above                                 fast            R48
-``track_tile_func.sdc``            tile constraints in ``func``             both            R48 layout
-``track_tile_shift.sdc``           tile constraints in ``shift``            both            R48 layout
-``test_summary.rst``               every case with its compared words,      n/a             R48 sign-off
+``track_tile_fast.spef``           as above                                 fast            R52, ECO 1
+``track_tile_func.sdc``            tile constraints in ``func``             both            R52 layout
+``track_tile_shift.sdc``           tile constraints in ``shift``            both            R52 layout
+``test_summary.rst``               every case with its compared words,      n/a             R52 sign-off
                                    coverage and mutants of both levels,                     reports
                                    with the commit tested
-``model/primula_model.py``         bit-exact reference model, with its      n/a             checkout
-                                   generator ``gen_cases.py`` and notes
-                                   (``README.rst``); standard Python 3.11
-``tests/cases/<case>/*.hex``       vectors of every case, which the model's n/a             checkout
-                                   trace replays
+``model/primula_model.py``         bit-exact reference model, with its      n/a             ECO 1 patch
+                                   generator ``gen_cases.py``, notes
+                                   (``README.rst``) and the speed-gate
+                                   measurement ``lms_speed.py`` with
+                                   ``harmonic_residual.py``; standard
+                                   Python 3.11
+``tests/cases/<case>/*.hex``       vectors of every case, ``lms_speed``     n/a             ECO 1 patch
+                                   included, which the model's trace
+                                   replays
 ================================== ======================================== =============== ======================
 
 The tile views serve flat timing of the whole block. A single SDC serves both
@@ -448,8 +496,11 @@ each Via1 and Via2 and 6% more on Metal2, and the cells of the worst paths
 drove that load more slowly (``runs/r41_extraction.rst``, section Cause). The
 flow now writes its SPEF files with sign-off's extractor.
 
-On the R48 layouts the check's worst slacks equal sign-off's (section Timing)
-within 2 ps in every file. A timer session with the check's inputs finds the
+On the ECO 1 layouts of R52 every hand-off SDC read cleanly, with worst
+setup at slow of +0.047 ns in the tile's ``func`` file and +0.070 ns in the
+top's, and worst hold at fast of +0.097 ns and +0.101 ns (``shift``: +0.026 ns
+at the top), equal to sign-off's within 1 ps. On the R48 layouts the check's
+worst slacks equal sign-off's (section Timing) within 2 ps in every file. A timer session with the check's inputs finds the
 top's worst ``func`` setup path at slow where sign-off does, from
 ``u_reg_file.access_wdata[15]`` to ``u_table.u_lane3.write_data[15]``, and a
 flat session with the inputs of ``make check-flat-timing`` finds it there too,

@@ -115,3 +115,16 @@ R48,2026-12-20,primula_enc,make signoff (SIGNOFF PASS),0.070,0.000,0.025,n/a,0,4
 R48,2026-12-20,primula_enc,whole DRC deck with the extra rule sets (PASS),n/a,n/a,n/a,n/a,0,n/a,n/a,b5adb6f
 R49,2026-12-20,track_tile,release sign-off of R48 (SIGNOFF PASS),0.048,0.000,0.097,n/a,0,454491,33610,b3cfcc9
 R49,2026-12-20,primula_enc,release sign-off of R48 (SIGNOFF PASS),0.070,0.000,0.025,n/a,0,464800,24802,b3cfcc9
+R50,2026-12-20,primula_enc,"shift with both clocks related, --only crossings/slack/constrained/sdc/exceptions on the R48 layouts (FAIL hold)",0.070,0.000,-1.570,n/a,n/a,464800,24802,8eb5b03+
+R51,2026-12-20,track_tile,"ECO 1 stage, patch cells where the netlist update put them, one setup repair",0.010,0.000,0.061,n/a,0,455240,33662,a7cf296+
+R51,2026-12-20,track_tile,"ECO 1 stage, patch cells at the mean of their connections",0.047,0.000,0.061,n/a,0,455238,33662,ebc8b98
+R51,2026-12-21,track_tile,"ECO 1 stage, new loads over the fanout limit on own buffers",0.046,0.000,0.061,n/a,0,455282,33668,65cf5e5
+R52,2026-12-21,track_tile,make signoff (SIGNOFF PASS),0.048,0.000,0.097,n/a,0,454491,33610,65cf5e5
+R52,2026-12-21,primula_enc,make signoff (SIGNOFF PASS),0.070,0.000,0.025,n/a,0,464800,24802,65cf5e5
+R52,2026-12-21,track_tile_eco1,"make signoff (SIGNOFF PASS), routed floorplan check FAIL: 1,124 slice registers not fixed",0.047,0.000,0.097,n/a,0,455293,33670,65cf5e5
+R52,2026-12-21,primula_enc_eco1,make signoff (FAIL frozen: start equal to the final layout),n/a,n/a,n/a,n/a,n/a,n/a,n/a,65cf5e5
+R52,2026-12-21,primula_enc_eco1,sign-off after the frozen fix (SIGNOFF PASS) on the tile before the status fix,0.070,0.000,0.025,n/a,0,464800,24802,9e79d97
+R52,2026-12-21,track_tile_eco1,sign-off after the slice status fix (SIGNOFF PASS),0.047,0.000,0.097,n/a,0,455293,33670,592744a
+R52,2026-12-21,primula_enc_eco1,sign-off after both fixes (SIGNOFF PASS),0.070,0.000,0.025,n/a,0,464800,24802,592744a
+R53,2026-12-21,track_tile_eco1,release sign-off of R52 (SIGNOFF PASS),0.047,0.000,0.097,n/a,0,455293,33670,592744a
+R53,2026-12-21,primula_enc_eco1,release sign-off of R52 (SIGNOFF PASS),0.070,0.000,0.025,n/a,0,464800,24802,592744a

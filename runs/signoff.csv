@@ -15,6 +15,22 @@ primula_enc,setup_slack_ns,0.06973
 primula_enc,synth_cells,17720
 primula_enc,timed_endpoints,29910
 primula_enc,wire_length_um,2.2542e+06
+primula_enc_eco1,bench_cycles,24932
+primula_enc_eco1,bench_latency_cycles,29
+primula_enc_eco1,bench_words_per_kcycle,1000
+primula_enc_eco1,cell_area_um2,464800
+primula_enc_eco1,core_area_um2,4.63306e+06
+primula_enc_eco1,die_area_um2,4.82764e+06
+primula_enc_eco1,excepted_endpoints,332
+primula_enc_eco1,exceptions,9
+primula_enc_eco1,hold_slack_ns,0.024707
+primula_enc_eco1,max_delays_ns,6.45
+primula_enc_eco1,period_ns,6.45
+primula_enc_eco1,power_mw,219.944
+primula_enc_eco1,setup_slack_ns,0.06973
+primula_enc_eco1,synth_cells,17720
+primula_enc_eco1,timed_endpoints,29910
+primula_enc_eco1,wire_length_um,2.2542e+06
 track_tile,bench_cycles,24932
 track_tile,bench_latency_cycles,29
 track_tile,bench_words_per_kcycle,1000
@@ -30,3 +46,18 @@ track_tile,setup_slack_ns,0.048027
 track_tile,synth_cells,27247
 track_tile,timed_endpoints,16881
 track_tile,wire_length_um,1.7855e+06
+track_tile_eco1,bench_cycles,24932
+track_tile_eco1,bench_latency_cycles,29
+track_tile_eco1,bench_words_per_kcycle,1000
+track_tile_eco1,cell_area_um2,455293
+track_tile_eco1,core_area_um2,731385
+track_tile_eco1,die_area_um2,744775
+track_tile_eco1,excepted_endpoints,0
+track_tile_eco1,exceptions,2
+track_tile_eco1,hold_slack_ns,0.097137
+track_tile_eco1,period_ns,6.45
+track_tile_eco1,power_mw,42.8057
+track_tile_eco1,setup_slack_ns,0.047308
+track_tile_eco1,synth_cells,27265
+track_tile_eco1,timed_endpoints,16916
+track_tile_eco1,wire_length_um,1.79431e+06
