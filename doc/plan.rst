@@ -731,3 +731,129 @@ called for one last change (the two-port collision assertion, which made the
 gate-level runs from an all-ones start fail). A later RTL change needs a
 reason from a report, a review or a failing test, and is recorded in
 ``runs/``.
+
+Spare cells and decap
+---------------------
+
+Release 1.3 adds spare cells and decoupling capacitance to the routed
+layouts of release 1.2 at both levels, so that a later fix can be made by
+changing metal and vias only. No placed cell moves and no existing route is
+laid again. The spares use free sites, take their inputs from tie cells and
+leave their outputs open. Decap cells then take every free site that the
+deck allows, and plain fill the rest.
+
+Spare mix. The spares are grouped by function. A fix of ECO 1's kind
+needs new registers that take a reset and join a chain, the AND-OR gates of
+a read-back multiplexer and its decode, simple gates, and drive for a wire
+that crosses a group's reach. Every cell is from the kit's own library and
+of the families that the design already uses.
+
+========= =================================================== ===========================================
+function  kit cells                                           use in a fix
+========= =================================================== ===========================================
+reg       ``sg13g2_sdfrbpq_1``                                register with reset and scan input
+cplx      ``sg13g2_a22oi_1``, ``sg13g2_a21oi_1``,             AND-OR logic, read-back and decode
+          ``sg13g2_o21ai_1``
+simple    ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,              enables, AND and OR with an inverter
+          ``sg13g2_nand3_1``
+mux       ``sg13g2_mux2_1``                                   selection, XOR with an inverter
+inv       ``sg13g2_inv_4``                                    inversion, drive
+buf       ``sg13g2_buf_4``                                    drive across up to 300 um of wire
+tie       ``sg13g2_tielo``                                    holds the spares' inputs
+========= =================================================== ===========================================
+
+Sizing. The spares of one tile cover a change of ECO 1's size and mix
+made in metal only, with at least half as much again in every function.
+ECO 1 added 5 registers, 58 gates and 2 tie cells, and 6 fanout buffers.
+Its AND, OR and AND-OR cells (``and2``, ``or2``, ``a21o`` and the like) are
+counted where a spare with an inverter stands in for them. The top's own
+logic is 17,720 cells against 27,265 in a tile (both synthesized), so the
+top carries 0.65 of a tile's count in every function, raised where the
+reach below needs more.
+
+========= ============ ============ ============
+function  ECO 1        tile         top, least
+========= ============ ============ ============
+reg       5            8            5
+cplx      24           40           26
+simple    26           40           26
+mux       1            8            5
+inv       7            12           8
+buf       6            12           8
+========= ============ ============ ============
+
+Distribution. The groups sit on a grid of about 140 x 131 um. The tile's
+core is divided into 5 x 8 grid cells of 139.2 x 131.4 um with one group in
+each. The top's core is divided into cells of the same size, and each grid
+cell that holds top standard cells takes one group. A group is placed around
+the standard cell nearest to its grid cell's centre, which in the tile is
+the centre itself. A cell anywhere in a grid cell then lies within
+69.6 + 65.7 = 135.3 um of the centre, which leaves about 15 um for the
+spread of the group. Each function is given to groups greedily until every
+standard cell has a spare of that function within 280 um, and the counts of
+the table are then made up at the groups farthest from that function's
+other spares. The limits are:
+
+* no standard cell more than 150 um (Manhattan, centre to centre) from a
+  spare of some group;
+* no standard cell more than 300 um from a spare of each function.
+
+Standard cells here are the placed core cells other than fill, decap,
+antenna diodes, spares and ties. Spares take only free sites. In the tile
+they stay out of every row that holds a slice register, so that the slice
+columns keep their rows. The top's rows are cut at the keep-out and the
+SRAM halos, so no spare can stand there. A site is also not used where a
+Metal1 shape of a signal net (wire, via landing or patch) comes within the
+Metal1 spacing of 0.18 um of the cell's outline, so that no existing route
+has to move.
+
+Connection. Every spare input is tied to a ``sg13g2_tielo`` of its own
+group, with at most eight inputs on each tie net, the cells' fanout limit.
+Outputs are left unconnected. A spare register has its clock, data, scan
+data, scan enable and reset tied low, so it is held in reset, loads no clock
+leaf and is on no chain. This costs the clock tree, the chains and the
+timing nothing now. A fix that uses one must connect its reset to the
+level's core reset, its clock to a leaf with room under the fanout limit of
+8 (or to a spare ``sg13g2_buf_4`` on a leaf), its scan enable to
+``scan_en`` and its scan input and output into the nearest chain, at the
+cost of a few picoseconds of skew on that leaf. Spares are named
+``spare_gNN_FUNCTION_K`` and ties ``spare_gNN_tie_K`` (group NN, index K),
+and each tie drives a net of its own name. Spares and ties are placed
+fixed.
+
+Sign-off sees the spares as follows. Their outputs have no net, so the
+structure check finds no constant or undriven net, and the equivalence
+check finds them outside every compared cone. A register with a tied clock
+belongs to no clock domain and forms no crossing. The timing checks may list
+the spare registers as registers without a clock. The tie nets are within
+the fanout limit and a few micrometres long. The spares are on no scan
+chain, and the scan shift check traces only the chains. Any check that flags
+a spare for what it is gets a listed reason in the configuration, and the
+spares are not changed for it.
+
+Utilization. The tile's core holds 455,293 um2 of cells (62.25%) in release
+1.2, and the top's band 62.1%. The spares and ties of the table add about
+2,000 um2 to a tile and somewhat less to the band, so both stay within
+62% +- 1 as the floorplan check measures them.
+
+Decap. The route stage fills free sites with plain fill only. The kit's
+decap cells placed after routing break rule M1.b where a Metal1 route runs
+over a free site (run R54, ``runs/r54_decap_deck.rst``). A decap cell is
+therefore placed only where no Metal1 shape of a signal net comes within the
+Metal1 spacing of its outline, first ``sg13g2_decap_8`` and then
+``sg13g2_decap_4``, and plain fill takes the remaining sites. From the kit's
+cell netlists with its typical transistor models (1.2 V, 25 C, at 155 MHz;
+``scripts/decap_capacitance.sh``) a ``sg13g2_decap_4`` holds 17.9 fF and a
+``sg13g2_decap_8`` 35.5 fF. At the workload's power a tile switches
+42.8 mW / (1.2 V x 155 MHz) = 230 pC per cycle, an equivalent switched
+capacitance of 192 pF, and the top's own logic 48.7 mW, 262 pC and 218 pF.
+The capacitance that the decap adds at each level is given in the results
+below.
+
+Stage. Each level has one stage on its routed release 1.2 database: ECO 1's
+final tile, and the release top, which ECO 1 kept. The stage removes the
+fill, places the spares and ties in the sites that the plan gives, routes
+the tie nets incrementally, places the decap, puts the fill back and then
+runs extraction, the GDS and the tile's views. The top takes the new tile
+views. ``scripts/spare_plan.py`` chooses the sites from the start DEF, and
+``scripts/check_spares.py`` judges the final DEF against the figures above.
