@@ -26,16 +26,22 @@ endef
 # the sources with the ECO's patches, and design files that name them from the project root
 $(ECO1_SRC)/patched: $(ECO1_PATCHES) $(shell find $(ECO1_COPIED) -type f) scripts/eco_design.py
 	@test -n "$(ECO1_PATCHES)" || (echo "no patches under eco/eco1"; exit 1)
-	rm -rf $(ECO1_SRC)
+	rm -rf $(ECO1)/src.new
+	mkdir -p $(ECO1)/src.new
+	tar -cf - $(ECO1_COPIED) | tar -xf - -C $(ECO1)/src.new
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1)/src.new < $$patch || exit 1; done
 	mkdir -p $(ECO1_SRC)
-	tar -cf - $(ECO1_COPIED) | tar -xf - -C $(ECO1_SRC)
-	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
+	rsync -rc --delete --exclude /patched $(ECO1)/src.new/ $(ECO1_SRC)/
+	rm -rf $(ECO1)/src.new
 	python3 scripts/eco_design.py $(ECO1_SRC)/designs/track_tile.json $(ECO1_SRC) $(ECO1)/track_tile.json
 	python3 scripts/eco_design.py $(ECO1_SRC)/design.json $(ECO1_SRC) $(ECO1)/primula_enc.json
 	touch $@
 
+# a patched file keeps its date while its content stays, so that a new case or document does not redo the layouts
+$(sort $(ECO1_TILE_FILES) $(addprefix $(ECO1_SRC)/,$(TOP_FILES))): $(ECO1_SRC)/patched ;
+
 # synthesis of the patched tile, with the release's script and constraints
-$(ECO1_TILE)/synth.v: $(ECO1_SRC)/patched tools/synth.tcl tools/tools.mk constraints/track_tile.sdc
+$(ECO1_TILE)/synth.v: $(ECO1_TILE_FILES) tools/synth.tcl tools/tools.mk constraints/track_tile.sdc
 	@mkdir -p $(ECO1_TILE)
 	SYNTH_TOP=track_tile SYNTH_FILES="$(ECO1_TILE_FILES)" SYNTH_SDC=constraints/track_tile.sdc SYNTH_OUT=$(ECO1_TILE) \
 	SYNTH_THREADS=$(SYNTH_THREADS) $(call SYNTH_RUN,$(ECO1_TILE)) > $(ECO1_TILE)/synth.log 2>&1 \
