@@ -135,4 +135,5 @@ ci: ci-function flow-ci ci-route equiv ci-checks ci-eco1
 -include checks.mk
 -include backend.mk
 -include eco.mk
+-include spares.mk
 -include handoff.mk

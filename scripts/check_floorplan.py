@@ -521,7 +521,18 @@ def check(args):
                 problems.append(f"chain {chain} ends on the synchronizer stage {order[-1]}")
             lengths.append(f"{chain}:{len(order)}")
         chained.update(order)
-    outside = [n for n in flops if n not in chained]
+    # spare registers have every input on a tie cell and join a chain only when a fix takes them
+    def tied_spare(inst):
+        if not inst.startswith("spare_"):
+            return False
+        for pin in ("CLK", "D", "SCD", "SCE", "RESET_B"):
+            source = driver(pin_net.get((inst, pin), ""))
+            if source is None or source[0] == "PIN" or not components[source[0]]["master"].startswith("sg13g2_tie"):
+                return False
+        return True
+
+    spares = [n for n in flops if n not in chained and tied_spare(n)]
+    outside = [n for n in flops if n not in chained and n not in spares]
     if outside:
         problems.append(f"{len(outside)} scan flops in no chain, such as {outside[0]}")
     plain = [n for n, c in components.items() if re.match(r"sg13g2_dfr|sg13g2_dll|sg13g2_dlh", c["master"])]
@@ -529,7 +540,8 @@ def check(args):
         problems.append(f"{len(plain)} registers are no scan flops, such as {plain[0]}")
     stages = sum(1 for n in flops if first_stage(n))
     report.result("scan", not problems, f"chains {' '.join(lengths)} (chain:flops), one domain each, "
-                  f"none of {stages} synchronizer first stages at an end" if not problems else "; ".join(problems[:5]))
+                  f"none of {stages} synchronizer first stages at an end, {len(spares)} tied spare registers off the chains"
+                  if not problems else "; ".join(problems[:5]))
 
     # slice registers
     if level == "track_tile":
