@@ -132,3 +132,13 @@ doc/track_tile_spares.png: $(SPARES_TILE)/6_final.odb flow/spares_picture.tcl
 	  > $(SPARES_TILE)/picture.log 2>&1 || (tail -n 5 $(SPARES_TILE)/picture.log; exit 1)
 
 .PHONY: spares-equiv spares-check-bad
+
+# case live_resets, written again by its generator from ECO 1's patched model, must equal the committed vectors
+check-reset-case: $(ECO1_SRC)/patched
+	rm -rf $(SPARES)/cases
+	mkdir -p $(SPARES)/cases/tests/cases
+	cp -r $(ECO1_SRC)/model $(SPARES)/cases/
+	python3 $(SPARES)/cases/model/gen_reset_cases.py live_resets
+	diff -r $(SPARES)/cases/tests/cases/live_resets tests/cases/live_resets
+
+.PHONY: check-reset-case

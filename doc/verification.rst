@@ -75,6 +75,16 @@ case              content
                   traffic and in gaps, writes during sweeps and a core reset
                   in mid-frame. ``model/lms_speed.py`` holds its words to
                   the targets of ECO 1.
+``live_resets``   release 1.3: core resets while tile 0 adapts with LMS on
+                  (``MU`` 8) in mid-frame, with a sample at stage 6 and the
+                  tile read bus on ``VELOCITY`` of a moving shaft. One reset
+                  comes through the synchronizer in traffic, with
+                  ``LMS_CTRL`` and the coefficients of tile 0 read from the
+                  first cycle after it, one register-clock reset is followed
+                  at once by a read of ``LMS_CTRL``, which keeps its value,
+                  and one pulse falls between two edges with ``scan_mode``
+                  high and is read back 41 cycles after it. LMS learns again
+                  after each reset, and the coefficients are read at the end.
 ================= ==============================================================
 
 Vector files
@@ -82,7 +92,8 @@ Vector files
 
 Each case has a folder ``tests/cases/NAME/`` holding four files of hex
 numbers, one per line, read by ``$readmemh``. They are written by
-``model/gen_cases.py`` and must not be edited by hand.
+``model/gen_cases.py`` (``live_resets`` by ``model/gen_reset_cases.py``, run
+from ECO 1's patched model) and must not be edited by hand.
 
 ``counts.hex`` has three lines: the number of stimulus cycles, of expected
 words and of register operations.
@@ -176,6 +187,21 @@ sign-off takes that name as a second list of open items beside
 ``signoff/pending`` and then refuses to run. Coverage
 at ea92c13 is 99.33% of lines and 96.39% of branches in the tile, as before,
 and 96.20% and 93.85% at the top (93.58% before).
+
+Sign-off allows a bench twelve runs, and the locked bench has twelve at ECO
+1, so ``live_resets`` runs at the release 1.3 configurations as a bench of its
+own (``[[extra_bench]]``), which counts for coverage and mutants but not at a
+release. ``model/gen_reset_cases.py`` checks in the model that tile 0 has LMS
+on, a non-zero stage 6 cosine word and a non-zero word on the tile read bus
+before every core reset, and ``make check-reset-case`` writes the case again
+and compares it with the committed vectors. The three survivors of ECO 1
+(``u_config.cfg_rdata``, ``u_harmonic_subtract.slice_x_6`` and
+``u_tile0.harmonics.u_lms.lms_enable_last``) pass it at both levels, because
+each of them loads at every edge of ``clk_core`` and is overwritten at the
+first edge after a reset, before any register that reaches a port takes it.
+They stay in ``tb/survivors``. Because LMS learns again after each reset,
+the case catches lost resets of the LMS accumulators and frame counter, which
+no other case catches when those resets are removed by hand.
 
 Four-state runs
 ---------------
