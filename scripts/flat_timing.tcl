@@ -124,14 +124,22 @@ set upper [string toupper $corner]
 read_spef [dict get $inputs FLAT_TOP_SPEF_$upper]
 foreach tile $tiles { read_spef -path $tile [dict get $inputs FLAT_TILE_SPEF_$upper] }
 
-# the learning SRAMs' unused B_DOUT pins are the only drivers without a net
+# the learning SRAMs' unused B_DOUT pins and the spare cells' open outputs are the only drivers without a net
 with_output_to_variable annotation { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} { fail "no parasitic annotation report" }
 foreach level {track_tile primula_enc} {
     lappend sources "$level [expr {$level in $estimated ? "estimated from placement" : "extracted"}]"
 }
-puts "parasitics: [join $sources {, }], $unannotated drivers unannotated"
 set unused [llength [get_pins -quiet u_table.u_lane*.u_learn_ram.u_macro/B_DOUT*]]
+set spare_outputs 0
+foreach cell [get_cells -quiet -hierarchical spare_g*] {
+    if {[string match *_tie_* [get_full_name $cell]]} continue
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        if {[get_nets -quiet -of_objects $pin] in {"" NULL}} { incr spare_outputs }
+    }
+}
+incr unused $spare_outputs
+puts "parasitics: [join $sources {, }], $unannotated drivers unannotated, $spare_outputs of them open spare outputs"
 if {$unannotated > $unused} { lappend faults "$unannotated drivers without parasitics" }
 if {!$propagated} { puts "clocks: ideal, so no skew is measured" }
 
