@@ -1,4 +1,4 @@
-# views for chip integration from the layouts of ECO 1, included by the Makefile after eco.mk: make handoff
+# views for chip integration from the layouts with spares, included by the Makefile after spares.mk: make handoff
 
 HANDOFF := $(BUILD_ROOT)/handoff
 HANDOFF_WORK := $(BUILD_ROOT)/handoff_work
@@ -6,17 +6,18 @@ HANDOFF_THREADS ?= 2
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+)
 
 # the levels handed off, and the sources of their model and cases
-HANDOFF_TILE := $(ECO1_TILE)
-HANDOFF_TOP := $(ECO1_TOP)
+HANDOFF_TILE := $(SPARES_TILE)
+HANDOFF_TOP := $(SPARES_TOP)
 HANDOFF_SOURCES := $(ECO1_SRC)
 handoff_build = $(if $(filter track_tile,$(1)),$(HANDOFF_TILE),$(HANDOFF_TOP))
 
-# a whole sign-off run of both ECO levels when there is one, else CI's function run
-HANDOFF_LEVELS := track_tile_eco1=$(ECO1)/track_tile.json primula_enc_eco1=$(ECO1)/primula_enc.json
-HANDOFF_TESTS ?= $(if $(and $(wildcard build/signoff/track_tile_eco1/report.json),$(wildcard build/signoff/primula_enc_eco1/report.json)),build/signoff,$(SIGNOFF_CI))
+# a whole sign-off run of both spare levels when there is one, else CI's function run
+HANDOFF_LEVELS := track_tile_spares=$(ECO1)/track_tile.json primula_enc_spares=$(ECO1)/primula_enc.json
+HANDOFF_TESTS ?= $(if $(and $(wildcard build/signoff/track_tile_spares/report.json),$(wildcard build/signoff/primula_enc_spares/report.json)),build/signoff,$(SIGNOFF_CI))
 
 ECO1_CASES := $(addprefix tests/cases/lms_speed/,counts.hex expect.hex regops.hex stim.hex)
-HANDOFF_MODEL := model/primula_model.py model/gen_cases.py model/lms_speed.py model/harmonic_residual.py model/README.rst \
+HANDOFF_MODEL := model/primula_model.py model/gen_cases.py model/gen_reset_cases.py model/lms_speed.py model/harmonic_residual.py \
+  model/README.rst \
   $(wildcard tests/cases/*/*.hex) $(ECO1_CASES)
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/, \

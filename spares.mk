@@ -142,3 +142,16 @@ check-reset-case: $(ECO1_SRC)/patched
 	diff -r $(SPARES)/cases/tests/cases/live_resets tests/cases/live_resets
 
 .PHONY: check-reset-case
+
+# CI: the spare levels' bench with case live_resets, and the tile's spares on ECO 1's routed tile with the
+# spare check, its broken copies and the routed floorplan check; the top's stage, sign-off and the own checks
+# of the spare hierarchy are left to make signoff
+SPARES_CI_CHECKS := lock,design,bench,coverage
+ci-spares: $(SPARES_TILE)/6_final.odb
+	$(SIGNOFF) run signoff/track_tile_spares.toml --only $(SPARES_CI_CHECKS) --out $(SIGNOFF_CI)/track_tile_spares
+	$(SIGNOFF) run signoff/primula_enc_spares.toml --only $(SPARES_CI_CHECKS) --out $(SIGNOFF_CI)/primula_enc_spares
+	$(SPARES_CHECK_TILE) --def $(SPARES_TILE)/6_final.def
+	$(MAKE) spares-check-bad check-reset-case
+	python3 scripts/check_floorplan.py --level track_tile --routed --def $(SPARES_TILE)/6_final.def --reference $(TILE)/3_place.def
+
+.PHONY: ci-spares
