@@ -803,9 +803,11 @@ antenna diodes, spares and ties. Spares take only free sites. In the tile
 they stay out of every row that holds a slice register, so that the slice
 columns keep their rows. The top's rows are cut at the keep-out and the
 SRAM halos, so no spare can stand there. A site is also not used where a
-Metal1 shape of a signal net (wire, via landing or patch) comes within the
-Metal1 spacing of 0.18 um of the cell's outline, so that no existing route
-has to move.
+Metal1 shape of a signal net (wire, via landing or patch) comes within 0.22
+um of the cell's outline (the Metal1 spacing beside wide metal), so that no
+existing route has to move. Where no such site lies within 20 um of the
+anchor, the spare takes the nearest free site, and the router moves the
+routes that it covers.
 
 Connection. Every spare input is tied to a ``sg13g2_tielo`` of its own
 group, with at most eight inputs on each tie net, the cells' fanout limit.
@@ -818,18 +820,23 @@ level's core reset, its clock to a leaf with room under the fanout limit of
 ``scan_en`` and its scan input and output into the nearest chain, at the
 cost of a few picoseconds of skew on that leaf. Spares are named
 ``spare_gNN_FUNCTION_K`` and ties ``spare_gNN_tie_K`` (group NN, index K),
-and each tie drives a net of its own name. Spares and ties are placed
+and each tie drives a net of its name with ``_net`` added. Spares and ties are placed
 fixed.
 
 Sign-off sees the spares as follows. Their outputs have no net, so the
 structure check finds no constant or undriven net, and the equivalence
 check finds them outside every compared cone. A register with a tied clock
-belongs to no clock domain and forms no crossing. The timing checks may list
-the spare registers as registers without a clock. The tie nets are within
-the fanout limit and a few micrometres long. The spares are on no scan
-chain, and the scan shift check traces only the chains. Any check that flags
-a spare for what it is gets a listed reason in the configuration, and the
-spares are not changed for it.
+belongs to no clock domain and forms no crossing, and sign-off's timing
+checks take its clock pin as constant. The tie nets are within the fanout
+limit and a few micrometres long. The spares are on no scan chain, and the
+scan shift check traces only the chains. The frozen check's ``logic`` and
+``clock_tree`` items see each spare register as a new register, so the
+configurations list ``spare_*`` under ``except`` with that reason. The
+floorplan check allows a scan flop off the chains only where it is named
+``spare_*`` and its clock, data, scan and reset inputs are all on tie cells.
+The router stage's own check (``flow/check_route.tcl``) reports the spare
+registers as unclocked, and it is not run on the spare levels. No other
+entry was needed, and the spares were not changed for a check.
 
 Utilization. The tile's core holds 455,293 um2 of cells (62.25%) in release
 1.2, and the top's band 62.1%. The spares and ties of the table add about
