@@ -843,13 +843,22 @@ Utilization. The tile's core holds 455,293 um2 of cells (62.25%) in release
 2,000 um2 to a tile and somewhat less to the band, so both stay within
 62% +- 1 as the floorplan check measures them.
 
-Decap. The route stage fills free sites with plain fill only. The kit's
-decap cells placed after routing break rule M1.b where a Metal1 route runs
-over a free site (run R54, ``runs/r54_decap_deck.rst``). A decap cell is
-therefore placed only where no Metal1 shape of a signal net comes within the
-Metal1 spacing of its outline, first ``sg13g2_decap_8`` and then
-``sg13g2_decap_4``, and plain fill takes the remaining sites. From the kit's
-cell netlists with its typical transistor models (1.2 V, 25 C, at 155 MHz;
+Decap. The route stage fills free sites with plain fill only, with a
+comment that decap cells break rule M1.b. Run R54
+(``runs/r54_decap_deck.rst``) did not bear that out for decap placed after
+routing: with ``sg13g2_decap_8`` and ``sg13g2_decap_4`` in every free site of
+ECO 1's routed tile, the kit's deck found no marker. No signal route crosses
+a free site on Metal1, but Via1 landings and short Metal1 wires reach into
+the outline of 798 of the decap cells, between their supply fingers, and the
+closest pairs stand at exactly the 0.18 um of M1.b. A decap cell is
+therefore placed only where no Metal1 shape of a signal net comes within
+0.22 um of its outline, which keeps at least 0.35 um to the cell's own
+Metal1, first ``sg13g2_decap_8`` and then ``sg13g2_decap_4``, and plain fill
+takes the remaining sites. In the tile with spares this places 12,076 decap
+cells, where a limit of 0.18 um would place 12,304 and every free site
+about 13,300 (R54, before the spares). The margin keeps free tracks beside
+the decap for the Metal1 of a later fix. From the kit's cell netlists with
+its typical transistor models (1.2 V, 25 C, at 155 MHz;
 ``scripts/decap_capacitance.sh``) a ``sg13g2_decap_4`` holds 17.9 fF and a
 ``sg13g2_decap_8`` 35.5 fF. At the workload's power a tile switches
 42.8 mW / (1.2 V x 155 MHz) = 230 pC per cycle, an equivalent switched
