@@ -48,6 +48,9 @@ def session_script(args, spefs, blocks):
         lines.append(f"read_spef -corner {corner} {{{path}}}")
     lines += [
         "check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks",
+        "foreach pin [get_pins -quiet -hierarchical spare_g*/CLK] {",
+        '    puts "SDC CHECK spare clock [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]"',
+        "}",
         "foreach corner {slow fast} {",
         "    foreach {check side} {setup max hold min} {",
         '        puts [format "SDC CHECK slack %s %s %.3f" $check $corner [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e9}]]',
@@ -91,6 +94,27 @@ def check(args):
         file.write(output)
 
     lines = output.splitlines()
+
+    # spare registers hold their clock tied low until a fix takes them, so check_setup lists them as unclocked;
+    # the listing is let off only when every pin in it is such a clock on a spare tie net
+    tied = set()
+    for line in lines:
+        matched = re.match(r"SDC CHECK spare clock (\S+) (\S+)$", line)
+        if matched and re.fullmatch(r"(.*/)?spare_g\d+_tie_\d+_net", matched.group(2)):
+            tied.add(matched.group(1))
+    for index, line in enumerate(lines):
+        matched = re.match(r"Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$", line)
+        if not matched:
+            continue
+        pins = []
+        for following in lines[index + 1:]:
+            if not following.startswith("  "):
+                break
+            pins.append(following.strip())
+        if len(pins) == int(matched.group(1)) and pins and set(pins) <= tied:
+            del lines[index:index + 1 + len(pins)]
+            print(f"{len(pins)} spare register clocks tied low")
+        break
     problems = [line for line in lines if re.match(r"\s*(Error|Warning)\b|\s*\[(ERROR|WARNING)", line)]
     if "SDC CHECK linked" not in lines:
         raise CheckError(f"{args.level} does not link ({log})")
