@@ -9,16 +9,20 @@ The chip connects to the ports of ``doc/interface.rst`` (section Top ports)
 and to the supply pins, and provides the two clocks, the two resets, the ADC
 samples and a register host.
 
-This is release 1.2, release 1.1 with ECO 1 (run R52). ECO 1 adds the speed
-gate of the tiles' LMS and its field ``LMS_MIN_SPEED`` (``doc/interface.rst``,
-Tile registers), laid onto the routed tile of release 1.1 with no release
-cell moved or resized. The top's layout, netlist, pins and parasitics are
-those of release 1.1 (run R48, commit b3cfcc9) byte for byte, and so is every
-top figure below. Of the hand-off views, ECO 1 changes the tile's GDS,
-netlist, parasitics and Liberty views, and the top's GDS, which holds the
-tile. The tile's LEF, the top's netlist, parasitics and constraints, and the
-pin positions are unchanged. Section ECO 1 gives the figures that changed.
-Release 1.1 replaced release 1.0, the layouts of run R37 (commit 805f9d2).
+This is release 1.3 (runs R56 and R57): release 1.2, which is release 1.1
+with ECO 1, with spare cells and decap laid into the routed layouts of both
+levels (section Spare cells and decap). ECO 1 adds the speed gate of the
+tiles' LMS and its field ``LMS_MIN_SPEED`` (``doc/interface.rst``, Tile
+registers). The function, ports, pins, outlines and clock trees are release
+1.2's, and no cell of release 1.2 moved. The figures of the sections below
+Spare cells and decap are those of the runs that they name, most of them
+release 1.1's (R48), which ECO 1 and the spares moved only where sections
+ECO 1 and Spare cells and decap give new ones. Of the hand-off views, release
+1.3 changes the GDS, netlists and parasitics of both levels and the tile's
+Liberty views. The tile's LEF, the constraints and the pin positions are
+unchanged. Release 1.2 was signed off by R52 (commit 592744a), release 1.1 by
+R48 (commit b3cfcc9), and release 1.0 was the layouts of run R37 (commit
+805f9d2).
 
 Each figure below names the run that made it. Runs are recorded in
 ``runs/``, and the sign-off figures of both levels in ``runs/signoff.csv``.
@@ -418,6 +422,102 @@ equal release 1.1's (R52, ``primula_enc_eco1``).
 With ``LMS_MIN_SPEED`` at its reset value of 0 the block behaves exactly as
 release 1.1. Software that wants the LMS to keep its coefficients at low
 speed sets the field, for example to 7 (``doc/plan.rst``, Speed gate).
+
+Spare cells and decap
+---------------------
+
+Release 1.3 adds spare cells, their tie cells and decap cells to the routed
+layouts of release 1.2 at both levels (``doc/plan.rst``, Spare cells and
+decap). No cell of release 1.2 moved, changed size or went, and the
+function, ports, pins, outline and clock trees are release 1.2's. The
+spares are there so that a later fix can be made in metal and vias alone.
+
+======================= ============================== ==============================
+figure                  ``track_tile``                 ``primula_enc``
+======================= ============================== ==============================
+spare groups            40, one in each cell of a      82, one in each cell of a
+                        5 x 8 grid of 139.2 x 131.4 um 21 x 12 grid of 140.6 x
+                                                       130.7 um that holds top cells
+registers (``reg``)     12                             30
+AND-OR gates (``cplx``) 40                             28
+simple gates            40                             82
+multiplexers (``mux``)  11                             27
+``sg13g2_inv_4``        12                             28
+``sg13g2_buf_4``        12                             27
+tie cells               55                             112
+farthest standard cell  135.9 um                       140.8 um
+from a spare
+farthest from each      293.7 um (``reg``)             292.4 um (``cplx``)
+function, worst
+spare area (with ties)  1,980 um2 (2,379 um2)          4,015 um2 (4,828 um2)
+decap cells             8,320 ``decap_8``, 3,756       23,076 ``decap_8``, 2,915
+                        ``decap_4``: 362 pF            ``decap_4``: 871 pF
+======================= ============================== ==============================
+
+Each tile holds its own 40 groups, so the block holds 242 groups in all.
+
+Names. A spare is ``spare_gNN_FUNCTION_K`` and a tie cell
+``spare_gNN_tie_K``, which drives the net ``spare_gNN_tie_K_net``, where NN
+is the group and K counts within it. In the top's netlist a tile's spares
+are ``u_tileT/spare_gNN_...``. The final DEF of each level gives every
+spare's place, and ``scripts/check_spares.py`` prints each group's centre and
+the count by function.
+
+Connection. Every spare input is on a tie-low net of its own group, with at
+most eight inputs on a tie net. Every spare output is open. A spare register
+(``sg13g2_sdfrbpq_1``) has its clock, data, scan data, scan enable and reset
+tied low, so it is held in reset, loads no clock leaf and is on no scan
+chain. Spares and ties are placed fixed, and decap is placed like fill.
+
+A fix made in metal only uses them as follows:
+
+1. Map the changed logic onto the spares' functions (an AND or OR from a
+   NAND or NOR and an inverter, an XOR from a multiplexer and an inverter)
+   and take for each cell the nearest spare of its function, which lies
+   within 300 um of any standard cell.
+2. Take each used input off its tie net and onto the logic's net, and
+   connect the output. A tie cell whose net loses all its loads stays.
+3. For a spare register, connect ``RESET_B`` to the level's core reset,
+   ``CLK`` to a ``clk_core`` leaf with room under the fanout limit of 8 (or
+   to a spare ``sg13g2_buf_4`` driven from a leaf), ``SCE`` to ``scan_en``,
+   and ``SCD`` and ``Q`` into the nearest chain. The chain and the scan
+   check's chain list grow by one flop.
+4. Route the changed nets with every cell, decap and fill in place, and
+   hold the result with sign-off's ``frozen`` check keeping
+   ``base_layers``.
+
+Decap. Decap stands in every free site where no signal route on Metal1
+comes within 0.22 um of its outline (run R54, ``runs/r54_decap_deck.rst``),
+and plain fill in the rest. The decap of a tile holds 362 pF against the
+192 pF that a tile switches as an equivalent capacitance at the workload,
+and the top's 871 pF against the 218 pF of its own logic.
+
+The figures that the spares moved, from sign-off and the own checks of each
+hierarchy:
+
+============================================== =========== ===========
+figure                                         release 1.2 release 1.3
+                                               (R52)       (R56)
+============================================== =========== ===========
+tile setup, slow                               +0.047 ns   +0.040 ns
+tile hold, fast                                +0.097 ns   +0.097 ns
+top setup, slow                                +0.070 ns   +0.066 ns
+top hold, fast (``shift``)                     +0.025 ns   +0.025 ns
+flat ``func`` setup, slow                      +0.047 ns   +0.040 ns
+flat ``shift`` hold, fast                      +0.026 ns   +0.026 ns
+crossing skew, top to tile register, slow      0.141 ns    0.141 ns
+tile core utilization                          62.3%       62.6%
+top band utilization                           62.1%       62.6%
+power of one tile, workload                    42.81 mW    42.82 mW
+power of the block, workload                   219.9 mW    220.0 mW
+============================================== =========== ===========
+
+The tile's worst setup path is now ``u_config.off_sin[1]`` to
+``u_conditioning.slice_y_2[7]``, which lost 9 ps to a rerouted neighbour of
+its net ``_22137_`` (``runs/r55_spares.rst``). Of the hand-off views, release
+1.3 changes every one of both levels: the GDS, netlists, parasitics and the
+tile's Liberty views. The tile's LEF, the pins and the constraints are
+unchanged.
 
 Hand-off views
 --------------

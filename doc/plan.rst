@@ -873,3 +873,33 @@ the tie nets incrementally, places the decap, puts the fill back and then
 runs extraction, the GDS and the tile's views. The top takes the new tile
 views. ``scripts/spare_plan.py`` chooses the sites from the start DEF, and
 ``scripts/check_spares.py`` judges the final DEF against the figures above.
+
+Results. Run R56 (``runs/r56_release_1_3.rst``) gave these figures, from
+``scripts/check_spares.py``, the floorplan check and the stage.
+
+============================== ======================== ========================
+figure                         tile                     top
+============================== ======================== ========================
+groups                         40                       82
+reg                            12                       30
+cplx                           40                       28
+simple                         40                       82
+mux                            11                       27
+inv                            12                       28
+buf                            12                       27
+tie cells                      55                       112
+farthest cell from a spare     135.9 um                 140.8 um
+farthest from each function    293.7 um (reg)           292.4 um (cplx)
+spare area (with ties)         1,980 um2 (2,379 um2)    4,015 um2 (4,828 um2)
+utilization                    core 62.6%               band 62.6%
+decap (``decap_8``,            8,320, 3,756: 362 pF     23,076, 2,915: 871 pF
+``decap_4``) and capacitance
+decap against the switched     1.9 times                4.0 times
+capacitance
+============================== ======================== ========================
+
+Every function of the tile holds at least one and a half times ECO 1's
+count. The top holds more than 0.65 of a tile's count in every function,
+because its cells stand in long strips (the south margin, the band's strip,
+the channel between the SRAM rows and the register port's corner), and the
+reach of 300 um, not the logic count, sets how many it needs.

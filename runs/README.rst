@@ -42,6 +42,12 @@ record                                  runs
 ``check_route_bad_input.rst``           the routed-layout check on a bad input
 ``checks_selftest.rst``                 the own checks on bad inputs
 ``equiv_selftest.rst``                  the equivalence check on a bad netlist
+``r50_scan_en_related.rst``             R50, scan_en with both clocks related
+``r51_eco1.rst``                        R51, ECO 1 on the routed release tile
+``r52_release_1_2.rst``                 R52, R53, release 1.2
+``r54_decap_deck.rst``                  R54, decap after routing and rule M1.b
+``r55_spares.rst``                      R55, spare cells and decap, the stage
+``r56_release_1_3.rst``                 R56, R57, release 1.3
 ======================================= ======================================
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run

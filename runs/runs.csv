@@ -128,3 +128,10 @@ R52,2026-12-21,track_tile_eco1,sign-off after the slice status fix (SIGNOFF PASS
 R52,2026-12-21,primula_enc_eco1,sign-off after both fixes (SIGNOFF PASS),0.070,0.000,0.025,n/a,0,464800,24802,592744a
 R53,2026-12-21,track_tile_eco1,release sign-off of R52 (SIGNOFF PASS),0.047,0.000,0.097,n/a,0,455293,33670,592744a
 R53,2026-12-21,primula_enc_eco1,release sign-off of R52 (SIGNOFF PASS),0.070,0.000,0.025,n/a,0,464800,24802,592744a
+R54,2026-12-21,track_tile,decap in every free site of ECO 1's tile and by the clearance rule (deck clean both),n/a,n/a,n/a,n/a,0,455293,33670,759695c+
+R55,2026-12-21,track_tile_spares,spare stage and sign-off in the work tree (FAIL: extra bench files and no record row),0.040,0.000,0.097,n/a,0,457672,33852,d5700cc+
+R55,2026-12-21,primula_enc_spares,spare stage and sign-off in the work tree (FAIL: levels and no record row),0.066,0.000,0.025,n/a,0,469628,25136,d5700cc+
+R56,2026-12-21,track_tile_spares,make signoff on a clean clone (SIGNOFF PASS),0.040,0.000,0.097,n/a,0,457672,33852,2ddbc48
+R56,2026-12-21,primula_enc_spares,make signoff on a clean clone (SIGNOFF PASS),0.066,0.000,0.025,n/a,0,469628,25136,2ddbc48
+R57,2026-12-21,track_tile_spares,release sign-off of R56 (SIGNOFF PASS),0.040,0.000,0.097,n/a,0,457672,33852,2ddbc48
+R57,2026-12-21,primula_enc_spares,release sign-off of R56 (SIGNOFF PASS),0.066,0.000,0.025,n/a,0,469628,25136,2ddbc48

@@ -31,6 +31,22 @@ primula_enc_eco1,setup_slack_ns,0.06973
 primula_enc_eco1,synth_cells,17720
 primula_enc_eco1,timed_endpoints,29910
 primula_enc_eco1,wire_length_um,2.2542e+06
+primula_enc_spares,bench_cycles,24932
+primula_enc_spares,bench_latency_cycles,29
+primula_enc_spares,bench_words_per_kcycle,1000
+primula_enc_spares,cell_area_um2,469628
+primula_enc_spares,core_area_um2,4.63306e+06
+primula_enc_spares,die_area_um2,4.82764e+06
+primula_enc_spares,excepted_endpoints,332
+primula_enc_spares,exceptions,9
+primula_enc_spares,hold_slack_ns,0.024707
+primula_enc_spares,max_delays_ns,6.45
+primula_enc_spares,period_ns,6.45
+primula_enc_spares,power_mw,220.024
+primula_enc_spares,setup_slack_ns,0.0655
+primula_enc_spares,synth_cells,17720
+primula_enc_spares,timed_endpoints,29910
+primula_enc_spares,wire_length_um,2.25772e+06
 track_tile,bench_cycles,24932
 track_tile,bench_latency_cycles,29
 track_tile,bench_words_per_kcycle,1000
@@ -61,3 +77,18 @@ track_tile_eco1,setup_slack_ns,0.047308
 track_tile_eco1,synth_cells,27265
 track_tile_eco1,timed_endpoints,16916
 track_tile_eco1,wire_length_um,1.79431e+06
+track_tile_spares,bench_cycles,24932
+track_tile_spares,bench_latency_cycles,29
+track_tile_spares,bench_words_per_kcycle,1000
+track_tile_spares,cell_area_um2,457672
+track_tile_spares,core_area_um2,731385
+track_tile_spares,die_area_um2,744775
+track_tile_spares,excepted_endpoints,0
+track_tile_spares,exceptions,2
+track_tile_spares,hold_slack_ns,0.097137
+track_tile_spares,period_ns,6.45
+track_tile_spares,power_mw,42.8194
+track_tile_spares,setup_slack_ns,0.040257
+track_tile_spares,synth_cells,27265
+track_tile_spares,timed_endpoints,16916
+track_tile_spares,wire_length_um,1.79604e+06
