@@ -522,53 +522,55 @@ unchanged.
 Hand-off views
 --------------
 
-``make handoff`` copies every view from the build folders of ECO 1's layouts
-(``build/eco1/``) into ``build/handoff/``, after making whatever is missing,
-and a second call copies only what is missing or stale. The top's views other
-than its GDS are release 1.1's (run R48, commit b3cfcc9), which R52 rebuilt
-byte for byte; the tile's views and the top's GDS come from ECO 1 in run R52
-(commit 592744a). The model and the cases are the patched ones, case
-``lms_speed`` included. The hand-off SDC names the commit of the layout in
-its comment, which is the checkout's, marked ``+`` when tracked files are
+``make handoff`` copies every view from the build folders of the layouts with
+spares (``build/spares/``) into ``build/handoff/``, after making whatever is
+missing, and a second call copies only what is missing or stale. Every view
+of both levels comes from release 1.3 in run R56 (commit 2ddbc48). The model
+and the cases are ECO 1's patched ones, with ``lms_speed`` and
+``live_resets``. The hand-off SDC names the commit of the layout in its
+comment, which is the checkout's, marked ``+`` when tracked files are
 changed, unless ``HANDOFF_COMMIT`` gives another. The views were made in the
-clone that ran R52, checked out at commit e533e1c (c84ad4b for the test
-summary), with ``HANDOFF_COMMIT=592744a``; the commits between them change no
-input of the layouts. The test summary is written from the sign-off reports of the two ECO
-configurations.
+clone that ran R56, after it was brought to commit c62cab6, whose changes
+since 2ddbc48 touch no input of the layouts, with ``HANDOFF_COMMIT=2ddbc48``.
+The test summary is written from the sign-off reports of the two spare
+configurations of R56, and it covers the design file's bench; case
+``live_resets``, which sign-off runs as a bench of its own, is not in it.
 
 ================================== ======================================== =============== ======================
 path under ``build/handoff/``      content                                  corner          run
 ================================== ======================================== =============== ======================
-``primula_enc.gds``                top GDS, tiles and SRAMs merged          all             R52, ECO 1
-``primula_enc.v``                  routed netlist of the top, tiles and     all             R48
+``primula_enc.gds``                top GDS, tiles and SRAMs merged          all             R56
+``primula_enc.v``                  routed netlist of the top, tiles and     all             R56
                                    SRAMs as instances
-``primula_enc_slow.spef``          top parasitics                           slow            R48
-``primula_enc_fast.spef``          top parasitics                           fast            R48
-``primula_enc_func.sdc``           top constraints in ``func``              both            R48 layout
-``primula_enc_shift.sdc``          top constraints in ``shift``             both            R48 layout
-``track_tile.gds``                 tile GDS                                 all             R52, ECO 1
-``track_tile.lef``                 tile abstract, every layer blocked but   all             R48 (unchanged)
+``primula_enc_slow.spef``          top parasitics                           slow            R56
+``primula_enc_fast.spef``          top parasitics                           fast            R56
+``primula_enc_func.sdc``           top constraints in ``func``              both            R56 layout
+``primula_enc_shift.sdc``          top constraints in ``shift``             both            R56 layout
+``track_tile.gds``                 tile GDS                                 all             R56
+``track_tile.lef``                 tile abstract, every layer blocked but   all             R56 (as R48)
                                    a notch at each pin
-``track_tile_slow.lib``            tile timing view                         slow            R52, ECO 1
-``track_tile_fast.lib``            tile timing view                         fast            R52, ECO 1
-``track_tile_typ.lib``             tile timing view                         typical         R52, ECO 1
-``track_tile.v``                   routed netlist of the tile               all             R52, ECO 1
-``track_tile_slow.spef``           tile parasitics, read with ``-path``     slow            R52, ECO 1
+``track_tile_slow.lib``            tile timing view                         slow            R56
+``track_tile_fast.lib``            tile timing view                         fast            R56
+``track_tile_typ.lib``             tile timing view                         typical         R56
+``track_tile.v``                   routed netlist of the tile               all             R56
+``track_tile_slow.spef``           tile parasitics, read with ``-path``     slow            R56
                                    ``u_tile<k>`` for each copy
-``track_tile_fast.spef``           as above                                 fast            R52, ECO 1
-``track_tile_func.sdc``            tile constraints in ``func``             both            R52 layout
-``track_tile_shift.sdc``           tile constraints in ``shift``            both            R52 layout
-``test_summary.rst``               every case with its compared words,      n/a             R52 sign-off
+``track_tile_fast.spef``           as above                                 fast            R56
+``track_tile_func.sdc``            tile constraints in ``func``             both            R56 layout
+``track_tile_shift.sdc``           tile constraints in ``shift``            both            R56 layout
+``test_summary.rst``               every case with its compared words,      n/a             R56 sign-off
                                    coverage and mutants of both levels,                     reports
                                    with the commit tested
 ``model/primula_model.py``         bit-exact reference model, with its      n/a             ECO 1 patch
-                                   generator ``gen_cases.py``, notes
+                                   generators ``gen_cases.py`` and
+                                   ``gen_reset_cases.py``, notes
                                    (``README.rst``) and the speed-gate
                                    measurement ``lms_speed.py`` with
                                    ``harmonic_residual.py``; standard
                                    Python 3.11
 ``tests/cases/<case>/*.hex``       vectors of every case, ``lms_speed``     n/a             ECO 1 patch
-                                   included, which the model's trace
+                                   and ``live_resets`` included, which
+                                   the model's trace
                                    replays
 ================================== ======================================== =============== ======================
 
@@ -595,6 +597,16 @@ two used the same rules and via resistances, but the router's extraction read
 each Via1 and Via2 and 6% more on Metal2, and the cells of the worst paths
 drove that load more slowly (``runs/r41_extraction.rst``, section Cause). The
 flow now writes its SPEF files with sign-off's extractor.
+
+On the layouts with spares of R56 every hand-off SDC read cleanly, with worst
+setup at slow of +0.040 ns in the tile's ``func`` file and +0.065 ns in the
+top's, and worst hold at fast of +0.097 ns and +0.101 ns (``shift``: +0.026 ns
+at the top), equal to sign-off's within 1 ps. The check lets off the
+spare registers, whose clocks are tied low, from check_setup's list of
+unclocked register pins (12 in the tile, 30 at the top), and only when each
+such clock is on its group's tie net; a top netlist with one spare clock
+taken off its tie net failed it. The hand-off netlists hold the spares
+and their tie nets, and leave out decap and fill.
 
 On the ECO 1 layouts of R52 every hand-off SDC read cleanly, with worst
 setup at slow of +0.047 ns in the tile's ``func`` file and +0.070 ns in the
@@ -750,6 +762,16 @@ weaknesses remain:
   cells, ``sg13g2_a22oi_1`` and ``sg13g2_sdfrbpq_2``. The layouts' area
   figures come from the LEF (``runs/r39_kit_liberty.rst``, section Cell
   views).
+* Release 1.3 cost the tile 7 ps of setup (+0.040 ns against +0.047 ns),
+  where the router laid release nets again around the spares, and one of
+  them loads the net of the new worst path (``runs/r55_spares.rst``).
+* The top's static drop rose from 0.16% to 0.26% with the spares, at a
+  clock buffer in the register port's corner, with the grid and the power
+  of the cells unchanged. The cause was not found (``runs/r56_release_1_3.rst``).
+* Decap keeps 0.22 um from signal Metal1, which leaves about 1,200 sites of
+  a tile to plain fill that R54 found could take decap.
+* The spare registers' clocks are tied low, so the router stage's own check
+  reports them as unclocked, and it is not run on the spare levels.
 * The die is 1.86:1 rather than 2:1, because the row of tiles fixes the
   width and a 2:1 die would either leave a band too low for the SRAM rows or
   exceed 5 mm2 (``doc/plan.rst``, section Floorplan).
