@@ -167,7 +167,14 @@ level           commit  drawn    control  survivors
 ``track_tile``  ea92c13 29 of 30 20 of 20 ``u_config.cfg_rdata``
 ``primula_enc`` 7251ee1 29 of 30 20 of 20 ``u_tile2.u_input.valid_1``
 ``primula_enc`` ea92c13 30 of 30 20 of 20 none
+``track_tile``  2ddbc48 28 of 30 20 of 20 ``u_config.cfg_rdata``,
+``_spares``                               ``u_harmonic_subtract.slice_x_6``
+``primula_enc`` 2ddbc48 30 of 30 19 of 20 ``u_tile0.harmonics.u_lms.``
+``_spares``                               ``lms_enable_last``
 =============== ======= ======== ======== ====================================
+
+The rows at 2ddbc48 come from the whole sign-off of run R56, of release
+1.3's configurations, with case ``live_resets`` as a bench of its own.
 
 Every survivor at 7251ee1 was a register that never resets. ``clk_core`` runs
 while the core is in reset, and the reset synchronizer holds the reset over
