@@ -120,5 +120,6 @@ R57 gave SIGNOFF PASS at ``track_tile_spares`` with 29 checks and at
 leaving out the extra rule sets of the deck above 10,000 cells and the bench
 of case ``live_resets``.
 
-CI (``.ci/run`` with an empty home on a clean clone of commit 2ddbc48)
-passed in 39.6 minutes.
+CI (``.ci/run`` with an empty home) passed on a clean clone of commit
+2ddbc48 in 39.6 minutes, beside R56, and on one of commit 2057d29 in 31.3
+minutes.

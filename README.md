@@ -203,7 +203,8 @@ tile's spare stage with the spare check, its failing broken copies and the
 routed floorplan check. It leaves to `make signoff` the ECO top, the spare
 top, sign-off of the spare and ECO layouts, and the own checks on those
 hierarchies (flat timing, summed drop, scan shift, equivalence of the spare
-netlists). It took 40 minutes on a clean clone of commit 2ddbc48.
+netlists). It took 31 minutes on a clean clone of commit 2057d29, and 40
+minutes on one of 2ddbc48 beside the sign-off run R56.
 `make signoff` rebuilds every level, ECO 1 and the spares included, and runs
 the whole sign-off of the spare configurations and the own checks of their
 hierarchy; `make signoff-all` signs off all six configurations; `make
