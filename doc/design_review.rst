@@ -297,3 +297,71 @@ sweep, LMS enable and disable below and above the speed, a core reset in
 mid-frame, and the setting 0, which replayed four release cases word for word.
 The reviewer did not check RTL, synthesis or timing, observer gains other
 than the reset values, or tiles 1 to 3.
+
+Review of ECO 2
+---------------
+
+The plan of ECO 2 (``doc/plan.rst``, ECO 2) was reviewed once, by a reviewer
+who had only the requirements, the plan and ``doc/interface.rst``. Each
+finding was fixed in the plan before any script or patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - ECO2-01
+     - The decode and write bits were taken from the bus input registers
+       (``address``, ``write_request``, ``write_data``), which drive the gain
+       and quadrature products directly. The tile's worst path starts there
+       at +0.040 ns, and R55 measured about 7 ps per fF on it, so a 150 um
+       branch to a spare (about 33 fF) breaks it. A metal-only change cannot
+       resize a cell to repair it.
+     - serious
+     - The decode of 0x23 and the write bits come from the ``cfg_write``,
+       ``cfg_addr`` and ``cfg_wdata[3:2]`` input nets (about 0.86 ns of
+       slack) and are registered in spare registers at the same edge as the
+       bus input registers. No net of a path with under 0.2 ns of setup
+       slack takes a new load, and the stage lists every loaded net with its
+       release slack. The RTL has the same registers.
+     - the stage's load list (``mapping.txt``) and its 0.2 ns stop;
+       sign-off slack of ``track_tile_eco2``; equivalence with the patch
+   * - ECO2-02
+     - A summary bit in the top's ``STATUS`` puts a multiplexer on the
+       ``rdata`` endpoints, the top's worst paths. Selected by
+       ``status_read``, it also corrupts a read of ``ID`` that follows a
+       ``STATUS`` read.
+     - serious
+     - Dropped. The top's netlist and layout stay release 1.3's, and
+       software reads the four ``TRACK_STATUS`` words.
+     - frozen check of ``primula_enc_eco2`` (netlist) and the byte-equal
+       top DEF in ``make eco2-checks``
+   * - ECO2-03
+     - A core reset during a 0x0C write replays the write after core-ready,
+       while the magnitude reference is still 0, and sets a false flag. A
+       reset without an access turns latching off with nothing to show it.
+     - moderate
+     - The flag is armed only once the track has settled since
+       ``FAULT_LATCH`` was written from 0 to 1. The reset table gives both
+       cases, and bit 3 reads 0 after a core reset.
+     - case ``fault_latch``: a core reset in mid-traffic and in the middle
+       of a 0x0C write, each read back at once
+   * - ECO2-04
+     - An RW enable beside a W1C flag: software that clears the flag with
+       0x04 turns latching off.
+     - moderate
+     - ``doc/interface.rst`` states that every write writes bit 3, and that
+       0x0C (or the word read back) clears and keeps latching.
+     - case ``fault_latch``: a write of 0x04 followed by a fault that must
+       not set the flag
+   * - ECO2-05
+     - The crossing skew is 141 of 150 ps, and a trim buffer would be a new
+       cell, which a metal-only change forbids.
+     - moderate
+     - The new registers take ``clk_core`` leaves that drive no tile port
+       register, with room under the fanout limit.
+     - the clock leaves in ``mapping.txt``; the flat timing check's skew

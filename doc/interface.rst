@@ -102,6 +102,17 @@ first ``clk_core`` cycle after  requests wait for core-ready, which rises 32
 ``rst_core_n`` rises            cycles after the reset is released
 request withdrawn before        the access may or may not have been carried
 ``reg_ack``                     out; a table access still waiting is dropped
+core reset (ECO 2)              clears ``FAULT_LATCH``, the arming and
+                                ``FAULT_SEEN`` of every tile; latching stays off
+                                until software writes bit 3 again, and bit 3
+                                reads 0 to show it
+core reset during a write of    the write is carried out again after core-ready
+0x0C to ``TRACK_STATUS``        (above). It writes ``FAULT_LATCH`` from 0 to 1,
+(ECO 2)                         so the flag is armed again only once the track
+                                has settled: the fault that the magnitude
+                                reference shows from the reset on sets nothing
+register-clock reset alone      ``FAULT_LATCH``, the arming and ``FAULT_SEEN``
+(ECO 2)                         keep their values
 =============================== ================================================
 
 While either side is in reset no access is accepted. SRAM contents survive
@@ -167,7 +178,9 @@ i      name             access reset    fields
 0x20   ``ANGLE``        R      0        [23:0] observer angle ``floor(A/256)``
 0x21   ``VELOCITY``     R      0        [31:0] observer velocity V
 0x22   ``MAGNITUDE``    R      0        [15:0] ``MAGREF``
-0x23   ``TRACK_STATUS`` R      0        [0] settled, [1] fault
+0x23   ``TRACK_STATUS`` R,     0        [0] settled, [1] fault (both live, read
+                        R/W1C,          only); [2] ``FAULT_SEEN`` (ECO 2), R/W1C;
+                        RW              [3] ``FAULT_LATCH`` (ECO 2), RW
 0x24   ``TILE_PARAM``   R      H        [3:0] H
 ====== ================ ====== ======== ==========================================
 
@@ -186,6 +199,43 @@ as in release 1.1, which read bits 7:4 as 0 and ignored writes to them.
 Software that wrote ones there must now write the setting it wants. A new
 setting reaches the LMS one core cycle later than an ``LMS_ENABLE`` written
 with it. The field reads 0 at H = 1.
+
+``FAULT_SEEN`` and ``FAULT_LATCH`` (ECO 2) keep a track's fault (bit 1, the
+magnitude reference below ``MAG_MIN``) until software has read it. Bit 1
+shows the fault only while it lasts, and an access takes about eight
+``clk_reg`` cycles, so a dip between two polls was never seen. Both bits
+reset to 0, so at reset the register reads as in release 1.3.
+
+* ``FAULT_LATCH`` enables the flag. Every write to ``TRACK_STATUS`` writes
+  it, and writes to bits 0 and 1 stay ignored.
+* The flag is *armed* once the track has been settled (bit 0) in some cycle
+  since ``FAULT_LATCH`` was last written from 0 to 1, the write's own cycle
+  included. The fault that the magnitude reference shows after a reset and
+  before the track locks therefore sets nothing.
+* ``FAULT_SEEN`` is set at the end of every core cycle in which the flag is
+  armed and the track is in fault. A write with bit 2 at 1 clears it; a
+  fault wins over a clear in the same cycle. It is held at 0 while
+  ``FAULT_LATCH`` is 0, and a write that clears ``FAULT_LATCH`` clears it at
+  the same edge.
+* So software writes 0x08 to start latching, and 0x0C, or the word it read
+  back, to clear the flag and go on latching. A write of 0x04 turns latching
+  off. A read shows bit 3, so software can see that a core reset turned
+  latching off.
+
+At each ``clk_core`` edge, with W a write to ``TRACK_STATUS`` taking effect
+at that edge (the edge after the tile registers the bus, as for every tile
+register), D its data, and every other value from the cycle before the edge:
+
+.. code-block:: text
+
+   FAULT_LATCH' = W ? D[3] : FAULT_LATCH
+   ARMED'       = FAULT_LATCH' & (ARMED | settled)
+   FAULT_SEEN'  = FAULT_LATCH' & ((ARMED & fault) | (FAULT_SEEN & ~(W & D[2])))
+
+A read returns bits 3 and 2 as they stand in the cycle in which the tile
+selects the read word, like the live bits 1 and 0. The top's logic is
+unchanged: software reads the four tiles' ``TRACK_STATUS`` words, and
+``STATUS[9]`` stays the live OR of the four faults.
 
 Tables
 ~~~~~~
@@ -252,6 +302,22 @@ register write to ``CTRL``      takes effect for the next valid sample to reach
 tile register write against the configuration takes effect at an edge; samples
 samples in flight               before it use the old value and samples after
                                 it the new one
+clear of ``FAULT_SEEN`` (bit 2  the fault wins: the flag is 1 after the edge.
+written 1) in a cycle in which  During a lasting fault a clear therefore leaves
+the flag is armed and the track the flag set; after the fault has ended it
+is in fault (ECO 2)             clears it
+write of ``TRACK_STATUS``       the core carries out one access at a time, in
+against a read of it (ECO 2)    the order the register port takes them, so the
+                                two never meet in the tile. A read after a
+                                write returns the written bit 3 and the flag as
+                                the write left it; a read before it, the old
+                                values. A fault that comes and goes between a
+                                read showing 1 and the clear is cleared unseen,
+                                as one more fault of the interval that the read
+                                already reported
+``FAULT_LATCH`` written 1 to 0  the flag and the arming are cleared at that edge,
+in a cycle in which the flag    whatever the fault
+would be set (ECO 2)
 =============================== ================================================
 
 To compare results with the reference model bit for bit, a test changes

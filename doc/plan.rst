@@ -737,8 +737,11 @@ Spare cells and decap
 
 Release 1.3 adds spare cells and decoupling capacitance to the routed
 layouts of release 1.2 at both levels, so that a later fix can be made by
-changing metal and vias only. No placed cell moves and no existing route is
-laid again. The spares use free sites, take their inputs from tie cells and
+changing metal and vias only. No placed cell moves. The routes of the
+existing nets are not laid again on purpose, but the incremental router
+reroutes every net whose wires it has to clear for a spare, a tie or a tie
+net: run R56 rerouted 195 nets in the tile and 329 at the top (the frozen
+check's ``nets_rerouted``). The spares use free sites, take their inputs from tie cells and
 leave their outputs open. Decap cells then take every free site that the
 deck allows, and plain fill the rest.
 
@@ -903,3 +906,147 @@ count. The top holds more than 0.65 of a tile's count in every function,
 because its cells stand in long strips (the south margin, the band's strip,
 the channel between the SRAM rows and the register port's corner), and the
 reach of 300 um, not the logic count, sets how many it needs.
+
+ECO 2
+-----
+
+ECO 2 latches each track's fault in its tile, as ``FAULT_SEEN`` and
+``FAULT_LATCH`` in ``TRACK_STATUS[3:2]`` (``doc/interface.rst``). It is made
+on release 1.3's routed tile in metal only: spare cells are rewired, and no
+cell is added, removed, moved or resized. The top's logic and layout are
+release 1.3's, and the top takes the new tile views.
+
+Logic. The change has seven registers in ``tile_config``, all on the free
+``clk_core`` and the core reset. Four copy the bus inputs at the edge at
+which the bus input registers load, so that the new logic loads the tile's
+input nets, which have about 0.86 ns of setup slack, and not the outputs of
+``address``, ``write_request`` and ``write_data``, which drive the gain and
+quadrature products on the tile's worst paths.
+
+======================== ===================================================
+register                 next value
+======================== ===================================================
+``status_select``        ``cfg_addr == 0x23``
+``status_write``         ``cfg_write & cfg_addr == 0x23``
+``status_wdata[1:0]``    ``cfg_wdata[3:2]``
+``fault_latch``          L' = ``status_write ? status_wdata[1] : fault_latch``
+``fault_armed``          L' & (``fault_armed`` | settled)
+``fault_seen``           L' & ((``fault_armed`` & fault) | (``fault_seen`` &
+                         ~(``status_write`` & ``status_wdata[0]``)))
+======================== ===================================================
+
+The read-back adds ``status_select & fault_seen`` and ``status_select &
+fault_latch`` into bits 2 and 3 of the word that ``cfg_rdata`` loads. Any
+other address reads 0 in those bits, so an OR ahead of the two read
+registers is enough. ``settled`` and ``fault`` are the nets that feed
+``u_projection.status_22`` (the observer's settle count at 255 and the
+magnitude compare). The RTL of the patch (``eco/eco2/rtl.patch``) has
+exactly these registers, so equivalence compares the layout with the
+synthesized patch register for register.
+
+Gates. Spare cells are inverting except the multiplexer, so AND, OR and the
+two-level terms are built as below, with tied inputs where a cell stands in
+for a smaller function (a NOR from ``a21oi`` or ``a22oi`` with inputs joined,
+a NAND2 from ``o21ai`` with one input left on its tie). The decode takes the
+six address bits and the write strobe, and the rest follows the table.
+
+============== ============================================= ============
+net            function                                      spare
+============== ============================================= ============
+decode_a       nand3(addr[5], addr[1], addr[0])              simple
+decode_b       nor2(addr[4], addr[3])                        simple
+decode_c       nor2(decode_a, addr[2])                       cplx
+select_next    decode_c & decode_b (multiplexer, A0 tied)    mux
+write_n        nand2(select_next, cfg_write)                 cplx
+write_next     not write_n                                   inv
+latch_next     ``status_write`` ? ``status_wdata[1]`` :       mux
+               ``fault_latch``
+latch_n        not latch_next                                inv
+armed_hold     nor2(``fault_armed``, settled)                cplx
+armed_next     nor2(latch_n, armed_hold)                     simple
+clear_n        nand2(``status_write``, ``status_wdata[0]``)   simple
+seen_hold      a22oi(``fault_armed``, fault, ``fault_seen``,  cplx
+               clear_n)
+seen_next      nor2(latch_n, seen_hold)                      simple
+read2_n        a21oi(``status_select``, ``fault_seen``,       cplx
+               read mux bit 2)
+read2          not read2_n, to ``cfg_rdata[2]``'s D          inv
+read3_n        a21oi(``status_select``, ``fault_latch``,      cplx
+               read mux bit 3)
+read3          not read3_n, to ``cfg_rdata[3]``'s D          inv
+============== ============================================= ============
+
+This is 7 registers and 17 gates: 6 ``cplx``, 5 ``simple``, 2 ``mux`` and 4
+``inv``, against 12 registers and 115 gates and buffers in a tile's spares.
+
+Mapping. Each gate is given a spare by hand in ``eco/eco2/gates.txt``, the
+stage's input. The decode sits in the groups beside the bus input buffers
+(groups 37 to 39), the read gates beside ``cfg_rdata[2]`` and
+``cfg_rdata[3]``, and the two ``status_wdata`` registers in the groups next
+to their input buffers. Only groups 38, 32, 39 and 29 hold a spare register
+within 400 um of the configuration block, so ``status_select``,
+``status_write`` and ``fault_armed`` take the registers of groups 35, 20
+and 18, up to 800 um away, with their gates placed between their loads. The
+stage writes ``mapping.txt``, which gives for each gate its spare and group,
+its distance from the logic it joins, and the nets cut and made, and for
+each register its clock leaf, reset net, chain and chain position.
+
+Connections of the new registers.
+
+* Clock: the nearest leaf of the free ``clk_core`` tree (no clock gate on its
+  way from the port) that drives fewer than eight sinks and no register that
+  a tile port feeds or that feeds a tile port, so the crossing skew (141 of
+  150 ps) stays as it is.
+* Reset: the nearest net of the core reset tree with room under the fanout
+  limit of 8.
+* Scan: each register joins the chain at a link of its clock leaf (a sink
+  whose scan input comes from another register's output), between that
+  register and its predecessor. Its scan enable takes the nearest net of the
+  ``scan_en`` tree with room. The chain grows by one register at each of
+  seven links, which the chain file and the scan shift check then trace.
+
+Loads. No net of a path with under 0.2 ns of setup slack takes a new load.
+The stage times release 1.3's tile with its own extraction before the edit
+and lists every net that it loads (the input nets, ``settled``, ``fault``,
+the two read mux outputs, the chain links, the clock leaves, reset and scan
+enable nets) with its worst slack, and stops when a data net is under
+0.2 ns. The cut pins are the D pins of ``cfg_rdata[2]`` and ``cfg_rdata[3]``
+and the scan inputs of the seven chain links.
+
+Stage. One scripted stage (``flow/eco2_route.tcl``) on release 1.3's final
+tile. It moves spare inputs from their tie nets to the logic nets, gives the
+spare outputs new nets, cuts the pins above, and takes away the wires of
+every net whose pins changed. A tie net left without loads is removed with
+its wires, so its tie cell stands with an open output like an unused spare.
+The changed nets are then routed incrementally with the fill, decap and
+ties in place, and checked for antennas. An antenna violation stops the
+stage: it is repaired by routing, with the net's long run moved up a layer
+near the gate, never by a diode. Extraction, the GDS and the tile's views
+follow as for release 1.3. The top is release 1.3's top, retimed with the
+new views, and its layout stays byte-equal.
+
+Sign-off. ``track_tile_eco2`` starts from release 1.3's final tile and
+keeps ports, pins, pin order, outline, placement and base layers, with only
+Metal1 to Metal4 and Via1 to Via3 allowed to change. ``primula_enc_eco2``
+keeps the top's netlist, as ECO 1's top did. Both use release 1.3's limits.
+A worst slack that moves by more than 5 ps from release 1.3's is explained
+with its paths. ``scripts/mask_list.py`` compares release 1.3's and ECO 2's
+tile GDS layer by layer (KLayout XOR) and lists the changed layers, which is
+the mask list for the order. It fails when any layer below Metal1 differs.
+
+Checks. The own checks of release 1.3 run on the ECO 2 hierarchy: routed
+floorplan and utilization, table loop at 13, flat timing of both modes at
+both corners with the skew, the IR sum, scan shift through all 11 chains
+with the new registers in them, slices, equivalence with the synthesized
+patch, the four-state run and the spare check. The spare check reports the
+spares left. Where the used spares leave a standard cell farther than 300
+um from a spare of some function, it is listed, and the limit stays.
+
+The case ``fault_latch`` runs beside the locked cases on the ECO 2
+configurations, as ``live_resets`` does. Every locked case regenerates
+byte-equal under the patched model, because both bits reset to 0 and
+nothing reads them.
+
+Spares left. After ECO 2 a tile keeps 5 registers (groups 3, 4, 5, 6 and
+13, all in the lower 300 um of the core), 34 ``cplx``, 35 ``simple``, 9
+``mux``, 8 ``inv`` and 12 ``buf``, and the top keeps all of its spares.
