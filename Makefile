@@ -136,4 +136,5 @@ ci: ci-function flow-ci ci-route equiv ci-checks ci-eco1 ci-spares
 -include backend.mk
 -include eco.mk
 -include spares.mk
+-include eco2.mk
 -include handoff.mk
