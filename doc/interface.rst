@@ -222,15 +222,23 @@ reset to 0, so at reset the register reads as in release 1.3.
   off. A read shows bit 3, so software can see that a core reset turned
   latching off.
 
-At each ``clk_core`` edge, with W a write to ``TRACK_STATUS`` taking effect
-at that edge (the edge after the tile registers the bus, as for every tile
-register), D its data, and every other value from the cycle before the edge:
+The flag logic sees bits 0 and 1 one cycle late, from the register of the
+tile's status pipeline that also feeds ``trk_status``. At each ``clk_core``
+edge, with W a write to ``TRACK_STATUS`` taking effect at that edge (the edge
+after the tile registers the bus, as for every tile register), D its data,
+S and F the settled and fault bits of the cycle before the one that ends, and
+every other value from the cycle before the edge:
 
 .. code-block:: text
 
    FAULT_LATCH' = W ? D[3] : FAULT_LATCH
-   ARMED'       = FAULT_LATCH' & (ARMED | settled)
-   FAULT_SEEN'  = FAULT_LATCH' & ((ARMED & fault) | (FAULT_SEEN & ~(W & D[2])))
+   ARMED'       = FAULT_LATCH' & (ARMED | S)
+   FAULT_SEEN'  = FAULT_LATCH' & ((ARMED & F) | (FAULT_SEEN & ~(W & D[2])))
+
+So a fault sets ``FAULT_SEEN`` at the end of the cycle after it, and the
+arming counts a settled cycle from the cycle after it. The register-level
+words above ("set in every core cycle in which the flag is armed and the
+track is in fault") hold with that one-cycle delay.
 
 A read returns bits 3 and 2 as they stand in the cycle in which the tile
 selects the read word, like the live bits 1 and 0. The top's logic is

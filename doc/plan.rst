@@ -930,17 +930,21 @@ register                 next value
 ``status_write``         ``cfg_write & cfg_addr == 0x23``
 ``status_wdata[1:0]``    ``cfg_wdata[3:2]``
 ``fault_latch``          L' = ``status_write ? status_wdata[1] : fault_latch``
-``fault_armed``          L' & (``fault_armed`` | settled)
-``fault_seen``           L' & ((``fault_armed`` & fault) | (``fault_seen`` &
-                         ~(``status_write`` & ``status_wdata[0]``)))
+``fault_armed``          L' & (``fault_armed`` | ``status_22[0]``)
+``fault_seen``           L' & ((``fault_armed`` & ``status_22[1]``) |
+                         (``fault_seen`` & ~(``status_write`` &
+                         ``status_wdata[0]``)))
 ======================== ===================================================
 
 The read-back adds ``status_select & fault_seen`` and ``status_select &
 fault_latch`` into bits 2 and 3 of the word that ``cfg_rdata`` loads. Any
 other address reads 0 in those bits, so an OR ahead of the two read
-registers is enough. ``settled`` and ``fault`` are the nets that feed
-``u_projection.status_22`` (the observer's settle count at 255 and the
-magnitude compare). The RTL of the patch (``eco/eco2/rtl.patch``) has
+registers is enough. The flag reads settled and fault from
+``u_projection.status_22``, the stage-22 register that loads both every
+cycle and feeds ``trk_status``, not from the observer's nets. The magnitude
+compare that drives fault had only 0.172 ns of setup slack in release 1.3,
+which the stage's load rule below found, so the flag follows the track's
+status one cycle late. The RTL of the patch (``eco/eco2/rtl.patch``) has
 exactly these registers, so equivalence compares the layout with the
 synthesized patch register for register.
 
@@ -962,10 +966,11 @@ write_next     not write_n                                   inv
 latch_next     ``status_write`` ? ``status_wdata[1]`` :       mux
                ``fault_latch``
 latch_n        not latch_next                                inv
-armed_hold     nor2(``fault_armed``, settled)                cplx
+armed_hold     nor2(``fault_armed``, ``status_22[0]``)        cplx
 armed_next     nor2(latch_n, armed_hold)                     simple
 clear_n        nand2(``status_write``, ``status_wdata[0]``)   simple
-seen_hold      a22oi(``fault_armed``, fault, ``fault_seen``,  cplx
+seen_hold      a22oi(``fault_armed``, ``status_22[1]``,       cplx
+               ``fault_seen``,
                clear_n)
 seen_next      nor2(latch_n, seen_hold)                      simple
 read2_n        a21oi(``status_select``, ``fault_seen``,       cplx
@@ -1007,8 +1012,8 @@ Connections of the new registers.
 
 Loads. No net of a path with under 0.2 ns of setup slack takes a new load.
 The stage times release 1.3's tile with its own extraction before the edit
-and lists every net that it loads (the input nets, ``settled``, ``fault``,
-the two read mux outputs, the chain links, the clock leaves, reset and scan
+and lists every net that it loads (the input nets, the two ``status_22``
+outputs, the two read mux outputs, the chain links, the clock leaves, reset and scan
 enable nets) with its worst slack, and stops when a data net is under
 0.2 ns. The cut pins are the D pins of ``cfg_rdata[2]`` and ``cfg_rdata[3]``
 and the scan inputs of the seven chain links.
