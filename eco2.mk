@@ -85,3 +85,66 @@ $(ECO2_TOP)/final.gds: $(ECO2_TOP)/6_final.odb $(ECO2_TILE)/final.gds flow/strea
 $(ECO2_TOP)/scan_chains.txt: $(SPARES_TOP)/scan_chains.txt
 	@mkdir -p $(ECO2_TOP)
 	cp $< $@
+
+# the spares after ECO 2: the used ones drive logic, the rest stay tied; the spares left leave cells beyond the
+# reach of these functions (doc/plan.rst, ECO 2), which are listed short, and the limits stay
+ECO2_SPARES_LEFT := --groups 40 --count reg=5,cplx=34,simple=34,mux=9,inv=9,buf=12 --group-reach 150 --function-reach 300
+ECO2_SPARES_SHORT := group,reg,cplx,simple,mux,inv
+ECO2_CHECK_SPARES = python3 scripts/check_spares.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ECO2_SPARES_LEFT) \
+  --used eco/eco2/gates.txt --short $(ECO2_SPARES_SHORT)
+
+# the mask list: release 1.3's tile GDS against ECO 2's, layer by layer
+$(ECO2)/mask_list.txt: $(SPARES_TILE)/final.gds $(ECO2_TILE)/final.gds scripts/mask_list.py
+	$(PYTHON_EXE) scripts/mask_list.py $(SPARES_TILE)/final.gds $(ECO2_TILE)/final.gds > $@.new 2>&1 \
+	  || (cat $@.new; rm -f $@.new; exit 1)
+	mv $@.new $@
+
+# the mask list must fail on a copy with one cell moved, and pass a file against itself
+eco2-masks-bad: $(SPARES_TILE)/final.gds scripts/mask_list.py scripts/move_cell.py
+	@mkdir -p $(ECO2)/masks
+	$(PYTHON_EXE) scripts/move_cell.py $(SPARES_TILE)/final.gds --instance spare_g03_reg_0 --out $(ECO2)/masks/moved_cell.gds
+	! $(PYTHON_EXE) scripts/mask_list.py $(SPARES_TILE)/final.gds $(ECO2)/masks/moved_cell.gds > $(ECO2)/masks/moved_cell.log 2>&1
+	grep -q 'FAIL Activ.drawing' $(ECO2)/masks/moved_cell.log
+	$(PYTHON_EXE) scripts/mask_list.py $(SPARES_TILE)/final.gds $(SPARES_TILE)/final.gds > $(ECO2)/masks/same.log 2>&1
+	grep -qx 'mask list: none' $(ECO2)/masks/same.log
+	@echo "mask list fails on the moved cell"
+
+# the router stage's own check on the spare and ECO 2 levels, with the reports of the routers that laid their
+# wires; the ECO 2 top's wires are release 1.3's
+eco2-route-checks: $(ECO2_TILE)/6_final.odb $(ECO2_TOP)/6_final.odb $(SPARES_TILE)/6_final.odb $(SPARES_TOP)/6_final.odb
+	$(call spares_router,track_tile,check_route,$(SPARES_TILE),CHECK_STAGE=6_final \
+	  CHECK_DRC_REPORT=$(SPARES_TILE)/reports/spares_drc.rpt,)
+	$(call spares_router,primula_enc,check_route,$(SPARES_TOP),CHECK_STAGE=6_final \
+	  CHECK_DRC_REPORT=$(SPARES_TOP)/reports/spares_drc.rpt,)
+	$(call eco2_router,track_tile,check_route,$(ECO2_TILE),CHECK_STAGE=6_final \
+	  CHECK_DRC_REPORT=$(ECO2_TILE)/reports/eco2_drc.rpt,)
+	$(call eco2_router,primula_enc,check_route,$(ECO2_TOP),CHECK_STAGE=6_final \
+	  CHECK_DRC_REPORT=$(SPARES_TOP)/reports/spares_drc.rpt,)
+	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(SPARES_TILE)/check_route.log \
+	  $(SPARES_TOP)/check_route.log $(ECO2_TILE)/check_route.log $(ECO2_TOP)/check_route.log
+
+eco2-equiv: $(ECO2_TILE)/6_final.odb $(ECO2_TOP)/6_final.odb $(ECO2_SRC)/patched
+	$(MAKE) equiv-tile EQUIV_TILE_FILES="$(ECO2_TILE_FILES)" EQUIV_TILE_NETLIST=$(ECO2_TILE)/6_final.v \
+	  EQUIV_TILE_LAYOUT=$(ECO2_TILE)/6_final.odb EQUIV=$(ECO2)/equiv
+	$(MAKE) equiv-top EQUIV_TOP_FILES="$(ECO2_TOP_FILES)" EQUIV_TOP_NETLIST=$(ECO2_TOP)/6_final.v \
+	  EQUIV_TOP_LAYOUT=$(ECO2_TOP)/6_final.odb EQUIV=$(ECO2)/equiv
+
+# own checks on the ECO 2 hierarchy: the top's layout and netlist unchanged since release 1.3, the spares, the
+# mask list, the routed layouts against the floorplan, the release checks with ECO 2's netlists, parasitics and
+# sign-off reports and the table loop held to 13, the router's own checks, then equivalence with the patched
+# RTL and the four-state run
+eco2-checks: $(ECO2_TILE)/6_final.odb $(ECO2_TOP)/6_final.odb $(ECO2_TILE)/track_tile.lef $(ECO2)/mask_list.txt
+	cmp $(SPARES_TOP)/6_final.def $(ECO2_TOP)/6_final.def
+	cmp $(SPARES_TOP)/6_final.v $(ECO2_TOP)/6_final.v
+	$(ECO2_CHECK_SPARES) --def $(ECO2_TILE)/6_final.def
+	cat $(ECO2)/mask_list.txt
+	$(MAKE) eco2-masks-bad
+	python3 scripts/check_floorplan.py --level track_tile --routed --def $(ECO2_TILE)/6_final.def --reference $(TILE)/3_place.def
+	python3 scripts/check_floorplan.py --level primula_enc --routed --def $(ECO2_TOP)/6_final.def \
+	  --block-lef $(ECO2_TILE)/track_tile.lef
+	$(MAKE) -k checks CHECKS=$(ECO2)/checks CHECKS_TILE=$(ECO2_TILE) CHECKS_TOP=$(ECO2_TOP) \
+	  SLICES_PLACED_DEF=$(TILE)/3_place.def IR_TILE=track_tile_eco2 IR_TOP=primula_enc_eco2 TABLE_LOOP_FLAGS="--expect 13"
+	$(MAKE) eco2-route-checks eco2-equiv
+	$(MAKE) -f tools/sim.mk xcheck SIM_DIR=$(ECO2)/tb SIM_RTL="$(ECO2_TOP_FILES)"
+
+.PHONY: eco2-masks-bad eco2-route-checks eco2-equiv eco2-checks

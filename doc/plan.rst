@@ -961,7 +961,7 @@ decode_a       nand3(addr[5], addr[1], addr[0])              simple
 decode_b       nor2(addr[4], addr[3])                        simple
 decode_c       nor2(decode_a, addr[2])                       cplx
 select_next    decode_c & decode_b (multiplexer, A0 tied)    mux
-write_n        nand2(select_next, cfg_write)                 cplx
+write_n        nand3(decode_c, decode_b, cfg_write)          simple
 write_next     not write_n                                   inv
 latch_next     ``status_write`` ? ``status_wdata[1]`` :       mux
                ``fault_latch``
@@ -970,31 +970,37 @@ armed_hold     nor2(``fault_armed``, ``status_22[0]``)        cplx
 armed_next     nor2(latch_n, armed_hold)                     simple
 clear_n        nand2(``status_write``, ``status_wdata[0]``)   simple
 seen_hold      a22oi(``fault_armed``, ``status_22[1]``,       cplx
-               ``fault_seen``,
-               clear_n)
+               ``fault_seen``, clear_n)
 seen_next      nor2(latch_n, seen_hold)                      simple
 read2_n        a21oi(``status_select``, ``fault_seen``,       cplx
                read mux bit 2)
 read2          not read2_n, to ``cfg_rdata[2]``'s D          inv
 read3_n        a21oi(``status_select``, ``fault_latch``,      cplx
                read mux bit 3)
-read3          not read3_n, to ``cfg_rdata[3]``'s D          inv
+read3          not read3_n, to ``cfg_rdata[3]``'s D          cplx
 ============== ============================================= ============
 
-This is 7 registers and 17 gates: 6 ``cplx``, 5 ``simple``, 2 ``mux`` and 4
+This is 7 registers and 17 gates: 6 ``cplx``, 6 ``simple``, 2 ``mux`` and 3
 ``inv``, against 12 registers and 115 gates and buffers in a tile's spares.
 
 Mapping. Each gate is given a spare by hand in ``eco/eco2/gates.txt``, the
-stage's input. The decode sits in the groups beside the bus input buffers
-(groups 37 to 39), the read gates beside ``cfg_rdata[2]`` and
-``cfg_rdata[3]``, and the two ``status_wdata`` registers in the groups next
-to their input buffers. Only groups 38, 32, 39 and 29 hold a spare register
-within 400 um of the configuration block, so ``status_select``,
-``status_write`` and ``fault_armed`` take the registers of groups 35, 20
-and 18, up to 800 um away, with their gates placed between their loads. The
-stage writes ``mapping.txt``, which gives for each gate its spare and group,
-its distance from the logic it joins, and the nets cut and made, and for
-each register its clock leaf, reset net, chain and chain position.
+stage's input. The top drives ``cfg_addr`` late: at the slow corner it
+reaches the tile's pins about 6.15 ns after the edge with 1.07 ns of slew,
+and release 1.3's tile needs it there about 0.08 ns after its clock pin, so
+these paths have about 1.96 ns of slack at the top. The decode and the two
+registers that it feeds (``status_select`` and ``status_write``) therefore
+stand in the groups next to the bus input buffers (groups 37, 38 and 32), so
+that the new paths from the pins stay within a few hundred micrometres and
+four gates. The two ``status_wdata`` registers take the next nearest spare
+registers (groups 39 and 35) straight from their input nets. The read gates
+stand in the groups nearest ``cfg_rdata[2]`` and ``cfg_rdata[3]`` (39, 38,
+32 and 37). Only groups 38, 32, 39 and 35 hold a spare register within 350
+um of the bus inputs, so the three flag registers take those of groups 20,
+29 and 18, up to 600 um away, with their gates beside them. These paths
+start and end inside the tile and have most of the period to spare. The
+stage writes ``mapping.txt``, which gives for each gate its spare and
+group, its distance from the logic it joins, and the nets cut and made, and
+for each register its clock leaf, reset net, chain and chain position.
 
 Connections of the new registers.
 
@@ -1053,5 +1059,5 @@ byte-equal under the patched model, because both bits reset to 0 and
 nothing reads them.
 
 Spares left. After ECO 2 a tile keeps 5 registers (groups 3, 4, 5, 6 and
-13, all in the lower 300 um of the core), 34 ``cplx``, 35 ``simple``, 9
-``mux``, 8 ``inv`` and 12 ``buf``, and the top keeps all of its spares.
+13, all in the lower 300 um of the core), 34 ``cplx``, 34 ``simple``, 9
+``mux``, 9 ``inv`` and 12 ``buf``, and the top keeps all of its spares.

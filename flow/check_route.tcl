@@ -6,17 +6,50 @@ load_design $stage
 set block [ord::get_db_block]
 set failures {}
 
+# spare registers wait for a fix with every input on a tie cell, so they alone may stay unclocked
+proc tied_spare {pin} {
+    if {![regexp {^(spare_[^/]+)/[^/]+$} $pin -> name]} { return 0 }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} { return 0 }
+    foreach term {CLK D SCD SCE RESET_B} {
+        set net [[$inst findITerm $term] getNet]
+        if {$net eq "NULL"} { return 0 }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] ne "OUTPUT"} { return 0 }
+        }
+        set drivers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            if {[[[$iterm getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} { return 0 }
+            incr drivers
+        }
+        if {!$drivers} { return 0 }
+    }
+    return 1
+}
+
 # every endpoint timed, but for inputs that nothing reads (the tile's upper configuration bits), which are
-# endpoints once the ECO's repair has taken their port buffers away
+# endpoints once the ECO's repair has taken their port buffers away, and for tied spare registers
 with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints -no_clock }
 puts -nonewline $setup_report
+set allowed_sections {"unconstrained endpoint" "unconstrained endpoints" "unclocked register/latch pin"
+    "unclocked register/latch pins"}
+set spares {}
 set section ""
 foreach line [split $setup_report \n] {
     if {[regexp {^Warning: There (?:is|are) \d+ (.*?)\.?$} $line -> section]} {
-        if {$section ni {"unconstrained endpoint" "unconstrained endpoints"}} { lappend failures $section }
+        if {$section ni $allowed_sections} { lappend failures $section }
         continue
     }
     if {![regexp {^\s+(\S+)$} $line -> name] || $section eq ""} continue
+    if {[tied_spare $name]} {
+        if {[file dirname $name] ni $spares} { lappend spares [file dirname $name] }
+        continue
+    }
+    if {[string match unclocked* $section]} {
+        lappend failures "unclocked $name"
+        continue
+    }
     set port [get_ports -quiet $name]
     if {$port eq {} || [get_property $port direction] ne "input" ||
         [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]]} {
@@ -68,7 +101,9 @@ foreach net [$block getNets] {
     if {[$net getWire] eq "NULL"} { incr unrouted }
 }
 if {$unrouted} { lappend failures "$unrouted nets without wires" }
+# the spare and ECO 2 levels end with stages that add no wires after their router, whose report stands
 set report $build/reports/${stage}_drc.rpt
+if {[info exists ::env(CHECK_DRC_REPORT)]} { set report $::env(CHECK_DRC_REPORT) }
 if {![file exists $report]} {
     lappend failures "no router DRC report"
 } else {
@@ -105,6 +140,7 @@ foreach {side item} {max setup min hold} {
     if {!$listed} { lappend failures [format "%s slack %.3f ns" $item [expr {$slack * 1e9}]] }
 }
 
+if {[llength $spares]} { puts "check_route: [llength $spares] tied spare registers left unclocked" }
 foreach failure $failures { puts "check_route: FAIL $failure" }
 if {[llength $failures]} { exit 1 }
 puts "check_route: $design passes"

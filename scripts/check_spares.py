@@ -323,6 +323,19 @@ def listing(items, limit=3):
     return f"({len(items)}) {'; '.join(items[:limit])}{more}"
 
 
+def read_used(path):
+    # spare names from the reg and gate lines of a change's gate list
+    names = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 3 and words[0] in ("reg", "gate"):
+                names.add(words[2])
+    if not names:
+        raise CheckError(f"{path} names no spare")
+    return names
+
+
 def check(args):
     counts = parse_counts(args.count)
     macros = read_lef(args.lef)
@@ -349,7 +362,9 @@ def check(args):
     def area(names):
         return sum(macros[components[n][0]]["size"][0] * macros[components[n][0]]["size"][1] for n in names)
 
-    # spares and ties by name
+    # spares and ties by name; spares that a change has taken are judged apart
+    used = read_used(args.used) if args.used else set()
+    used_spares = {}
     spares = {}
     ties = {}
     for name, (master, status, at, orient) in components.items():
@@ -368,11 +383,17 @@ def check(args):
             faults["placement"].append(f"{name} is {status or 'without placement'}")
         elif not (die[0] <= at[0] <= die[2] and die[1] <= at[1] <= die[3]):
             faults["placement"].append(f"{name} at ({at[0]:.2f}, {at[1]:.2f}) is off the die")
+        if name in used:
+            used_spares[name] = (group, function)
+            continue
         (ties if function == "tie" else spares)[name] = (group, function)
+    missing = sorted(set(used) - set(used_spares))
+    if missing:
+        faults["used"].append(f"{missing[0]} of the change is no spare of this layout")
 
     # groups
     groups = defaultdict(list)
-    for name, (group, _) in list(spares.items()) + list(ties.items()):
+    for name, (group, _) in list(spares.items()) + list(ties.items()) + list(used_spares.items()):
         groups[group].append(name)
     print(f"groups {len(groups)} (want {args.groups})")
     for group in sorted(groups, key=int):
@@ -384,7 +405,7 @@ def check(args):
         else:
             where = "not placed"
         print(f"  g{group}  {len(groups[group]):3d} cells  {where}")
-        if not any(n in spares for n in groups[group]):
+        if not any(n in spares or n in used_spares for n in groups[group]):
             faults["groups"].append(f"g{group} holds tie cells only")
     if len(groups) != args.groups:
         faults["groups"].insert(0, f"{len(groups)} groups, not {args.groups}")
@@ -405,7 +426,7 @@ def check(args):
         for component, pin in pairs:
             if component != "PIN" and component not in components:
                 raise CheckError(f"net {net} connects {component}, which is not a component")
-            if component in spares or component in ties:
+            if component in spares or component in ties or component in used_spares:
                 pin_nets[(component, pin)].append(net)
     for (component, pin), on in pin_nets.items():
         if pin not in macros[components[component][0]]["pins"]:
@@ -446,6 +467,8 @@ def check(args):
                 faults["ties"].append(f"{net} reaches the port {pin}")
             elif component in ties:
                 faults["ties"].append(f"{net} reaches the tie cell {component}")
+            elif component in used_spares:
+                continue
             elif component not in spares:
                 faults["ties"].append(f"{net} feeds {component} {pin}, which is no spare")
             elif spares[component][0] != group:
@@ -474,6 +497,18 @@ def check(args):
                     faults["outputs"].append(f"{spare} {pin} drives {on[0]} with {others[0]}")
             else:
                 faults["connection"].append(f"{spare} {pin} has direction {info['direction']} in the LEF")
+
+    # a used spare drives logic from its output
+    for spare in sorted(used_spares):
+        outputs = pins_of(spare, "OUTPUT")
+        on = pin_nets.get((spare, outputs[0]), []) if outputs else []
+        if not on or len(nets[on[0]]) < 2:
+            faults["used"].append(f"{spare} of the change drives nothing")
+    if used_spares:
+        taken = defaultdict(int)
+        for _, function in used_spares.values():
+            taken[function] += 1
+        print(f"used by the change {len(used_spares)}: " + ", ".join(f"{f} {taken[f]}" for f in FUNCTIONS if taken[f]))
 
     # supply nets may name spares only by their supply pins
     for net, pairs in design["special"].items():
@@ -507,6 +542,8 @@ def check(args):
     points = np.array([centre(components[n]) for n in judged])
     print(f"standard cells judged {len(judged)}" + (f" ({unplaced} others not placed)" if unplaced else ""))
 
+    short = {"any group" if f == "group" else f for f in args.short.split(",")} if args.short else set()
+
     def farthest(label, names, limit):
         names = [n for n in names if components[n][2] is not None]
         if not names:
@@ -523,8 +560,13 @@ def check(args):
               f"(at most {limit:g})")
         if distance[worst] > limit:
             beyond = int((distance > limit).sum())
-            faults["reach"].append(f"{beyond} cells over {limit:g} um from {label}, farthest {cell} "
-                                   f"at {distance[worst]:.1f} um")
+            text = f"{beyond} cells over {limit:g} um from {label}, farthest {cell} at {distance[worst]:.1f} um"
+            if label in short:
+                print(f"  listed short: {text}")
+            else:
+                faults["reach"].append(text)
+        elif label in short:
+            faults["reach"].append(f"{label} is listed short but every cell is within {limit:g} um")
 
     print("farthest standard cell")
     farthest("any group", list(spares), args.group_reach)
@@ -552,6 +594,8 @@ def main():
     parser.add_argument("--group-reach", type=float, required=True, help="um from every standard cell to a group")
     parser.add_argument("--function-reach", type=float, required=True,
                         help="um from every standard cell to each function")
+    parser.add_argument("--used", help="gate list of a change whose spares are judged as used")
+    parser.add_argument("--short", help="functions (or group, for any spare) that a change leaves out of reach of some cells, as group,reg")
     args = parser.parse_args()
     try:
         ok = check(args)
