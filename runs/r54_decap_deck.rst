@@ -31,7 +31,7 @@ were as follows, where ``ROUTER_RUN`` is the router's command line from
 ``tools/tools.mk`` with ``ROUTER_THREADS=4`` and ``PLATFORM_DIR`` is the
 platform folder of the Makefile::
 
-    P=/var/cache/primula-build/decap_probe
+    P=build/decap_probe
     PROBE_START=build/eco1/track_tile/6_final.odb PROBE_OUT=$P/every DECAP_SITES=every \
         $ROUTER_RUN flow/decap_probe.tcl > $P/every/probe.log 2>&1
     python3 flow/stream_gds.py --tech $PLATFORM_DIR/sg13g2.lyt --map $PLATFORM_DIR/sg13g2.map \
