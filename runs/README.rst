@@ -48,6 +48,7 @@ record                                  runs
 ``r54_decap_deck.rst``                  R54, decap after routing and rule M1.b
 ``r55_spares.rst``                      R55, spare cells and decap, the stage
 ``r56_release_1_3.rst``                 R56, R57, release 1.3
+``r58_top_ir.rst``                      R58, the top's static drop with decap
 ======================================= ======================================
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run

@@ -135,3 +135,4 @@ R56,2026-12-21,track_tile_spares,make signoff on a clean clone (SIGNOFF PASS),0.
 R56,2026-12-21,primula_enc_spares,make signoff on a clean clone (SIGNOFF PASS),0.066,0.000,0.025,n/a,0,469628,25136,2ddbc48
 R57,2026-12-21,track_tile_spares,release sign-off of R56 (SIGNOFF PASS),0.040,0.000,0.097,n/a,0,457672,33852,2ddbc48
 R57,2026-12-21,primula_enc_spares,release sign-off of R56 (SIGNOFF PASS),0.066,0.000,0.025,n/a,0,469628,25136,2ddbc48
+R58,2026-12-21,primula_enc_spares,power and ir of release 1.3's top without decap (diagnostic; VDD drop 0.161% as release 1.2),n/a,n/a,n/a,n/a,n/a,n/a,58554,0a1437b
