@@ -50,13 +50,36 @@ ECO2_TILE_VIEWS := $(ECO2_TILE)/track_tile.lef $(ECO2_TILE)/track_tile_slow.lib 
 
 .PHONY: eco2 eco2-tile
 
-eco2: $(ECO2_TILE)/final.gds $(ECO2_TILE_VIEWS) $(ECO2_TILE)/scan_chains.txt $(ECO2_TOP)/final.gds $(ECO2_TOP)/scan_chains.txt
+eco2: $(ECO2_SRC)/patched $(ECO2_TILE)/synth.v $(ECO2_TILE)/final.gds $(ECO2_TILE_VIEWS) $(ECO2_TILE)/scan_chains.txt \
+  $(ECO2_TOP)/final.gds $(ECO2_TOP)/scan_chains.txt
 eco2-tile: $(ECO2_TILE)/final.gds $(ECO2_TILE_VIEWS)
 
-# the metal-only stage on release 1.3's final tile, then its GDS and views
-$(ECO2_TILE)/6_final.odb: $(SPARES_TILE)/6_final.odb eco/eco2/gates.txt flow/eco2_route.tcl \
+# the metal-only stage on release 1.3's final tile: the spares rewired, the changed nets routed with every other
+# wire held, the two DEFs spliced, then the final checkpoint, its GDS and views
+$(ECO2_TILE)/eco2_edit.def: $(SPARES_TILE)/6_final.odb eco/eco2/gates.txt flow/eco2_edit.tcl \
     $(subst %,track_tile,$(STAGE_COMMON))
-	$(call eco2_router,track_tile,eco2_route,$(ECO2_TILE),ECO2_START=$(SPARES_TILE) ECO2_GATES=eco/eco2/gates.txt)
+	$(call eco2_router,track_tile,eco2_edit,$(ECO2_TILE),ECO2_START=$(SPARES_TILE) ECO2_GATES=eco/eco2/gates.txt)
+
+# rounds of the router with every other wire held; a round that leaves markers frees the held nets beside them,
+# starting from the nets that earlier rounds freed (eco/eco2/freed_nets.txt, a copy of the stage's list)
+ECO2_WIRE_ROUNDS := 1 2 3 4 5
+$(ECO2_TILE)/eco2_wires.def: $(ECO2_TILE)/eco2_edit.def flow/eco2_wires.tcl eco/eco2/freed_nets.txt
+	cp eco/eco2/freed_nets.txt $(ECO2_TILE)/eco2_freed_nets.txt
+	rm -f $(ECO2_TILE)/eco2_wires_*.log
+	for round in $(ECO2_WIRE_ROUNDS); do \
+	  if LEVEL=track_tile BUILD=$(ECO2_TILE) SDC=constraints/track_tile.sdc $(ROUTER_RUN) flow/eco2_wires.tcl \
+	    > $(ECO2_TILE)/eco2_wires_$$round.log 2>&1; then exit 0; fi; \
+	  grep -q '^eco2 wires: freeing' $(ECO2_TILE)/eco2_wires_$$round.log \
+	    || { tail -n 25 $(ECO2_TILE)/eco2_wires_$$round.log; exit 1; }; \
+	done; echo "eco2 wires: markers remain after $(words $(ECO2_WIRE_ROUNDS)) rounds"; exit 1
+
+$(ECO2_TILE)/eco2_spliced.def: $(ECO2_TILE)/eco2_wires.def scripts/splice_nets.py
+	python3 scripts/splice_nets.py --edit $(ECO2_TILE)/eco2_edit.def --wires $(ECO2_TILE)/eco2_wires.def \
+	  --nets $(ECO2_TILE)/eco2_route_nets.txt --freed $(ECO2_TILE)/eco2_freed_nets.txt --out $@ \
+	  --rewired $(ECO2_TILE)/eco2_rewired_nets.txt
+
+$(ECO2_TILE)/6_final.odb: $(ECO2_TILE)/eco2_spliced.def flow/eco2_final.tcl
+	$(call eco2_router,track_tile,eco2_final,$(ECO2_TILE),)
 
 $(ECO2_TILE)/final.gds: $(ECO2_TILE)/6_final.odb flow/stream_gds.py
 	$(STREAM) --def $(ECO2_TILE)/6_final.def --gds $(CELL_GDS) --out $@ > $(ECO2_TILE)/stream.log 2>&1 \
@@ -93,6 +116,16 @@ ECO2_SPARES_SHORT := group,reg,cplx,simple,mux,inv
 ECO2_CHECK_SPARES = python3 scripts/check_spares.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ECO2_SPARES_LEFT) \
   --used eco/eco2/gates.txt --short $(ECO2_SPARES_SHORT)
 
+# the configuration's [frozen] except list against the nets that the stage changed, and on a list with one
+# more net, which must fail
+ECO2_CHECK_FROZEN = python3 scripts/check_frozen_except.py --config signoff/track_tile_eco2.toml \
+  --nets $(ECO2_TILE)/eco2_changed_nets.txt --nets $(ECO2_TILE)/eco2_rewired_nets.txt --pattern 'eco2_*'
+eco2-frozen-bad: $(ECO2_TILE)/6_final.odb
+	@mkdir -p $(ECO2)/bad
+	echo u_config.off_sin > $(ECO2)/bad/extra_net.txt
+	! $(ECO2_CHECK_FROZEN) --nets $(ECO2)/bad/extra_net.txt > $(ECO2)/bad/frozen_except.log 2>&1
+	grep -q 'FAIL u_config.off_sin changed but is not listed' $(ECO2)/bad/frozen_except.log
+
 # the mask list: release 1.3's tile GDS against ECO 2's, layer by layer
 $(ECO2)/mask_list.txt: $(SPARES_TILE)/final.gds $(ECO2_TILE)/final.gds scripts/mask_list.py
 	$(PYTHON_EXE) scripts/mask_list.py $(SPARES_TILE)/final.gds $(ECO2_TILE)/final.gds > $@.new 2>&1 \
@@ -117,7 +150,7 @@ eco2-route-checks: $(ECO2_TILE)/6_final.odb $(ECO2_TOP)/6_final.odb $(SPARES_TIL
 	$(call spares_router,primula_enc,check_route,$(SPARES_TOP),CHECK_STAGE=6_final \
 	  CHECK_DRC_REPORT=$(SPARES_TOP)/reports/spares_drc.rpt,)
 	$(call eco2_router,track_tile,check_route,$(ECO2_TILE),CHECK_STAGE=6_final \
-	  CHECK_DRC_REPORT=$(ECO2_TILE)/reports/eco2_drc.rpt,)
+	  CHECK_DRC_REPORT=$(ECO2_TILE)/reports/eco2_final_drc.rpt,)
 	$(call eco2_router,primula_enc,check_route,$(ECO2_TOP),CHECK_STAGE=6_final \
 	  CHECK_DRC_REPORT=$(SPARES_TOP)/reports/spares_drc.rpt,)
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(SPARES_TILE)/check_route.log \
@@ -136,6 +169,8 @@ eco2-equiv: $(ECO2_TILE)/6_final.odb $(ECO2_TOP)/6_final.odb $(ECO2_SRC)/patched
 eco2-checks: $(ECO2_TILE)/6_final.odb $(ECO2_TOP)/6_final.odb $(ECO2_TILE)/track_tile.lef $(ECO2)/mask_list.txt
 	cmp $(SPARES_TOP)/6_final.def $(ECO2_TOP)/6_final.def
 	cmp $(SPARES_TOP)/6_final.v $(ECO2_TOP)/6_final.v
+	$(ECO2_CHECK_FROZEN)
+	$(MAKE) eco2-frozen-bad
 	$(ECO2_CHECK_SPARES) --def $(ECO2_TILE)/6_final.def
 	cat $(ECO2)/mask_list.txt
 	$(MAKE) eco2-masks-bad
@@ -147,4 +182,44 @@ eco2-checks: $(ECO2_TILE)/6_final.odb $(ECO2_TOP)/6_final.odb $(ECO2_TILE)/track
 	$(MAKE) eco2-route-checks eco2-equiv
 	$(MAKE) -f tools/sim.mk xcheck SIM_DIR=$(ECO2)/tb SIM_RTL="$(ECO2_TOP_FILES)"
 
-.PHONY: eco2-masks-bad eco2-route-checks eco2-equiv eco2-checks
+.PHONY: eco2-masks-bad eco2-frozen-bad eco2-route-checks eco2-equiv eco2-checks
+
+# every case written again by the patched model into a scratch folder: the locked cases, ECO 1's lms_speed and
+# live_resets must come out byte-equal, and fault_latch equal to the patch's vectors
+eco2-cases: $(ECO2_SRC)/patched
+	rm -rf $(ECO2)/cases
+	mkdir -p $(ECO2)/cases/tests/cases
+	cp -r $(ECO2_SRC)/model $(ECO2)/cases/
+	python3 $(ECO2)/cases/model/gen_cases.py > $(ECO2)/cases/gen_cases.log 2>&1 || (tail -n 20 $(ECO2)/cases/gen_cases.log; exit 1)
+	python3 $(ECO2)/cases/model/gen_reset_cases.py live_resets > $(ECO2)/cases/gen_reset_cases.log 2>&1 \
+	  || (tail -n 20 $(ECO2)/cases/gen_reset_cases.log; exit 1)
+	python3 $(ECO2)/cases/model/gen_fault_cases.py fault_latch > $(ECO2)/cases/gen_fault_cases.log 2>&1 \
+	  || (tail -n 20 $(ECO2)/cases/gen_fault_cases.log; exit 1)
+	for case in $(notdir $(wildcard tests/cases/*)); do diff -r $(ECO2)/cases/tests/cases/$$case tests/cases/$$case || exit 1; done
+	diff -r $(ECO2)/cases/tests/cases/lms_speed $(ECO1_SRC)/tests/cases/lms_speed
+	diff -r $(ECO2)/cases/tests/cases/fault_latch $(ECO2_SRC)/tests/cases/fault_latch
+	@echo "every case regenerates equal under ECO 2's model"
+
+.PHONY: eco2-cases
+
+# CI: the ECO 2 bench of both levels with fault_latch, beside the tile's stage on release 1.3's routed tile, then
+# its frozen check against the stage's list of changed nets and the spare check; the GDS, views, the top's stage,
+# sign-off, the mask list, case regeneration and the own checks of the hierarchy are left to make signoff
+ECO2_CI_CHECKS := lock,design,bench,coverage
+ci-eco2-bench-tile: $(ECO2_SRC)/patched
+	$(SIGNOFF) run signoff/track_tile_eco2.toml --only $(ECO2_CI_CHECKS) --out $(SIGNOFF_CI)/track_tile_eco2
+ci-eco2-bench-top: $(ECO2_SRC)/patched
+	$(SIGNOFF) run signoff/primula_enc_eco2.toml --only $(ECO2_CI_CHECKS) --out $(SIGNOFF_CI)/primula_enc_eco2
+ci-eco2: $(ECO2_SRC)/patched
+	$(MAKE) -j3 ci-eco2-bench-tile ci-eco2-bench-top $(ECO2_TILE)/6_final.odb
+	$(SIGNOFF) run signoff/track_tile_eco2.toml --only frozen --out $(SIGNOFF_CI)/track_tile_eco2_frozen
+	$(ECO2_CHECK_FROZEN)
+	$(ECO2_CHECK_SPARES) --def $(ECO2_TILE)/6_final.def
+
+.PHONY: ci-eco2 ci-eco2-bench-tile ci-eco2-bench-top
+
+# picture of the ECO 2 tile: the used spares labelled with their gates, the new nets highlighted
+doc/track_tile_eco2.png: $(ECO2_TILE)/6_final.odb flow/eco2_picture.tcl eco/eco2/gates.txt
+	LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef" DEF=$(ECO2_TILE)/6_final.def \
+	  GATES=eco/eco2/gates.txt IMAGE=$@ RESOLUTION=0.9 LABEL_SIZE=12 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init flow/eco2_picture.tcl > $(ECO2_TILE)/picture.log 2>&1 || (tail -n 5 $(ECO2_TILE)/picture.log; exit 1)

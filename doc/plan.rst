@@ -1024,17 +1024,41 @@ enable nets) with its worst slack, and stops when a data net is under
 0.2 ns. The cut pins are the D pins of ``cfg_rdata[2]`` and ``cfg_rdata[3]``
 and the scan inputs of the seven chain links.
 
-Stage. One scripted stage (``flow/eco2_route.tcl``) on release 1.3's final
-tile. It moves spare inputs from their tie nets to the logic nets, gives the
-spare outputs new nets, cuts the pins above, and takes away the wires of
-every net whose pins changed. A tie net left without loads is removed with
-its wires, so its tie cell stands with an open output like an unused spare.
-The changed nets are then routed incrementally with the fill, decap and
-ties in place, and checked for antennas. An antenna violation stops the
-stage: it is repaired by routing, with the net's long run moved up a layer
-near the gate, never by a diode. Extraction, the GDS and the tile's views
-follow as for release 1.3. The top is release 1.3's top, retimed with the
-new views, and its layout stays byte-equal.
+Stage. One scripted stage on release 1.3's final tile (``make eco2``), in
+four steps, with no cell added, removed, moved or resized.
+
+1. ``flow/eco2_edit.tcl`` moves spare inputs from their tie nets to the
+   logic nets, gives the spare outputs new nets, cuts the pins above, and
+   takes away the wires of every net whose pins changed. A tie net left
+   without loads loses its wires and keeps its tie as its only pin, so its
+   tie cell stands like the tie of an unused spare. It writes the nets to
+   route, the changed nets and ``mapping.txt``.
+2. ``flow/eco2_wires.tcl`` routes those nets in a session of their own in
+   which every other net's wires are held as special wires, so that the
+   router cannot move them. A special wire keeps only the layer's least
+   spacing, so the held wires of the 13 clock nets with the tree's
+   double-spacing rule are widened by the rule's extra spacing, and the new
+   ``eco2_*`` nets take the same rule. Without the widening a rerouted read
+   mux net ran 71 um beside the trunk ``clknet_2_1_0_clk_core`` at 0.22 um
+   on Metal4, added 6 fF to it and took 9 ps from the tile's worst path. A
+   router marker counts only where a routed net is one of its sources;
+   markers between held wires, supply and cells come from the widening
+   alone. Where markers remain, the held non-clock nets within 1 um of them
+   are freed and the round runs again. ``eco/eco2/freed_nets.txt`` holds the
+   32 nets that two such rounds freed, so the stage starts with them freed
+   and routes 107 nets in one round, with the same result.
+3. ``scripts/splice_nets.py`` takes the wiring of the routed and freed nets
+   into the edit's DEF and leaves every other net's wiring as it was. It
+   lists the freed nets whose wiring changed (30 of 32).
+4. ``flow/eco2_final.tcl`` reads the spliced DEF, fails if any cell differs
+   from release 1.3's, checks the spliced wiring against the router's rules
+   and for antennas, and stops on any violation. An antenna violation is
+   repaired by routing, with the net's long run moved up a layer near the
+   gate, never by a diode (none arose). Extraction, the GDS and the tile's
+   views follow as for release 1.3.
+
+The top is release 1.3's top, retimed with the new views, and its layout
+stays byte-equal.
 
 Sign-off. ``track_tile_eco2`` starts from release 1.3's final tile and
 keeps ports, pins, pin order, outline, placement and base layers, with only

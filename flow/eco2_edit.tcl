@@ -271,8 +271,7 @@ dict for {net_name entry} $loaded {
 }
 if {$short} { fail "$short loaded nets have under $least_slack ns of release setup slack" }
 
-# the edit, with the incremental global route open around it
-global_route -start_incremental
+# the edit
 set touched {}
 proc new_net {name} {
     set net [$::block findNet eco2_$name]
@@ -323,84 +322,51 @@ foreach entry $cuts {
     move_pin [find_term $ref] [new_net $name]
 }
 
-# tie nets left without loads go with their wires; their ties keep an open output like an unused spare
+# tie nets left without loads lose their wires and keep their tie as the only pin, so that no cell of release
+# 1.3 loses its connections (sign-off's frozen check counts a cell left without any as removed)
 set ties_freed {}
+set nets_freed {}
 dict for {net_name net} $touched {
     if {![is_tie $net] || [llength [loads $net]]} continue
     lappend ties_freed [[[driver $net] getInst] getName]
+    lappend nets_freed $net_name
     dict unset touched $net_name
-    [driver $net] disconnect
-    odb::dbNet_destroy $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
-# every existing net whose pins changed is routed again
-set rerouted 0
+# every existing net whose pins changed is routed again; the router sees every other wire as fixed
+set rerouted {}
 dict for {net_name net} $touched {
     if {[string match eco2_* $net_name]} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    lappend rerouted $net_name
 }
-puts "eco2: [llength $regs] registers, [llength $gates] gates, [llength $cuts] cut pins, $rerouted release nets to route again, [llength $ties_freed] ties freed"
-global_route -end_incremental
-
-detailed_route -output_drc $reports/eco2_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_layer \
-    -droute_end_iter 64 -verbose 1
-set file [open $reports/eco2_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
+set file [open $build/eco2_route_nets.txt w]
+foreach net [$block getNets] {
+    if {[string match eco2_* [$net getName]] || [lsearch -exact $rerouted [$net getName]] >= 0} { puts $file [$net getName] }
+}
 close $file
-set antennas [check_antennas -report_file $reports/eco2_antenna.txt]
-
-# no cell may differ from release 1.3's
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start $name]} { incr changed; puts "eco2: added $name"; continue }
-    if {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne [dict get $start $name]} {
-        incr changed
-        puts "eco2: changed $name"
-    }
-}
-if {[dict size $start] != [llength [$block getInsts]]} { incr changed; puts "eco2: cells were removed" }
-
-save_stage 6_final
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8} $build/6_final.v
-write_corner_spefs 6_final
-set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
-set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-write_stage_metrics 6_final [dict create router_drc $violations antenna_nets $antennas cells_changed $changed \
-    nets_rerouted $rerouted]
-
-# chain and position of each new register, from each scan output back to its input
-proc scan_source {net} {
-    for {set step 0} {$step < 64} {incr step} {
-        foreach port [$net getBTerms] { if {[$port getIoType] eq "INPUT"} { return [list port [$port getName]] } }
-        set inst [[driver $net] getInst]
-        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { return [list flop [$inst getName]] }
-        set net [[$inst findITerm A] getNet]
-    }
-    fail "scan path too long"
-}
-set positions {}
-foreach {chain domain} $scan_chains {
-    set order {}
-    lassign [scan_source [[$block findBTerm "scan_out\[$chain\]"] getNet]] kind name
-    while {$kind eq "flop"} {
-        lappend order $name
-        lassign [scan_source [[[$block findInst $name] findITerm SCD] getNet]] kind name
-    }
-    set order [lreverse $order]
-    set index 0
-    foreach name $order { dict set positions $name [list $chain [incr index] [llength $order]] }
-}
+set file [open $build/eco2_changed_nets.txt w]
+foreach name [lsort [concat $rerouted $nets_freed]] { puts $file $name }
+close $file
+set file [open $build/eco2_cells.txt w]
+foreach entry [concat $regs $gates] { puts $file [lindex $entry 1] }
+foreach entry $cuts { puts $file [string range [lindex $entry 0] 0 [expr {[string last / [lindex $entry 0]] - 1}]] }
+dict for {name entry} $plan { puts $file [[lindex $entry 6] getName] }
+close $file
+set file [open $build/eco2_start.txt w]
+dict for {name entry} $start { puts $file [list $name {*}$entry] }
+close $file
+puts "eco2: [llength $regs] registers, [llength $gates] gates, [llength $cuts] cut pins, [llength $rerouted] release nets to route again, [llength $ties_freed] ties freed"
+save_stage eco2_edit
 
 # the mapping, for the record and the integration notes
 proc dbu_um {value} { format %.1f [microns $value] }
 set file [open $build/mapping.txt w]
 puts $file "ECO 2 on release 1.3's tile: gates and registers on spare cells"
-puts $file "(written by flow/eco2_route.tcl from eco/eco2/gates.txt; distances are Manhattan, centre to centre, in um)"
+puts $file "(written by flow/eco2_edit.tcl and flow/eco2_final.tcl from eco/eco2/gates.txt; distances are Manhattan, centre to centre, in um)"
 puts $file ""
 puts $file "gates: name, spare, group, cell, pins, farthest cell on its nets"
 foreach entry $gates {
@@ -421,18 +387,16 @@ foreach entry $gates {
     puts $file [format "  %-12s %-20s g%s %-16s %6s  %s" $name $spare $group [[$inst getMaster] getName] [dbu_um $far] [join $pins " "]]
 }
 puts $file ""
-puts $file "registers: name, spare, group, D, clock leaf, reset, scan enable, chain link, chain and position"
+puts $file "registers: name, spare, group, D, clock leaf, reset, scan enable, chain link"
 foreach entry $regs {
     lassign $entry name spare
     set inst [$block findInst $spare]
     regexp {^spare_g(\d+)_} $spare -> group
     lassign [dict get $plan $name] leaf leaf_distance reset reset_distance enable enable_distance sink sink_distance
-    lassign [dict get $positions $spare] chain position length
     puts $file [format "  %-14s %-16s g%s D=%s" $name $spare $group [[[$inst findITerm D] getNet] getName]]
     puts $file [format "      clock %s (%d sinks now, %s um), reset %s (%s um), scan enable %s (%s um)" [$leaf getName] \
         [llength [loads $leaf]] [dbu_um $leaf_distance] [$reset getName] [dbu_um $reset_distance] [$enable getName] [dbu_um $enable_distance]]
-    puts $file [format "      chain %d, position %d of %d, ahead of %s (%s um)" $chain $position $length [$sink getName] \
-        [dbu_um $sink_distance]]
+    puts $file [format "      chain link ahead of %s (%s um)" [$sink getName] [dbu_um $sink_distance]]
 }
 puts $file ""
 puts $file "pins cut"
@@ -446,11 +410,6 @@ puts $file "nets that take a new load, with release 1.3's worst setup slack (ns;
 foreach line [lsort $slack_lines] { puts $file "  $line" }
 puts $file ""
 puts $file "ties left without loads: [join $ties_freed {, }]"
-puts $file [format "routed: %d release nets routed again, %d router violations, %d antenna nets; setup %.3f ns, hold %.3f ns" \
-    $rerouted $violations $antennas $setup $hold]
+puts $file "release nets routed again: [llength $rerouted]"
 close $file
-
-if {$changed} { fail "$changed cells differ from release 1.3" }
-if {$violations || $antennas} { fail "$violations router violations and $antennas antenna nets" }
-if {$setup < 0 || $hold < 0} { fail [format "setup %.3f ns, hold %.3f ns" $setup $hold] }
-puts "eco2: done"
+puts "eco2: edit done"
