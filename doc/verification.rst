@@ -85,6 +85,17 @@ case              content
                   and one pulse falls between two edges with ``scan_mode``
                   high and is read back 41 cycles after it. LMS learns again
                   after each reset, and the coefficients are read at the end.
+``fault_latch``   ECO 2 only, from its patch (``model/gen_fault_cases.py``):
+                  ``FAULT_LATCH`` written before and after settling, dips of
+                  three cycles of the magnitude on one track between two polls,
+                  read on that track only, a clear with 0x0C during a lasting
+                  fault (the flag stays) and after it (the flag clears), 0x04
+                  followed by a fault that sets nothing, core resets in traffic
+                  and in the middle of a 0x0C write with a read in the first
+                  cycle after each, a register-clock reset alone that keeps
+                  both bits, the four tracks latching independently, and
+                  tile 3 latched by 0x08 after a core reset while its track
+                  is in fault and not yet settled, which sets nothing.
 ================= ==============================================================
 
 Vector files
@@ -171,10 +182,40 @@ level           commit  drawn    control  survivors
 ``_spares``                               ``u_harmonic_subtract.slice_x_6``
 ``primula_enc`` 2ddbc48 30 of 30 19 of 20 ``u_tile0.harmonics.u_lms.``
 ``_spares``                               ``lms_enable_last``
+``track_tile``  ff6ac96 29 of 30 20 of 20 ``u_config.cfg_rdata``
+``_eco2``
+``primula_enc`` ff6ac96 29 of 30 20 of 20 ``u_tile3.u_config.fault_armed``:
+``_eco2``                                 ``fault_armed || status_22[0]``
+                                          stuck at 1
+``primula_enc`` NEWCASE 30 of 30 20 of 20 none
+``_eco2``
 =============== ======= ======== ======== ====================================
 
 The rows at 2ddbc48 come from the whole sign-off of run R56, of release
-1.3's configurations, with case ``live_resets`` as a bench of its own.
+1.3's configurations, with case ``live_resets`` as a bench of its own. The
+rows at ff6ac96 come from the whole sign-off of run R59 in the work tree, of
+the ECO 2 configurations, with ``live_resets`` and ``fault_latch`` as benches
+of their own. The tile's draw at ff6ac96 holds four mutants of the ECO 2 logic
+(the decode of ``status_write``, the latch's select and two terms of
+``fault_seen``), all caught, two of them by ``fault_latch``. Three earlier
+draws with other seeds (``--only bench,coverage,mutants``, in the work tree
+while the patch was written) caught every mutant drawn in the new logic, and
+their survivors
+elsewhere (``phase``, ``sweep_active``, ``update_rounded[17]`` and
+``lms_enable``) were not examined. Line coverage of the patched
+``tile_config.sv`` misses only the read of an unlisted address, as before.
+
+The top's survivor at ff6ac96 armed the flag of tile 3 without waiting for
+settled. ``fault_latch`` then latched tiles 0 and 1 before settling and tiles
+2 and 3 only after it, so tile 3 never saw a fault while latched and
+unsettled. The case now also latches tile 3 with 0x08 after its last core
+reset, in the fault that the reset leaves, and reads 0xA from it
+(``model/gen_fault_cases.py``). A copy of the ECO 2 RTL with that mutant
+forced in tile 3 alone passed the old vectors and failed the new ones
+(``register operation 153 read 1e3 expected 0000000a ... got 0000000e``),
+and the unchanged RTL passes them. The draw of the same configuration with
+the new case (``--only bench,coverage,mutants``, row NEWCASE) catches it, by
+``fault_latch``.
 
 Every survivor at 7251ee1 was a register that never resets. ``clk_core`` runs
 while the core is in reset, and the reset synchronizer holds the reset over
