@@ -328,8 +328,10 @@ finding was fixed in the plan before any script or patch was written.
        bus input registers. No net of a path with under 0.2 ns of setup
        slack takes a new load, and the stage lists every loaded net with its
        release slack. The RTL has the same registers.
-     - the stage's load list (``mapping.txt``) and its 0.2 ns stop;
-       sign-off slack of ``track_tile_eco2``; equivalence with the patch
+     - the stage's load list (``mapping.txt``) and its 0.2 ns stop (worst
+       loaded net 0.203 ns, a clock leaf; worst data net 1.74 ns);
+       sign-off slack of ``track_tile_eco2`` (+0.0398 ns against +0.0403 ns,
+       R59 and R62); equivalence with the patch (``make eco2-equiv``)
    * - ECO2-02
      - A summary bit in the top's ``STATUS`` puts a multiplexer on the
        ``rdata`` endpoints, the top's worst paths. Selected by
@@ -339,7 +341,7 @@ finding was fixed in the plan before any script or patch was written.
      - Dropped. The top's netlist and layout stay release 1.3's, and
        software reads the four ``TRACK_STATUS`` words.
      - frozen check of ``primula_enc_eco2`` (netlist) and the byte-equal
-       top DEF in ``make eco2-checks``
+       top DEF in ``make eco2-checks`` (R62)
    * - ECO2-03
      - A core reset during a 0x0C write replays the write after core-ready,
        while the magnitude reference is still 0, and sets a false flag. A
@@ -349,7 +351,9 @@ finding was fixed in the plan before any script or patch was written.
        ``FAULT_LATCH`` was written from 0 to 1. The reset table gives both
        cases, and bit 3 reads 0 after a core reset.
      - case ``fault_latch``: a core reset in mid-traffic and in the middle
-       of a 0x0C write, each read back at once
+       of a 0x0C write, each read back at once, and tile 3 latched in the
+       fault after a reset, before it settles (bench of both ECO 2
+       configurations, R62)
    * - ECO2-04
      - An RW enable beside a W1C flag: software that clears the flag with
        0x04 turns latching off.
@@ -357,7 +361,7 @@ finding was fixed in the plan before any script or patch was written.
      - ``doc/interface.rst`` states that every write writes bit 3, and that
        0x0C (or the word read back) clears and keeps latching.
      - case ``fault_latch``: a write of 0x04 followed by a fault that must
-       not set the flag
+       not set the flag (R62)
    * - ECO2-05
      - The crossing skew is 141 of 150 ps, and a trim buffer would be a new
        cell, which a metal-only change forbids.
@@ -365,3 +369,4 @@ finding was fixed in the plan before any script or patch was written.
      - The new registers take ``clk_core`` leaves that drive no tile port
        register, with room under the fanout limit.
      - the clock leaves in ``mapping.txt``; the flat timing check's skew
+       (135 ps at slow, R62)

@@ -519,6 +519,82 @@ its net ``_22137_`` (``runs/r55_spares.rst``). Of the hand-off views, release
 tile's Liberty views. The tile's LEF, the pins and the constraints are
 unchanged.
 
+ECO 2
+-----
+
+Release 1.4 is ECO 2, made in metal only on release 1.3's spare cells
+(``doc/plan.rst``, ECO 2). It latches each track's fault in its tile as
+``FAULT_SEEN`` and ``FAULT_LATCH`` in bits 2 and 3 of ``TRACK_STATUS``
+(``doc/interface.rst``). No cell of release 1.3 was added, removed, moved or
+resized, and the tile's ports, pins, outline and every layer below Metal1
+are release 1.3's. The top's netlist and layout are release 1.3's, byte for
+byte; it takes the new tile views and GDS.
+
+Software change. Both bits reset to 0, and at 0 the block reads and works
+exactly as release 1.3. Software that wants to see short faults:
+
+1. Writes 0x08 to ``TRACK_STATUS`` of each track (``FAULT_LATCH`` = 1). The
+   flag arms once the track has settled, so the fault that the magnitude
+   reference shows after a reset or before lock sets nothing.
+2. Reads the four ``TRACK_STATUS`` words when it polls. Bit 2 set means the
+   track was in fault in some core cycle since the last clear, even where
+   bit 1 reads 0 by then.
+3. Clears with 0x0C, or by writing back the word it read (bit 3 at 1). A
+   write of 0x04 clears the flag and turns latching off, and a write with
+   bit 3 at 0 always turns it off.
+4. Writes 0x08 again after a core reset, which clears the enable, the
+   arming and the flag. A register-clock reset alone leaves them.
+
+The position word's fault bit (the OR of the four tracks) is unchanged. The
+flag follows the track's status one core cycle late, and a fault that meets
+a clear in the same cycle leaves the flag set.
+
+Mask list. ``scripts/mask_list.py`` compares release 1.3's tile GDS with
+ECO 2's layer by layer (KLayout XOR) and fails when any layer below Metal1
+differs. The changed layers, and so the masks to order, are Metal1, Via1,
+Metal2, Via2, Metal3, Via3 and Metal4. Metal5, the top metals, the pins and
+texts, and Activ, GatPoly, Cont, pSD and NWell are unchanged. Since the top's
+own layout is release 1.3's, the block's mask set changes on the same seven
+layers, inside the four tiles only.
+
+Spares used and left, in each tile:
+
+============ ======== ======= =========== ====================================
+function     release  used by left after  farthest standard cell after ECO 2
+             1.3      ECO 2   ECO 2       (the reach of 300 um)
+============ ======== ======= =========== ====================================
+``reg``      12       7       5           960.0 um, short; the five lie in the
+                                          lower 300 um of the core
+``cplx``     40       6       34          382.5 um, short (128 cells)
+``simple``   40       6       34          386.0 um, short (146 cells)
+``mux``      11       2       9           464.5 um, short (3,492 cells)
+``inv``      12       3       9           466.2 um, short (4,004 cells)
+``buf``      12       0       12          273.8 um
+tie cells    55       0       55
+============ ======== ======= =========== ====================================
+
+Any group lies within 264.1 um of every standard cell (150 um before; 820
+cells are now farther). The top's 82 groups and 222 spares are untouched.
+Where a later fix needs a function that is now short of reach, it takes a
+farther spare and a longer wire; the limits of the spare check stay as
+release 1.3 set them, and the check lists the functions short.
+
+The figures that ECO 2 moved, from sign-off of the tile (run R59) and the top
+(R59), against release 1.3 (R56):
+
+============================================== =========== ===========
+figure                                         release 1.3 ECO 2
+                                               (R56)       (R59)
+============================================== =========== ===========
+tile setup, slow                               +0.040 ns   +0.040 ns
+tile hold, fast                                +0.097 ns   +0.098 ns
+top setup, slow                                +0.066 ns   +0.066 ns
+top hold, fast (``shift``)                     +0.025 ns   +0.025 ns
+power of one tile, workload                    42.82 mW    42.89 mW
+power of the block, workload                   220.0 mW    220.3 mW
+nets laid again in the tile                    195         112
+============================================== =========== ===========
+
 Hand-off views
 --------------
 
@@ -728,10 +804,10 @@ typical-only SRAM view.
 Weaknesses and what was not run
 -------------------------------
 
-Both levels pass a whole sign-off (R48, with 27 checks passed in the tile
-and 29 at the top, the others not applicable), flat timing passes in both
-modes at both corners (R48), and no sign-off item is left open. These
-weaknesses remain:
+Both ECO 2 levels pass a whole sign-off (R62, the record of release 1.4),
+flat timing of the ECO 2 hierarchy passes in both modes at both corners
+(R62), and no sign-off item is left open. Release 1.1's figures below come
+from R48 where the text says so. These weaknesses remain:
 
 * Setup closes with 48 ps in the tile and 70 ps at the top, and the top's shift
   hold with 25 ps on ``rst_reg_n`` into ``u_reset_reg`` (R48 sign-off). The
@@ -765,24 +841,46 @@ weaknesses remain:
 * Release 1.3 cost the tile 7 ps of setup (+0.040 ns against +0.047 ns),
   where the router laid release nets again around the spares, and one of
   them loads the net of the new worst path (``runs/r55_spares.rst``).
-* The top's static drop rose from 0.16% to 0.26% with the spares, at a
-  clock buffer in the register port's corner, with the grid and the power
-  of the cells unchanged. The cause was not found (``runs/r56_release_1_3.rst``).
+* The top's static drop reads 0.26% since release 1.3 against 0.16% before.
+  R58 traced the rise to how the drop analysis builds its network: a 5 nm
+  overlap of a decap cell's and a flop's supply fingers beside a rail is
+  given 38 ohm. On the chip the drop is release 1.2's, and the summed drop
+  0.21% where the own check reads 0.31% (``runs/r58_top_ir.rst``).
 * Decap keeps 0.22 um from signal Metal1, which leaves about 1,200 sites of
   a tile to plain fill that R54 found could take decap.
-* The spare registers' clocks are tied low, so the router stage's own check
-  reports them as unclocked, and it is not run on the spare levels.
+* The router stage's own check allows only ``spare_*`` registers whose
+  clock, data, scan and reset inputs all lie on tie cells. It runs on the
+  spare and ECO 2 levels (``make eco2-route-checks``).
+* After ECO 2 a tile's spares leave standard cells beyond the reach of 300
+  um for registers (960 um), AND-OR and simple gates (383 and 386 um),
+  multiplexers (465 um) and inverters (466 um), and 820 cells lie over 150
+  um from any group. The spare check lists these functions as short, and its
+  limits stay as release 1.3 set them (section ECO 2).
+* ``FAULT_SEEN`` follows the track's status one core cycle late, because the
+  fault compare had 0.172 ns of setup slack, under the stage's load rule of
+  0.2 ns. Case ``fault_latch`` cannot see that delay, nor a fault meeting a
+  clear in the same cycle, which rests on the RTL and equivalence. A lost
+  reset of ``fault_armed``, ``fault_seen`` or the ``status_*`` registers
+  was not among the drawn mutants of R59. By reasoning it would survive if
+  drawn, as ``u_config.cfg_rdata`` does: each of them is loaded again, or
+  held at 0 by ``fault_latch``, at the first core edge after a reset, before
+  any read can reach it.
+* The ECO 2 stage holds every wire but its own as fixed. Only the 13 clock
+  nets with the tree's double-spacing rule are held at that spacing; other
+  held nets keep the layer's least spacing to the new wires, as they did to
+  their neighbours before.
 * The die is 1.86:1 rather than 2:1, because the row of tiles fixes the
   width and a 2:1 die would either leave a band too low for the SRAM rows or
   exceed 5 mm2 (``doc/plan.rst``, section Floorplan).
 
 The top's whole DRC deck, with the kit's extra rule sets that sign-off leaves
-out for a design of over 10,000 cells, was run on the R48 GDS apart from
-sign-off. It passed with all 862 rules in 84 minutes and no counted marker.
-One ``M1.d`` marker of the extra rules lies inside tile 0, on a Via1 pad in
-the tile's west margin, which sign-off does not count inside the tile's box
-and the tile's own whole run did not find (``runs/r45_release.rst``, section
-The whole DRC deck).
+out for a design of over 10,000 cells, ran on the ECO 2 top's GDS apart from
+sign-off (R60, ``runs/r59_eco2.rst``): all 862 rules in 71 minutes, with no
+marker in any of its databases. On the R48 GDS it had passed with all 862
+rules in 84 minutes and no counted marker, with one ``M1.d`` marker of the
+extra rules inside tile 0, on a Via1 pad in the tile's west margin, which
+sign-off does not count inside the tile's box (``runs/r45_release.rst``,
+section The whole DRC deck); that marker is gone from the ECO 2 top.
 
 Not run: metal density (the GDS holds no metal fill); current density;
 dynamic drop; glitch power, since the activity comes from a simulation

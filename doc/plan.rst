@@ -1085,3 +1085,29 @@ nothing reads them.
 Spares left. After ECO 2 a tile keeps 5 registers (groups 3, 4, 5, 6 and
 13, all in the lower 300 um of the core), 34 ``cplx``, 34 ``simple``, 9
 ``mux``, 9 ``inv`` and 12 ``buf``, and the top keeps all of its spares.
+
+Results. Sign-off of the work tree (R59, ``runs/r59_eco2.rst``) and the
+record (R62, ``runs/r61_release_1_4.rst``) give the following, against
+release 1.3 (R56).
+
+============================================== =========== ===========
+figure                                         release 1.3 ECO 2
+============================================== =========== ===========
+tile setup, slow                               +0.0403 ns  +0.0398 ns
+tile hold, fast                                +0.097 ns   +0.098 ns
+top setup, slow                                +0.0655 ns  +0.0655 ns
+top hold, fast                                 +0.101 ns   +0.101 ns
+flat crossing skew, slow                       141 ps      135 ps
+cells added, removed, resized, moved (tile)    182, 0,     0, 0, 0, 0
+                                               0, 0
+nets rerouted (tile)                           195         112
+changed layers (mask list)                                 Metal1 to
+                                                           Metal4,
+                                                           Via1 to Via3
+============================================== =========== ===========
+
+The 112 rerouted nets are the 24 new nets, the 51 release nets whose pins
+changed, the 7 tie nets that lost their loads and wires, and 30 held nets
+that the router freed beside its markers and laid again. The loads that the
+stage added went on nets with at least 0.203 ns of release slack (the clock
+leaf of ``status_wdata_1``) and 1.74 ns for a data net (the read mux bit 2).

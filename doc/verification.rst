@@ -187,7 +187,7 @@ level           commit  drawn    control  survivors
 ``primula_enc`` ff6ac96 29 of 30 20 of 20 ``u_tile3.u_config.fault_armed``:
 ``_eco2``                                 ``fault_armed || status_22[0]``
                                           stuck at 1
-``primula_enc`` NEWCASE 30 of 30 20 of 20 none
+``primula_enc`` fef6eb8 30 of 30 20 of 20 none
 ``_eco2``
 =============== ======= ======== ======== ====================================
 
@@ -214,7 +214,7 @@ reset, in the fault that the reset leaves, and reads 0xA from it
 forced in tile 3 alone passed the old vectors and failed the new ones
 (``register operation 153 read 1e3 expected 0000000a ... got 0000000e``),
 and the unchanged RTL passes them. The draw of the same configuration with
-the new case (``--only bench,coverage,mutants``, row NEWCASE) catches it, by
+the new case (``--only bench,coverage,mutants``, row fef6eb8) catches it, by
 ``fault_latch``.
 
 Every survivor at 7251ee1 was a register that never resets. ``clk_core`` runs

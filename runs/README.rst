@@ -49,6 +49,8 @@ record                                  runs
 ``r55_spares.rst``                      R55, spare cells and decap, the stage
 ``r56_release_1_3.rst``                 R56, R57, release 1.3
 ``r58_top_ir.rst``                      R58, the top's static drop with decap
+``r59_eco2.rst``                        R59, R60, ECO 2 stage, sign-off, deck
+``r61_release_1_4.rst``                 R61 to R63, release 1.4
 ======================================= ======================================
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run

@@ -214,6 +214,21 @@ The slice check on the routed tile with one register moved by one site::
     moved u_cordic.slice_y_9[10]$_DFF_PN0_: (163680, 340200, 'FS') -> (164160, 340200, 'FS')
     SLICES MOVED FAIL: 1 of 1124 slice registers moved, 0 missing, 0 new (3_place.def to track_tile_6_final_moved.def)
 
+Flat timing on the ECO 2 hierarchy (commit 7b65a7e), whose allowance of
+drivers without parasitics now takes in the spare ties that ECO 2 left
+without loads, with the ``D_NET`` of one routed tile net (``_00008_``)
+taken out of a copy of the tile's slow SPEF (``build/eco2/flatbad``)::
+
+    make check-flat-timing CHECKS=build/eco2/flatbad/checks CHECKS_TILE=build/eco2/flatbad/tile \
+      CHECKS_TOP=build/eco2/primula_enc
+
+    parasitics: track_tile extracted, primula_enc extracted, 794 drivers unannotated, 634 of them open spare outputs, 28 spare ties without loads
+    FLAT TIMING FAIL: func slow: 794 drivers without parasitics / shift slow: 794 drivers without parasitics / shift_reg slow: 794 drivers without parasitics
+
+The allowance is 790 (128 unused SRAM outputs, 634 open spare outputs and
+28 idle ties), and the four copies of the net add four. ``build/eco2/flatbad/tile``
+holds links to the ECO 2 tile's netlist and fast SPEF beside the cut copy.
+
 Not checked
 -----------
 

@@ -136,3 +136,9 @@ R56,2026-12-21,primula_enc_spares,make signoff on a clean clone (SIGNOFF PASS),0
 R57,2026-12-21,track_tile_spares,release sign-off of R56 (SIGNOFF PASS),0.040,0.000,0.097,n/a,0,457672,33852,2ddbc48
 R57,2026-12-21,primula_enc_spares,release sign-off of R56 (SIGNOFF PASS),0.066,0.000,0.025,n/a,0,469628,25136,2ddbc48
 R58,2026-12-21,primula_enc_spares,power and ir of release 1.3's top without decap (diagnostic; VDD drop 0.161% as release 1.2),n/a,n/a,n/a,n/a,n/a,n/a,58554,0a1437b
+R59,2026-12-21,track_tile_eco2,ECO 2 stage and sign-off in the work tree (FAIL: no record row),0.040,0.000,0.098,n/a,0,457672,33852,ff6ac96
+R59,2026-12-21,primula_enc_eco2,ECO 2 top and sign-off in the work tree (FAIL: levels and no record row),0.066,0.000,0.025,n/a,0,469628,25136,ff6ac96
+R60,2026-12-21,primula_enc_eco2,whole DRC deck with the extra rule sets on the ECO 2 top (862 rules; drc PASS),n/a,n/a,n/a,n/a,0,n/a,n/a,ff6ac96
+R61,2026-12-21,track_tile_eco2,make signoff on a clean clone (stopped by hand in the build when the work tree's flat timing failed),n/a,n/a,n/a,n/a,n/a,n/a,n/a,fef6eb8
+R62,2026-12-21,track_tile_eco2,make signoff on a clean clone (SIGNOFF PASS),0.040,0.000,0.098,n/a,0,457672,33852,7b65a7e
+R62,2026-12-21,primula_enc_eco2,make signoff on a clean clone (SIGNOFF PASS),0.066,0.000,0.025,n/a,0,469628,25136,7b65a7e

@@ -31,6 +31,22 @@ primula_enc_eco1,setup_slack_ns,0.06973
 primula_enc_eco1,synth_cells,17720
 primula_enc_eco1,timed_endpoints,29910
 primula_enc_eco1,wire_length_um,2.2542e+06
+primula_enc_eco2,bench_cycles,24932
+primula_enc_eco2,bench_latency_cycles,29
+primula_enc_eco2,bench_words_per_kcycle,1000
+primula_enc_eco2,cell_area_um2,469628
+primula_enc_eco2,core_area_um2,4.63306e+06
+primula_enc_eco2,die_area_um2,4.82764e+06
+primula_enc_eco2,excepted_endpoints,332
+primula_enc_eco2,exceptions,9
+primula_enc_eco2,hold_slack_ns,0.024707
+primula_enc_eco2,max_delays_ns,6.45
+primula_enc_eco2,period_ns,6.45
+primula_enc_eco2,power_mw,220.312
+primula_enc_eco2,setup_slack_ns,0.0655
+primula_enc_eco2,synth_cells,17720
+primula_enc_eco2,timed_endpoints,29910
+primula_enc_eco2,wire_length_um,2.25772e+06
 primula_enc_spares,bench_cycles,24932
 primula_enc_spares,bench_latency_cycles,29
 primula_enc_spares,bench_words_per_kcycle,1000
@@ -77,6 +93,21 @@ track_tile_eco1,setup_slack_ns,0.047308
 track_tile_eco1,synth_cells,27265
 track_tile_eco1,timed_endpoints,16916
 track_tile_eco1,wire_length_um,1.79431e+06
+track_tile_eco2,bench_cycles,24932
+track_tile_eco2,bench_latency_cycles,29
+track_tile_eco2,bench_words_per_kcycle,1000
+track_tile_eco2,cell_area_um2,457672
+track_tile_eco2,core_area_um2,731385
+track_tile_eco2,die_area_um2,744775
+track_tile_eco2,excepted_endpoints,0
+track_tile_eco2,exceptions,2
+track_tile_eco2,hold_slack_ns,0.097836
+track_tile_eco2,period_ns,6.45
+track_tile_eco2,power_mw,42.8912
+track_tile_eco2,setup_slack_ns,0.039778
+track_tile_eco2,synth_cells,27555
+track_tile_eco2,timed_endpoints,16965
+track_tile_eco2,wire_length_um,1.80739e+06
 track_tile_spares,bench_cycles,24932
 track_tile_spares,bench_latency_cycles,29
 track_tile_spares,bench_words_per_kcycle,1000
