@@ -598,54 +598,59 @@ nets laid again in the tile                    195         112
 Hand-off views
 --------------
 
-``make handoff`` copies every view from the build folders of the layouts with
-spares (``build/spares/``) into ``build/handoff/``, after making whatever is
+``make handoff`` copies every view from the build folders of the ECO 2
+layouts (``build/eco2/``) into ``build/handoff/``, after making whatever is
 missing, and a second call copies only what is missing or stale. Every view
-of both levels comes from release 1.3 in run R56 (commit 2ddbc48). The model
-and the cases are ECO 1's patched ones, with ``lms_speed`` and
-``live_resets``. The hand-off SDC names the commit of the layout in its
+of both levels comes from release 1.4 in run R62 (commit 7b65a7e). The model
+and the cases are ECO 2's patched ones, with ``lms_speed``, ``live_resets``
+and ``fault_latch``. The hand-off SDC names the commit of the layout in its
 comment, which is the checkout's, marked ``+`` when tracked files are
 changed, unless ``HANDOFF_COMMIT`` gives another. The views were made in the
-clone that ran R56, after it was brought to commit c62cab6, whose changes
-since 2ddbc48 touch no input of the layouts, with ``HANDOFF_COMMIT=2ddbc48``.
-The test summary is written from the sign-off reports of the two spare
-configurations of R56, and it covers the design file's bench; case
-``live_resets``, which sign-off runs as a bench of its own, is not in it.
+clone that ran R62 and R63, whose only change is the sign-off figures that
+R62 wrote into ``runs/signoff.csv``, with ``HANDOFF_COMMIT=7b65a7e``. The
+test summary is written from the sign-off reports of the two ECO 2
+configurations of R62, and it covers the design file's bench; cases
+``live_resets`` and ``fault_latch``, which sign-off runs as benches of their
+own, are not in it. The top's GDS, netlist and parasitics differ from release
+1.3's only inside the tiles, whose views all change; the tile's LEF, its
+pins and both levels' constraints are release 1.3's.
 
 ================================== ======================================== =============== ======================
 path under ``build/handoff/``      content                                  corner          run
 ================================== ======================================== =============== ======================
-``primula_enc.gds``                top GDS, tiles and SRAMs merged          all             R56
-``primula_enc.v``                  routed netlist of the top, tiles and     all             R56
+``primula_enc.gds``                top GDS, tiles and SRAMs merged          all             R62
+``primula_enc.v``                  routed netlist of the top, tiles and     all             R62
                                    SRAMs as instances
-``primula_enc_slow.spef``          top parasitics                           slow            R56
-``primula_enc_fast.spef``          top parasitics                           fast            R56
-``primula_enc_func.sdc``           top constraints in ``func``              both            R56 layout
-``primula_enc_shift.sdc``          top constraints in ``shift``             both            R56 layout
-``track_tile.gds``                 tile GDS                                 all             R56
-``track_tile.lef``                 tile abstract, every layer blocked but   all             R56 (as R48)
+``primula_enc_slow.spef``          top parasitics                           slow            R62
+``primula_enc_fast.spef``          top parasitics                           fast            R62
+``primula_enc_func.sdc``           top constraints in ``func``              both            R62 layout
+``primula_enc_shift.sdc``          top constraints in ``shift``             both            R62 layout
+``track_tile.gds``                 tile GDS                                 all             R62
+``track_tile.lef``                 tile abstract, every layer blocked but   all             R62 (as R48)
                                    a notch at each pin
-``track_tile_slow.lib``            tile timing view                         slow            R56
-``track_tile_fast.lib``            tile timing view                         fast            R56
-``track_tile_typ.lib``             tile timing view                         typical         R56
-``track_tile.v``                   routed netlist of the tile               all             R56
-``track_tile_slow.spef``           tile parasitics, read with ``-path``     slow            R56
+``track_tile_slow.lib``            tile timing view                         slow            R62
+``track_tile_fast.lib``            tile timing view                         fast            R62
+``track_tile_typ.lib``             tile timing view                         typical         R62
+``track_tile.v``                   routed netlist of the tile               all             R62
+``track_tile_slow.spef``           tile parasitics, read with ``-path``     slow            R62
                                    ``u_tile<k>`` for each copy
-``track_tile_fast.spef``           as above                                 fast            R56
-``track_tile_func.sdc``            tile constraints in ``func``             both            R56 layout
-``track_tile_shift.sdc``           tile constraints in ``shift``            both            R56 layout
-``test_summary.rst``               every case with its compared words,      n/a             R56 sign-off
+``track_tile_fast.spef``           as above                                 fast            R62
+``track_tile_func.sdc``            tile constraints in ``func``             both            R62 layout
+``track_tile_shift.sdc``           tile constraints in ``shift``            both            R62 layout
+``test_summary.rst``               every case with its compared words,      n/a             R62 sign-off
                                    coverage and mutants of both levels,                     reports
                                    with the commit tested
-``model/primula_model.py``         bit-exact reference model, with its      n/a             ECO 1 patch
-                                   generators ``gen_cases.py`` and
-                                   ``gen_reset_cases.py``, notes
+``model/primula_model.py``         bit-exact reference model, with its      n/a             ECO 2 patch
+                                   generators ``gen_cases.py``,
+                                   ``gen_reset_cases.py`` and
+                                   ``gen_fault_cases.py``, notes
                                    (``README.rst``) and the speed-gate
                                    measurement ``lms_speed.py`` with
                                    ``harmonic_residual.py``; standard
                                    Python 3.11
-``tests/cases/<case>/*.hex``       vectors of every case, ``lms_speed``     n/a             ECO 1 patch
-                                   and ``live_resets`` included, which
+``tests/cases/<case>/*.hex``       vectors of every case, ``lms_speed``,    n/a             ECO 2 patch
+                                   ``live_resets`` and ``fault_latch``
+                                   included, which
                                    the model's trace
                                    replays
 ================================== ======================================== =============== ======================
@@ -673,6 +678,13 @@ two used the same rules and via resistances, but the router's extraction read
 each Via1 and Via2 and 6% more on Metal2, and the cells of the worst paths
 drove that load more slowly (``runs/r41_extraction.rst``, section Cause). The
 flow now writes its SPEF files with sign-off's extractor.
+
+On the ECO 2 layouts of R62 (``make handoff HANDOFF_COMMIT=7b65a7e`` in
+R62's clone, 2 minutes) every hand-off SDC read cleanly, with worst setup at
+slow of +0.040 ns in the tile's ``func`` file and +0.065 ns in the top's, and
+worst hold at fast of +0.098 ns and +0.101 ns (``shift``: +0.026 ns at the
+top), equal to sign-off's within 1 ps. The test summary gives 131,654
+compared words in the 12 runs of the design file's bench at each level.
 
 On the layouts with spares of R56 every hand-off SDC read cleanly, with worst
 setup at slow of +0.040 ns in the tile's ``func`` file and +0.065 ns in the
@@ -865,6 +877,11 @@ from R48 where the text says so. These weaknesses remain:
   drawn, as ``u_config.cfg_rdata`` does: each of them is loaded again, or
   held at 0 by ``fault_latch``, at the first core edge after a reset, before
   any read can reach it.
+* At a release the mutation bars count only the design file's bench, whose
+  twelve runs are all that sign-off allows, so ``fault_latch`` runs as a bench
+  of its own and does not count there. R63 therefore left the two mutants of
+  ``fault_seen``'s clear term in the tile (27 of 30) and the arming mutant of
+  tile 3 at the top (29 of 30), which ``fault_latch`` catches in R62.
 * The ECO 2 stage holds every wire but its own as fixed. Only the 13 clock
   nets with the tree's double-spacing rule are held at that spacing; other
   held nets keep the layer's least spacing to the new wires, as they did to

@@ -215,7 +215,11 @@ forced in tile 3 alone passed the old vectors and failed the new ones
 (``register operation 153 read 1e3 expected 0000000a ... got 0000000e``),
 and the unchanged RTL passes them. The draw of the same configuration with
 the new case (``--only bench,coverage,mutants``, row fef6eb8) catches it, by
-``fault_latch``.
+``fault_latch``, and so did the record R62 at 7b65a7e (tile 29 of 30, top 30
+of 30). The release run R63, whose bars count only the design file's bench,
+left the two mutants of ``fault_seen``'s clear term in the tile and the
+arming mutant of tile 3 at the top, since ``fault_latch`` is a bench of its
+own there.
 
 Every survivor at 7251ee1 was a register that never resets. ``clk_core`` runs
 while the core is in reset, and the reset synchronizer holds the reset over

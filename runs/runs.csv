@@ -142,3 +142,5 @@ R60,2026-12-21,primula_enc_eco2,whole DRC deck with the extra rule sets on the E
 R61,2026-12-21,track_tile_eco2,make signoff on a clean clone (stopped by hand in the build when the work tree's flat timing failed),n/a,n/a,n/a,n/a,n/a,n/a,n/a,fef6eb8
 R62,2026-12-21,track_tile_eco2,make signoff on a clean clone (SIGNOFF PASS),0.040,0.000,0.098,n/a,0,457672,33852,7b65a7e
 R62,2026-12-21,primula_enc_eco2,make signoff on a clean clone (SIGNOFF PASS),0.066,0.000,0.025,n/a,0,469628,25136,7b65a7e
+R63,2026-12-21,track_tile_eco2,release sign-off of R62 (SIGNOFF PASS),0.040,0.000,0.098,n/a,0,457672,33852,7b65a7e
+R63,2026-12-21,primula_enc_eco2,release sign-off of R62 (SIGNOFF PASS),0.066,0.000,0.025,n/a,0,469628,25136,7b65a7e

@@ -8,85 +8,96 @@ CORDIC and tracks angle and velocity with a second-order observer. The top,
 `primula_enc`, merges the four tracks into a 32-bit single-turn position
 (nonius), keeps a correction and a learning table in SRAM for every track,
 and holds the register port on its own 25 MHz clock. One position word leaves
-the block every cycle, 29 cycles after its samples. Release 1.3 is release
-1.2 (release 1.1 with ECO 1, a speed gate on the tiles' LMS) with spare cells
-and decap laid into the routed layouts of both levels, so that the next fix
-can be made in metal only.
+the block every cycle, 29 cycles after its samples. Release 1.4 is ECO 2,
+which latches each track's fault in its tile (`TRACK_STATUS[3:2]`), made in
+metal only on the spare cells of release 1.3 (release 1.2 with spares and
+decap; release 1.2 is release 1.1 with ECO 1, a speed gate on the tiles'
+LMS).
 
 ![Routed top: four tiles along the south edge, the SRAM rows and the top's logic in the north band, the fuse keep-out at the north-east corner](doc/primula_enc.png)
 
 The picture shows the routed top of run R48 (made by `make doc/primula_enc.png`),
-whose layout ECO 1 kept and release 1.3 fills with spares and decap. The
-routed tile with its spare groups and decap is in `doc/track_tile_spares.png`
-(`make doc/track_tile_spares.png`).
+whose layout ECO 1 kept, release 1.3 filled with spares and decap, and ECO 2
+kept byte for byte. The routed tile with its spare groups and decap is in
+`doc/track_tile_spares.png` (`make doc/track_tile_spares.png`), and the ECO 2
+tile with its new nets and the spares they use in `doc/track_tile_eco2.png`
+(`make doc/track_tile_eco2.png`, from the layout of R59).
 
 ## Targets and results
 
-The block is signed off as release 1.3, the design after ECO 1 with spare
-cells and decap, timed with the kit's own standard-cell Liberty (revision
-0.1.4). `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit
-2ddbc48, with an empty build folder and nothing mended in the clone, rebuilt
-both levels of release 1.1 to GDS, laid ECO 1 and then the spares onto them,
-and signed off both spare configurations (run R56): SIGNOFF PASS at
-`track_tile_spares` with 28 checks and at `primula_enc_spares` with 30, and
-every own check of the hierarchy with spares passed
-(`runs/r56_release_1_3.rst`). `signoff run --release` then passed at both
-(run R57). The figures are recorded in `runs/signoff.csv`, and no item is
-open. Figures name the run that made them; runs are listed in
-`runs/runs.csv` with their commits. `make signoff` runs only the newest
-release's configurations; `make signoff-all` runs all six with the own
-checks of every hierarchy, and was not run for release 1.3.
+The block is signed off as release 1.4, ECO 2 on the spare cells of release
+1.3, timed with the kit's own standard-cell Liberty (revision 0.1.4). `make
+signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 7b65a7e, with
+an empty build folder and nothing mended in the clone, rebuilt both levels of
+release 1.1 to GDS, laid ECO 1, the spares and then ECO 2 onto them, and
+signed off both ECO 2 configurations (run R62): SIGNOFF PASS at
+`track_tile_eco2` with 28 checks and at `primula_enc_eco2` with 30, and every own
+check of the ECO 2 hierarchy passed (`runs/r61_release_1_4.rst`). `signoff
+run --release` then passed at both (run R63). The figures are recorded in
+`runs/signoff.csv`, and no item is open. Figures name the run that made
+them; runs are listed in `runs/runs.csv` with their commits. `make signoff`
+runs only the newest release's configurations; `make signoff-all` runs all
+eight with the own checks of every hierarchy, and was not run for release
+1.4.
 
-| target (specification) | limit | measured, release 1.3 | run |
+| target (specification) | limit | measured, release 1.4 | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV | 6.45 ns, slack >= 0 | tile +0.040 ns, top +0.066 ns (tile by its Liberty view) | R56 sign-off |
-| hold at fast and slow | slack >= 0 | tile +0.097 ns, top +0.101 ns (func), +0.025 ns (shift) | R56 sign-off |
-| scan shift at 25 MHz, `scan_en` timed | slack >= 0 | setup tile +8.92 ns, top +3.54 ns; `scan_en` into the `clk_reg` registers +18.4 ns setup and +1.37 ns hold at slow (flat) | R56 sign-off, check-flat-timing |
-| flat timing across the hierarchy, both modes, both corners | slack >= 0 | func setup +0.040 ns at slow, hold +0.026 ns at fast (shift) | check-flat-timing, R56 |
-| skew, top register to tile register | <= 150 ps at slow | 141 ps at slow, 98 ps at fast | check-flat-timing, R56 |
-| latency, sample to position word | <= 34 cycles; ECO 1: 29 | 29 cycles on all twelve cases | bench, R56 |
-| throughput | 1,000 words per 1,000 cycles | 1,000 | bench, R56 |
-| table loop, observer register to tile correction register | <= 14 cycles; ECO 1: 13 | 13 on every track | check-table-loop, R56 |
-| LMS suppression at 0.008 period per cycle, `LMS_MIN_SPEED` 7 (ECO 1) | >= 30 dB | 32.7 dB | `model/lms_speed.py` on the vectors of case `lms_speed`, which the RTL matches word for word (R56) |
+| core clock, setup at slow with 5% OCV | 6.45 ns, slack >= 0 | tile +0.040 ns, top +0.066 ns (tile by its Liberty view) | R62 sign-off |
+| hold at fast and slow | slack >= 0 | tile +0.098 ns, top +0.101 ns (func), +0.025 ns (shift) | R62 sign-off |
+| worst slack against release 1.3 | a move over 5 ps is explained | tile -0.5 ps, top 0.0 ps | R62 against R56 |
+| scan shift at 25 MHz, `scan_en` timed | slack >= 0 | setup tile +8.89 ns, top +3.54 ns; `scan_en` into the `clk_reg` registers +18.4 ns setup and +1.37 ns hold at slow (flat) | R62 sign-off, check-flat-timing |
+| flat timing across the hierarchy, both modes, both corners | slack >= 0 | func setup +0.040 ns at slow, hold +0.026 ns at fast (shift) | check-flat-timing, R62 |
+| skew, top register to tile register | <= 150 ps at slow | 135 ps at slow, 96 ps at fast (141 and 98 in release 1.3) | check-flat-timing, R62 |
+| latency, sample to position word | <= 34 cycles; ECO 1: 29 | 29 cycles on all twelve cases | bench, R62 |
+| throughput | 1,000 words per 1,000 cycles | 1,000 | bench, R62 |
+| table loop, observer register to tile correction register | <= 14 cycles; ECO 1: 13 | 13 on every track | check-table-loop, R62 |
+| ECO 2 function: `FAULT_SEEN`, `FAULT_LATCH`, arming, resets | as `doc/interface.rst` (ECO 2) | case `fault_latch` passes at both ECO 2 configurations; every locked case, `lms_speed` and `live_resets` regenerate byte-equal under the patched model | bench, eco2-cases, R62 |
+| ECO 2 in metal only at the tile | ports, pins, pin order, outline, placement, base layers; only Metal1 to Metal4 and Via1 to Via3 change | 0 cells added, removed, resized or moved; 112 nets rerouted (24 new, 51 whose pins changed, 7 ties left without loads, 30 freed beside router markers), all named in the except list | R62 sign-off, check_frozen_except |
+| ECO 2 at the top | netlist and layout of release 1.3 | netlist unchanged (frozen), DEF byte-equal | R62 sign-off, eco2-checks |
+| mask list | layers that ECO 2 changes; none below Metal1 | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 | mask_list, R62 |
+| no new load on a path under 0.2 ns (ECO2-01) | every loaded net listed with its release slack | worst loaded data net 1.74 ns; the clock leaves 0.203 to 2.575 ns | `mapping.txt`, R62 |
+| spares used and left | reported; functions short of reach listed, limits kept | used 7 registers, 6 AND-OR, 6 simple, 2 multiplexers, 3 inverters; left 5, 34, 34, 9, 9 and 12 buffers; short: group (264.1 um), register, AND-OR, simple, multiplexer, inverter | check_spares, R62 |
+| LMS suppression at 0.008 period per cycle, `LMS_MIN_SPEED` 7 (ECO 1) | >= 30 dB | 32.7 dB | `model/lms_speed.py` on the vectors of case `lms_speed` (R56; the case regenerates byte-equal under ECO 2, R62) |
 | error after slowing to 0.003 and 0.001 with the LMS on (ECO 1) | >= 20 dB under LMS off | 29.3 and 31.9 dB under | `model/lms_speed.py`, R56 |
 | cold start from standstill to 0.01 with the LMS on (ECO 1) | never above LMS off | never above, at 8 speeds | `model/lms_speed.py`, R56 |
-| spares frozen at the tile | ports, pins, pin order, outline, placement, logic, clock tree | 182 cells added (127 spares, 55 ties), 0 removed, resized or moved, 195 nets rerouted; logic and clock tree kept but for the 12 spare registers | R56 sign-off |
-| spares frozen at the top | the same | 334 cells added (222 spares, 112 ties), 0 removed, resized or moved, 329 nets rerouted; logic and clock tree kept but for the 30 spare registers | R56 sign-off |
-| spare groups and reach | no standard cell over 150 um from a group, over 300 um from each function | tile 40 groups, 135.9 um and 293.7 um at worst; top 82 groups, 140.8 um and 292.4 um | check_spares, R56 |
-| spares against ECO 1 (5 registers, 58 gates, 6 buffers) | at least 1.5 times in each function | tile 12 registers, 103 gates (40 AND-OR, 40 simple, 11 multiplexers, 12 inverters), 12 buffers | check_spares, R56 |
+| spare groups and reach (release 1.3) | no standard cell over 150 um from a group, over 300 um from each function | top 82 groups, 140.8 um and 292.4 um, untouched by ECO 2; the tile's after ECO 2 above | check_spares, R62 |
 | decap | every free site the deck allows, with margin | tile 12,076 cells (362 pF), top 25,991 (871 pF) | spare stage, R56; deck R54 |
-| tile outline and utilization | 1:1.5, 62% +- 1, die <= 753,000 um2 | 703.68 x 1058.40 um, 744,775 um2, core 62.6% routed | R56 sign-off, spare checks |
-| top outline and band utilization | about 2:1, <= 4,850,000 um2, 62% +- 1 | 2993.92 x 1612.48 um, 1.86:1, 4,827,636 um2; band 62.6% routed | R56 sign-off, spare checks |
-| channels between tiles | <= 20 um | 19.68 um | floorplan check, R56 |
-| keep-out, pin edges, macro orientation | as specified | floorplan check passes | floorplan check, R56 |
-| slice registers in column, not moved | 0 out, 0 moved | 0 of 1,124 out of column, 0 moved | floorplan and slice checks, R56 |
-| static IR drop | tile 1%, top 2%, 3% in all | tile 0.05%, top 0.26%, 0.31% in all | R56 sign-off, check-ir-sum |
-| DRC, LVS, antennas, routing | clean | clean at both spare configurations (the main deck; the extra rule sets last ran whole on release 1.1's top) | R56 sign-off, deck run R48 |
-| scan chains | every chain shifts | all 11 chains of the routed netlists; the spare registers are on none | check-scan-tile, check-scan-top, R56 |
-| four-state run | no control output unknown after reset | passes on the patched RTL (cases resets and startup) | xcheck, R56 |
-| power, workload | | 220.0 mW (each tile 42.8 mW) | R56 sign-off |
-| size | about 130,000 cells | 4 x 27,265 + 17,720 synthesized; 730 spares and 332 ties added in release 1.3 (H = 2) | R56 sign-off |
+| tile outline and utilization | 1:1.5, 62% +- 1, die <= 753,000 um2 | 703.68 x 1058.40 um, 744,775 um2, core 62.6% routed | R62 sign-off, eco2 checks |
+| top outline and band utilization | about 2:1, <= 4,850,000 um2, 62% +- 1 | 2993.92 x 1612.48 um, 1.86:1, 4,827,636 um2; band 62.6% routed | R62 sign-off, eco2 checks |
+| channels between tiles | <= 20 um | 19.68 um | floorplan check, R62 |
+| keep-out, pin edges, macro orientation | as specified | floorplan check passes | floorplan check, R62 |
+| slice registers in column, not moved | 0 out, 0 moved | 0 of 1,124 out of column, 0 moved | floorplan and slice checks, R62 |
+| static IR drop | tile 1%, top 2%, 3% in all | tile 0.05%, top 0.26%, 0.31% in all (0.21% on the chip, R58) | R62 sign-off, check-ir-sum |
+| DRC, LVS, antennas, routing | clean | clean at both ECO 2 configurations; the tile's run holds the extra rule sets; the top's whole deck with them has no marker | R62 sign-off, deck run R60 |
+| scan chains | every chain shifts | all 11 chains of the routed netlists, the tile's chains 1,198 and 1,208 flops with the 7 new registers | check-scan-tile, check-scan-top, R62 |
+| four-state run | no control output unknown after reset | passes on the ECO 2 patched RTL (cases resets and startup) | xcheck, R62 |
+| power, workload | | 220.3 mW (each tile 42.9 mW) | R62 sign-off |
+| size | about 130,000 cells | 4 x 27,555 + 17,720 synthesized (ECO 2's patched tile); 730 spares and 332 ties added in release 1.3, 24 spares used by ECO 2 in each tile (H = 2) | R62 sign-off |
 
 ## Status
 
 Closed: the specification and the bit-exact reference model; the RTL of
-both levels, frozen at 5df6fc8 for release 1.1, with ECO 1 as a patch
-(`eco/eco1/`); the testbench (eleven locked cases, case `lms_speed` in
-ECO 1's patch and case `live_resets` beside them, every position word
-compared with the model), at 96% line and 94% branch coverage at the top and
-99% and 96% in the tile, with the mutation bars met (release 1.3: top 30 of
-30 and 19 of 20 control mutants, tile 28 of 30 and 20 of 20); both levels
-placed, clocked, routed and streamed to GDS on their designed floorplans,
-ECO 1 laid onto the routed tile and the spares and decap into both routed
-levels without moving a release cell; a whole sign-off that passes at both
-spare configurations, and earlier at the four of releases 1.1 and 1.2 (R52);
-flat timing of both hierarchies in both modes at both corners; equivalence
-of the routed netlists with the RTL, and of the ECO's and the spare levels'
-with the patched RTL; the scan shift through all 11 chains; `scan_en` timed
-in shift; the table-loop latency; the summed static drop; a four-state run in
-which every control output is known after reset; the top's whole DRC deck on
-release 1.1. The records of release 1.3 are `runs/r54_decap_deck.rst` to
-`runs/r56_release_1_3.rst`.
+both levels, frozen at 5df6fc8 for release 1.1, with ECO 1 and ECO 2 as
+patches (`eco/eco1/`, `eco/eco2/`); the testbench (eleven locked cases, case
+`lms_speed` in ECO 1's patch, case `live_resets` beside them and case
+`fault_latch` in ECO 2's patch, every position word and compared read checked
+against the model), at 96% line and 94% branch coverage at the top and over
+99% and 97% in the tile, with the mutation bars met (release 1.4: top 30 of
+30 and 20 of 20 control mutants with the final case, tile 29 of 30 and 20 of
+20); both levels placed, clocked, routed and streamed to GDS on their
+designed floorplans, ECO 1 laid onto the routed tile, the spares and decap
+into both routed levels, and ECO 2 made on the tile's spares in metal only,
+without adding, moving, resizing or removing a cell; a whole sign-off that
+passes at both ECO 2 configurations, and earlier at the six of releases 1.1
+to 1.3 (R52, R56); flat timing of the ECO 2 hierarchy in both modes at both
+corners; equivalence of the routed netlists with the RTL, and of each ECO
+level's with its patched RTL; the scan shift through all 11 chains with the
+new registers in them; `scan_en` timed in shift; the table-loop latency; the
+summed static drop; a four-state run in which every control output is known
+after reset; the mask list of ECO 2; the top's whole DRC deck with the extra
+rule sets on release 1.1 and on release 1.4 (R60, 862 rules, no marker). The records of release 1.4 are
+`runs/r59_eco2.rst` and `runs/r61_release_1_4.rst`; `runs/r58_top_ir.rst`
+traces the top's static drop.
 
 Weaknesses:
 - setup closes with 40 ps in the tile and 66 ps at the top, and the top's
@@ -94,7 +105,9 @@ Weaknesses:
   does not repair, since func takes the resets as asynchronous inputs
   (`runs/r42_closure.rst`); the tile lost 7 ps of setup to the spares, where
   the router laid about 140 release nets again around the new cells and one
-  of them loads the net of the worst path (`runs/r55_spares.rst`);
+  of them loads the net of the worst path (`runs/r55_spares.rst`). ECO 2
+  moved no worst slack by more than 0.5 ps, once its stage held the clock
+  trunks at their rule's spacing (`runs/r59_eco2.rst`);
 - in shift, sign-off times `scan_en` against `clk_core` and leaves the
   checks of the 90 scan enables of the `clk_reg` registers out; only flat
   timing times those 90 against `clk_reg`. One attempt to time both clocks
@@ -115,18 +128,37 @@ Weaknesses:
   after it, and all three pass it, because each is overwritten at the first
   edge after a reset; the case runs as a bench of its own, since the
   locked bench already has the twelve runs that sign-off allows, so it does
-  not count at a release;
-- the spare registers have their clock tied low, so the router stage's own
-  check (`flow/check_route.tcl`) reports them as unclocked and is not run on
-  the spare levels; sign-off's timing checks pass them;
+  not count at a release. Release 1.4's draws left only
+  `u_config.cfg_rdata` in the tile; at the top a mutant of the new arming
+  in tile 3 survived the first `fault_latch`, which was then extended to
+  catch it (`doc/verification.rst`, Mutation check). At a release the bars
+  count only the design file's bench, so R63 left the two mutants of
+  `fault_seen`'s clear term in the tile and the arming mutant of tile 3 at
+  the top, which `fault_latch` catches as a bench of its own (R62), above
+  the bars of 85% (`runs/r61_release_1_4.rst`);
+- `FAULT_SEEN` follows the track's status one core cycle late, since the
+  fault compare had 0.172 ns of setup slack, under ECO 2's load rule of
+  0.2 ns; `fault_latch` sees neither that delay nor a fault meeting a clear
+  in the same cycle, which rest on the RTL and equivalence; by reasoning a
+  lost reset of `fault_armed`, `fault_seen` or the `status_*` registers
+  would survive if drawn, as `u_config.cfg_rdata` does;
+- after ECO 2 a tile's spares leave cells beyond the reach of 300 um for
+  registers (960 um), AND-OR and simple gates (383 and 386 um),
+  multiplexers and inverters (465 and 466 um), and 820 cells over 150 um
+  from any group; the spare check lists these functions short and keeps its
+  limits (`doc/integration.rst`, ECO 2);
+- ECO 2's stage holds every other wire fixed; only the 13 clock nets with
+  the tree's double-spacing rule keep that spacing to the new wires, and the
+  other held nets keep the layer's least spacing, as before;
 - decap keeps 0.22 um from signal Metal1, more than the 0.18 um of M1.b that
   R54 found met with decap in every free site, which leaves about 1,200
   sites of a tile (9% of the decap) to plain fill; the route stage's comment
   that decap breaks M1.b is not borne out for decap placed after routing
   (R54), and the route stage stays as released;
-- the top's static drop rose from 0.16% to 0.26% with the spares, at a
-  clock buffer in the register port's corner, while its grid and the power
-  of its cells are unchanged; the cause was not found (`runs/r56_release_1_3.rst`);
+- the top's static drop reads 0.26% since the spares, against 0.16%
+  before; R58 traced the rise to the drop analysis, which gives a 5 nm
+  overlap of a decap cell's and a flop's supply fingers 38 ohm, so the drop
+  on the chip is release 1.2's (`runs/r58_top_ir.rst`);
 - the top carries 30 spare registers against 12 in a tile, more than its
   share of logic, because its cells stand in long strips (the south margin,
   the band's strip and the channel between the SRAM rows) that the reach of
@@ -135,14 +167,31 @@ Weaknesses:
   unwritten correction words are looked up, which `doc/interface.rst`
   states; the bench then checks only the control outputs until a reset;
 - the tile clock entries are trimmed by one buffer each, whose 0.11 ns is
-  the smallest step, so the flat crossing skew is 141 ps against its
-  150 ps limit (R56);
+  the smallest step, so the flat crossing skew is 135 ps against its
+  150 ps limit (R62; 141 ps in R56);
 - the kit's Liberty and the platform's LEF and GDS differ in the area of
   two cells, `sg13g2_a22oi_1` and `sg13g2_sdfrbpq_2`; layout area figures
   come from the LEF (`runs/r39_kit_liberty.rst`);
 - the top is 1.86:1, because the row of tiles fixes its width.
 
 ## Releases
+
+Release 1.4 is ECO 2, built by commit 7b65a7e, signed off by run R62
+at both ECO 2 configurations and released by run R63 (`signoff run
+--release` at both). It adds `FAULT_SEEN` and `FAULT_LATCH` in bits 2 and 3
+of each tile's `TRACK_STATUS`, so that a fault of a few microseconds on one
+track is kept until software reads it (`doc/interface.rst`). `make eco2`
+makes it on release 1.3's routed tile in metal only: 7 spare registers and
+17 spare gates take new connections, 2 read-back and 7 scan pins are cut,
+and the changed nets are routed with every other wire held
+(`doc/plan.rst`, ECO 2). No cell was added, removed, moved or resized; the
+frozen check of `track_tile_eco2` passes with only Metal1 to Metal4 and
+Via1 to Via3 changed, 112 nets rerouted and each named; the masks to order
+are Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 of the tiles. The
+top's netlist and layout are release 1.3's. At reset the block works as
+release 1.3, and every locked case gives the same words and reads.
+`doc/integration.rst` (ECO 2) gives the software change and the spares used
+and left.
 
 Release 1.3 is release 1.2 with spare cells and decap, built by commit
 2ddbc48, signed off by run R56 at both spare configurations and released by
@@ -172,16 +221,17 @@ resized or moved, and 275 nets rerouted (`runs/r51_eco1.rst`).
 Release 1.1 is the design of commit b3cfcc9, signed off by run R48 and
 released by run R49. Release 1.0 is the design of commit 805f9d2, signed off
 by run R37 with the platform's Liberty and released by run R38. The same
-checkout still builds releases 1.1 and 1.2: `make` rebuilds their layouts,
+checkout still builds releases 1.1, 1.2 and 1.3: `make` rebuilds their layouts,
 their configurations sign them off (`make signoff-all`), and each later
 release starts from them.
 
-The top's DRC with the kit's extra rule sets last ran whole and clean on
-the top GDS of R48 (862 rules in 84 minutes, `runs/r45_release.rst`); the
-release runs leave them out, as their bars do above 10,000 cells.
+The top's DRC with the kit's extra rule sets ran whole on the top GDS of
+R48 (862 rules in 84 minutes, `runs/r45_release.rst`) and on the ECO 2 top
+(run R60, 862 rules in 71 minutes with no marker, `runs/r59_eco2.rst`); the release runs leave them out at
+the top, as their bars do above 10,000 cells, and the tile's runs hold them.
 
-`make handoff` builds the views for chip integration from the layouts with
-spares; `doc/integration.rst` lists the views with their corners and runs.
+`make handoff` builds the views for chip integration from the ECO 2 layouts;
+`doc/integration.rst` lists the views with their corners and runs.
 
 ## Use
 
@@ -200,14 +250,22 @@ equivalence of its netlist with the patched RTL. For release 1.3 it adds the
 spare levels' bench with case `live_resets` (lock, design, bench and
 coverage of both spare configurations), the case's regeneration, and the
 tile's spare stage with the spare check, its failing broken copies and the
-routed floorplan check. It leaves to `make signoff` the ECO top, the spare
-top, sign-off of the spare and ECO layouts, and the own checks on those
-hierarchies (flat timing, summed drop, scan shift, equivalence of the spare
-netlists). It took 31 minutes on a clean clone of commit 2057d29, and 40
-minutes on one of 2ddbc48 beside the sign-off run R56.
-`make signoff` rebuilds every level, ECO 1 and the spares included, and runs
-the whole sign-off of the spare configurations and the own checks of their
-hierarchy; `make signoff-all` signs off all six configurations; `make
+routed floorplan check. For release 1.4 it adds the ECO 2 bench with case
+`fault_latch` (lock, design, bench and coverage of both ECO 2
+configurations), the tile's ECO 2 stage on the routed spare tile, sign-off's
+frozen check of it, the check of its except list against the stage's lists
+and the spare check. It leaves to `make signoff` the ECO 2 tile's GDS and
+views, the ECO 2 top, sign-off of the ECO 2 layouts, the mask list, the
+regeneration of every case under ECO 2's model, and the own checks of the
+ECO 2 hierarchy (routed floorplan, flat timing, summed drop, scan shift,
+slices, the router stage's check, equivalence with the patched RTL and the
+four-state run); the ECO top, the spare top and their sign-off are left to
+`make signoff-all`. CI took 23 minutes on a clean clone of commit
+7b65a7e, and 26 minutes on one of 1d38e61 (before the last change of
+`fault_latch`).
+`make signoff` rebuilds every level, ECO 1, the spares and ECO 2 included,
+and runs the whole sign-off of the ECO 2 configurations and the own checks of
+their hierarchy; `make signoff-all` signs off all eight configurations; `make
 handoff` gathers the views for chip integration (`doc/integration.rst`).
 
 The project needs the `signoff` command and the synthesis, layout,
@@ -221,12 +279,13 @@ from `$PDK_ROOT` and the platform files from `$FLOW_HOME`.
 |---|---|
 | `doc/` | plan (the specification), interface, design review, verification, integration notes |
 | `rtl/` | SystemVerilog of both levels, as in release 1.1 |
-| `eco/` | ECO 1 as patches of the RTL, model and tests (`make eco1`) |
+| `eco/` | ECO 1 and ECO 2 as patches of the RTL, model and tests, and ECO 2's gate list (`make eco1`, `make eco2`) |
 | `spares.mk` | release 1.3: spare cells and decap on the routed layouts (`make spares`) |
+| `eco2.mk` | release 1.4: ECO 2 on the spares in metal only (`make eco2`) |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | the self-checking top testbench and the scan shift bench |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | stage scripts of the physical flow, of the ECO and of the spares |
+| `flow/` | stage scripts of the physical flow, of the ECOs and of the spares |
 | `scripts/` | own checks and small flow scripts |
 | `signoff/` | sign-off configurations and locked limits |
 | `runs/` | the table of runs and the records of runs that decided something |
