@@ -1111,3 +1111,80 @@ changed, the 7 tie nets that lost their loads and wires, and 30 held nets
 that the router freed beside its markers and laid again. The loads that the
 stage added went on nets with at least 0.203 ns of release slack (the clock
 leaf of ``status_wdata_1``) and 1.74 ns for a data net (the read mux bit 2).
+
+Release 2.0
+-----------
+
+Release 2.0 is an all-layer revision of release 1.4. Its RTL is release
+1.4's (the base with ECO 1 and ECO 2) with one patch, ``eco/lp/rtl.patch``,
+that adds clock gates, and both levels are laid again from synthesis by the
+released flow on release 1.4's outlines and pins. Every port, register read,
+position word and SRAM word is release 1.4's at every edge. The target is
+the workload's power of ``primula_enc_lp``, the tiles counted at their own
+runs' power, at most 209.2 mW, 5% under release 1.4's 220.3 mW (R62).
+
+Power. Run R64 (``runs/r64_power_breakdown.rst``) breaks release 1.4's power
+down from sign-off's per-instance report. The clock network dominates. A
+register's clock pin takes about 7 uW whether its data moves or not, and the
+tree's own buffers take 11.5 mW of a tile's 42.9 mW and 18.1 mW of the top's
+48.7 mW. The tree is built of ``buf_8`` and ``buf_16`` alone, with leaves of
+five or six registers, so each leaf spends more in its own cell than in the
+clock pins that it drives. Logic and repair buffers take 12.5 mW of a tile
+and 1 mW of the top, hold buffers 0.07 mW, and the SRAMs 3.8 mW in
+sign-off's view. The measures rank as follows.
+
+============================ =========== ============================================
+measure                      estimate    made
+============================ =========== ============================================
+clock tree                   32 mW       leaves sized by load from ``buf_2`` up and
+                                         clustered up to 120 um, in both levels
+clock gating                 8 mW        the groups below
+learning write-back          under 4 mW  no: the target is met without it, and it
+skipped at count 255                     would change the SRAM enable registers
+sizing after routing         under 1 mW  no
+a tile
+hold repair                  0.07 mW     no: the tile has no hold buffer, and the
+                                         top's 742 are mostly the SRAM inputs' delays
+operand isolation            none        no: no stage is idle at one word a cycle
+============================ =========== ============================================
+
+Clock gates. Every gate is a ``clock_gate`` (``sg13g2_slgcp_1``) with
+``scan_en`` on its test enable, so every chain shifts in shift mode. Each
+enable is a register or a decode of one or two levels of registers, and it
+holds whenever any register of the group loads, so that every register
+loads at exactly release 1.4's edges and every contention row of
+``doc/interface.rst`` holds. Each register keeps its load condition inside
+the gate. The enabled cycles are those of the workload (R64).
+
+======================= ========================= ================================ ===== =========
+gate                    where                     enable                           regs  enabled
+======================= ========================= ================================ ===== =========
+``u_config_gate``       ``tile_config``           ``write_request``                134   0.05%
+``u_coefficient_gate``  ``lms_unit``              ``sweep_active |                 64    11%
+                                                  coefficient_write``
+``u_access_gate``       ``reg_file``              ``state == IDLE &                45    0.7%
+                                                  request_sync``
+``u_setting_gate``      ``reg_file``              ``top_write``                    25    0.01%
+``u_wdata_gate``        ``table_lane``, each      ``(cor_request | learn_request)  64    0.05%
+                        lane                      & access_write``
+``u_rdata_gate``        ``table_lane``, each      ``slot_access[3]``               32    0.02%
+                        lane
+======================= ========================= ================================ ===== =========
+
+The configuration words are ``OFF_SIN``, ``OFF_COS``, ``GAIN_SIN``,
+``GAIN_COS``, ``QUAD``, ``OBS_GAIN``, ``LMS_CTRL``, ``SETTLE_TOL`` and
+``MAG_MIN``; the top's settings are ``CTRL`` and ``NONIUS_TOL``. The
+coefficients (``HCOEF``) move from the LMS gate, which is open in 88% of
+the workload, to a gate of their own on the free clock. The LMS gate keeps
+its 151 accumulator, bank and sweep registers, and each lane's learning
+gate keeps its own. Release 2.0 has 22 clock gates in all: three a tile and
+ten at the top.
+
+These stay on the free clock: the tile's bus input registers and read data,
+and every other register that a tile port feeds or that drives one; at the
+top, ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` and ``rdata``, which pair with
+them across the tile edge; ``PROJ`` and the projection count; ECO 2's seven
+registers, because the arming loads on the track's settled bit, which no
+register write enables; the lanes' learning write-back (enabled in 43% of
+the cycles) and entry words, which are no settings; and groups under eight
+registers.
