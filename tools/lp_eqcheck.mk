@@ -2,17 +2,14 @@
 
 LP_EQUIV_THREADS ?= 4
 LP_EQUIV_BUDGET_S ?= 900
-# the top proves in mode replace; the tile's new gates leave strict without partners for them
-LP_EQUIV_TILE_MODE ?= replace
-LP_EQUIV_TOP_MODE ?= replace
 
 LP_EQUIV_RUN = EQUIV_THREADS=$(LP_EQUIV_THREADS) EQUIV_BUDGET_S=$(LP_EQUIV_BUDGET_S) \
   LP_CHANGED=$(LP_EQUIV_CHANGED) tools/lp_equiv.sh
 
-lp_equiv_tile = EQUIV_FILES="$(LP_EQUIV_TILE_FILES)" EQUIV_LIBS="$(EQUIV_CELL_LIB)" LP_EQUIV_MODE=$(LP_EQUIV_TILE_MODE) \
+lp_equiv_tile = EQUIV_FILES="$(LP_EQUIV_TILE_FILES)" EQUIV_LIBS="$(EQUIV_CELL_LIB)" \
   EQUIV_CLOCKS="$(call equiv_clocks,designs/track_tile.json)" $(LP_EQUIV_RUN) track_tile
 lp_equiv_top = EQUIV_FILES="$(LP_EQUIV_TOP_FILES)" EQUIV_LIBS="$(EQUIV_CELL_LIB) $(EQUIV_SRAM_LIBS)" \
-  EQUIV_BLACKBOX=track_tile LP_EQUIV_MODE=$(LP_EQUIV_TOP_MODE) \
+  EQUIV_BLACKBOX=track_tile \
   EQUIV_CLOCKS="$(call equiv_clocks,design.json)" $(LP_EQUIV_RUN) primula_enc
 
 LP_EQUIV_TILE_CHECK = $(lp_equiv_tile) $(LP_EQUIV_TILE_NETLIST) $(LP_EQUIV)/track_tile

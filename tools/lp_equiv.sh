@@ -1,9 +1,8 @@
 #!/bin/bash
-# eqcheck of a netlist of release 2.0 against release 1.4's RTL, register by register
+# eqcheck of a netlist of release 2.0 against release 1.4's RTL, with clock gates as enables
 # usage: tools/lp_equiv.sh TOP NETLIST WORK [no_enable]
 # environment: EQUIV_FILES, EQUIV_LIBS, EQUIV_CLOCKS, EQUIV_BLACKBOX, EQUIV_THREADS, EQUIV_BUDGET_S,
-# LP_CHANGED (registers whose value the revision changes, one a line with its reason), LP_BAD_GATE,
-# LP_HINTS (the stages folder of the synthesis that wrote the netlist, optional)
+# LP_CHANGED (registers whose value the revision changes, one a line with its reason), LP_BAD_GATE
 set -euo pipefail
 
 top=$1
@@ -53,17 +52,10 @@ if [ "$broken" = no_enable ]; then
   cat "$work/broken.txt"
 fi
 
-# hints: a copy of the synthesis stages below the working folder, since eqcheck reads no link
-hints=${LP_HINTS:-}
-if [ -n "$hints" ]; then
-  test -s "$hints/hints.lec" || { echo "$top: no hints.lec in $hints"; exit 1; }
-  cp -r "$hints" "$work/in/stages"
-fi
-
 yaml_list() { local IFS=,; echo "[$*]"; }
 
-# mode strict compares register by register from the first frame. With registers paired by name it
-# ends in no answer on release 1.4's own netlists, whose unread bits angle_ahead[14:0] synthesis drops
+# registers are not paired one to one: paired, the new gates' latches find no partner, and release 1.4's own
+# netlists end in no answer on the unread bits angle_ahead[14:0] that synthesis drops
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -71,7 +63,7 @@ input_paths:
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: $(yaml_list "${libs[@]}")
-mode: ${LP_EQUIV_MODE:-strict}
+mode: replace
 golden_x: free
 coarse_cells: true
 clock: $(yaml_list "${clocks[@]}")
@@ -88,9 +80,6 @@ EOF
 # go unchecked
 if [ ${#clocks[@]} -gt 1 ]; then
   echo "control_rule: off" >> "$work/job.yaml"
-fi
-if [ -n "$hints" ]; then
-  echo "hints: ['in/stages']" >> "$work/job.yaml"
 fi
 
 cd "$work"
