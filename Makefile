@@ -128,7 +128,7 @@ ci-checks:
 	$(MAKE) check-table-loop check-scan-tile check-scan-top check-slices-moved
 	$(MAKE) -f tools/sim.mk xcheck
 
-ci: ci-function flow-ci ci-route equiv ci-checks ci-eco1 ci-spares ci-eco2
+ci: ci-function flow-ci ci-route equiv ci-checks ci-eco1 ci-spares ci-eco2 ci-lp
 
 .PHONY: ci ci-function ci-checks
 
@@ -137,4 +137,6 @@ ci: ci-function flow-ci ci-route equiv ci-checks ci-eco1 ci-spares ci-eco2
 -include eco.mk
 -include spares.mk
 -include eco2.mk
+-include lp.mk
+-include lp_checks.mk
 -include handoff.mk

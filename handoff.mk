@@ -1,4 +1,4 @@
-# views for chip integration from the ECO 2 layouts (release 1.4), included by the Makefile after eco2.mk: make handoff
+# views for chip integration from the layouts of release 2.0, included by the Makefile after lp.mk: make handoff
 
 HANDOFF := $(BUILD_ROOT)/handoff
 HANDOFF_WORK := $(BUILD_ROOT)/handoff_work
@@ -6,20 +6,21 @@ HANDOFF_THREADS ?= 2
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+)
 
 # the levels handed off, and the sources of their model and cases
-HANDOFF_TILE := $(ECO2_TILE)
-HANDOFF_TOP := $(ECO2_TOP)
-HANDOFF_SOURCES := $(ECO2_SRC)
+HANDOFF_TILE := $(LP_TILE)
+HANDOFF_TOP := $(LP_TOP)
+HANDOFF_SOURCES := $(LP_SRC)
 handoff_build = $(if $(filter track_tile,$(1)),$(HANDOFF_TILE),$(HANDOFF_TOP))
 
-# a whole sign-off run of both ECO 2 levels when there is one, else CI's function run
-HANDOFF_LEVELS := track_tile_eco2=$(ECO2)/track_tile.json primula_enc_eco2=$(ECO2)/primula_enc.json
-HANDOFF_TESTS ?= $(if $(and $(wildcard build/signoff/track_tile_eco2/report.json),$(wildcard build/signoff/primula_enc_eco2/report.json)),build/signoff,$(SIGNOFF_CI))
+# a whole sign-off run of both levels of release 2.0 when there is one, else CI's function run
+HANDOFF_LEVELS := track_tile_lp=$(LP)/track_tile.json primula_enc_lp=$(LP)/primula_enc.json
+HANDOFF_TESTS ?= $(if $(and $(wildcard build/signoff/track_tile_lp/report.json),$(wildcard build/signoff/primula_enc_lp/report.json)),build/signoff,$(SIGNOFF_CI))
 
 ECO1_CASES := $(addprefix tests/cases/lms_speed/,counts.hex expect.hex regops.hex stim.hex)
 ECO2_CASES := $(addprefix tests/cases/fault_latch/,counts.hex expect.hex regops.hex stim.hex)
-HANDOFF_MODEL := model/primula_model.py model/gen_cases.py model/gen_reset_cases.py model/gen_fault_cases.py model/lms_speed.py \
-  model/harmonic_residual.py model/README.rst \
-  $(wildcard tests/cases/*/*.hex) $(ECO1_CASES) $(ECO2_CASES)
+LP_CASES := $(foreach case,learn_reset gate_enables,$(addprefix tests/cases/$(case)/,counts.hex expect.hex regops.hex stim.hex))
+HANDOFF_MODEL := model/primula_model.py model/gen_cases.py model/gen_reset_cases.py model/gen_fault_cases.py \
+  model/gen_learn_reset_cases.py model/gen_gate_cases.py model/lms_speed.py model/harmonic_residual.py model/README.rst \
+  $(wildcard tests/cases/*/*.hex) $(ECO1_CASES) $(ECO2_CASES) $(LP_CASES)
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/, \
   primula_enc.gds primula_enc.v primula_enc_slow.spef primula_enc_fast.spef primula_enc_func.sdc primula_enc_shift.sdc \

@@ -120,6 +120,10 @@ global_route -start_incremental
 # Each tile's clock pin gets buffers ahead of it until it is late by the trim that flat timing of the routed
 # layout asks for (clock_trim.txt), so that the tile's registers line up with the top's registers that they
 # talk to. Each buffer's delay is read from this session's timing, and the last one is sized to the remainder.
+# With TRIM_BY_TOTAL, every buffer is sized from buf_4 up so that the pin's whole arrival behind its arrival
+# before the first buffer comes nearest the trim, since one buffer alone is worth about 0.1 ns and a buffer
+# behind another loses part of its delay to the lighter load.
+set trim_by_total [info exists ::env(TRIM_BY_TOTAL)]
 if {[llength $blocks]} {
     set file [open $build/clock_trim.txt]
     set trims {}
@@ -136,7 +140,28 @@ if {[llength $blocks]} {
         set start [get_property $pin arrival_max_rise]
         set added 0.0
         set count 0
-        while {$trim - $added > 0.02} {
+        while {$trim_by_total && $trim - $added > 0.01} {
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $tile/clk_core] \
+                -location [list [microns $x] [expr {[microns $y] + 10.0}]] \
+                -buffer_name ${tile}_clock_trim -net_name ${tile}_clock_trim]
+            set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+            set best {}
+            foreach size [lrange $sizes 1 end] {
+                $inst swapMaster [[ord::get_db] findMaster $size]
+                set total [expr {[get_property $pin arrival_max_rise] - $start}]
+                set miss [expr {abs($total - $trim)}]
+                if {$best eq {} || $miss < [lindex $best 1]} { set best [list $size $miss $total] }
+            }
+            if {[lindex $best 1] >= abs($trim - $added)} {
+                remove_buffers [list [get_full_name $buffer]]
+                break
+            }
+            $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+            set added [lindex $best 2]
+            incr count
+            set_dont_touch $buffer
+        }
+        while {!$trim_by_total && $trim - $added > 0.02} {
             set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $tile/clk_core] \
                 -location [list [microns $x] [expr {[microns $y] + 10.0}]] \
                 -buffer_name ${tile}_clock_trim -net_name ${tile}_clock_trim]

@@ -25,6 +25,32 @@ foreach inst [$block getInsts] {
 set placed_area [expr {$cell_area * $area_growth}]
 puts [format "floorplan: cell area %.0f um2 with scan, %.0f um2 expected placed, macros %.0f um2" $cell_area $placed_area $macro_area]
 
+# a revision keeps a released outline and its pins: OUTLINE_FROM names that release's final DEF
+set reference_pins {}
+if {[info exists ::env(OUTLINE_FROM)]} {
+    set file [open $::env(OUTLINE_FROM)]
+    set def [read $file]
+    close $file
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $def -> def_units]} { error "floorplan: no units in $::env(OUTLINE_FROM)" }
+    if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $def -> reference_width reference_height]} {
+        error "floorplan: no die area in $::env(OUTLINE_FROM)"
+    }
+    set reference_width [expr {double($reference_width) / $def_units}]
+    set reference_height [expr {double($reference_height) / $def_units}]
+    set pin_pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (\d+) (\d+) \) N ;}
+    foreach {whole name layer x1 y1 x2 y2 status x y} [regexp -all -inline -- $pin_pattern $def] {
+        if {$x1 != -$x2 || $y1 != -$y2} { error "floorplan: pin $name of $::env(OUTLINE_FROM) is off its centre" }
+        lappend reference_pins [list $name $layer [expr {double($x) / $def_units}] [expr {double($y) / $def_units}] \
+            [expr {double($x2 - $x1) / $def_units}] [expr {double($y2 - $y1) / $def_units}] $status]
+    }
+    set signal_ports [llength [lmap port [$block getBTerms] { expr {[$port getSigType] in {POWER GROUND} ? [continue] : $port}}]]
+    if {[llength $reference_pins] != $signal_ports} {
+        error "floorplan: $::env(OUTLINE_FROM) has [llength $reference_pins] signal pins for $signal_ports ports"
+    }
+    puts [format "floorplan: outline %.2f x %.2f um and %d pins from %s" $reference_width $reference_height \
+        [llength $reference_pins] $::env(OUTLINE_FROM)]
+}
+
 # outline
 if {![llength $blocks]} {
     # tile: a die of width w and height a w whose core, a margin m inside it, holds the cells at the
@@ -35,6 +61,10 @@ if {![llength $blocks]} {
     set die_width [expr {(2.0 * $m * (1.0 + $a) + sqrt(4.0 * $m * $m * (1.0 + $a) ** 2 - 4.0 * $a * (4.0 * $m * $m - $core_target))) / (2.0 * $a)}]
     set die_width [expr {ceil($die_width / 0.96) * 0.96}]
     set die_height [expr {ceil($die_width * $aspect / $row_height) * $row_height}]
+    if {[llength $reference_pins]} {
+        set die_width $reference_width
+        set die_height $reference_height
+    }
     set core_box [list [expr {ceil($m / $site_width) * $site_width}] $m \
         [expr {$die_width - ceil($m / $site_width) * $site_width}] [expr {$die_height - $m}]]
     initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site CoreSite
@@ -63,6 +93,10 @@ if {![llength $blocks]} {
     set band_least [expr {2 * $learning_height + $row_channel + $margin_north + 20 * $row_height}]
     if {$band < $band_least} { set band $band_least }
     set band [expr {ceil($band / $row_height) * $row_height}]
+    if {[llength $reference_pins]} {
+        set band [expr {$reference_height - 2 * $ring_space - $south - $tile_height}]
+        if {abs($reference_width - 2 * $ring_space - $core_width) > 0.001} { error "floorplan: the tiles do not fit the released outline" }
+    }
     set core_height [expr {$south + $tile_height + $band}]
     puts [format "floorplan: band %.1f um, core %.1f x %.1f um" $band $core_width $core_height]
 
@@ -303,6 +337,13 @@ if {![llength $blocks]} {
     set_io_pin_constraint -pin_names $position -region left:[format %.2f [expr {$tile_top + 2}]]-[format %.2f [expr {$lower_y - 2}]]
     set_io_pin_constraint -pin_names $scan -region left:[format %.2f [expr {$tile_y + $tile_height / 2.0}]]-[format %.2f [expr {$strip_y - 10}]]
     place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.84
+}
+
+# the released pins, at their places and with their status
+foreach pin $reference_pins {
+    lassign $pin name layer x y width height status
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    foreach bpin [[$block findBTerm $name] getBPins] { $bpin setPlacementStatus [string map {FIXED FIRM} $status] }
 }
 
 save_stage 2_1_floorplan

@@ -118,7 +118,14 @@ dict for {domain chains} $domains {
                     break
                 }
             }
-            if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+            # With RENAME_SCAN_TIES, a buffered tie's net left behind loses the port's name: once repair gives the
+            # tie's loads to it, parasitics written under that name land on the port's net when they are read back.
+            # The released layouts keep the name.
+            if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+                odb::dbNet_destroy $old
+            } elseif {[info exists ::env(RENAME_SCAN_TIES)]} {
+                $old rename "scan_out_${chain}_tie"
+            }
         }
         $scan_out connect $net
         puts $report [format "%d %s %d %s %s" $chain $domain [llength $order] \
