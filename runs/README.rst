@@ -51,7 +51,8 @@ record                                  runs
 ``r58_top_ir.rst``                      R58, the top's static drop with decap
 ``r59_eco2.rst``                        R59, R60, ECO 2 stage, sign-off, deck
 ``r61_release_1_4.rst``                 R61 to R63, release 1.4
-``r64_power_breakdown.rst``              R64, R65, power of release 1.4, tree settings
+``r64_power_breakdown.rst``             R64, R65, power of release 1.4, tree settings
+``r66_release_2_0.rst``                 R66, release 2.0's layouts and sign-off
 ======================================= ======================================
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run

@@ -144,3 +144,12 @@ R62,2026-12-21,track_tile_eco2,make signoff on a clean clone (SIGNOFF PASS),0.04
 R62,2026-12-21,primula_enc_eco2,make signoff on a clean clone (SIGNOFF PASS),0.066,0.000,0.025,n/a,0,469628,25136,7b65a7e
 R63,2026-12-21,track_tile_eco2,release sign-off of R62 (SIGNOFF PASS),0.040,0.000,0.098,n/a,0,457672,33852,7b65a7e
 R63,2026-12-21,primula_enc_eco2,release sign-off of R62 (SIGNOFF PASS),0.066,0.000,0.025,n/a,0,469628,25136,7b65a7e
+R64,2026-12-21,track_tile_eco2,"power breakdown of R62's report (42.89 mW, clock tree 11.54 mW)",n/a,n/a,n/a,n/a,n/a,457672,33852,7d64a54
+R64,2026-12-21,primula_enc_eco2,"power breakdown of R62's report (220.31 mW, own 48.75 mW, clock tree 18.08 mW)",n/a,n/a,n/a,n/a,n/a,469628,25136,7d64a54
+R65,2026-12-21,track_tile,"tree stage variants on release 1.1's placement (clock 11.7 to 5.5 mW at typical)",n/a,n/a,n/a,n/a,n/a,n/a,n/a,5a4aec5+
+R65,2026-12-21,track_tile_lp,"tree only on release 1.4's RTL, final stage (sign-off power 35.77 mW)",0.163,0.000,0.081,n/a,0,451165,33657,5a4aec5+
+R65,2026-12-21,primula_enc_lp,"tree only on release 1.4's RTL, ECO stage (sign-off power 42.49 mW own)",0.075,0.000,0.100,n/a,0,454950,24539,5a4aec5+
+R66,2026-12-21,track_tile_lp,"gates and tree, skew bound 0.15 ns, --only slack,electrical,power,clocks",0.041,0.000,0.081,n/a,n/a,n/a,n/a,20b15e9+
+R66,2026-12-21,primula_enc_lp,"gates and tree, skew bound 0.15 ns, --only slack,electrical,power,clocks (flat skew 183 ps FAIL)",0.055,0.000,0.030,n/a,n/a,n/a,n/a,20b15e9+
+R66,2026-12-21,track_tile_lp,"skew bound 0.08 ns, whole sign-off in the work tree (FAIL: no record row)",0.035,0.000,0.100,n/a,0,454273,34154,ea58126
+R66,2026-12-21,primula_enc_lp,"skew bound 0.08 ns, trims on the whole arrival, whole sign-off in the work tree (FAIL: levels and no record row)",0.047,0.000,0.009,n/a,0,470156,25698,ea58126
