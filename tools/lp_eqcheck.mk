@@ -1,4 +1,4 @@
-# eqcheck of the release 2.0 netlists against release 1.4's RTL, included by lp_checks.mk
+# eqcheck of the release 2.0 netlists against release 1.4's RTL, included by tools.mk for lp_checks.mk
 
 LP_EQUIV_THREADS ?= 4
 LP_EQUIV_BUDGET_S ?= 900

@@ -1,4 +1,4 @@
-# simulator command lines: make -f tools/sim.mk sim | sim-poppy TEST=name | xcheck
+# simulator command lines: make -f tools/sim.mk sim | sim-poppy TEST=name | sim-case-log TEST=name | xcheck
 
 sim_default_goal := $(.DEFAULT_GOAL)
 
@@ -33,7 +33,7 @@ SIM_BIN := $(SIM_DIR)/verilator/primula_tb
 # lines start with "- " and are skipped
 SIM_VERDICT = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)
 
-.PHONY: sim sim-poppy xcheck $(SIM_DIR)/poppy.f
+.PHONY: sim sim-poppy sim-case-log xcheck $(SIM_DIR)/poppy.f
 
 $(SIM_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_TB) $(wildcard design.json) tools/sim.mk
 	@test -n "$(SIM_RTL)" || (echo "no RTL files"; exit 1)
@@ -76,6 +76,13 @@ sim-poppy: $(SIM_DIR)/poppy.f
 	$(SIM_POPPY) +test=$(TEST) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/logs/poppy_$(TEST).log 2>&1; \
 	  status=$$?; tail -n 5 $(SIM_DIR)/logs/poppy_$(TEST).log; \
 	  [ $$status -eq 0 ] && $(call SIM_VERDICT,$(SIM_DIR)/logs/poppy_$(TEST).log)
+
+# one case in the four-state simulator with whatever SIM_TB holds, the log in $(SIM_DIR)/logs/case_$(TEST).log;
+# the caller judges the log, since probes print after the bench's verdict
+sim-case-log: $(SIM_DIR)/poppy.f
+	@test -n "$(TEST)" || (echo "give the case as TEST=name"; exit 1)
+	@mkdir -p $(SIM_DIR)/logs
+	-$(SIM_POPPY) +test=$(TEST) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/logs/case_$(TEST).log 2>&1
 
 # four-state runs: the bench fails on an unknown control output after reset. startup looks up
 # unwritten correction words with correction on, so its words may be unknown until its core reset

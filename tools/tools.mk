@@ -12,3 +12,4 @@ ROUTER_RUN = $(ROUTER) -threads $(ROUTER_THREADS) -exit -no_init
 SIGNOFF = signoff
 
 include tools/eqcheck.mk
+include tools/lp_eqcheck.mk
