@@ -243,11 +243,12 @@ power-breakdown:
 ACTIVITY_RTL ?= $(LP_TOP_FILES)
 ACTIVITY_DIR ?= $(LP)/probe
 workload-activity: $(LP_SRC)/patched
-	$(MAKE) -f tools/sim.mk sim-poppy TEST=workload SIM_DIR=$(ACTIVITY_DIR) SIM_RTL="$(ACTIVITY_RTL)" \
-	  SIM_TB="tb/primula_tb.sv scripts/workload_probe.sv" SIM_INC= || true
-	grep -q '^BENCH PASS' $(ACTIVITY_DIR)/logs/poppy_workload.log
-	test $$(grep -c '^PROBE ' $(ACTIVITY_DIR)/logs/poppy_workload.log) -eq 12
-	grep -E '^(PROBE|GATE) ' $(ACTIVITY_DIR)/logs/poppy_workload.log
+	$(MAKE) -f tools/sim.mk sim-case-log TEST=workload SIM_DIR=$(ACTIVITY_DIR) SIM_RTL="$(ACTIVITY_RTL)" \
+	  SIM_TB="tb/primula_tb.sv scripts/workload_probe.sv" SIM_INC=
+	grep -q '^BENCH PASS' $(ACTIVITY_DIR)/logs/case_workload.log
+	! grep -q 'BENCH FAIL' $(ACTIVITY_DIR)/logs/case_workload.log
+	test $$(grep -c '^PROBE ' $(ACTIVITY_DIR)/logs/case_workload.log) -eq 12
+	grep -E '^(PROBE|GATE) ' $(ACTIVITY_DIR)/logs/case_workload.log
 
 # every case written again by the revision's model into a scratch folder: the locked cases, ECO 1's lms_speed and
 # live_resets and ECO 2's fault_latch must come out byte-equal, and the revision's learn_reset and gate_enables

@@ -1,7 +1,5 @@
 # own checks of release 2.0 beside sign-off, included by the Makefile after lp.mk: make lp-equiv-14 | lp-equiv-bad
 
-include tools/lp_eqcheck.mk
-
 LP_EQUIV := $(LP)/equiv
 LP_EQUIV_TILE_NETLIST ?= $(LP)/track_tile/6_final.v
 LP_EQUIV_TOP_NETLIST ?= $(LP)/primula_enc/6_final.v
