@@ -370,3 +370,62 @@ finding was fixed in the plan before any script or patch was written.
        register, with room under the fanout limit.
      - the clock leaves in ``mapping.txt``; the flat timing check's skew
        (135 ps at slow, R62)
+
+Review of release 2.0
+---------------------
+
+The plan of release 2.0 (``doc/plan.rst``, Release 2.0) was reviewed once,
+before design work, by a reviewer who had the requirements, the whole plan,
+``doc/interface.rst`` and the RTL as built, and read the kit's typical views
+for energy figures. Each finding was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - LP-01
+     - A target of 10% rested on measures that the plan did not size.
+       Gating every configuration group saves about 6 mW (2.7%), no
+       datapath stage is idle at one word a cycle, and the learning tables'
+       port B writes cannot be cut without changing the tables' contents.
+     - serious
+     - The target is 5% (209.2 mW). The power of release 1.4 was broken down
+       before the RTL patch, and the measures were ranked from it: the clock
+       tree first (about 32 mW), then the gates (about 8 mW).
+     - breakdown R64 (``runs/r64_power_breakdown.rst``); sign-off power of
+       ``primula_enc_lp`` and its goal of 209.2 mW
+   * - LP-02
+     - Leaving out a learning write that a later update overwrites loses
+       every update of a long stay in one sector at a core reset, where
+       release 1.4 loses only those in flight.
+     - serious
+     - Every SRAM holds release 1.4's contents at every edge. The revision
+       leaves no SRAM access out, since the target is met without it
+       (``doc/plan.rst``, Release 2.0).
+     - case ``learn_reset``: every lane learns sector 150 for 100 samples,
+       a core reset lands with ``LEARN_ENABLE`` set, and the first access
+       after core-ready reads that word; a copy of the RTL that drops the
+       memory writes of forwarded updates fails it (``register operation 33
+       read 896``); equivalence with release 1.4's RTL
+   * - LP-03
+     - Release 1.4 has eight clock gates, not five. ``PROJ``, the projection
+       count and ECO 2's registers were named as gated groups, and an enable
+       built from the write and flag terms leaves out the arming.
+     - minor
+     - The count is corrected. ``PROJ``, the projection count and ECO 2's
+       seven registers stay on the free clock.
+     - case ``fault_latch`` on both ``_lp`` configurations; the flat timing
+       check's crossing skew on the revision's hierarchy
+   * - LP-04
+     - "Every limit holds unchanged" read as taking in ECO 2's metal-only
+       targets, which an all-layer revision breaks by construction.
+     - minor
+     - The ``_lp`` configurations include the locked base limits, and ECO
+       2's own targets (metal-only layers, mask list, the unchanged top,
+       the load rule of 0.2 ns) are named as not applying.
+     - sign-off of ``track_tile_lp`` and ``primula_enc_lp``

@@ -9,7 +9,10 @@ The chip connects to the ports of ``doc/interface.rst`` (section Top ports)
 and to the supply pins, and provides the two clocks, the two resets, the ADC
 samples and a register host.
 
-This is release 1.3 (runs R56 and R57): release 1.2, which is release 1.1
+This is release 2.0 (runs R68 and R69), the all-layer revision of release
+1.4 for power; section Release 2.0 gives what changes for integration, and
+the figures of the other sections are those of the runs that they name.
+Release 1.3 (runs R56 and R57) is release 1.2, which is release 1.1
 with ECO 1, with spare cells and decap laid into the routed layouts of both
 levels (section Spare cells and decap). ECO 1 adds the speed gate of the
 tiles' LMS and its field ``LMS_MIN_SPEED`` (``doc/interface.rst``, Tile
@@ -594,6 +597,85 @@ power of one tile, workload                    42.82 mW    42.89 mW
 power of the block, workload                   220.0 mW    220.3 mW
 nets laid again in the tile                    195         112
 ============================================== =========== ===========
+
+Release 2.0
+-----------
+
+Release 2.0 is the all-layer revision of release 1.4 for power
+(``doc/plan.rst``, Release 2.0). Its function is release 1.4's, with ECO 1
+and ECO 2 in the RTL, and its registers read and write as in
+``doc/interface.rst``, so software does not change. Both levels were laid
+again from synthesis, and every mask changes.
+
+What changes for integration. Nothing at the pins: the block's and the
+tile's ports, pin positions, layers, pin order and outlines are release
+1.4's, and the top's SRAMs and tiles stand where they stood, as sign-off's
+frozen check and ``make lp-floorplan`` show (run R68). The views are new:
+GDS, netlists, parasitics, the tile's Liberty views and LEF, and the
+hand-off constraints, which name the new mean clock arrivals. The clock
+insertion delays moved with the new tree:
+
+============================================ =========== =========== ======
+insertion delay, slow (sign-off)             release 1.4 release 2.0 run
+============================================ =========== =========== ======
+``clk_core`` pin to the top's registers      2.917 ns    3.140 ns    R68
+(mean)
+``clk_reg`` pin to the register port's       1.012 ns    1.307 ns    R68
+registers (mean)
+tile clock pin to the tile's registers       1.203 ns    1.223 ns    R68
+(mean)
+============================================ =========== =========== ======
+
+The tile entries are trimmed again for the new tile (+0.158, +0.101, +0.159
+and +0.149 ns on tiles 0 to 3, each a single buffer sized to the trim), and
+the flat crossing skew is 129 ps at slow and 91 ps at fast against the limit
+of 150 ps. The clock slew at the registers is 104 ps at the top and 108 ps in
+the tile (sign-off's limit 150 ps), against 35 and 38 ps in release 1.4.
+
+Power by level, on the locked workload at 6.45 ns, typical corner (sign-off,
+R68):
+
+======================================= =========== ===========
+power                                   release 1.4 release 2.0
+======================================= =========== ===========
+one tile                                42.89 mW    35.91 mW
+the top's own cells                     44.91 mW    35.16 mW
+the SRAMs                               3.84 mW     3.84 mW
+the block                               220.31 mW   182.66 mW
+======================================= =========== ===========
+
+Clock gates and their test enable. Each of the 26 clock gates is an
+``sg13g2_slgcp_1`` (a latch-based gate with a test enable) inside the
+``clock_gate`` wrapper, whose test enable is the block's ``scan_en``. In
+shift (``scan_en`` at 1) every gate is open, so every chain shifts through
+its gated registers at every edge, and the scan shift check passes on all 11
+chains. In func each gate opens only in the cycles in which a register of its
+group loads. Each tile has three gates (the configuration words, ``HCOEF``
+and the LMS), and the top has 14 (the access registers, the settings, and
+in each lane the write data, the learning read data and the learning gate).
+The chip's ATPG must hold ``scan_en`` at 1 for shift and may hold it at 0
+for capture, where the gates follow their enables.
+
+Spares and decap. Fresh spares lie in both routed levels by release 1.3's
+stage and plan, and every standard cell has each function within 300 um and
+a group within 150 um:
+
+============ =========== =========== ============================
+spares       tile        top         farthest cell, tile / top
+============ =========== =========== ============================
+groups       40          81          136.8 / 130.2 um
+``reg``      12          28          289.2 / 280.4 um
+``cplx``     40          28          143.0 / 289.9 um
+``simple``   40          81          under 300 / 133.9 um
+``mux``      11          28          281.2 / 281.9 um
+``inv``      12          28          287.6 / 282.2 um
+``buf``      12          28          288.6 / 285.9 um
+tie cells    55          115
+============ =========== =========== ============================
+
+The top's grid has one group fewer than release 1.3's, because one of its
+cells holds no standard cell to reach. Decap fills the free sites as in
+release 1.3.
 
 Hand-off views
 --------------

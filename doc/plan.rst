@@ -1177,8 +1177,8 @@ The configuration words are ``OFF_SIN``, ``OFF_COS``, ``GAIN_SIN``,
 coefficients (``HCOEF``) move from the LMS gate, which is open in 88% of
 the workload, to a gate of their own on the free clock. The LMS gate keeps
 its 151 accumulator, bank and sweep registers, and each lane's learning
-gate keeps its own. Release 2.0 has 22 clock gates in all: three a tile and
-ten at the top.
+gate keeps its own. Release 2.0 has 26 clock gates, 18 of them new: three
+in each tile and 14 at the top.
 
 These stay on the free clock: the tile's bus input registers and read data,
 and every other register that a tile port feeds or that drives one; at the
@@ -1188,3 +1188,49 @@ registers, because the arming loads on the track's settled bit, which no
 register write enables; the lanes' learning write-back (enabled in 43% of
 the cycles) and entry words, which are no settings; and groups under eight
 registers.
+
+Clock tree. A leaf takes at most 8 registers, the Liberty fanout limit. At
+2,418 registers a tile needs about 300 leaves, and with a fanout of up to 8
+above them three branching levels reach the root, so the tree is 7 or 8
+cells deep with the entry buffer and the trunk's repeaters. Sink clusters of
+60 um, as released, left most leaves with five or six registers, because the
+slice registers stand one a column across the core; clusters of up to 120 um
+fill a leaf with eight. A leaf's load is then eight clock pins of 2.9 fF and
+some 30 fF of wire, which a ``buf_2`` drives within the slew limit of 150 ps,
+so leaves
+are sized by load from ``buf_2`` up and ``buf_8`` and ``buf_16`` serve the
+upper levels. Gates are placed at their sinks by the placer, and each gated
+group forms leaves of its own below its gate. The tree builder's skew bound
+is 0.08 ns, against 0.15 ns as released, because with the smaller leaves the
+arrivals at the tile's port registers spread over 139 ps and the crossing
+skew reached 183 ps (R66). The tile's port registers and the top's registers
+that pair with them are on no gate, so they stay on free leaves.
+
+Tile entries. The trims are redone from flat timing of the routed top with
+the new tile, and the ECO stage sizes each trim buffer from ``buf_4`` up on
+the tile pin's whole arrival, so that a trim between two buffer steps is met
+within about 20 ps.
+
+Implementation. The released flow, floorplan script and constraints lay both
+levels; the floorplan takes release 1.4's outline and pins from its final
+DEF, and the top's SRAMs and tiles then stand where they stood. Spares and
+decap follow by release 1.3's stage and plan. Releases 1.1 to 1.4 still build
+byte-equal from the same scripts.
+
+Results. Sign-off of the record (R68, ``runs/r68_release_2_0.rst``) against
+release 1.4 (R62):
+
+================================= =========== ===========
+figure                            release 1.4 release 2.0
+================================= =========== ===========
+workload power, block             220.31 mW   182.66 mW
+workload power, one tile          42.89 mW    35.91 mW
+clock tree, one tile              11.54 mW    5.47 mW
+clock tree, top                   18.08 mW    11.39 mW
+tile setup, slow                  +0.040 ns   +0.035 ns
+top setup, slow                   +0.066 ns   +0.047 ns
+top hold (shift removal), fast    +0.025 ns   +0.009 ns
+flat crossing skew, slow          135 ps      129 ps
+clock tree cells, tile / top      587 / 914   397 / 972
+hold buffers, tile / top          0 / 742     0 / 1,004
+================================= =========== ===========

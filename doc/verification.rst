@@ -96,6 +96,20 @@ case              content
                   both bits, the four tracks latching independently, and
                   tile 3 latched by 0x08 after a core reset while its track
                   is in fault and not yet settled, which sets nothing.
+``learn_reset``   Release 2.0 only, from its patch
+                  (``model/gen_learn_reset_cases.py``): every lane learns
+                  sector 150 for 100 samples in a row, first at standstill and
+                  then turning inside the sector, and each stay ends in a core
+                  reset with ``LEARN_ENABLE`` still set (one through the
+                  synchronizer, one pulse with ``scan_mode`` high). The first
+                  access after core-ready reads the learning word of track 0,
+                  sector 150; the words of tracks 1 to 3 and sector 151 follow,
+                  and 60 more samples learn on top of the word read.
+``gate_enables``  Release 2.0 only (``model/gen_gate_cases.py``): ``OBS_GAIN``
+                  at 0x0A05 (an odd ``KA``) in every tile, learning words of
+                  another sector written through port A and read back while
+                  every lane updates sector 170 for 1,200 cycles, and a turn
+                  to 0.003 period per cycle with the odd ``KA``.
 ================= ==============================================================
 
 Vector files
@@ -189,6 +203,10 @@ level           commit  drawn    control  survivors
                                           stuck at 1
 ``primula_enc`` fef6eb8 30 of 30 20 of 20 none
 ``_eco2``
+``track_tile``  ea58126 29 of 30 20 of 20 ``u_config.cfg_rdata``
+``_lp``
+``primula_enc`` ea58126 30 of 30 20 of 20 none
+``_lp``
 =============== ======= ======== ======== ====================================
 
 The rows at 2ddbc48 come from the whole sign-off of run R56, of release
@@ -220,6 +238,21 @@ of 30). The release run R63, whose bars count only the design file's bench,
 left the two mutants of ``fault_seen``'s clear term in the tile and the
 arming mutant of tile 3 at the top, since ``fault_latch`` is a bench of its
 own there.
+
+The rows at ea58126 come from the whole sign-off of run R66 in the work
+tree, of release 2.0's configurations, with ``live_resets``, ``fault_latch``,
+``learn_reset`` and ``gate_enables`` as benches of their own. The tile's draw
+holds mutants of the gated logic (``write_request`` in the configuration
+case, inverted or never reset, the coefficients' load conditions and
+``sweep_active``), all caught, proved equivalent (the configuration gate's
+test pin inverted, which only opens the gate) or set aside by sign-off's
+rule (``write_request`` stuck at 1 in the case, which a gate that is open
+only on writes hides). The
+top's draw holds the coefficient gate's enable stuck at 0, the lane write
+data gate's enable inverted, ``top_write`` and the settings, all caught, and
+``u_tile0.u_config.ka[0]`` stuck at 0, caught by ``gate_enables`` alone. By
+the design file's bench alone, which binds at a release, the tile scores 27
+of 30 and the top 28 of 30.
 
 Every survivor at 7251ee1 was a register that never resets. ``clk_core`` runs
 while the core is in reset, and the reset synchronizer holds the reset over
@@ -255,6 +288,65 @@ They stay in ``tb/survivors``. Because LMS learns again after each reset,
 the case catches lost resets of the LMS accumulators and frame counter, which
 no other case catches when those resets are removed by hand.
 
+Clock gates of release 2.0
+--------------------------
+
+Every register behind a new gate keeps its load condition, so a gate that
+opens too often changes nothing, and a fault shows only where an enable
+misses an edge at which a register loads. Each enable was cut by hand in a
+copy of the revision's RTL, one term or the whole enable at a time, and the
+locked cases with ``live_resets``, ``fault_latch``, ``lms_speed``,
+``learn_reset`` and ``gate_enables`` were run on each copy in the Verilator
+bench.
+
+============================================= =====================================
+enable fault                                  first case that fails
+============================================= =====================================
+``u_config_gate`` held at 0                   ``alternate``
+``u_coefficient_gate`` without                ``limits``
+``coefficient_write``
+``u_coefficient_gate`` without                ``harmonics``
+``sweep_active``, or held at 0
+``u_access_gate`` or ``u_setting_gate`` held  ``alternate``
+at 0
+``u_wdata_gate`` without ``learn_request``    ``gate_enables`` (no other case)
+``u_wdata_gate`` without ``cor_request``,     ``alternate``
+or held at 0
+``u_rdata_gate`` held at 0                    ``alternate``
+``u_access_gate`` without ``state == IDLE``   none, equivalent: the access
+or without ``request_sync``                   registers load only on ``IDLE``
+                                              with a request
+``u_wdata_gate`` without ``access_write``,    none, equivalent: ``cor_din`` and
+or without both request terms                 ``port_a_din`` load only on a
+                                              write of their own lane
+============================================= =====================================
+
+Before ``gate_enables``, no case wrote a learning word through port A, which
+takes only a write that lands while the lane updates another sector, so
+``port_a_din`` never loaded in any case. The same case writes ``OBS_GAIN``
+with an odd ``KA``, which catches the top draw's survivor
+``u_tile0.u_config.ka[0]`` stuck at 0 (a copy with it fails at cycle 3671 on
+a position word).
+
+Equivalence with release 1.4. ``make lp-equiv-14`` proves the revision's
+routed top against release 1.4's RTL with the equivalence checker, clock
+gates taken as the enables of their registers (mode replace), and release
+1.4's routed tile
+against the revision's RTL; ``make lp-equiv`` proves both routed levels
+against the revision's RTL. The revision's routed tile against release 1.4's
+RTL (``make lp-equiv-14-tile``) ends in no answer, with 130 data inputs
+behind multipliers undecided after 874 s (R66), because the two syntheses built those
+multipliers differently; it stays as a listed miss. ``make lp-equiv-bad``
+takes one term out of a gate's enable in a copy of each level's netlist (the
+coefficient gate in the tile, the settings gate at the top), and the
+checker finds the difference (exit 1) at both. No register changes its value, so
+``eco/lp/changed_registers.txt`` lists none.
+
+The four-state run of the revision's RTL (``make lp-xcheck``) and a simulator
+run of ``resets``, ``startup``, ``workload``, ``live_resets`` and
+``fault_latch`` with every gate's enable watched found all 26 enables known
+at every edge from the first core reset on.
+
 Four-state runs
 ---------------
 
@@ -271,7 +363,7 @@ in every cycle after reset in both runs.
 Checks on bad inputs
 --------------------
 
-Each check written for the cases was run once on a bad input, at ea92c13.
+Each check written for the cases was run once on a bad input, at ea92c13, and those of release 2.0 at ea58126.
 
 =============================== ======================================= =====================================
 check                           bad input                               result
@@ -289,4 +381,11 @@ pulse rules of the generator    ``resets`` with ``scan_mode`` cleared   one ``FA
                                 ``counts.hex`` matching                 number``; ``FAIL 19500 accepted
                                                                         samples, expect.hex holds 19499
                                                                         words``, exit 1 each
+``make lp-cases``               a copy of the revision's sources with   ``diff`` shows the word, exit 1
+                                one word of ``gate_enables``
+                                ``expect.hex`` changed
+``compare_floorplan.py``        the revision's top with one SRAM moved  ``FAIL macro
+                                by a site (``lp-floorplan-bad``)        u_table.u_lane1.u_cor_ram.u_macro``
+``make lp-equiv-bad``           one input of each level's gate enable   not equivalent (exit 1) at both
+                                tied off in a copy of the netlist
 =============================== ======================================= =====================================

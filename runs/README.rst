@@ -53,6 +53,7 @@ record                                  runs
 ``r61_release_1_4.rst``                 R61 to R63, release 1.4
 ``r64_power_breakdown.rst``             R64, R65, power of release 1.4, tree settings
 ``r66_release_2_0.rst``                 R66, release 2.0's layouts and sign-off
+``r68_release_2_0.rst``                 R67 to R69, release 2.0
 ======================================= ======================================
 
 ``signoff.csv`` holds the figures of each level's last whole sign-off run

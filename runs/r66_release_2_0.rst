@@ -97,3 +97,42 @@ the gated lane registers (``port_a_din``, ``learn_rdata``, ``cor_din``),
 whose clocks arrive behind their gates later than those of the registers
 that feed them. They take 0.11 mW. The flow repairs hold as released, with
 delay cells on the ends under its margin.
+
+Sign-off and own checks in the work tree
+----------------------------------------
+
+The whole sign-off of ``track_tile_lp`` passed 29 checks and failed only
+``record``, since ``runs/signoff.csv`` had no row for it yet; that of
+``primula_enc_lp`` passed 30 and failed ``record`` and ``levels``, which
+wants the tile's run to pass. Its goals, the power of 209.2 mW among them,
+passed.
+
+==================================== ===========================================
+own check (``make lp-checks``)       result
+==================================== ===========================================
+floorplan against release 1.4        outline, 198 and 281 pins, 12 macros equal
+routed floorplan, utilization        tile 62.1%, band 62.7%, 15 of 15 at the top
+spares and their broken copies       40 and 81 groups with full reach; both
+                                     copies fail
+table loop                           13 on every track
+flat timing                          pass; crossing skew 129 ps slow, 91 fast
+IR sum                               0.05% + 0.13% = 0.18% (run after the top's
+                                     report existed)
+scan shift                           all 11 chains, 1,203 to 2,037 flops
+slices                               0 of 1,124 moved
+router checks of the final layouts   pass
+equivalence with the revision's RTL  tile 7 s, top 4 s
+equivalence with release 1.4's RTL   top direct 4 s; release 1.4's routed tile
+                                     against the revision's RTL 64 s
+bad copies of the gate enables       not equivalent (exit 1) at both levels
+four-state run                       ``resets`` and ``startup`` pass
+case regeneration                    every case equal
+==================================== ===========================================
+
+The revision's routed tile against release 1.4's RTL directly (``make
+lp-equiv-14-tile``) ended in no answer after 874 s at 4 threads, with 130
+data inputs of registers behind multipliers undecided. Earlier runs on the
+tile of the first layout left 107 open after 1,596 s at 6 threads, and 103 to
+142 open after 600 to 900 s at 8 threads with hints from the revision's
+synthesis or with release 1.4's RTL synthesized to build its multipliers
+like the revision's. It stays a listed miss.

@@ -153,3 +153,6 @@ R66,2026-12-21,track_tile_lp,"gates and tree, skew bound 0.15 ns, --only slack,e
 R66,2026-12-21,primula_enc_lp,"gates and tree, skew bound 0.15 ns, --only slack,electrical,power,clocks (flat skew 183 ps FAIL)",0.055,0.000,0.030,n/a,n/a,n/a,n/a,20b15e9+
 R66,2026-12-21,track_tile_lp,"skew bound 0.08 ns, whole sign-off in the work tree (FAIL: no record row)",0.035,0.000,0.100,n/a,0,454273,34154,ea58126
 R66,2026-12-21,primula_enc_lp,"skew bound 0.08 ns, trims on the whole arrival, whole sign-off in the work tree (FAIL: levels and no record row)",0.047,0.000,0.009,n/a,0,470156,25698,ea58126
+R67,2026-12-21,track_tile_lp,"make signoff on a clean clone (stopped by hand in the build, when two make files changed)",n/a,n/a,n/a,n/a,n/a,n/a,n/a,ea58126
+R68,2026-12-21,track_tile_lp,make signoff on a clean clone (SIGNOFF PASS),0.035,0.000,0.100,n/a,0,454273,34154,6166f06
+R68,2026-12-21,primula_enc_lp,make signoff on a clean clone (SIGNOFF PASS),0.047,0.000,0.009,n/a,0,470156,25698,6166f06

@@ -47,6 +47,22 @@ primula_enc_eco2,setup_slack_ns,0.0655
 primula_enc_eco2,synth_cells,17720
 primula_enc_eco2,timed_endpoints,29910
 primula_enc_eco2,wire_length_um,2.25772e+06
+primula_enc_lp,bench_cycles,24932
+primula_enc_lp,bench_latency_cycles,29
+primula_enc_lp,bench_words_per_kcycle,1000
+primula_enc_lp,cell_area_um2,470156
+primula_enc_lp,core_area_um2,4.63306e+06
+primula_enc_lp,die_area_um2,4.82764e+06
+primula_enc_lp,excepted_endpoints,332
+primula_enc_lp,exceptions,9
+primula_enc_lp,hold_slack_ns,0.008848
+primula_enc_lp,max_delays_ns,6.45
+primula_enc_lp,period_ns,6.45
+primula_enc_lp,power_mw,182.659
+primula_enc_lp,setup_slack_ns,0.046844
+primula_enc_lp,synth_cells,17788
+primula_enc_lp,timed_endpoints,29940
+primula_enc_lp,wire_length_um,2.24695e+06
 primula_enc_spares,bench_cycles,24932
 primula_enc_spares,bench_latency_cycles,29
 primula_enc_spares,bench_words_per_kcycle,1000
@@ -108,6 +124,21 @@ track_tile_eco2,setup_slack_ns,0.039778
 track_tile_eco2,synth_cells,27555
 track_tile_eco2,timed_endpoints,16965
 track_tile_eco2,wire_length_um,1.80739e+06
+track_tile_lp,bench_cycles,24932
+track_tile_lp,bench_latency_cycles,29
+track_tile_lp,bench_words_per_kcycle,1000
+track_tile_lp,cell_area_um2,454273
+track_tile_lp,core_area_um2,731385
+track_tile_lp,die_area_um2,744775
+track_tile_lp,excepted_endpoints,0
+track_tile_lp,exceptions,2
+track_tile_lp,hold_slack_ns,0.100476
+track_tile_lp,period_ns,6.45
+track_tile_lp,power_mw,35.9136
+track_tile_lp,setup_slack_ns,0.035106
+track_tile_lp,synth_cells,27747
+track_tile_lp,timed_endpoints,16971
+track_tile_lp,wire_length_um,1.73444e+06
 track_tile_spares,bench_cycles,24932
 track_tile_spares,bench_latency_cycles,29
 track_tile_spares,bench_words_per_kcycle,1000
