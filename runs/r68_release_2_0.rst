@@ -57,3 +57,25 @@ The slack moves over 10 ps are traced in ``runs/r66_release_2_0.rst``
 (section Slack against release 1.4). The direct proof of the revision's tile
 against release 1.4's RTL is not part of the record; it stays a listed miss
 (``make lp-equiv-14-tile``, R66).
+
+R69 is ``signoff run --release`` at both configurations in R68's clone,
+after the record (19 minutes):
+
+::
+
+    SIGNOFF PASS track_tile_lp: 29 passed; not applicable: lock, macros, rebuilt, levels, faults
+    SIGNOFF PASS primula_enc_lp: 31 passed; not applicable: lock, rebuilt, faults
+
+A release counts the mutants of the design file's bench alone. The tile
+scored 27 of 30 and 20 of 20 control mutants; it left the two mutants of
+``fault_seen``'s clear term, which ``fault_latch`` catches as a bench of its
+own, and ``u_config.cfg_rdata`` never reset (``tb/survivors``). The top scored
+28 of 30 and 20 of 20; it left the arming mutant of ECO 2 in tile 3, which
+``fault_latch`` catches, and ``u_tile0.u_config.ka[0]`` stuck at 0, which
+``gate_enables`` catches. Both are above the bars of 85% and 70%.
+
+``make handoff`` then built the views from R68's layouts in the same clone
+(86 s). The four hand-off SDC files read cleanly on the final netlists (top
+``func``: setup +0.047 ns at slow, hold +0.101 ns at fast; tile ``func``:
++0.035 and +0.097 ns), and the test summary counts 131,654 compared words
+in 12 cases at each level.

@@ -156,3 +156,5 @@ R66,2026-12-21,primula_enc_lp,"skew bound 0.08 ns, trims on the whole arrival, w
 R67,2026-12-21,track_tile_lp,"make signoff on a clean clone (stopped by hand in the build, when two make files changed)",n/a,n/a,n/a,n/a,n/a,n/a,n/a,ea58126
 R68,2026-12-21,track_tile_lp,make signoff on a clean clone (SIGNOFF PASS),0.035,0.000,0.100,n/a,0,454273,34154,6166f06
 R68,2026-12-21,primula_enc_lp,make signoff on a clean clone (SIGNOFF PASS),0.047,0.000,0.009,n/a,0,470156,25698,6166f06
+R69,2026-12-21,track_tile_lp,release sign-off of R68 (SIGNOFF PASS),0.035,0.000,0.100,n/a,0,454273,34154,6166f06
+R69,2026-12-21,primula_enc_lp,release sign-off of R68 (SIGNOFF PASS),0.047,0.000,0.009,n/a,0,470156,25698,6166f06

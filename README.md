@@ -8,37 +8,102 @@ CORDIC and tracks angle and velocity with a second-order observer. The top,
 `primula_enc`, merges the four tracks into a 32-bit single-turn position
 (nonius), keeps a correction and a learning table in SRAM for every track,
 and holds the register port on its own 25 MHz clock. One position word leaves
-the block every cycle, 29 cycles after its samples. Release 1.4 is ECO 2,
-which latches each track's fault in its tile (`TRACK_STATUS[3:2]`), made in
-metal only on the spare cells of release 1.3 (release 1.2 with spares and
-decap; release 1.2 is release 1.1 with ECO 1, a speed gate on the tiles'
-LMS).
+the block every cycle, 29 cycles after its samples. Release 2.0 is an
+all-layer revision of release 1.4 that recovers power: its RTL carries ECO 1
+(a speed gate on the tiles' LMS) and ECO 2 (a latched fault in each tile's
+`TRACK_STATUS[3:2]`) and adds clock gates, and both levels are laid again from
+synthesis with a smaller clock tree, on release 1.4's outlines and pins, with
+fresh spares and decap. Its function at every port, register read and SRAM
+word is release 1.4's.
 
-![Routed top: four tiles along the south edge, the SRAM rows and the top's logic in the north band, the fuse keep-out at the north-east corner](doc/primula_enc.png)
+![Routed top of release 2.0: four tiles along the south edge, the SRAM rows and the top's logic in the north band, the fuse keep-out at the north-east corner](doc/primula_enc_lp.png)
 
-The picture shows the routed top of run R48 (made by `make doc/primula_enc.png`),
-whose layout ECO 1 kept, release 1.3 filled with spares and decap, and ECO 2
-kept byte for byte. The routed tile with its spare groups and decap is in
-`doc/track_tile_spares.png` (`make doc/track_tile_spares.png`), and the ECO 2
-tile with its new nets and the spares they use in `doc/track_tile_eco2.png`
-(`make doc/track_tile_eco2.png`, from the layout of R59).
+The picture shows the routed top of release 2.0 (run R66, made by `make
+doc/primula_enc_lp.png`). The picture of release 1.1's top, which ECO 1 and
+ECO 2 kept, is `doc/primula_enc.png`; the routed tile of release 1.3 with its
+spare groups and decap is in `doc/track_tile_spares.png`, and the ECO 2 tile
+with its new nets in `doc/track_tile_eco2.png`.
 
 ## Targets and results
 
-The block is signed off as release 1.4, ECO 2 on the spare cells of release
-1.3, timed with the kit's own standard-cell Liberty (revision 0.1.4). `make
-signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 7b65a7e, with
+The block is signed off as release 2.0, the all-layer revision of release
+1.4 (`doc/plan.rst`, Release 2.0), timed with the kit's own standard-cell
+Liberty (revision 0.1.4). `make signoff SIGNOFF_FLAGS=--record` on a clean
+clone of commit 6166f06, with an empty build folder and nothing mended in
+the clone, rebuilt releases 1.1 to 1.4, laid both levels of release 2.0 from
+synthesis on release 1.4's outlines and pins, and signed off both `_lp`
+configurations (run R68): SIGNOFF PASS at `track_tile_lp` with 28 checks and at `primula_enc_lp`
+with 30, and every own check of the revision's hierarchy passed
+(`runs/r68_release_2_0.rst`). `signoff run --release` then
+passed at both (run R69). The figures are recorded in `runs/signoff.csv`. Figures name
+the run that made them; runs are listed in `runs/runs.csv` with their
+commits. `make signoff` runs only the newest release's configurations; `make
+signoff-all` runs all ten with the own checks of every hierarchy, and was
+not run for release 2.0.
+
+| target (specification) | limit | measured, release 2.0 | run |
+|---|---|---|---|
+| workload power of `primula_enc_lp`, tiles at their own runs' power | <= 209.2 mW, 5% under release 1.4's 220.3 mW | 182.66 mW (17.1% under release 1.4); each tile 35.91 mW, the top's own cells and SRAMs 39.00 mW | R68 sign-off |
+| core clock, setup at slow with 5% OCV | 6.45 ns, slack >= 0 | tile +0.035 ns, top +0.047 ns (tile by its Liberty view) | R68 sign-off |
+| hold at fast and slow | slack >= 0 | tile +0.100 ns, top +0.009 ns (shift removal of `rst_reg_n`) | R68 sign-off |
+| worst slack against release 1.4 | a fall over 10 ps is explained | tile -4.7 ps; top setup -18.7 ps and shift removal -15.9 ps, explained in `runs/r66_release_2_0.rst` | R68 against R62 |
+| flat timing across the hierarchy, both modes, both corners | slack >= 0 | func setup +0.035 ns at slow | check-flat-timing, R68 |
+| skew, top register to tile register | <= 150 ps at slow | 129 ps at slow, 91 ps at fast (135 and 96 in release 1.4) | check-flat-timing, R68 |
+| latency, sample to position word | <= 34 cycles; ECO 1: 29 | 29 cycles on all twelve cases | bench, R68 |
+| throughput | 1,000 words per 1,000 cycles | 1,000 | bench, R68 |
+| table loop | <= 14 cycles; ECO 1: 13 | 13 on every track | check-table-loop, R68 |
+| function of release 1.4 | every port, register read, position word and SRAM word as release 1.4's | every locked case, `lms_speed`, `live_resets`, `fault_latch`, `learn_reset` and `gate_enables` pass at RTL and on the final netlists; every case regenerates byte-equal under the unchanged model | bench, gatesim, lp-cases, R68 |
+| equivalence with release 1.4's RTL | proved, clock gates as enables, changed registers listed | top proved directly; the tile's direct proof ends in no answer, and the tile stands on release 1.4's routed tile proved against the revision's RTL with the revision's routed tile proved against the revision's RTL; no register changed | lp-equiv-14, lp-equiv, R68 |
+| ports, pins, pin order, outline, macro places | release 1.4's | equal at both levels | frozen, lp-floorplan, R68 |
+| spares, reach | no standard cell over 150 um from a group, over 300 um from each function | tile 40 groups, 136.8 um and 289.2 um; top 81 groups, 130.2 um and 289.9 um | check_spares, R68 |
+| tile outline and utilization | 1:1.5, 62% +- 1, die <= 753,000 um2 | 703.68 x 1058.40 um, 744,775 um2, core 62.1% routed | R68 sign-off, lp-floorplan |
+| top outline and band utilization | about 2:1, 62% +- 1 | 2993.92 x 1612.48 um, 1.86:1; band 62.7% routed | R68, lp-floorplan |
+| static IR drop | tile 1%, top 2%, 3% in all | tile 0.05%, top 0.13%, 0.18% in all | R68 sign-off, check-ir-sum |
+| DRC, LVS, antennas, routing | clean | clean at both `_lp` configurations | R68 sign-off |
+| scan chains | every chain shifts | all 11 chains of the routed netlists, through every clock gate in shift | check-scan-tile, check-scan-top, R68 |
+| four-state run | no control output unknown after reset | passes on the revision's RTL, and all 26 gate enables are known after the first core reset | lp-xcheck, R68 |
+| size | about 130,000 cells | 4 x 27,747 + 17,788 synthesized | R68 sign-off |
+
+Power before and after, from sign-off's per-instance reports (R62 and
+R68, `make power-breakdown`):
+
+| part (mW) | release 1.4, tile | release 2.0, tile | release 1.4, top's own | release 2.0, top's own |
+|---|---|---|---|---|
+| clock tree | 11.54 | 5.47 | 18.08 | 11.39 |
+| registers | 18.81 | 17.27 | 25.56 | 22.40 |
+| logic and repair buffers | 12.48 | 13.12 | 1.05 | 1.08 |
+| hold buffers | 0 | 0 | 0.07 | 0.11 |
+| SRAMs, port and other cells | 0.07 | 0.06 | 4.00 | 4.02 |
+| total | 42.89 | 35.91 | 48.75 | 39.00 |
+
+Clock gates of release 2.0 (`doc/plan.rst`, Release 2.0), each a
+`clock_gate` with `scan_en` on its test enable; the enabled share is that of
+the workload (R64):
+
+| gate | level | enable | registers | enabled |
+|---|---|---|---|---|
+| `u_config_gate` (new) | each tile | `write_request` | 134 configuration words | 0.05% |
+| `u_coefficient_gate` (new) | each tile | `sweep_active` or a coefficient write | 64 (`HCOEF`) | 11% |
+| `u_clock_gate` (LMS) | each tile | LMS enabled, the cycle after, a sweep or a coefficient write | 151 | 88% |
+| `u_access_gate` (new) | top | `IDLE` with a request | 45 access registers | 0.7% |
+| `u_setting_gate` (new) | top | a top register write | 25 (`CTRL`, `NONIUS_TOL`) | 0.01% |
+| `u_wdata_gate` (new) | each lane | a table write of the lane | 64 write data | 0.05% |
+| `u_rdata_gate` (new) | each lane | a learning read return | 32 learning read data | 0.02% |
+| `u_learn_gate` (learning) | each lane | as release 1.4 | as release 1.4 | 69% |
+
+## Release 1.4 figures
+
+Release 1.4 is ECO 2 on the spare cells of release 1.3. `make signoff
+SIGNOFF_FLAGS=--record` (then the target of release 1.4) on a clean clone of
+commit 7b65a7e, with
 an empty build folder and nothing mended in the clone, rebuilt both levels of
 release 1.1 to GDS, laid ECO 1, the spares and then ECO 2 onto them, and
 signed off both ECO 2 configurations (run R62): SIGNOFF PASS at
 `track_tile_eco2` with 28 checks and at `primula_enc_eco2` with 30, and every own
 check of the ECO 2 hierarchy passed (`runs/r61_release_1_4.rst`). `signoff
 run --release` then passed at both (run R63). The figures are recorded in
-`runs/signoff.csv`, and no item is open. Figures name the run that made
-them; runs are listed in `runs/runs.csv` with their commits. `make signoff`
-runs only the newest release's configurations; `make signoff-all` runs all
-eight with the own checks of every hierarchy, and was not run for release
-1.4.
+`runs/signoff.csv`, and no item was open. `make signoff-all` was not run
+for release 1.4.
 
 | target (specification) | limit | measured, release 1.4 | run |
 |---|---|---|---|
@@ -76,7 +141,21 @@ eight with the own checks of every hierarchy, and was not run for release
 
 ## Status
 
-Closed: the specification and the bit-exact reference model; the RTL of
+Closed for release 2.0: the power breakdown of release 1.4 and the ranking
+of the measures (R64); the revision's RTL patch with 18 new clock gates and
+its cases `learn_reset` and `gate_enables`; both levels laid again on release
+1.4's outlines, pins and macro places with the new clock tree, fresh spares
+with full reach and decap; sign-off of both `_lp` configurations with the
+power goal of 209.2 mW; every own check of the revision's hierarchy (routed
+floorplan and utilization, table loop at 13, flat timing in both modes at
+both corners with the crossing skew, summed drop, scan shift through all 11
+chains, slices, equivalence with the revision's RTL, equivalence with
+release 1.4's RTL at the top, the four-state run, the spare check and its
+broken copies); releases 1.1 to 1.4 rebuild byte-equal from the same
+checkout. The records are `runs/r64_power_breakdown.rst`,
+`runs/r66_release_2_0.rst` and `runs/r68_release_2_0.rst`.
+
+Closed before: the specification and the bit-exact reference model; the RTL of
 both levels, frozen at 5df6fc8 for release 1.1, with ECO 1 and ECO 2 as
 patches (`eco/eco1/`, `eco/eco2/`); the testbench (eleven locked cases, case
 `lms_speed` in ECO 1's patch, case `live_resets` beside them and case
@@ -99,15 +178,47 @@ rule sets on release 1.1 and on release 1.4 (R60, 862 rules, no marker). The rec
 `runs/r59_eco2.rst` and `runs/r61_release_1_4.rst`; `runs/r58_top_ir.rst`
 traces the top's static drop.
 
-Weaknesses:
-- setup closes with 40 ps in the tile and 66 ps at the top, and the top's
-  shift hold with 25 ps on `rst_reg_n` into `u_reset_reg`, which the flow
-  does not repair, since func takes the resets as asynchronous inputs
-  (`runs/r42_closure.rst`); the tile lost 7 ps of setup to the spares, where
-  the router laid about 140 release nets again around the new cells and one
-  of them loads the net of the worst path (`runs/r55_spares.rst`). ECO 2
-  moved no worst slack by more than 0.5 ps, once its stage held the clock
-  trunks at their rule's spacing (`runs/r59_eco2.rst`);
+Weaknesses of release 2.0:
+- the tile's equivalence with release 1.4's RTL does not decide directly:
+  the equivalence checker leaves 103 to 130 data inputs behind the multipliers
+  open after 15 to 27 minutes, because the revision's synthesis built its
+  multipliers otherwise than the reference of release 1.4's RTL, and hints
+  from the synthesis did not help (`make lp-equiv-14-tile`, a listed miss that fails).
+  The tile stands on two proofs that decide: release 1.4's routed tile
+  against the revision's RTL, and the revision's routed tile against the
+  revision's RTL. Every proof compares registers in mode replace, not paired
+  one to one, since paired registers leave the new gates' latches without
+  partners;
+- hold is repaired as released, with delay cells: the top's hold buffers rose
+  from 742 to 1,004, mostly into the data and scan inputs of the gated lane
+  registers, whose clocks arrive behind their gates later than those of the
+  registers that feed them (0.11 mW in all). No cell was downsized after
+  routing, a measure that the breakdown put under 1 mW a tile;
+- setup closes with 35 ps in the tile and 47 ps at the top (40 and 66 ps in
+  release 1.4), and the top's shift removal of `rst_reg_n` into
+  `u_reset_reg` with 9 ps (25 ps), because the `clk_reg` tree's smaller
+  cells made it 0.28 ns later; the flow does not repair that arc, since func
+  takes the resets as asynchronous inputs (`runs/r66_release_2_0.rst`);
+- the clock slew at the registers is 104 ps at the top and 108 ps in the tile
+  against sign-off's 150 ps, where release 1.4 had 35 and 38 ps, because the
+  leaves are now `buf_2` and `buf_4` with eight registers each;
+- case `learn_reset` stops its samples 35 cycles before each reset, so the
+  last learning update has reached the SRAM when the reset lands; a reset with
+  an update still in flight is not in the case. It and `gate_enables` run as
+  benches of their own, so a release's bars do not count them: the mutants
+  of `u_wdata_gate`'s `learn_request` term and of `ka[0]` are caught by
+  `gate_enables` alone;
+- the learning tables still write back every update, though 10,090 of 10,604
+  writes in the workload store the word already there; skipping them saves
+  at most 3.8 mW in sign-off's figure and would change the SRAM enable
+  registers (`runs/r64_power_breakdown.rst`). The lanes' entry words (256
+  registers, 1.5 mW) stay on the free clock, as no setting;
+- `make signoff-all` was not run for release 2.0.
+
+Weaknesses carried from earlier releases:
+- the tile lost 7 ps of setup to the spares of release 1.3
+  (`runs/r55_spares.rst`), and ECO 2 moved no worst slack by more than
+  0.5 ps (`runs/r59_eco2.rst`);
 - in shift, sign-off times `scan_en` against `clk_core` and leaves the
   checks of the 90 scan enables of the `clk_reg` registers out; only flat
   timing times those 90 against `clk_reg`. One attempt to time both clocks
@@ -142,11 +253,11 @@ Weaknesses:
   in the same cycle, which rest on the RTL and equivalence; by reasoning a
   lost reset of `fault_armed`, `fault_seen` or the `status_*` registers
   would survive if drawn, as `u_config.cfg_rdata` does;
-- after ECO 2 a tile's spares leave cells beyond the reach of 300 um for
-  registers (960 um), AND-OR and simple gates (383 and 386 um),
+- in release 1.4, after ECO 2 a tile's spares leave cells beyond the reach
+  of 300 um for registers (960 um), AND-OR and simple gates (383 and 386 um),
   multiplexers and inverters (465 and 466 um), and 820 cells over 150 um
-  from any group; the spare check lists these functions short and keeps its
-  limits (`doc/integration.rst`, ECO 2);
+  from any group; release 2.0 lays fresh spares with full reach
+  (`doc/integration.rst`, ECO 2 and Release 2.0);
 - ECO 2's stage holds every other wire fixed; only the 13 clock nets with
   the tree's double-spacing rule keep that spacing to the new wires, and the
   other held nets keep the layer's least spacing, as before;
@@ -166,15 +277,27 @@ Weaknesses:
 - a four-state run of the startup case reads unknown position words while
   unwritten correction words are looked up, which `doc/interface.rst`
   states; the bench then checks only the control outputs until a reset;
-- the tile clock entries are trimmed by one buffer each, whose 0.11 ns is
-  the smallest step, so the flat crossing skew is 135 ps against its
-  150 ps limit (R62; 141 ps in R56);
+- the tile clock entries of releases 1.1 to 1.4 are trimmed by one buffer
+  each, whose 0.11 ns is the smallest step (135 ps of crossing skew in R62);
+  release 2.0 sizes its trim buffers on the pin's whole arrival and lands
+  within 20 ps of each trim (129 ps);
 - the kit's Liberty and the platform's LEF and GDS differ in the area of
   two cells, `sg13g2_a22oi_1` and `sg13g2_sdfrbpq_2`; layout area figures
   come from the LEF (`runs/r39_kit_liberty.rst`);
 - the top is 1.86:1, because the row of tiles fixes its width.
 
 ## Releases
+
+Release 2.0 is the all-layer revision for power, built by commit 6166f06,
+signed off by run R68 at both `_lp` configurations and released by run R69.
+It carries ECO 1 and ECO 2 in its RTL, adds 18 clock gates, lays both levels
+again from synthesis with a clock tree of smaller leaves on release 1.4's
+outlines, pins, pin order and macro places, and lays fresh spares and decap
+(`doc/plan.rst`, Release 2.0). The workload draws 182.7 mW against 220.3 mW.
+Chip integration sees the same pins and new views (`doc/integration.rst`,
+Release 2.0), and software sees release 1.4's registers. A chip team that
+orders all masks should take release 2.0. Release 1.4 stays the release for
+a metal-only change of a chip that already holds release 1.3's base layers.
 
 Release 1.4 is ECO 2, built by commit 7b65a7e, signed off by run R62
 at both ECO 2 configurations and released by run R63 (`signoff run
@@ -221,17 +344,18 @@ resized or moved, and 275 nets rerouted (`runs/r51_eco1.rst`).
 Release 1.1 is the design of commit b3cfcc9, signed off by run R48 and
 released by run R49. Release 1.0 is the design of commit 805f9d2, signed off
 by run R37 with the platform's Liberty and released by run R38. The same
-checkout still builds releases 1.1, 1.2 and 1.3: `make` rebuilds their layouts,
-their configurations sign them off (`make signoff-all`), and each later
-release starts from them.
+checkout still builds releases 1.1 to 1.4: `make` rebuilds their layouts
+byte-equal, their configurations sign them off (`make signoff-all`), and each
+later release starts from them.
 
 The top's DRC with the kit's extra rule sets ran whole on the top GDS of
 R48 (862 rules in 84 minutes, `runs/r45_release.rst`) and on the ECO 2 top
 (run R60, 862 rules in 71 minutes with no marker, `runs/r59_eco2.rst`); the release runs leave them out at
 the top, as their bars do above 10,000 cells, and the tile's runs hold them.
 
-`make handoff` builds the views for chip integration from the ECO 2 layouts;
-`doc/integration.rst` lists the views with their corners and runs.
+`make handoff` builds the views for chip integration from the layouts of
+release 2.0; `doc/integration.rst` lists the views with their corners and
+runs.
 
 ## Use
 
@@ -254,19 +378,25 @@ routed floorplan check. For release 1.4 it adds the ECO 2 bench with case
 `fault_latch` (lock, design, bench and coverage of both ECO 2
 configurations), the tile's ECO 2 stage on the routed spare tile, sign-off's
 frozen check of it, the check of its except list against the stage's lists
-and the spare check. It leaves to `make signoff` the ECO 2 tile's GDS and
-views, the ECO 2 top, sign-off of the ECO 2 layouts, the mask list, the
-regeneration of every case under ECO 2's model, and the own checks of the
-ECO 2 hierarchy (routed floorplan, flat timing, summed drop, scan shift,
-slices, the router stage's check, equivalence with the patched RTL and the
-four-state run); the ECO top, the spare top and their sign-off are left to
-`make signoff-all`. CI took 23 minutes on a clean clone of commit
-7b65a7e, and 26 minutes on one of 1d38e61 (before the last change of
-`fault_latch`).
-`make signoff` rebuilds every level, ECO 1, the spares and ECO 2 included,
-and runs the whole sign-off of the ECO 2 configurations and the own checks of
-their hierarchy; `make signoff-all` signs off all eight configurations; `make
-handoff` gathers the views for chip integration (`doc/integration.rst`).
+and the spare check. For release 2.0 it adds the revision's bench with
+cases `live_resets`, `fault_latch`, `learn_reset` and `gate_enables` (lock,
+design, bench and coverage of both `_lp` configurations), and the revision's
+flow of both levels through detailed routing and the ECO stage on release
+1.4's outlines and pins, with the router's own check of both routed levels,
+the comparison of their outline, pins and macro places with release 1.4's,
+and the spare check of the revision's tile. It leaves to `make signoff` the
+revision's final top, GDS and views, sign-off of the `_lp` layouts, the
+regeneration of every case under the revision's model, and the own checks
+of the revision's hierarchy (routed floorplan, flat timing, summed drop,
+scan shift, slices, the router's check of the final layouts, equivalence
+with the revision's and release 1.4's RTL, the four-state run and the
+spare check of the top); and it leaves to `make signoff-all` the GDS,
+sign-off and own checks of releases 1.1 to 1.4. CI took 38 minutes on a clean clone of commit 6166f06, beside the record R68.
+`make signoff` rebuilds every level of releases 1.1 to 1.4 that release 2.0
+starts from, lays release 2.0 and runs the whole sign-off of the `_lp`
+configurations and the own checks of their hierarchy; `make signoff-all`
+signs off all ten configurations; `make handoff` gathers the views for chip
+integration (`doc/integration.rst`).
 
 The project needs the `signoff` command and the synthesis, layout,
 simulation and equivalence tools installed on the machine; `tools/README.rst`
@@ -279,9 +409,10 @@ from `$PDK_ROOT` and the platform files from `$FLOW_HOME`.
 |---|---|
 | `doc/` | plan (the specification), interface, design review, verification, integration notes |
 | `rtl/` | SystemVerilog of both levels, as in release 1.1 |
-| `eco/` | ECO 1 and ECO 2 as patches of the RTL, model and tests, and ECO 2's gate list (`make eco1`, `make eco2`) |
+| `eco/` | ECO 1, ECO 2 and release 2.0 as patches of the RTL, model and tests, ECO 2's gate list (`make eco1`, `make eco2`, `make lp`) |
 | `spares.mk` | release 1.3: spare cells and decap on the routed layouts (`make spares`) |
 | `eco2.mk` | release 1.4: ECO 2 on the spares in metal only (`make eco2`) |
+| `lp.mk`, `lp_checks.mk` | release 2.0: the revision's layouts from synthesis and its own checks (`make lp`, `make lp-checks`) |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | the self-checking top testbench and the scan shift bench |
 | `constraints/` | SDC of each level, both modes |
