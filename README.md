@@ -183,7 +183,8 @@ Weaknesses of release 2.0:
   the equivalence checker leaves 103 to 130 data inputs behind the multipliers
   open after 15 to 27 minutes, because the revision's synthesis built its
   multipliers otherwise than the reference of release 1.4's RTL, and hints
-  from the synthesis did not help (`make lp-equiv-14-tile`, a listed miss that fails).
+  from the synthesis did not help (`make lp-equiv-14-tile`, a listed miss that fails,
+  with its row in `signoff/pending`).
   The tile stands on two proofs that decide: release 1.4's routed tile
   against the revision's RTL, and the revision's routed tile against the
   revision's RTL. Every proof compares registers in mode replace, not paired
