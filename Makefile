@@ -139,4 +139,5 @@ ci: ci-function flow-ci ci-route equiv ci-checks ci-eco1 ci-spares ci-eco2 ci-lp
 -include eco2.mk
 -include lp.mk
 -include lp_checks.mk
+-include hs.mk
 -include handoff.mk

@@ -32,9 +32,10 @@ detailed_placement
 # clock trees
 # the fanout limit of 8 binds the leaves
 # the SRAM clocks run 0.7 ns ahead of the registers, for the SRAMs' input hold of about 1 ns at slow.
-# The router's settings have the tree build that latency as skew.
+# The router's settings have the tree build that latency as skew. A grade sets its own (SRAM_CLOCK_ADVANCE).
 if {[llength $sram_masters]} {
-    set_clock_latency -0.7 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ ?_CLK"]
+    set sram_advance [expr {[info exists ::env(SRAM_CLOCK_ADVANCE)] ? $::env(SRAM_CLOCK_ADVANCE) : 0.7}]
+    set_clock_latency -$sram_advance [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ ?_CLK"]
 }
 if {![info exists tree_settings]} { set tree_settings {} }
 estimate_parasitics -placement
@@ -51,7 +52,8 @@ read_sdc $::env(SDC)
 # hold into the SRAMs needs 0.1 ns of margin on this kit, and the tile keeps 0.05 ns
 set hold_margin [expr {[llength $sram_masters] ? 0.1 : 0.05}]
 repair_design
-repair_timing -setup -setup_margin 0.05
+if {![info exists cts_setup_margin]} { set cts_setup_margin 0.05 }
+repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_settings
 detailed_placement
 check_placement -verbose -report_file_name $build/reports/check_placement_cts.txt

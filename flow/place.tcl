@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/slices.tcl
 load_design 2_3_pdn
+if {[info exists ::env(PLACE_SETTINGS)]} { source $::env(PLACE_SETTINGS) }
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers
 
@@ -52,7 +53,8 @@ detailed_placement
 # timing repair
 file mkdir $build/reports
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0
+if {![info exists place_setup_margin]} { set place_setup_margin 0.0 }
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose -report_file_name $build/reports/check_placement.txt
 

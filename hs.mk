@@ -1,0 +1,169 @@
+# release 3.0: the 170 MHz grade, release 2.0's function laid again from synthesis at 5.88 ns in release 2.0's
+# outlines, included by the Makefile after lp.mk: make hs
+
+HS ?= $(BUILD_ROOT)/hs
+HS_SRC := $(HS)/src
+HS_PATCHES := $(sort $(wildcard eco/hs/*.patch))
+HS_TILE_FILES := $(addprefix $(HS_SRC)/,$(TILE_FILES))
+HS_TOP_FILES := $(addprefix $(HS_SRC)/,$(TOP_FILES))
+HS_SDC_TILE := constraints/170/track_tile.sdc
+HS_SDC_TOP := constraints/170/primula_enc.sdc
+
+.PHONY: hs-src
+
+hs-src: $(HS_SRC)/patched
+
+# release 2.0's patched sources with the grade's patches on top, and design files that name them from the project root
+$(HS_SRC)/patched: $(LP_SRC)/patched $(HS_PATCHES) scripts/eco_design.py
+	rm -rf $(HS)/src.new
+	mkdir -p $(HS)/src.new
+	tar -cf - -C $(LP_SRC) --exclude ./patched . | tar -xf - -C $(HS)/src.new
+	for patch in $(HS_PATCHES); do patch -p1 -s -d $(HS)/src.new < $$patch || exit 1; done
+	mkdir -p $(HS_SRC)
+	rsync -rc --delete --exclude /patched $(HS)/src.new/ $(HS_SRC)/
+	rm -rf $(HS)/src.new
+	python3 scripts/eco_design.py $(HS_SRC)/designs/track_tile.json $(HS_SRC) $(HS)/track_tile.json
+	python3 scripts/eco_design.py $(HS_SRC)/design.json $(HS_SRC) $(HS)/primula_enc.json
+	touch $@
+
+$(sort $(HS_TILE_FILES) $(HS_TOP_FILES)): $(HS_SRC)/patched ;
+
+HS_FLOW := $(HS)/flow
+HS_FLOW_TILE := $(HS_FLOW)/track_tile
+HS_FLOW_TOP := $(HS_FLOW)/primula_enc
+HS_TILE := $(HS)/track_tile
+HS_TOP := $(HS)/primula_enc
+HS_TILE_VIEWS := $(HS_TILE)/track_tile.lef $(HS_TILE)/track_tile_slow.lib $(HS_TILE)/track_tile_fast.lib \
+  $(HS_TILE)/track_tile_typ.lib
+HS_ROUTER_SETTINGS := tools/router_settings_170.tcl
+HS_PLACE_SETTINGS := tools/place_settings_170.tcl
+# the SRAM clocks run 1.5 ns ahead of the registers (doc/plan.rst, Release 3.0)
+HS_SRAM_ADVANCE := 1.5
+
+# a router stage of the grade: level, stage script, build folder, extra environment, log suffix
+define hs_router
+	@mkdir -p $(3)
+	LEVEL=$(1) BUILD=$(3) NETLIST=$(3)/synth.v SDC=constraints/170/$(1).sdc BLOCK_VIEWS=$(HS_TILE) \
+	  ROUTER_SETTINGS=$(HS_ROUTER_SETTINGS) PLACE_SETTINGS=$(HS_PLACE_SETTINGS) SRAM_CLOCK_ADVANCE=$(HS_SRAM_ADVANCE) \
+	  RENAME_SCAN_TIES=1 $(4) $(HS_ROUTER_RUN) flow/$(2).tcl \
+	  > $(3)/$(2)$(5).log 2>&1 || (tail -n 25 $(3)/$(2)$(5).log; exit 1)
+endef
+HS_STAGE_COMMON = flow/setup.tcl flow/metrics.tcl flow/extract.tcl flow/$(1).tcl constraints/170/$(1).sdc $(HS_ROUTER_SETTINGS)
+
+.PHONY: hs hs-tile hs-top
+
+hs: $(HS_SRC)/patched $(HS_TILE)/final.gds $(HS_TILE_VIEWS) $(HS_TILE)/scan_chains.txt $(HS_TOP)/final.gds \
+  $(HS_TOP)/scan_chains.txt
+hs-tile: $(HS_TILE)/final.gds $(HS_TILE_VIEWS)
+hs-top: $(HS_TOP)/final.gds
+
+# synthesis against the grade's constraints, the top with the tile as a black box
+$(HS_FLOW_TILE)/synth.v: $(HS_TILE_FILES) tools/synth.tcl tools/tools.mk $(HS_SDC_TILE)
+	@mkdir -p $(HS_FLOW_TILE)
+	SYNTH_TOP=track_tile SYNTH_FILES="$(HS_TILE_FILES)" SYNTH_SDC=$(HS_SDC_TILE) SYNTH_OUT=$(HS_FLOW_TILE) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_OPTIONS="$(HS_SYNTH_OPTIONS)" $(call SYNTH_RUN,$(HS_FLOW_TILE)) \
+	  > $(HS_FLOW_TILE)/synth.log 2>&1 || (tail -n 25 $(HS_FLOW_TILE)/synth.log; exit 1)
+$(HS_FLOW_TOP)/synth.v: $(HS_TOP_FILES) tools/synth.tcl tools/tools.mk $(HS_SDC_TOP)
+	@mkdir -p $(HS_FLOW_TOP)
+	SYNTH_TOP=primula_enc SYNTH_FILES="$(HS_TOP_FILES)" SYNTH_SDC=$(HS_SDC_TOP) SYNTH_OUT=$(HS_FLOW_TOP) \
+	SYNTH_BLACKBOX=track_tile SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_OPTIONS="$(HS_SYNTH_OPTIONS)" \
+	  $(call SYNTH_RUN,$(HS_FLOW_TOP)) > $(HS_FLOW_TOP)/synth.log 2>&1 || (tail -n 25 $(HS_FLOW_TOP)/synth.log; exit 1)
+
+# the released flow from floorplan to the final stage, on release 2.0's outline and pins
+$(HS_FLOW_TILE)/2_1_floorplan.odb: $(HS_FLOW_TILE)/synth.v $(LP_TILE)/6_final.odb flow/floorplan.tcl flow/track_tile.tcl \
+    $(HS_SDC_TILE) $(COMMON)
+	$(call hs_router,track_tile,floorplan,$(HS_FLOW_TILE),OUTLINE_FROM=$(LP_TILE)/6_final.def)
+$(HS_FLOW_TOP)/2_1_floorplan.odb: $(HS_FLOW_TOP)/synth.v $(LP_TOP)/6_final.odb $(HS_TILE_VIEWS) flow/floorplan.tcl \
+    flow/primula_enc.tcl $(HS_SDC_TOP) $(COMMON)
+	$(call hs_router,primula_enc,floorplan,$(HS_FLOW_TOP),OUTLINE_FROM=$(LP_TOP)/6_final.def)
+
+$(HS_FLOW)/%/2_2_scan.odb: $(HS_FLOW)/%/2_1_floorplan.odb flow/scan_swap.tcl
+	$(call hs_router,$*,scan_swap,$(HS_FLOW)/$*)
+$(HS_FLOW)/%/2_3_pdn.odb: $(HS_FLOW)/%/2_2_scan.odb flow/pdn.tcl
+	$(call hs_router,$*,pdn,$(HS_FLOW)/$*)
+$(HS_FLOW)/%/3_place.odb: $(HS_FLOW)/%/2_3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(HS_PLACE_SETTINGS)
+	$(call hs_router,$*,place,$(HS_FLOW)/$*)
+$(HS_FLOW)/%/4_cts.odb: $(HS_FLOW)/%/3_place.odb flow/cts.tcl $(call HS_STAGE_COMMON,%)
+	$(call hs_router,$*,cts,$(HS_FLOW)/$*)
+$(HS_FLOW)/%/5_route.odb: $(HS_FLOW)/%/4_cts.odb flow/route.tcl $(call HS_STAGE_COMMON,%)
+	$(call hs_router,$*,route,$(HS_FLOW)/$*)
+
+$(HS_FLOW_TILE)/5_1_eco.odb: $(HS_FLOW_TILE)/5_route.odb flow/eco.tcl $(call HS_STAGE_COMMON,track_tile)
+	$(call hs_router,track_tile,eco,$(HS_FLOW_TILE))
+$(HS_FLOW_TOP)/clock_trim.txt: $(HS_FLOW_TOP)/5_route.odb $(HS_TILE)/6_final.odb flow/clock_trim.tcl
+	$(call hs_router,primula_enc,clock_trim,$(HS_FLOW_TOP),TRIM_FROM=5_route)
+$(HS_FLOW_TOP)/5_1_eco.odb: $(HS_FLOW_TOP)/5_route.odb $(HS_FLOW_TOP)/clock_trim.txt flow/eco.tcl \
+    $(call HS_STAGE_COMMON,primula_enc)
+	$(call hs_router,primula_enc,eco,$(HS_FLOW_TOP),TRIM_BY_TOTAL=1)
+$(HS_FLOW)/%/6_final.odb: $(HS_FLOW)/%/5_1_eco.odb flow/final.tcl $(call HS_STAGE_COMMON,%)
+	$(call hs_router,$*,final,$(HS_FLOW)/$*,FINAL_FROM=5_1_eco)
+
+# spares, ties, decap and fill, by release 1.3's stage and plan
+HS_TOP_LEFS := $(SPARES_CELL_LEFS) --lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+  --lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef --lef $(HS_TILE)/track_tile.lef
+
+$(HS_TILE)/spares.plan: $(HS_FLOW_TILE)/6_final.odb scripts/spare_plan.py
+	@mkdir -p $(HS_TILE)
+	python3 scripts/spare_plan.py spares --def $(HS_FLOW_TILE)/6_final.def $(SPARES_CELL_LEFS) --out $@ $(SPARES_TILE_PLAN)
+$(HS_TILE)/spares_route.odb: $(HS_FLOW_TILE)/6_final.odb $(HS_TILE)/spares.plan flow/spares_route.tcl \
+    $(call HS_STAGE_COMMON,track_tile)
+	$(call hs_router,track_tile,spares_route,$(HS_TILE),SPARES_START=$(HS_FLOW_TILE)/6_final.odb SPARES_PLAN=$(HS_TILE)/spares.plan)
+$(HS_TILE)/decap.plan: $(HS_TILE)/spares_route.odb scripts/spare_plan.py
+	python3 scripts/spare_plan.py decap --def $(HS_TILE)/spares_route.def $(SPARES_CELL_LEFS) --out $@
+$(HS_TILE)/6_final.odb: $(HS_TILE)/decap.plan flow/spares_fill.tcl
+	$(call hs_router,track_tile,spares_fill,$(HS_TILE),DECAP_PLAN=$(HS_TILE)/decap.plan)
+
+$(HS_TOP)/spares.plan: $(HS_FLOW_TOP)/6_final.odb $(HS_TILE)/track_tile.lef scripts/spare_plan.py
+	@mkdir -p $(HS_TOP)
+	python3 scripts/spare_plan.py spares --def $(HS_FLOW_TOP)/6_final.def $(HS_TOP_LEFS) --out $@ $(SPARES_TOP_PLAN)
+$(HS_TOP)/spares_route.odb: $(HS_FLOW_TOP)/6_final.odb $(HS_TOP)/spares.plan $(HS_TILE_VIEWS) flow/spares_route.tcl \
+    $(call HS_STAGE_COMMON,primula_enc)
+	$(call hs_router,primula_enc,spares_route,$(HS_TOP),SPARES_START=$(HS_FLOW_TOP)/6_final.odb SPARES_PLAN=$(HS_TOP)/spares.plan)
+$(HS_TOP)/decap.plan: $(HS_TOP)/spares_route.odb scripts/spare_plan.py
+	python3 scripts/spare_plan.py decap --def $(HS_TOP)/spares_route.def $(HS_TOP_LEFS) --out $@
+$(HS_TOP)/6_final.odb: $(HS_TOP)/decap.plan flow/spares_fill.tcl
+	$(call hs_router,primula_enc,spares_fill,$(HS_TOP),DECAP_PLAN=$(HS_TOP)/decap.plan)
+
+# GDS, the tile's views one corner per session, scan chains
+$(HS_TILE)/final.gds: $(HS_TILE)/6_final.odb flow/stream_gds.py
+	$(STREAM) --def $(HS_TILE)/6_final.def --gds $(CELL_GDS) --out $@ > $(HS_TILE)/stream.log 2>&1 \
+	  || (cat $(HS_TILE)/stream.log; exit 1)
+$(HS_TOP)/final.gds: $(HS_TOP)/6_final.odb $(HS_TILE)/final.gds flow/stream_gds.py
+	$(STREAM) --lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef --lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	  --lef $(HS_TILE)/track_tile.lef --def $(HS_TOP)/6_final.def --gds $(HS_TILE)/final.gds --gds $(CELL_GDS) \
+	  $(addprefix --gds ,$(SRAM_GDS)) --out $@ > $(HS_TOP)/stream.log 2>&1 || (cat $(HS_TOP)/stream.log; exit 1)
+
+$(HS_TILE)/track_tile_slow.lib $(HS_TILE)/track_tile.lef: $(HS_TILE)/6_final.odb flow/final_views.tcl
+	$(call hs_router,track_tile,final_views,$(HS_TILE),VIEW_CORNER=slow TIMING_VIEW=1,_slow)
+$(HS_TILE)/track_tile_fast.lib: $(HS_TILE)/6_final.odb flow/final_views.tcl
+	$(call hs_router,track_tile,final_views,$(HS_TILE),VIEW_CORNER=fast TIMING_VIEW=1,_fast)
+$(HS_TILE)/track_tile_typ.lib: $(HS_TILE)/6_final.odb flow/final_views.tcl
+	$(call hs_router,track_tile,final_views,$(HS_TILE),VIEW_CORNER=typ TIMING_VIEW=1,_typ)
+
+$(HS_TILE)/scan_chains.txt: $(HS_TILE)/6_final.odb flow/eco_chains.tcl
+	$(call hs_router,track_tile,eco_chains,$(HS_TILE),CHAINS_FROM=$< CHAINS_OUT=$(HS_TILE)/chains.txt CHAINS_SUMMARY=$@,_final)
+$(HS_TOP)/scan_chains.txt: $(HS_FLOW_TOP)/6_final.odb
+	@mkdir -p $(HS_TOP)
+	cp $(HS_FLOW_TOP)/scan_chains.txt $@
+
+# the timing breakdown: release 2.0's routed layouts timed at 5.88 ns at the slow corner, each level alone and
+# flat, with every failing endpoint counted by unit and path class (make hs-breakdown BREAKDOWN_FROM=...)
+BREAKDOWN_FROM ?= $(LP)
+BREAKDOWN := $(HS)/breakdown
+BREAKDOWN_ENV = BD_CELL_LIB_DIR=$(CELL_LIB_DIR) BD_TILE_NETLIST=$(BREAKDOWN_FROM)/track_tile/6_final.v \
+  BD_TILE_SPEF=$(BREAKDOWN_FROM)/track_tile/6_final_slow.spef BD_TOP_NETLIST=$(BREAKDOWN_FROM)/primula_enc/6_final.v \
+  BD_TOP_SPEF=$(BREAKDOWN_FROM)/primula_enc/6_final_slow.spef BD_TILE_LIB=$(BREAKDOWN_FROM)/track_tile/track_tile_slow.lib
+
+.PHONY: hs-breakdown
+
+hs-breakdown:
+	@mkdir -p $(BREAKDOWN)
+	for level in track_tile primula_enc flat; do \
+	  sdc=$(HS_SDC_TOP); [ $$level = track_tile ] && sdc=$(HS_SDC_TILE); \
+	  $(BREAKDOWN_ENV) BD_LEVEL=$$level BD_SDC=$$sdc BD_OUT=$(BREAKDOWN)/$$level.rpt \
+	    sta -no_init -threads 4 -exit scripts/timing_breakdown.tcl > $(BREAKDOWN)/$$level.log 2>&1 & \
+	done; wait
+	for level in track_tile primula_enc flat; do \
+	  tail -n 1 $(BREAKDOWN)/$$level.log | grep -q '^BREAKDOWN DONE' || { tail -n 5 $(BREAKDOWN)/$$level.log; exit 1; }; \
+	  python3 scripts/timing_breakdown.py $(BREAKDOWN)/$$level.rpt --level $$level || exit 1; \
+	done
