@@ -36,7 +36,10 @@ read_rtl {*}$options {*}$::env(SYNTH_FILES)
 set_thread_count $::env(SYNTH_THREADS)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+# SYNTH_OPTIONS adds synthesize options for a grade of its own, such as its effort
+set synth_options {}
+if {[info exists ::env(SYNTH_OPTIONS)]} { set synth_options $::env(SYNTH_OPTIONS) }
+synthesize {*}$synth_options
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
 report_checks -path_count 20 > $out/synth_paths.txt
