@@ -6,6 +6,8 @@ CHECKS := build/checks
 CHECKS_TILE := build/track_tile
 CHECKS_TOP := build/primula_enc
 CHECKS_THREADS ?= 4
+# the top's constraints for flat timing; a grade gives its own
+CHECKS_SDC ?= constraints/primula_enc.sdc
 CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECKS_PDK := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 CHECKS_LIBERTY := $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -65,7 +67,7 @@ check-flat-timing: $(LAYOUT_ESTIMATES)
 	FLAT_TOP_NETLIST=$(LAYOUT_TOP_NETLIST) FLAT_TILE_NETLIST=$(LAYOUT_TILE_NETLIST) \
 	FLAT_TOP_SPEF_SLOW=$(call top_spef,slow) FLAT_TOP_SPEF_FAST=$(call top_spef,fast) \
 	FLAT_TILE_SPEF_SLOW=$(call tile_spef,slow) FLAT_TILE_SPEF_FAST=$(call tile_spef,fast) \
-	FLAT_SDC=constraints/primula_enc.sdc FLAT_ESTIMATED="$(strip $(FLAT_ESTIMATED))" FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	FLAT_SDC=$(CHECKS_SDC) FLAT_ESTIMATED="$(strip $(FLAT_ESTIMATED))" FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	FLAT_REPORTS=$(CHECKS) FLAT_THREADS=$(CHECKS_THREADS) FLAT_CELL_LIB_DIR=$(CELL_LIB_DIR) \
 	  sta -no_init -threads $(CHECKS_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing.log 2>&1; \
 	  status=$$?; grep -E '^(  |parasitics|clocks|mode|corner|FLAT|Error)' $(CHECKS)/flat_timing.log; \

@@ -167,3 +167,106 @@ hs-breakdown:
 	  tail -n 1 $(BREAKDOWN)/$$level.log | grep -q '^BREAKDOWN DONE' || { tail -n 5 $(BREAKDOWN)/$$level.log; exit 1; }; \
 	  python3 scripts/timing_breakdown.py $(BREAKDOWN)/$$level.rpt --level $$level || exit 1; \
 	done
+
+# own checks of the grade's hierarchy: release 2.0's outline, pins and macro places, the spares and their broken
+# copies, the routed layouts against the floorplan, the release checks with the grade's netlists, parasitics,
+# constraints and sign-off reports, the router's own checks, equivalence with the grade's RTL and with release
+# 2.0's, and the four-state run
+hs_spare_groups = $$(grep -o '^cell spare_g[0-9]*' $(1)/spares.plan | sort -u | wc -l)
+HS_CHECK_TILE_SPARES = python3 scripts/check_spares.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(filter-out --groups 40,$(SPARES_TILE_FIGURES)) --groups $(call hs_spare_groups,$(HS_TILE))
+HS_CHECK_TOP_SPARES = python3 scripts/check_spares.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  --lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef --lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  --lef $(HS_TILE)/track_tile.lef $(filter-out --groups 82,$(SPARES_TOP_FIGURES)) --groups $(call hs_spare_groups,$(HS_TOP))
+HS_MACROS := --macro 'RM_IHPSG13_.*' --macro track_tile
+
+.PHONY: hs-checks hs-floorplan hs-floorplan-bad hs-spares hs-spares-bad hs-route-checks hs-equiv hs-equiv-20 \
+  hs-equiv-bad hs-xcheck hs-cases
+
+hs-floorplan: $(HS_TILE)/6_final.odb $(HS_TOP)/6_final.odb $(LP_TILE)/6_final.odb $(LP_TOP)/6_final.odb
+	python3 scripts/compare_floorplan.py $(HS_TILE)/6_final.def $(LP_TILE)/6_final.def
+	python3 scripts/compare_floorplan.py $(HS_TOP)/6_final.def $(LP_TOP)/6_final.def $(HS_MACROS)
+	python3 scripts/check_floorplan.py --level track_tile --routed --def $(HS_TILE)/6_final.def \
+	  --reference $(HS_FLOW_TILE)/3_place.def
+	python3 scripts/check_floorplan.py --level primula_enc --routed --def $(HS_TOP)/6_final.def \
+	  --block-lef $(HS_TILE)/track_tile.lef
+
+# the comparison must fail on a copy of the top with one SRAM moved by a site
+hs-floorplan-bad: $(HS_TOP)/6_final.odb
+	@mkdir -p $(HS)/bad
+	python3 scripts/move_component.py --def $(HS_TOP)/6_final.def --instance 'u_table.u_lane1.u_cor_ram.u_macro' \
+	  --dx 480 --out $(HS)/bad/sram_moved.def
+	! python3 scripts/compare_floorplan.py $(HS)/bad/sram_moved.def $(LP_TOP)/6_final.def $(HS_MACROS) \
+	  > $(HS)/bad/sram_moved.log 2>&1
+	grep -q '^FAIL macro u_table.u_lane1.u_cor_ram.u_macro' $(HS)/bad/sram_moved.log
+	@echo "the floorplan comparison fails on the moved SRAM"
+
+hs-spares: $(HS_TILE)/6_final.odb $(HS_TOP)/6_final.odb
+	$(HS_CHECK_TILE_SPARES) --def $(HS_TILE)/6_final.def
+	$(HS_CHECK_TOP_SPARES) --def $(HS_TOP)/6_final.def
+
+hs-spares-bad: $(HS_TILE)/6_final.odb
+	python3 scripts/break_spares.py --def $(HS_TILE)/6_final.def --out $(HS)/bad
+	! $(HS_CHECK_TILE_SPARES) --def $(HS)/bad/group_removed.def > $(HS)/bad/group_removed.log 2>&1
+	grep -q '^fail groups' $(HS)/bad/group_removed.log
+	! $(HS_CHECK_TILE_SPARES) --def $(HS)/bad/input_open.def > $(HS)/bad/input_open.log 2>&1
+	grep -q '^fail inputs' $(HS)/bad/input_open.log
+	@echo "the spare check fails on the broken copies"
+
+hs-route-checks: $(HS_TILE)/6_final.odb $(HS_TOP)/6_final.odb
+	$(call hs_router,track_tile,check_route,$(HS_TILE),CHECK_STAGE=6_final CHECK_DRC_REPORT=$(HS_TILE)/reports/spares_drc.rpt,)
+	$(call hs_router,primula_enc,check_route,$(HS_TOP),CHECK_STAGE=6_final CHECK_DRC_REPORT=$(HS_TOP)/reports/spares_drc.rpt,)
+	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(HS_TILE)/check_route.log $(HS_TOP)/check_route.log
+
+# the routed netlists against the grade's RTL, and against release 2.0's RTL, which the grade's patch leaves as
+# it is: the RTL trees must match file for file
+hs-equiv: $(HS_TILE)/6_final.odb $(HS_TOP)/6_final.odb $(HS_SRC)/patched
+	$(MAKE) equiv-tile EQUIV_TILE_FILES="$(HS_TILE_FILES)" EQUIV_TILE_NETLIST=$(HS_TILE)/6_final.v \
+	  EQUIV_TILE_LAYOUT=$(HS_TILE)/6_final.odb EQUIV=$(HS)/equiv
+	$(MAKE) equiv-top EQUIV_TOP_FILES="$(HS_TOP_FILES)" EQUIV_TOP_NETLIST=$(HS_TOP)/6_final.v \
+	  EQUIV_TOP_LAYOUT=$(HS_TOP)/6_final.odb EQUIV=$(HS)/equiv
+
+hs-equiv-20: $(HS_TILE)/6_final.odb $(HS_TOP)/6_final.odb $(HS_SRC)/patched $(LP_SRC)/patched
+	diff -r $(LP_SRC)/rtl $(HS_SRC)/rtl
+	$(MAKE) equiv-tile EQUIV_TILE_FILES="$(LP_TILE_FILES)" EQUIV_TILE_NETLIST=$(HS_TILE)/6_final.v \
+	  EQUIV_TILE_LAYOUT=$(HS_TILE)/6_final.odb EQUIV=$(HS)/equiv_20
+	$(MAKE) equiv-top EQUIV_TOP_FILES="$(LP_TOP_FILES)" EQUIV_TOP_NETLIST=$(HS_TOP)/6_final.v \
+	  EQUIV_TOP_LAYOUT=$(HS_TOP)/6_final.odb EQUIV=$(HS)/equiv_20
+
+# a copy of the grade's RTL with one term of the observer's angle update left out must fail both checks above:
+# the RTL comparison, and the proof of the routed tile, which must end as not equivalent rather than undecided
+HS_BAD_RTL := $(HS)/bad_rtl
+hs-equiv-bad: $(HS_TILE)/6_final.odb $(HS_SRC)/patched
+	rm -rf $(HS_BAD_RTL)
+	mkdir -p $(HS_BAD_RTL)
+	cp -r $(HS_SRC)/rtl $(HS_BAD_RTL)/
+	sed -i 's/^  assign angle_next = observer_angle + observer_velocity + angle_step;/  assign angle_next = observer_angle + angle_step;/' \
+	  $(HS_BAD_RTL)/rtl/observer.sv
+	! cmp -s $(HS_SRC)/rtl/observer.sv $(HS_BAD_RTL)/rtl/observer.sv
+	! diff -r $(LP_SRC)/rtl $(HS_BAD_RTL)/rtl > $(HS)/bad_rtl.diff
+	! $(MAKE) equiv-tile EQUIV_TILE_FILES="$(patsubst $(HS_SRC)/%,$(HS_BAD_RTL)/%,$(HS_TILE_FILES))" \
+	  EQUIV_TILE_NETLIST=$(HS_TILE)/6_final.v EQUIV_TILE_LAYOUT=$(HS_TILE)/6_final.odb EQUIV=$(HS)/equiv_bad \
+	  > $(HS)/equiv_bad.log 2>&1
+	grep -q '^track_tile: eqcheck exit 1 ' $(HS)/equiv_bad.log
+	@echo "the RTL comparison and the proof fail on the changed observer"
+
+hs-xcheck: $(HS_SRC)/patched
+	$(MAKE) -f tools/sim.mk xcheck SIM_DIR=$(HS)/tb SIM_RTL="$(HS_TOP_FILES)"
+
+# every case written again by the unchanged model into a scratch folder: each case of release 2.0 must come out
+# byte-equal, and the grade's live_writes equal to its patch's vectors
+hs-cases: $(HS_SRC)/patched
+	rm -rf $(HS)/cases
+	mkdir -p $(HS)/cases/tests/cases
+	cp -r $(HS_SRC)/model $(HS)/cases/
+	diff -r $(LP_SRC)/model/primula_model.py $(HS)/cases/model/primula_model.py
+	python3 $(HS)/cases/model/gen_write_cases.py > $(HS)/cases/gen_write_cases.log 2>&1 \
+	  || (tail -n 20 $(HS)/cases/gen_write_cases.log; exit 1)
+	diff -r $(HS)/cases/tests/cases/live_writes $(HS_SRC)/tests/cases/live_writes
+	@echo "live_writes regenerates equal under the unchanged model"
+
+hs-checks: $(HS_TILE)/6_final.odb $(HS_TOP)/6_final.odb $(HS_TILE)/track_tile.lef
+	$(MAKE) hs-floorplan hs-floorplan-bad hs-spares hs-spares-bad
+	$(MAKE) -k checks CHECKS=$(HS)/checks CHECKS_TILE=$(HS_TILE) CHECKS_TOP=$(HS_TOP) CHECKS_SDC=$(HS_SDC_TOP) \
+	  SLICES_PLACED_DEF=$(HS_FLOW_TILE)/3_place.def IR_TILE=track_tile_170 IR_TOP=primula_enc_170 TABLE_LOOP_FLAGS="--expect 13"
+	$(MAKE) hs-route-checks hs-equiv hs-equiv-20 hs-equiv-bad hs-xcheck
