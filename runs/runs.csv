@@ -158,3 +158,91 @@ R68,2026-12-21,track_tile_lp,make signoff on a clean clone (SIGNOFF PASS),0.035,
 R68,2026-12-21,primula_enc_lp,make signoff on a clean clone (SIGNOFF PASS),0.047,0.000,0.009,n/a,0,470156,25698,6166f06
 R69,2026-12-21,track_tile_lp,release sign-off of R68 (SIGNOFF PASS),0.035,0.000,0.100,n/a,0,454273,34154,6166f06
 R69,2026-12-21,primula_enc_lp,release sign-off of R68 (SIGNOFF PASS),0.047,0.000,0.009,n/a,0,470156,25698,6166f06
+R71A,2026-12-21,track_tile_170,"place (synthesis at medium effort, released settings)",0.300,0.000,0.109,n/a,n/a,464332,35073,1c48afa+
+R71A,2026-12-21,track_tile_170,"4_cts (synthesis at medium effort, released settings)",0.273,0.000,0.065,n/a,n/a,471007,35994,1c48afa+
+R71A,2026-12-21,track_tile_170,"5_route (synthesis at medium effort, released settings)",0.074,0.000,0.071,0,0,473373,36273,1c48afa+
+R71A,2026-12-21,track_tile_170,"5_1_eco (synthesis at medium effort, released settings)",0.074,0.000,0.071,n/a,0,473373,36273,1c48afa+
+R71B,2026-12-21,track_tile_170,"place (synthesis at max effort)",0.182,0.000,0.111,n/a,n/a,446395,32756,1c48afa+
+R71B,2026-12-21,track_tile_170,"4_cts (synthesis at max effort)",0.226,0.000,0.083,n/a,n/a,465570,34777,1c48afa+
+R71B,2026-12-21,track_tile_170,"5_route (synthesis at max effort)",0.069,0.000,0.088,0,0,468632,35143,1c48afa+
+R71B,2026-12-21,track_tile_170,"5_1_eco (synthesis at max effort)",0.069,0.000,0.088,n/a,0,468632,35143,1c48afa+
+R71C,2026-12-21,track_tile_170,"place (medium, slack spent on area)",0.090,0.000,0.107,n/a,n/a,443577,33453,1c48afa+
+R71C,2026-12-21,track_tile_170,"4_cts (medium, slack spent on area)",0.142,0.000,0.068,n/a,n/a,458401,34742,1c48afa+
+R71C,2026-12-21,track_tile_170,"5_route (medium, slack spent on area)",-0.188,-6.650,0.090,0,0,461366,35079,1c48afa+
+R71C,2026-12-21,track_tile_170,"5_1_eco (medium, slack spent on area)",-0.026,-0.042,0.091,n/a,0,462171,35079,1c48afa+
+R71D,2026-12-21,track_tile_170,"place (max, slack spent on area)",0.124,0.000,0.110,n/a,n/a,434222,32142,1c48afa+
+R71D,2026-12-21,track_tile_170,"4_cts (max, slack spent on area)",0.101,0.000,0.079,n/a,n/a,447870,32783,1c48afa+
+R71D,2026-12-21,track_tile_170,"5_route (max, slack spent on area)",-0.116,-1.524,0.095,0,0,450291,33079,1c48afa+
+R71D,2026-12-21,track_tile_170,"5_1_eco (max, slack spent on area)",-0.087,-1.084,0.095,n/a,0,450352,33079,1c48afa+
+R71E,2026-12-21,track_tile_170,"place (B with area recovery at the ECO stage (taken back))",0.182,0.000,0.111,n/a,n/a,446395,32756,1c48afa+
+R71E,2026-12-21,track_tile_170,"4_cts (B with area recovery at the ECO stage (taken back))",0.226,0.000,0.083,n/a,n/a,465570,34777,1c48afa+
+R71E,2026-12-21,track_tile_170,"5_route (B with area recovery at the ECO stage (taken back))",0.069,0.000,0.088,0,0,468632,35143,1c48afa+
+R71E,2026-12-21,track_tile_170,"5_1_eco (B with area recovery at the ECO stage (taken back))",0.069,0.000,0.088,n/a,0,468632,35143,1c48afa+
+R71F,2026-12-21,track_tile_170,"place (max, slack spent beyond 0.25/0.20 ns)",0.337,0.000,0.110,n/a,n/a,450623,33588,1c48afa+
+R71F,2026-12-21,track_tile_170,"4_cts (max, slack spent beyond 0.25/0.20 ns)",0.293,0.000,0.091,n/a,n/a,464826,34841,1c48afa+
+R71F,2026-12-21,track_tile_170,"5_route (max, slack spent beyond 0.25/0.20 ns)",-0.067,-0.277,0.095,0,0,467545,35169,1c48afa+
+R71F,2026-12-21,track_tile_170,"5_1_eco (max, slack spent beyond 0.25/0.20 ns)",0.031,0.000,0.095,n/a,0,467887,35169,1c48afa+
+R71G,2026-12-21,track_tile_170,"place (max, slack spent beyond 0.15 ns)",0.225,0.000,0.110,n/a,n/a,442817,32844,1c48afa+
+R71G,2026-12-21,track_tile_170,"4_cts (max, slack spent beyond 0.15 ns)",0.240,0.000,0.073,n/a,n/a,459845,34373,1c48afa+
+R71G,2026-12-21,track_tile_170,"5_route (max, slack spent beyond 0.15 ns)",-0.162,-2.334,0.084,0,0,462804,34697,1c48afa+
+R71G,2026-12-21,track_tile_170,"5_1_eco (max, slack spent beyond 0.15 ns)",-0.028,-0.064,0.084,n/a,0,459987,34697,1c48afa+
+R71H,2026-12-21,track_tile_170,"place (F placement, leaves buf_4 up in 90 um clusters, skew 0.05)",0.337,0.000,0.110,n/a,n/a,450623,33588,1c48afa+
+R71H,2026-12-21,track_tile_170,"4_cts (F placement, leaves buf_4 up in 90 um clusters, skew 0.05)",0.278,0.000,0.075,n/a,n/a,465994,34776,1c48afa+
+R71H,2026-12-21,track_tile_170,"5_route (F placement, leaves buf_4 up in 90 um clusters, skew 0.05)",-0.160,-1.435,0.088,2,0,468777,35101,1c48afa+
+R71I,2026-12-21,track_tile_170,"place (G at high router effort)",0.227,0.000,0.110,n/a,n/a,445470,32863,1c48afa+
+R71I,2026-12-21,track_tile_170,"4_cts (G at high router effort)",0.283,0.000,0.087,n/a,n/a,433587,32175,1c48afa+
+R71I,2026-12-21,track_tile_170,"5_route (G at high router effort)",-0.012,-0.018,0.080,0,0,436768,32548,1c48afa+
+R71I,2026-12-21,track_tile_170,"5_1_eco (G at high router effort)",0.022,0.000,0.080,n/a,0,434939,32548,1c48afa+
+R71J,2026-12-21,track_tile_170,"place (high effort, no slack spent)",0.182,0.000,0.111,n/a,n/a,446395,32756,1c48afa+
+R71J,2026-12-21,track_tile_170,"4_cts (high effort, no slack spent)",0.175,0.000,0.081,n/a,n/a,462942,34777,1c48afa+
+R71J,2026-12-21,track_tile_170,"5_route (high effort, no slack spent)",0.017,0.000,0.091,0,1,466255,35167,1c48afa+
+R71J,2026-12-21,track_tile_170,"5_1_eco (high effort, no slack spent)",0.043,0.000,0.091,n/a,2,461759,35167,1c48afa+
+R71K,2026-12-21,track_tile_170,"place (high effort, slack spent beyond 0.30 ns)",0.382,0.000,0.110,n/a,n/a,455226,34005,1c48afa+
+R71K,2026-12-21,track_tile_170,"4_cts (high effort, slack spent beyond 0.30 ns)",0.318,0.000,0.072,n/a,n/a,475984,35673,1c48afa+
+R71K,2026-12-21,track_tile_170,"5_route (high effort, slack spent beyond 0.30 ns)",0.181,0.000,0.087,0,0,479040,36023,1c48afa+
+R71K,2026-12-21,track_tile_170,"5_1_eco (high effort, slack spent beyond 0.30 ns)",0.181,0.000,0.087,n/a,0,479040,36023,1c48afa+
+R71L,2026-12-21,track_tile_170,"place (high effort, beyond 0.22 ns)",0.290,0.000,0.110,n/a,n/a,449026,33300,1c48afa+
+R71L,2026-12-21,track_tile_170,"4_cts (high effort, beyond 0.22 ns)",0.228,0.000,0.078,n/a,n/a,458455,33888,1c48afa+
+R71L,2026-12-21,track_tile_170,"5_route (high effort, beyond 0.22 ns)",-0.197,-4.568,0.068,0,0,461476,34239,1c48afa+
+R71L,2026-12-21,track_tile_170,"5_1_eco (high effort, beyond 0.22 ns)",-0.031,-0.038,0.068,n/a,0,462046,34239,1c48afa+
+R71M,2026-12-21,track_tile_170,"place (high effort, beyond 0.26 ns)",0.333,0.000,0.110,n/a,n/a,452880,33843,1c48afa+
+R71M,2026-12-21,track_tile_170,"4_cts (high effort, beyond 0.26 ns)",0.390,0.000,0.076,n/a,n/a,438446,32567,1c48afa+
+R71M,2026-12-21,track_tile_170,"5_route (high effort, beyond 0.26 ns)",-0.096,-0.184,0.080,0,0,441736,32959,1c48afa+
+R71M,2026-12-21,track_tile_170,"5_1_eco (high effort, beyond 0.26 ns)",0.054,0.000,0.080,n/a,0,441743,32959,1c48afa+
+R71N,2026-12-21,track_tile_170,"place (high effort, beyond 0.28 ns)",0.363,0.000,0.110,n/a,n/a,453366,33759,1c48afa+
+R71N,2026-12-21,track_tile_170,"4_cts (high effort, beyond 0.28 ns)",0.261,0.000,0.082,n/a,n/a,462647,34362,1c48afa+
+R71N,2026-12-21,track_tile_170,"5_route (high effort, beyond 0.28 ns)",-0.187,-2.443,0.097,0,0,465575,34688,1c48afa+
+R71N,2026-12-21,track_tile_170,"5_1_eco (high effort, beyond 0.28 ns)",-0.028,-0.028,0.097,n/a,0,466074,34688,1c48afa+
+R71O,2026-12-21,track_tile_170,"place (high effort, beyond 0.24 ns)",0.326,0.000,0.110,n/a,n/a,451100,33581,1c48afa+
+R71O,2026-12-21,track_tile_170,"4_cts (high effort, beyond 0.24 ns)",0.330,0.000,0.091,n/a,n/a,435383,32330,1c48afa+
+R71O,2026-12-21,track_tile_170,"5_route (high effort, beyond 0.24 ns)",0.051,0.000,0.082,0,0,438472,32697,1c48afa+
+R71O,2026-12-21,track_tile_170,"5_1_eco (high effort, beyond 0.24 ns)",0.056,0.000,0.082,n/a,0,436485,32697,1c48afa+
+R71P,2026-12-21,track_tile_170,"place (M without spending at the tree)",0.333,0.000,0.110,n/a,n/a,452880,33843,1c48afa+
+R71P,2026-12-21,track_tile_170,"4_cts (M without spending at the tree)",0.390,0.000,0.076,n/a,n/a,438446,32567,1c48afa+
+R71P,2026-12-21,track_tile_170,"5_route (M without spending at the tree)",-0.096,-0.184,0.080,0,0,441736,32959,1c48afa+
+R71P,2026-12-21,track_tile_170,"5_1_eco (M without spending at the tree)",0.054,0.000,0.080,n/a,0,441743,32959,1c48afa+
+R71O1,2026-12-21,track_tile_170,"place (O routed, ECO closed to 0.12 ns)",0.326,0.000,0.110,n/a,n/a,451100,33581,1c48afa+
+R71O1,2026-12-21,track_tile_170,"4_cts (O routed, ECO closed to 0.12 ns)",0.330,0.000,0.091,n/a,n/a,435383,32330,1c48afa+
+R71O1,2026-12-21,track_tile_170,"5_route (O routed, ECO closed to 0.12 ns)",0.051,0.000,0.082,0,0,438472,32697,1c48afa+
+R71O1,2026-12-21,track_tile_170,"5_1_eco (O routed, ECO closed to 0.12 ns)",0.126,0.000,0.082,n/a,0,438546,32697,1c48afa+
+R71O2,2026-12-21,track_tile_170,"place (O routed, ECO closed to 0.20 ns)",0.326,0.000,0.110,n/a,n/a,451100,33581,1c48afa+
+R71O2,2026-12-21,track_tile_170,"4_cts (O routed, ECO closed to 0.20 ns)",0.330,0.000,0.091,n/a,n/a,435383,32330,1c48afa+
+R71O2,2026-12-21,track_tile_170,"5_route (O routed, ECO closed to 0.20 ns)",0.051,0.000,0.082,0,0,438472,32697,1c48afa+
+R71O2,2026-12-21,track_tile_170,"5_1_eco (O routed, ECO closed to 0.20 ns)",0.152,0.000,0.082,n/a,0,438987,32697,1c48afa+
+R71O3,2026-12-21,track_tile_170,"place (O placement, leaves buf_4 up in 120 um clusters, ECO 0.20)",0.326,0.000,0.110,n/a,n/a,451100,33581,1c48afa+
+R71O3,2026-12-21,track_tile_170,"4_cts (O placement, leaves buf_4 up in 120 um clusters, ECO 0.20)",0.231,0.000,0.086,n/a,n/a,462338,34205,1c48afa+
+R71O3,2026-12-21,track_tile_170,"5_route (O placement, leaves buf_4 up in 120 um clusters, ECO 0.20)",-0.151,-3.135,0.096,0,0,465363,34555,1c48afa+
+R71O3,2026-12-21,track_tile_170,"5_1_eco (O placement, leaves buf_4 up in 120 um clusters, ECO 0.20)",-0.079,-0.485,0.096,n/a,0,465833,34555,1c48afa+
+R71O5,2026-12-21,track_tile_170,"place (O placement, leaves buf_4 up in 90 um clusters, ECO 0.20)",0.326,0.000,0.110,n/a,n/a,451100,33581,1c48afa+
+R71O5,2026-12-21,track_tile_170,"4_cts (O placement, leaves buf_4 up in 90 um clusters, ECO 0.20)",0.331,0.000,0.088,n/a,n/a,446388,33109,1c48afa+
+R71O5,2026-12-21,track_tile_170,"5_route (O placement, leaves buf_4 up in 90 um clusters, ECO 0.20)",0.032,0.000,0.083,0,0,449750,33513,1c48afa+
+R71O5,2026-12-21,track_tile_170,"5_1_eco (O placement, leaves buf_4 up in 90 um clusters, ECO 0.20)",0.169,0.000,0.082,n/a,0,450087,33513,1c48afa+
+R72T1,2026-12-21,primula_enc_170,"place (top, medium synthesis, SRAM advance 1.5 ns, release 2.0 tile views)",-0.181,-28.599,-0.674,n/a,n/a,424639,22199,1c48afa+
+R72T1,2026-12-21,primula_enc_170,"4_cts (top, medium synthesis, SRAM advance 1.5 ns, release 2.0 tile views)",-0.207,-0.394,0.100,n/a,n/a,454320,24277,1c48afa+
+R72T1,2026-12-21,primula_enc_170,"5_route (top, medium synthesis, SRAM advance 1.5 ns, release 2.0 tile views)",-2.173,-179.587,0.084,2,4,460747,24989,1c48afa+
+R72T1,2026-12-21,primula_enc_170,"5_1_eco (top, medium synthesis, SRAM advance 1.5 ns, release 2.0 tile views)",-0.654,-27.640,0.101,n/a,0,462338,25098,1c48afa+
+R72T3,2026-12-21,primula_enc_170,"place (T1 at high router effort)",-0.180,-28.833,-0.670,n/a,n/a,424639,22199,1c48afa+
+R72T3,2026-12-21,primula_enc_170,"4_cts (T1 at high router effort)",0.027,0.000,0.100,n/a,n/a,446424,23641,1c48afa+
+R72T3,2026-12-21,primula_enc_170,"5_route (T1 at high router effort)",-2.582,-76.001,0.089,1,4,453544,24348,1c48afa+
+R72T3,2026-12-21,primula_enc_170,"5_1_eco (T1 at high router effort)",0.085,0.000,0.101,n/a,0,462030,25005,1c48afa+
+R72T2,2026-12-21,primula_enc_170,"4_cts (T1 with leaves buf_4 up in 90 um clusters, skew 0.05; stopped by hand after the tree)",-0.224,-0.489,0.100,n/a,n/a,456773,24228,1c48afa+
