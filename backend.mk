@@ -69,18 +69,18 @@ ci-route: $(TILE)/5_1_eco.odb $(TOP)/5_1_eco.odb
 	$(call router,primula_enc,check_route,CHECK_STAGE=5_1_eco,)
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(TOP)/check_route.log
 
-# the newest release (2.0, the all-layer revision with clock gates and the new clock tree): release 1.4's levels,
-# which the revision keeps the outlines and pins of, the revision's two levels from synthesis with their spares,
-# sign-off of the _lp configurations at the tile and then at the top, then the own checks of their hierarchy and
-# the case regeneration; SIGNOFF_FLAGS=--record writes the figures of a run that moves them to runs/signoff.csv
-signoff: eco2 lp
-	$(SIGNOFF) run signoff/track_tile_lp.toml $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/primula_enc_lp.toml $(SIGNOFF_FLAGS)
-	$(MAKE) lp-checks lp-cases
+# the newest release (3.0, the 170 MHz grade): release 2.0's levels, which the grade keeps the outlines and pins
+# of, the grade's two levels from synthesis with their spares, sign-off of the _170 configurations at the tile and
+# then at the top, then the own checks of their hierarchy and the regeneration of the grade's case;
+# SIGNOFF_FLAGS=--record writes the figures of a run that moves them to runs/signoff.csv
+signoff: eco2 lp hs
+	$(SIGNOFF) run signoff/track_tile_170.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/primula_enc_170.toml $(SIGNOFF_FLAGS)
+	$(MAKE) hs-checks hs-cases
 
-# every release's configurations, 1.1, 1.2 (ECO 1), 1.3 (spares), 1.4 (ECO 2) and 2.0, and the own checks of each
-# hierarchy
-signoff-all: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds eco1 spares eco2 lp
+# every release's configurations, 1.1, 1.2 (ECO 1), 1.3 (spares), 1.4 (ECO 2), 2.0 and 3.0, and the own checks of
+# each hierarchy
+signoff-all: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds eco1 spares eco2 lp hs
 	$(SIGNOFF) run signoff/track_tile.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/primula_enc.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/track_tile_eco1.toml $(SIGNOFF_FLAGS)
@@ -91,12 +91,15 @@ signoff-all: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds eco1 spares eco2 l
 	$(SIGNOFF) run signoff/primula_enc_eco2.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/track_tile_lp.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/primula_enc_lp.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/track_tile_170.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/primula_enc_170.toml $(SIGNOFF_FLAGS)
 	$(MAKE) -k check-routed checks
 	$(MAKE) -f tools/sim.mk xcheck
 	$(MAKE) eco1-checks
 	$(MAKE) spares-checks check-reset-case
 	$(MAKE) eco2-checks eco2-cases
 	$(MAKE) lp-checks lp-cases
+	$(MAKE) hs-checks hs-cases
 
 # picture of the routed top for the documents
 doc/primula_enc.png: $(TOP)/6_final.def flow/top_picture.tcl

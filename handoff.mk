@@ -1,26 +1,43 @@
-# views for chip integration from the layouts of release 2.0, included by the Makefile after lp.mk: make handoff
+# views for chip integration from the layouts of both grades, release 2.0 (155 MHz) and release 3.0 (170 MHz),
+# each into a folder of its own, included by the Makefile after hs.mk: make handoff
 
-HANDOFF := $(BUILD_ROOT)/handoff
-HANDOFF_WORK := $(BUILD_ROOT)/handoff_work
 HANDOFF_THREADS ?= 2
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+)
+HANDOFF_GRADE ?= 155
 
-# the levels handed off, and the sources of their model and cases
+# the levels handed off, their constraints, and the sources of their model and cases
+ifeq ($(HANDOFF_GRADE),170)
+HANDOFF_TILE := $(HS_TILE)
+HANDOFF_TOP := $(HS_TOP)
+HANDOFF_SOURCES := $(HS_SRC)
+HANDOFF_SDC_DIR := constraints/170
+HANDOFF_SUFFIX := _170
+HANDOFF_DESIGNS := $(HS)
+else
 HANDOFF_TILE := $(LP_TILE)
 HANDOFF_TOP := $(LP_TOP)
 HANDOFF_SOURCES := $(LP_SRC)
+HANDOFF_SDC_DIR := constraints
+HANDOFF_SUFFIX := _lp
+HANDOFF_DESIGNS := $(LP)
+endif
+HANDOFF := $(BUILD_ROOT)/handoff/$(HANDOFF_GRADE)
+HANDOFF_WORK := $(BUILD_ROOT)/handoff_work/$(HANDOFF_GRADE)
 handoff_build = $(if $(filter track_tile,$(1)),$(HANDOFF_TILE),$(HANDOFF_TOP))
 
-# a whole sign-off run of both levels of release 2.0 when there is one, else CI's function run
-HANDOFF_LEVELS := track_tile_lp=$(LP)/track_tile.json primula_enc_lp=$(LP)/primula_enc.json
-HANDOFF_TESTS ?= $(if $(and $(wildcard build/signoff/track_tile_lp/report.json),$(wildcard build/signoff/primula_enc_lp/report.json)),build/signoff,$(SIGNOFF_CI))
+# a whole sign-off run of both levels of the grade when there is one, else CI's function run
+HANDOFF_LEVELS := track_tile$(HANDOFF_SUFFIX)=$(HANDOFF_DESIGNS)/track_tile.json \
+  primula_enc$(HANDOFF_SUFFIX)=$(HANDOFF_DESIGNS)/primula_enc.json
+HANDOFF_TESTS ?= $(if $(and $(wildcard build/signoff/track_tile$(HANDOFF_SUFFIX)/report.json),$(wildcard build/signoff/primula_enc$(HANDOFF_SUFFIX)/report.json)),build/signoff,$(SIGNOFF_CI))
 
 ECO1_CASES := $(addprefix tests/cases/lms_speed/,counts.hex expect.hex regops.hex stim.hex)
 ECO2_CASES := $(addprefix tests/cases/fault_latch/,counts.hex expect.hex regops.hex stim.hex)
 LP_CASES := $(foreach case,learn_reset gate_enables,$(addprefix tests/cases/$(case)/,counts.hex expect.hex regops.hex stim.hex))
+HS_CASES := $(if $(filter 170,$(HANDOFF_GRADE)),$(addprefix tests/cases/live_writes/,counts.hex expect.hex regops.hex stim.hex))
 HANDOFF_MODEL := model/primula_model.py model/gen_cases.py model/gen_reset_cases.py model/gen_fault_cases.py \
   model/gen_learn_reset_cases.py model/gen_gate_cases.py model/lms_speed.py model/harmonic_residual.py model/README.rst \
-  $(wildcard tests/cases/*/*.hex) $(ECO1_CASES) $(ECO2_CASES) $(LP_CASES)
+  $(if $(filter 170,$(HANDOFF_GRADE)),model/gen_write_cases.py) \
+  $(wildcard tests/cases/*/*.hex) $(ECO1_CASES) $(ECO2_CASES) $(LP_CASES) $(HS_CASES)
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/, \
   primula_enc.gds primula_enc.v primula_enc_slow.spef primula_enc_fast.spef primula_enc_func.sdc primula_enc_shift.sdc \
@@ -28,12 +45,16 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/, \
   track_tile_slow.spef track_tile_fast.spef track_tile_func.sdc track_tile_shift.sdc \
   test_summary.rst $(HANDOFF_MODEL))
 
-.PHONY: handoff clean-handoff
+.PHONY: handoff handoff-grade clean-handoff
 
-handoff: $(HANDOFF_VIEWS)
+handoff:
+	$(MAKE) handoff-grade HANDOFF_GRADE=155
+	$(MAKE) handoff-grade HANDOFF_GRADE=170
+
+handoff-grade: $(HANDOFF_VIEWS)
 
 clean-handoff:
-	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	rm -rf $(BUILD_ROOT)/handoff $(BUILD_ROOT)/handoff_work
 
 # a copy of a file from a level's build folder; netlists and parasitics come with the final checkpoint
 define copy_view
@@ -61,15 +82,15 @@ $(HANDOFF)/track_tile_%.spef: $(HANDOFF_TILE)/6_final.odb
 
 # constraints of each mode without the sign-off helper: a router session on the final checkpoint with both corners'
 # parasitics resolves each clock's port reference and writes the level's SDC out in plain commands
-handoff_sdc = LEVEL=$(1) BUILD=$(call handoff_build,$(1)) SDC=constraints/$(1).sdc BLOCK_VIEWS=$(HANDOFF_TILE) SIGNOFF_MODE=$* \
+handoff_sdc = LEVEL=$(1) BUILD=$(call handoff_build,$(1)) SDC=$(HANDOFF_SDC_DIR)/$(1).sdc BLOCK_VIEWS=$(HANDOFF_TILE) SIGNOFF_MODE=$* \
   HANDOFF_SDC=$@ HANDOFF_COMMIT=$(HANDOFF_COMMIT) $(ROUTER_RUN) scripts/handoff_sdc.tcl > $(call handoff_build,$(1))/handoff_sdc_$*.log 2>&1 \
   || (tail -n 25 $(call handoff_build,$(1))/handoff_sdc_$*.log; exit 1)
 
-$(HANDOFF_TILE)/track_tile_%.sdc: $(HANDOFF_TILE)/6_final.odb scripts/handoff_sdc.tcl constraints/track_tile.sdc flow/setup.tcl
+$(HANDOFF_TILE)/track_tile_%.sdc: $(HANDOFF_TILE)/6_final.odb scripts/handoff_sdc.tcl $(HANDOFF_SDC_DIR)/track_tile.sdc flow/setup.tcl
 	$(call handoff_sdc,track_tile)
 $(HANDOFF_TOP)/primula_enc_%.sdc: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TILE)/track_tile.lef $(HANDOFF_TILE)/track_tile_slow.lib \
     $(HANDOFF_TILE)/track_tile_fast.lib \
-    scripts/handoff_sdc.tcl constraints/primula_enc.sdc flow/setup.tcl
+    scripts/handoff_sdc.tcl $(HANDOFF_SDC_DIR)/primula_enc.sdc flow/setup.tcl
 	$(call handoff_sdc,primula_enc)
 
 # each SDC is read in a fresh timer session with the final netlist before it is handed off

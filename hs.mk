@@ -270,3 +270,24 @@ hs-checks: $(HS_TILE)/6_final.odb $(HS_TOP)/6_final.odb $(HS_TILE)/track_tile.le
 	$(MAKE) -k checks CHECKS=$(HS)/checks CHECKS_TILE=$(HS_TILE) CHECKS_TOP=$(HS_TOP) CHECKS_SDC=$(HS_SDC_TOP) \
 	  SLICES_PLACED_DEF=$(HS_FLOW_TILE)/3_place.def IR_TILE=track_tile_170 IR_TOP=primula_enc_170 TABLE_LOOP_FLAGS="--expect 13"
 	$(MAKE) hs-route-checks hs-equiv hs-equiv-20 hs-equiv-bad hs-xcheck
+
+# CI: the grade's bench of both levels with its extra cases, beside the grade's flow of both levels through
+# detailed routing on release 2.0's outlines, then the router's own checks of the routed layouts, the floorplan
+# comparison with release 2.0 and the spare check on the tile; the top's last stages, GDS, sign-off, the case
+# regeneration and the own checks of the hierarchy are left to make signoff
+HS_CI_CHECKS := lock,design,bench,coverage
+ci-hs-bench-tile: $(HS_SRC)/patched
+	$(SIGNOFF) run signoff/track_tile_170.toml --only $(HS_CI_CHECKS) --out $(SIGNOFF_CI)/track_tile_170
+ci-hs-bench-top: $(HS_SRC)/patched
+	$(SIGNOFF) run signoff/primula_enc_170.toml --only $(HS_CI_CHECKS) --out $(SIGNOFF_CI)/primula_enc_170
+ci-hs: $(HS_SRC)/patched
+	$(MAKE) -j3 ci-hs-bench-tile ci-hs-bench-top $(HS_TILE)/6_final.odb $(LP_TOP)/6_final.odb
+	$(MAKE) $(HS_FLOW_TOP)/5_1_eco.odb
+	$(call hs_router,track_tile,check_route,$(HS_FLOW_TILE),CHECK_STAGE=5_1_eco,)
+	$(call hs_router,primula_enc,check_route,$(HS_FLOW_TOP),CHECK_STAGE=5_1_eco,)
+	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(HS_FLOW_TILE)/check_route.log $(HS_FLOW_TOP)/check_route.log
+	python3 scripts/compare_floorplan.py $(HS_FLOW_TILE)/5_1_eco.def $(LP_TILE)/6_final.def
+	python3 scripts/compare_floorplan.py $(HS_FLOW_TOP)/5_1_eco.def $(LP_TOP)/6_final.def $(HS_MACROS)
+	$(HS_CHECK_TILE_SPARES) --def $(HS_TILE)/6_final.def
+
+.PHONY: ci-hs ci-hs-bench-tile ci-hs-bench-top

@@ -196,11 +196,6 @@ if {[llength $blocks]} {
 repair_design
 if {![info exists eco_setup_margin]} { set eco_setup_margin 0.05 }
 repair_timing -setup -setup_margin $eco_setup_margin
-# a grade's settings may give the slack beyond recover_margin back as area, ahead of hold repair
-if {[info exists recover_margin]} {
-    repair_timing -recover_power 100 -setup_margin $recover_margin
-    report_worst_slack -max
-}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_settings
 detailed_placement
 global_route -end_incremental
