@@ -1,7 +1,8 @@
 #!/bin/bash
 # eqcheck of a routed netlist against the RTL
 # usage: tools/equiv.sh TOP NETLIST WORK [broken]
-# environment: EQUIV_FILES, EQUIV_LIBS, EQUIV_CLOCKS, EQUIV_BLACKBOX, EQUIV_THREADS, EQUIV_BUDGET_S
+# environment: EQUIV_FILES, EQUIV_LIBS, EQUIV_CLOCKS, EQUIV_BLACKBOX, EQUIV_THREADS, EQUIV_BUDGET_S,
+# EQUIV_REGISTERS (paired: registers one to one by name, in place of mode replace)
 set -euo pipefail
 
 top=$1
@@ -53,7 +54,7 @@ input_paths:
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: $(yaml_list "${libs[@]}")
-mode: replace
+$(if [ "${EQUIV_REGISTERS:-}" = paired ]; then echo 'registers: paired'; else echo 'mode: replace'; fi)
 golden_x: free
 coarse_cells: true
 clock: $(yaml_list "${clocks[@]}")
