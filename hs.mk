@@ -234,9 +234,11 @@ hs-equiv-20: $(HS_TILE)/6_final.odb $(HS_TOP)/6_final.odb $(HS_SRC)/patched $(LP
 	  EQUIV_TOP_LAYOUT=$(HS_TOP)/6_final.odb EQUIV=$(HS)/equiv_20
 
 # a copy of the grade's RTL with one term of the observer's angle update left out must fail both checks above:
-# the RTL comparison, and the proof of the routed tile, which must end as not equivalent rather than undecided
+# the file comparison, and the proof of the routed tile against the copy, which must end as not equivalent
+# rather than undecided
 HS_BAD_RTL := $(HS)/bad_rtl
-hs-equiv-bad: $(HS_TILE)/6_final.odb $(HS_SRC)/patched
+HS_BAD_TILE_FILES = $(patsubst $(HS_SRC)/%,$(HS_BAD_RTL)/%,$(HS_TILE_FILES))
+hs-equiv-bad: $(HS_TILE)/6_final.odb $(HS_SRC)/patched $(LP_SRC)/patched
 	rm -rf $(HS_BAD_RTL)
 	mkdir -p $(HS_BAD_RTL)
 	cp -r $(HS_SRC)/rtl $(HS_BAD_RTL)/
@@ -244,11 +246,21 @@ hs-equiv-bad: $(HS_TILE)/6_final.odb $(HS_SRC)/patched
 	  $(HS_BAD_RTL)/rtl/observer.sv
 	! cmp -s $(HS_SRC)/rtl/observer.sv $(HS_BAD_RTL)/rtl/observer.sv
 	! diff -r $(LP_SRC)/rtl $(HS_BAD_RTL)/rtl > $(HS)/bad_rtl.diff
-	! $(MAKE) equiv-tile EQUIV_TILE_FILES="$(patsubst $(HS_SRC)/%,$(HS_BAD_RTL)/%,$(HS_TILE_FILES))" \
+	! $(MAKE) equiv-tile EQUIV_TILE_FILES="$(HS_BAD_TILE_FILES)" \
 	  EQUIV_TILE_NETLIST=$(HS_TILE)/6_final.v EQUIV_TILE_LAYOUT=$(HS_TILE)/6_final.odb EQUIV=$(HS)/equiv_bad \
 	  > $(HS)/equiv_bad.log 2>&1
 	grep -q '^track_tile: eqcheck exit 1 ' $(HS)/equiv_bad.log
 	@echo "the RTL comparison and the proof fail on the changed observer"
+
+# the proofs against release 2.0's RTL with every register paired by name, a listed miss: reference register bits
+# that synthesis drops (28 in the tile, 32 at the top), the clock gates' latches and the spare registers have no
+# partner, and eqcheck ends in no answer
+hs-equiv-paired: $(HS_TILE)/6_final.odb $(HS_TOP)/6_final.odb $(LP_SRC)/patched
+	$(MAKE) -k equiv-tile equiv-top EQUIV_TILE_FILES="$(LP_TILE_FILES)" EQUIV_TILE_NETLIST=$(HS_TILE)/6_final.v \
+	  EQUIV_TILE_LAYOUT=$(HS_TILE)/6_final.odb EQUIV_TOP_FILES="$(LP_TOP_FILES)" EQUIV_TOP_NETLIST=$(HS_TOP)/6_final.v \
+	  EQUIV_TOP_LAYOUT=$(HS_TOP)/6_final.odb EQUIV=$(HS)/equiv_paired EQUIV_REGISTERS=paired
+
+.PHONY: hs-equiv-paired
 
 hs-xcheck: $(HS_SRC)/patched
 	$(MAKE) -f tools/sim.mk xcheck SIM_DIR=$(HS)/tb SIM_RTL="$(HS_TOP_FILES)"
