@@ -429,3 +429,77 @@ for energy figures. Each finding was fixed in the plan.
        2's own targets (metal-only layers, mask list, the unchanged top,
        the load rule of 0.2 ns) are named as not applying.
      - sign-off of ``track_tile_lp`` and ``primula_enc_lp``
+
+Review of release 3.0
+---------------------
+
+The plan of release 3.0 (``doc/plan.rst``, Release 3.0) was reviewed once,
+before design work, by a reviewer who had the requirements, the whole plan
+and release 2.0's measured figures, and read the kit's slow views of the
+standard cells and SRAMs. Four findings changed the plan, and one stands
+without a change, for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - HS-01
+     - A loop term precomputed from a setting register and loaded from that
+       register's output lags it by one edge, so after a gain write the
+       observer state differs from release 2.0's from the next cycle on, and
+       such a register has no partner for a register-by-register proof.
+     - serious
+     - A precomputed term loads at its source's edge from the source's next
+       value, with the term of the reset value as its reset, and is listed
+       for equivalence. The grade makes no such term: its RTL is release
+       2.0's, unchanged.
+     - case ``live_writes`` (62 writes of every gain, step, ``PROJ`` and
+       configuration word in traffic), passed on release 2.0's RTL and in
+       sign-off of both ``_170`` configurations; its copies with a stale
+       ``KA``, ``KV``, ``MU`` or ``PROJ`` fail it. A one-edge lag is left to
+       equivalence (``hs-equiv-20``), since a write in traffic may not depend
+       on its landing cycle
+   * - HS-02
+     - At the frozen outlines the north band has about 2,000 um2 of room and
+       a tile about 6,600, while one copy of ``cor_capture``'s slope bits in
+       each lane is about 4,100 um2.
+     - serious
+     - Each level has an area budget, and each measure an area estimate.
+       Area is recovered first (the SRAM clock advance removed 240 hold cells
+       at SRAM pins), and ``cor_capture`` is not copied.
+     - breakdown R70 with its area estimates; the routed floorplan check of
+       both ``_170`` levels (``hs-floorplan``: 61.9% and 61.9%)
+   * - HS-03
+     - The reviewer counted the top tree's insertion delay against the 3.2
+       ns position output budget and found the outputs short at 5.88 ns.
+     - moderate
+     - No change. Port budgets count from the mean clock arrival at the port
+       registers (DR-14), so the insertion delay cancels, and a position
+       output keeps about 2.5 ns.
+     - sign-off port budgets and the clocks check of ``primula_enc_170`` at
+       every corner
+   * - HS-04
+     - A copy of a high-fanout launch inside the conditioning, harmonic or
+       CORDIC slices is a pipeline register out of its column, and a copy
+       in the column still drives the whole width.
+     - moderate
+     - Copies only outside those slices, and inside them buffer trees along
+       the rows or copies placed in the source's column. The grade copies no
+       register.
+     - the slice check on the routed ``_170`` tile (0 out of column, 0
+       moved, 0 new)
+   * - HS-05
+     - The plan said that the ``_170`` limits equal release 2.0's but for
+       the period and crossing bound, while it also split the tile's port
+       budgets again and raised the power ceiling.
+     - minor
+     - The locked limits differ only in the core period and the crossing
+       bound (5.88 ns). The tile's port budgets are in its SDC and in
+       ``track_tile_170_common.toml``, and the power ceiling of 220.3 mW is a
+       goal of ``primula_enc_170``.
+     - ``signoff lock``; sign-off of both ``_170`` configurations

@@ -1234,3 +1234,112 @@ flat crossing skew, slow          135 ps      129 ps
 clock tree cells, tile / top      587 / 914   397 / 972
 hold buffers, tile / top          0 / 742     0 / 1,004
 ================================= =========== ===========
+
+Release 3.0
+-----------
+
+Release 3.0 is the block's 170 MHz grade: release 2.0's function at a core
+period of 5.88 ns, so that a chip can deliver the 29-cycle latency in 171 ns
+rather than 187 ns. It drops into the chip in release 2.0's place, with the
+same ports, pins, pin order and outline at both levels, and release 2.0 stays
+the 155 MHz grade. The grade's RTL is release 2.0's, unchanged. Its two
+patches give the design files the grade's clock and constraints
+(``eco/hs/design.patch``) and add the setting-write case ``live_writes``
+(``eco/hs/model_tests.patch``). Both levels are laid again from synthesis by
+the released flow, with the grade's settings, on release 2.0's outlines and
+pins (``make hs``).
+
+Timing breakdown. Run R70 (``runs/r70_timing_breakdown.rst``) timed release
+2.0's routed layouts at 5.88 ns at the slow corner. The tile misses by up to
+0.535 ns at 789 ends, as a wall across every unit: the CORDIC holds 460 of
+them, and the loops, the conditioning and the harmonic products miss by 0.36
+to 0.50 ns. The worst paths are logic of 20 to 40 cells with little wire, and
+release 2.0's netlist was built for 6.45 ns, with narrow carry networks where
+that period left time. The top misses by up to 0.523 ns at 172 ends, in the
+lanes' interpolation multiply behind ``cor_capture`` (491 fF) and on paths
+from registers behind the top's clock gates, whose clocks come 0.22 to 0.35
+ns late. No crossing and no port path fails. The measures rank as follows.
+
+============================ ====================== ================= ============================================
+measure                      timing, estimated      area, estimated   made
+============================ ====================== ================= ============================================
+synthesis for 5.88 ns        0.5 ns on the wall     -3,500 to +5,500  yes, at the highest effort: 357,726 um2
+                                                    um2               against 361,188 at 6.45 ns
+router effort, repair        not estimated          not estimated     yes: high effort, and the tile's slack
+margins                                                               beyond 0.24 ns given back as area
+SRAM clock advance 1.5 ns    +0.8 ns on SRAM reads  -5,000 um2        yes
+clock leaves from buf_4 in   up to 0.1 ns in the    +1,000 to 3,000   yes, at both levels
+90 um clusters               tile                   um2
+copies of ``cor_capture``    0.3 ns on the lanes    +4,100 um2        no: over the band's room, and the top
+                                                                      closes without them
+loop restructuring           0.1 to 0.2 ns          +2,000 to 6,000   no: the loops close with the rest
+                                                    um2
+retiming in the pipelines    none                   none              no: the CORDIC's twelve stages are alike
+============================ ====================== ================= ============================================
+
+Since the RTL does not change, no loop term is precomputed (HS-01 does not
+arise), no register moves between stages and none is copied (HS-04 does not
+arise), and every register pairs with release 2.0's by name.
+
+Area budgets. The outlines are frozen, so each level may fill its core up to
+63%. Release 2.0's tile holds 454,273 um2 of cells in a core of 731,385 um2
+(62.1%), which leaves 6,582 um2. Its top's north band holds 62.7% of 744,808
+um2, which leaves 2,234 um2. The band's hold cells (13,481 um2, of which 243
+cells drive SRAM pins) are the area that the SRAM clock advance recovers
+before any is spent. The floor of 61% binds too: the layouts that met 5.88
+ns in the least area filled only 59.7% of the tile (R71O), and the area up to
+the floor was spent on the clock leaves and on a routed margin of 0.2 ns.
+
+Constraints. The grade's SDC (``constraints/170``) are release 2.0's with
+``clk_core`` at 5.88 ns, crossings and asynchronous inputs bounded by 5.88 ns,
+and the flow's bound on ``scan_en`` at two core periods (11.76 ns). The
+top's port budgets stay in nanoseconds: 2.6 ns on ADC inputs, 3.2 ns on
+position outputs, 18 ns on the register port and in shift. The tile's
+budgets are split again from the top's in release 2.0's proportion, since
+R70 found no crossing short at 5.88 ns with release 2.0's split:
+
+========================= ============= ============= =============
+tile port                 release 2.0   release 3.0   share of the
+                          (6.45 ns)     (5.88 ns)     period
+========================= ============= ============= =============
+``adc_*`` input           3.4 ns        3.1 ns        53%
+inputs from top registers 2.0 ns        1.8 ns        31%
+outputs to top registers  4.0 ns        3.6 ns        62%
+========================= ============= ============= =============
+
+Flat timing of the grade's routed levels (R73) confirms the split, with
++0.295 ns on paths into the tiles and +0.591 ns on paths out of them at the
+slow corner.
+
+SRAM clock advance. The SRAMs read in 5.13 to 5.44 ns (single-port) and 5.25
+to 5.57 ns (two-port) from their clock at the slow corner, with input setup
+up to 1.27 ns and input hold up to 1.38 ns. With the SRAM clock an advance A
+ahead of the lane registers, a read leaves a register behind the SRAM
+5.88 + A - 5.57 - 0.2 - 0.15 ns (uncertainty and register setup), an input
+leaves 5.88 - A - 1.27 - 0.2 ns for clock-to-output and logic, and new data
+launched at the edge reaches an SRAM pin A + 0.3 ns or more after the SRAM's
+edge, against a hold of 1.38 + 0.05 ns. At release 2.0's 0.7 ns the read
+leaves 0.66 ns, which R70 found short by 0.188 ns, and hold needs delay
+cells at most inputs. At 1.5 ns the read leaves 1.46 ns, an input 2.91 ns,
+and hold is met without delay cells. The grade takes 1.5 ns
+(``HS_SRAM_ADVANCE``). Delay cells at SRAM pins fell from 243 to 3.
+
+Clock tree. Release 2.0's leaves from ``buf_2`` up in clusters of 120 um met
+5.88 ns in the tile (R71O) but left it under the 61% floor, with a slowest
+register clock slew of 132 ps at the slow corner at the tree stage. Leaves
+from ``buf_4`` up in clusters of up to 90 um take the area up to the floor
+where it buys margin: the tile's insertion delay falls from 1.69 to 1.42 ns,
+which is less time under the 5% derates, and the slowest register slew at
+the tree stage from 132 to 91 ps (R71O5). The top takes the same leaves. The
+skew bound stays 0.08 ns. Sign-off reads the worst clock-pin slew at the
+typical corner, against its limit of 150 ps.
+
+Implementation. Both levels are synthesized at the highest effort against
+the grade's SDC, and every router stage runs at high effort on four
+threads, at which count the results repeat exactly. The tile's placement and
+tree stages keep a setup margin of 0.24 ns and give the slack beyond it back
+as area, because the tree and the routes cost the tile 0.3 to 0.45 ns, and
+the ECO stage of both levels closes the routed design to 0.2 ns. The attempts
+and the spread of their results are in R71 and R72
+(``runs/r71_grade_170.rst``). Spares and decap follow by release 1.3's stage
+and plan, with full reach.

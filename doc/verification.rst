@@ -347,6 +347,56 @@ run of ``resets``, ``startup``, ``workload``, ``live_resets`` and
 ``fault_latch`` with every gate's enable watched found all 26 enables known
 at every edge from the first core reset on.
 
+Release 3.0
+-----------
+
+The 170 MHz grade keeps release 2.0's RTL and model unchanged, so its
+function is release 2.0's by construction, and its checks are those of any
+new layout. Sign-off proves each routed netlist against the grade's RTL.
+``make hs-equiv-20`` first requires the grade's RTL tree to equal release
+2.0's file for file, and then proves both routed levels with eqcheck against
+release 2.0's RTL, register by register (mode replace). No register moves or
+is copied, so no group is listed for another mode. ``make hs-equiv-bad``
+leaves one term out of the observer's angle update in a copy of the grade's
+RTL, and requires that the RTL comparison fail and that eqcheck end the
+proof of the routed tile against that copy as not equivalent (exit 1), not
+undecided.
+
+Case ``live_writes`` (``model/gen_write_cases.py``, from the grade's
+patch) writes, while valid samples flow, every field of the observer gains
+(``KA`` and ``KV``, twice in each tile), the LMS step, enable and least
+speed, ``PROJ``, every configuration word of each tile and the top's
+settings: 62 writes over 51 fields in 12 episodes of 37,008 cycles. The
+model lands a write a fixed 12 cycles after its start, while the RTL lands it
+12 to 18 cycles after, by the phase of ``clk_reg`` against ``clk_core``, so
+a write in traffic may change no word by its landing cycle. The generator
+therefore places each write where the engine's state after the latest
+landing is the same for every landing delay from 4 to 40, and keeps it only
+if the words or reads after it differ from a run without it (by 33 to 1,250
+words). Each episode holds the shaft with noise-free tracks, so the
+observer's error is exactly zero and samples still arrive in every cycle,
+writes the fields whose products are then zero (or whose inputs are clipped),
+and then turns the shaft so that the new values show.
+
+The case passed on release 2.0's RTL in the four-state simulator (``BENCH
+PASS``, 22,688 words), and runs in sign-off of both ``_170`` configurations.
+Copies of release 2.0's RTL in which ``KA``, ``KV``, ``MU`` or ``PROJ`` keep
+their old value until the next write of their register fail it (the first
+at ``cycle 5419: word 2718``, ``cycle 11562``, ``cycle 17767`` and ``cycle
+2394``). Copies in which ``KA``, ``MU`` or ``PROJ`` reach their logic one edge
+late pass it, as do the 16 earlier cases, because such a lag behaves like a
+later landing. A one-edge lag is therefore left to equivalence, which pairs
+every register with release 2.0's.
+
+Own checks of the grade's hierarchy (``make hs-checks``) are those of release
+2.0 on the grade's layouts: the floorplan against release 2.0's final DEF and
+the routed floorplan check (utilization within one point of 62%), the table
+loop held to 13 edges, flat timing in both modes at both corners with the
+grade's constraints and the crossing skew, the IR sum, scan shift through
+every chain, the slice check, equivalence, the four-state run and the spare
+check with its broken copies. ``make hs-cases`` writes ``live_writes`` again
+with the unchanged model and compares it with the patch's vectors.
+
 Four-state runs
 ---------------
 
@@ -363,7 +413,7 @@ in every cycle after reset in both runs.
 Checks on bad inputs
 --------------------
 
-Each check written for the cases was run once on a bad input, at ea92c13, and those of release 2.0 at ea58126.
+Each check written for the cases was run once on a bad input, at ea92c13, those of release 2.0 at ea58126, and those of release 3.0 on the work tree of 9b9153b and later.
 
 =============================== ======================================= =====================================
 check                           bad input                               result
@@ -388,4 +438,14 @@ pulse rules of the generator    ``resets`` with ``scan_mode`` cleared   one ``FA
                                 by a site (``lp-floorplan-bad``)        u_table.u_lane1.u_cor_ram.u_macro``
 ``make lp-equiv-bad``           one input of each level's gate enable   not equivalent (exit 1) at both
                                 tied off in a copy of the netlist
+``make hs-cases``               the grade's ``live_writes``             ``diff`` shows the word, exit 1
+                                ``expect.hex`` with one word changed
+``model/gen_write_cases.py``    a field left without a write; a write   a ``FAIL`` line for each, exit 1
+                                whose words depend on its landing
+                                cycle; a replay that differs
+``scripts/timing_breakdown.py`` a report with a path it cannot read     ``unparsed path from x``, exit 1
+``timing_breakdown.tcl``        no cell Liberty folder                  ``BREAKDOWN FAIL: cannot read
+                                                                        /sg13g2_stdcell_slow_1p08V_125C.lib``
+``make hs-equiv-bad``           the grade's RTL with one observer term  see ``runs/r74_release_3_0.rst``
+                                left out
 =============================== ======================================= =====================================

@@ -11,13 +11,13 @@ writes one path to each failing setup endpoint, and
 ``scripts/timing_breakdown.py`` counts them by unit and path class. A report
 that holds a path it cannot read stops the count (seen on a one-line report).
 
-=============== ========= ========= ===========
+=============== ========= ========== ==========
 level           endpoints worst (ns) total (ns)
-=============== ========= ========= ===========
-``track_tile``  789       -0.535    -212.0
-``primula_enc`` 172       -0.523    -32.7
-flat            3,328     -0.535    -880.8
-=============== ========= ========= ===========
+=============== ========= ========== ==========
+``track_tile``  789       -0.535     -212.0
+``primula_enc`` 172       -0.523     -32.7
+flat            3,328     -0.535     -880.8
+=============== ========= ========== ==========
 
 Flat timing finds the four tiles' ends and the top's, and no more. No
 top-to-tile crossing and no port path fails at 5.88 ns: the crossings kept
@@ -28,28 +28,30 @@ Failing endpoints by class
 
 The tile's figures are one copy; flat timing has four of each.
 
-==================================== ============================= ===== ====== ======
-class                                end unit                      ends  worst  total
-==================================== ============================= ===== ====== ======
-observer update loop                 ``u_observer``                39    -0.384 -9.43
-LMS multiply and coefficient write   ``harmonics.u_lms``           46    -0.362 -8.65
-lane forwarding and read-modify-     ``u_table`` (lanes)           78    -0.523 -13.72
+============================== ============================ ==== ====== =======
+class                          end unit                     ends worst  total
+============================== ============================ ==== ====== =======
+observer update loop           ``u_observer``               39   -0.384 -9.43
+LMS multiply and coefficient   ``harmonics.u_lms``          46   -0.362 -8.65
 write
-conditioning                         ``u_conditioning``            51    -0.491 -8.82
-harmonic estimate and products       ``u_harmonic_estimate``,      129   -0.497 -27.48
-                                     ``u_lms``, ``u_harmonic_sub``
-CORDIC                               ``u_cordic``, ``u_observer``  460   -0.535 -143.72
-projection                           ``u_projection``,             21    -0.346 -2.75
-                                     ``u_sector_correction``
-nonius                               ``u_nonius``                  16    -0.210 -1.27
-table interpolation                  ``u_table``                   30    -0.444 -5.77
-SRAM reads and writes                ``u_table``                   13    -0.188 -0.95
-top-to-tile crossings                                              0
-configuration bus, tile              ``u_conditioning``, ``u_lms``, 43    -0.398 -11.15
-                                     ``u_config``
-configuration bus, top               ``u_table``, ``u_nonius``     35    -0.513 -11.02
-port paths                                                         0
-==================================== ============================= ===== ====== ======
+lane forwarding and            ``u_table`` (lanes)          78   -0.523 -13.72
+read-modify-write
+conditioning                   ``u_conditioning``           51   -0.491 -8.82
+harmonic estimate and products ``u_harmonic_estimate``,     129  -0.497 -27.48
+                               ``u_lms``,
+                               ``u_harmonic_subtract``
+CORDIC                         ``u_cordic``, ``u_observer`` 460  -0.535 -143.72
+projection                     ``u_projection``,            21   -0.346 -2.75
+                               ``u_sector_correction``
+nonius                         ``u_nonius``                 16   -0.210 -1.27
+table interpolation            ``u_table``                  30   -0.444 -5.77
+SRAM reads and writes          ``u_table``                  13   -0.188 -0.95
+top-to-tile crossings                                       0
+configuration bus, tile        ``u_conditioning``,          43   -0.398 -11.15
+                               ``u_lms``, ``u_config``
+configuration bus, top         ``u_table``, ``u_nonius``    35   -0.513 -11.02
+port paths                                                  0
+============================== ============================ ==== ====== =======
 
 Worst path of each class
 ------------------------
@@ -59,28 +61,35 @@ capture clock's arrival less the launch clock's, with the reconvergence
 credit, so a negative figure costs slack. Load is the largest capacitance
 that a cell of the path drives.
 
-=================================== ====== ===== ===== ===== ====== ====== ======================================
-class                               slack  depth cell  wire  fanout load   skew   start, end
-                                    (ns)         (ns)  (ns)         (pF)   (ns)
-=================================== ====== ===== ===== ===== ====== ====== ======================================
-observer update loop                -0.384 40    5.591 0.026 4      0.030     -0.121 ``observer_angle[10]``,
-                                                                                  ``observer_velocity[14]``
-LMS multiply, coefficient write     -0.362 24    5.558 0.020 8      0.041     -0.068 ``sweep_index[0]``, ``coefficient[0][13]``
-lane read-modify-write              -0.523 26    5.123 0.445 6      0.491  -0.285 ``u_lane0.cor_capture[28]``,
-                                                                                  ``u_lane0.product_low_32[23]``
-conditioning                        -0.491 23    5.567 0.107 8      0.181     -0.151 ``slice_y_2[15]``, ``quad_low[23]``
-harmonic estimate and products      -0.497 20    5.719 0.023 8      0.045     -0.094 ``phase[1][1]``, ``sine[1][10]``
-CORDIC                              -0.535 27    5.516 0.075 6      0.119     -0.096 ``slice_y_10[25]``, ``slice_y_11[14]``
-projection                          -0.346 32    5.534 0.024 5      0.035     -0.134 ``angle_22[7]``, ``trk_angle[23]``
-nonius                              -0.210 23    5.231 0.036 5      0.075  -0.130 ``angle0_27[10]``, ``position_28[29]``
-table interpolation                 -0.444 17    5.221 0.270 7      0.318  -0.263 ``position_28[28]``, ``table_done``
-SRAM reads                          -0.188 2     5.943 0.017 1      0.064  +0.530 ``u_lane1.u_learn_ram``,
-                                                                                  ``u_lane1.learn_capture[11]``
-configuration bus, tile             -0.398 29    5.549 0.062 7      0.077     -0.040 ``u_config.address[0]``,
-                                                                                  ``sine_gain_high[15]``
-configuration bus, top              -0.513 7     5.402 0.216 7      0.271  -0.221 ``u_reg_file.cor_enable``,
-                                                                                  ``u_lane0.cor_angle[9]``
-=================================== ====== ===== ===== ===== ====== ====== ======================================
+======================= ====== ===== ===== ===== ====== ===== ====== ==============================
+class                   slack  depth cell  wire  fanout load  skew   start, end
+                        (ns)         (ns)  (ns)         (pF)  (ns)
+======================= ====== ===== ===== ===== ====== ===== ====== ==============================
+observer update loop    -0.384 40    5.591 0.026 4      0.030 -0.121 ``observer_angle[10]``,
+                                                                     ``observer_velocity[14]``
+LMS multiply,           -0.362 24    5.558 0.020 8      0.041 -0.068 ``sweep_index[0]``,
+coefficient write                                                    ``coefficient[0][13]``
+lane read-modify-write  -0.523 26    5.123 0.445 6      0.491 -0.285 ``u_lane0.cor_capture[28]``,
+                                                                     ``u_lane0.product_low_32[23]``
+conditioning            -0.491 23    5.567 0.107 8      0.181 -0.151 ``slice_y_2[15]``,
+                                                                     ``quad_low[23]``
+harmonic estimate       -0.497 20    5.719 0.023 8      0.045 -0.094 ``phase[1][1]``,
+and products                                                         ``sine[1][10]``
+CORDIC                  -0.535 27    5.516 0.075 6      0.119 -0.096 ``slice_y_10[25]``,
+                                                                     ``slice_y_11[14]``
+projection              -0.346 32    5.534 0.024 5      0.035 -0.134 ``angle_22[7]``,
+                                                                     ``trk_angle[23]``
+nonius                  -0.210 23    5.231 0.036 5      0.075 -0.130 ``angle0_27[10]``,
+                                                                     ``position_28[29]``
+table interpolation     -0.444 17    5.221 0.270 7      0.318 -0.263 ``position_28[28]``,
+                                                                     ``table_done``
+SRAM reads              -0.188 2     5.943 0.017 1      0.064 +0.530 ``u_lane1.u_learn_ram``,
+                                                                     ``u_lane1.learn_capture[11]``
+configuration bus, tile -0.398 29    5.549 0.062 7      0.077 -0.040 ``u_config.address[0]``,
+                                                                     ``sine_gain_high[15]``
+configuration bus, top  -0.513 7     5.402 0.216 7      0.271 -0.221 ``u_reg_file.cor_enable``,
+                                                                     ``u_lane0.cor_angle[9]``
+======================= ====== ===== ===== ===== ====== ===== ====== ==============================
 
 The tile fails as a wall: every unit misses by 0.3 to 0.54 ns, the CORDIC
 holds 460 of the 789 ends, and the worst paths are logic of 20 to 40 cells
@@ -121,24 +130,25 @@ and 784 registers behind late gated clocks.
 Measures, ranked
 ----------------
 
-============================== ==================== ==================== ==========================================
-measure                        timing, estimated    area, estimated      from the record
-============================== ==================== ==================== ==========================================
-synthesis for 5.88 ns          0.5 ns on the wall   +5,500 um2 (medium   every tile class; the synthesizer's
-                                                    effort), -3,500 (max) estimate meets 5.88 ns by 0.008 to 0.05 ns
-router effort and repair       not estimated        not estimated        the wall is logic, which sizing reaches
-margins                                                                  at every class
-SRAM clock advance, 0.7 to     +0.8 ns on reads     -5,000 um2 at the    the SRAM read class; 243 hold cells at
-1.5 ns                                              top                  SRAM pins
-clock tree                     up to 0.1 ns (tile), tree area +1,000 to  skew of -0.07 to -0.13 ns in the tile,
-                               0.35 ns (gated top   +3,000 um2           -0.22 to -0.35 ns behind the top's gates
-                               registers)
-copies of ``cor_capture``      0.3 ns on the lanes  +4,100 um2 (band     the lane class; larger than the band's
-                                                    room 2,234)          room
-loop restructuring (observer,  0.1 to 0.2 ns        +2,000 to 6,000 um2  two loop classes, 0.36 to 0.38 ns short,
-LMS)                                                                     below the CORDIC's 0.54
-retiming in the CORDIC         none                 none                 twelve equal stages
-============================== ==================== ==================== ==========================================
+========================= ==================== ================== ===================================
+measure                   timing, estimated    area, estimated    from the record
+========================= ==================== ================== ===================================
+synthesis for 5.88 ns     0.5 ns on the wall   +5,500 um2 (medium every tile class; the synthesizer's
+                                               effort), -3,500    estimate meets 5.88 ns by 0.008 to
+                                               (max effort)       0.05 ns
+router effort and repair  not estimated        not estimated      the wall is logic, which sizing
+margins                                                           reaches in every class
+SRAM clock advance, 0.7   +0.8 ns on reads     -5,000 um2 at the  the SRAM read class; 243 hold
+to 1.5 ns                                      top                cells at SRAM pins
+clock tree                up to 0.1 ns (tile), +1,000 to +3,000   skew of -0.07 to -0.13 ns in the
+                          0.35 ns (gated top   um2                tile, -0.22 to -0.35 ns behind
+                          registers)                              the top's gates
+copies of ``cor_capture`` 0.3 ns on the lanes  +4,100 um2 (band   the lane class; larger than the
+                                               room 2,234)        band's room
+loop restructuring        0.1 to 0.2 ns        +2,000 to 6,000    two loop classes, 0.36 to 0.38
+(observer, LMS)                                um2                ns short, below the CORDIC's 0.54
+retiming in the CORDIC    none                 none               twelve equal stages
+========================= ==================== ================== ===================================
 
 The grade makes the first four, in that order, and judges each at placement
 and global route (runs R71 to R73, ``runs/r71_grade_170.rst``). Copies of
