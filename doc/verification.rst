@@ -446,6 +446,6 @@ pulse rules of the generator    ``resets`` with ``scan_mode`` cleared   one ``FA
 ``scripts/timing_breakdown.py`` a report with a path it cannot read     ``unparsed path from x``, exit 1
 ``timing_breakdown.tcl``        no cell Liberty folder                  ``BREAKDOWN FAIL: cannot read
                                                                         /sg13g2_stdcell_slow_1p08V_125C.lib``
-``make hs-equiv-bad``           the grade's RTL with one observer term  see ``runs/r74_release_3_0.rst``
-                                left out
+``make hs-equiv-bad``           the grade's RTL with one observer term  the trees differ in ``observer.sv``;
+                                left out                                ``Verdict: NOT-EQUIVALENT (exit 1)``
 =============================== ======================================= =====================================
