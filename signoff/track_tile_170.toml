@@ -39,6 +39,16 @@ top = "primula_tb"
 files = ["build/hs/src/rtl/sync_2ff.sv", "build/hs/src/rtl/reset_sync.sv", "build/hs/src/rtl/sram_sp_256x32.sv", "build/hs/src/rtl/sram_tp_256x32.sv", "build/hs/src/rtl/reg_port.sv", "build/hs/src/rtl/reg_file.sv", "build/hs/src/rtl/nonius.sv", "build/hs/src/rtl/table_lane.sv", "build/hs/src/rtl/table_unit.sv", "build/hs/src/rtl/primula_enc.sv", "build/hs/src/tb/models/sg13g2_slgcp_1.sv", "build/hs/src/tb/primula_tb.sv"]
 plusargs = ["+test=live_writes +cases=build/hs/src/tests/cases"]
 
+# synthesis at the highest effort builds the harmonic estimate's and the LMS's two-level arrays so that the rtl
+# check pairs their 344 register bits neither by name (the netlist names a bit x[k][b], the RTL's reading x[n])
+# nor by behaviour, as it did in release 2.0; what they feed rests on the random runs, and eqcheck proves the
+# routed tile equal to the RTL (make hs-equiv)
+[[retimed]]
+registers = ["harmonics.u_harmonic_estimate.product*", "harmonics.u_harmonic_estimate.sine*",
+             "harmonics.u_harmonic_estimate.cosine*", "harmonics.u_harmonic_estimate.phase*",
+             "harmonics.u_lms.hold*", "harmonics.u_lms.accumulator*", "harmonics.u_lms.coefficient*"]
+reason = "the highest synthesis effort leaves the two-level arrays of the harmonic estimate and the LMS unpaired by the rtl check, by name and by behaviour; eqcheck proves the routed tile equal to the RTL"
+
 # the grade keeps release 2.0's latency and throughput on every locked case
 [[goal]]
 figure = "bench_min_latency_cycles"
