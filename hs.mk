@@ -303,3 +303,9 @@ ci-hs: $(HS_SRC)/patched
 	$(HS_CHECK_TILE_SPARES) --def $(HS_TILE)/6_final.def
 
 .PHONY: ci-hs ci-hs-bench-tile ci-hs-bench-top
+
+# picture of the grade's routed top for the documents
+doc/primula_enc_170.png: $(HS_TOP)/6_final.odb flow/top_picture.tcl
+	LEFS="$(PICTURE_LEFS) $(HS_TILE)/track_tile.lef" DEF=$(HS_TOP)/6_final.def IMAGE=$@ RESOLUTION=3 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init flow/top_picture.tcl > $(HS_TOP)/top_picture.log 2>&1 \
+	  || (tail -n 5 $(HS_TOP)/top_picture.log; exit 1)

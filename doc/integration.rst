@@ -677,12 +677,73 @@ The top's grid has one group fewer than release 1.3's, because one of its
 cells holds no standard cell to reach. Decap fills the free sites as in
 release 1.3.
 
+Release 3.0
+-----------
+
+Release 3.0 is the block's 170 MHz grade (``doc/plan.rst``, Release 3.0):
+release 2.0's function, RTL and registers, laid again from synthesis for a
+``clk_core`` period of 5.88 ns. Software does not change. A chip takes the
+grade in release 2.0's place and changes only its clock.
+
+What changes for integration. Nothing at the pins: the block's and the
+tile's ports, pin positions, layers, pin order and outlines are release
+2.0's, and the top's SRAMs and tiles stand where they stood, as sign-off's
+frozen check and ``make hs-floorplan`` show. The chip must supply
+``clk_core`` at 5.88 ns, with the same uncertainty (0.2 ns setup, 0.05 ns
+hold) and 5% derates, and must bound its crossings and asynchronous inputs
+into the block by 5.88 ns. The port budgets outside the block stay in
+nanoseconds: 2.6 ns on the ADC inputs, 3.2 ns on the position outputs, 18
+ns on the register port and in shift, counted from the mean clock arrival at
+the port registers. ``clk_reg`` and the shift clock stay at 25 MHz. Every
+view is new: GDS, netlists, parasitics, the tile's Liberty views and LEF,
+and the hand-off constraints for 5.88 ns (``build/handoff/170``). The clock
+insertion delays moved with the grade's tree and its SRAM clock advance of
+1.5 ns:
+
+============================================ =========== =========== ======
+insertion delay, slow (sign-off)             release 2.0 release 3.0 run
+============================================ =========== =========== ======
+``clk_core`` pin to the top's registers      3.139 ns    3.722 ns    R75
+(mean)
+``clk_reg`` pin to the register port's       1.307 ns    0.938 ns    R75
+registers (mean)
+tile clock pin to the tile's registers       1.223 ns    1.354 ns    R75
+(mean)
+============================================ =========== =========== ======
+
+The top's registers are clocked 0.58 ns later than in release 2.0, because
+the tree delivers the SRAM clocks 1.5 ns ahead of them. The tile entries are
+trimmed again (+0.098, +0.108, +0.109 and +0.110 ns on tiles 0 to 3), and the
+flat crossing skew is 114 ps at slow against the limit of 150 ps. The worst
+clock-pin slew is 61 ps at the top and 65 ps in the tile at the typical
+corner (104 and 108 ps in release 2.0), with leaves from ``buf_4`` up.
+
+Power by level, on the locked workload at 5.88 ns, typical corner (sign-off,
+R75), against release 2.0 at 6.45 ns (R68):
+
+======================================= =========== ===========
+power                                   release 2.0 release 3.0
+======================================= =========== ===========
+one tile                                35.91 mW    TILE_MW
+the top's own cells and SRAMs           39.00 mW    TOP_MW
+the block                               182.66 mW   BLOCK_MW
+======================================= =========== ===========
+
+Release 2.0's 26 clock gates, their test enable and the scan chains are
+unchanged. Spares and decap are laid fresh by release 1.3's stage and plan,
+with full reach (40 groups in the tile, 80 at the top).
+
 Hand-off views
 --------------
 
-``make handoff`` copies every view from the build folders of the ECO 2
-layouts (``build/eco2/``) into ``build/handoff/``, after making whatever is
-missing, and a second call copies only what is missing or stale. Every view
+``make handoff`` copies every view of both grades into a folder of its own,
+release 2.0's from ``build/lp/`` into ``build/handoff/155`` and release 3.0's
+from ``build/hs/`` into ``build/handoff/170``, after making whatever is
+missing, and a second call copies only what is missing or stale. Each grade's
+constraints are written from its own SDC set (``constraints/`` and
+``constraints/170/``), and its test summary from the sign-off reports of its
+two configurations. The rest of this section describes the files as they
+were first handed off, from release 1.4. Every view
 of both levels comes from release 1.4 in run R62 (commit 7b65a7e). The model
 and the cases are ECO 2's patched ones, with ``lms_speed``, ``live_resets``
 and ``fault_latch``. The hand-off SDC names the commit of the layout in its

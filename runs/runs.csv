@@ -246,3 +246,8 @@ R72T3,2026-12-21,primula_enc_170,"4_cts (T1 at high router effort)",0.027,0.000,
 R72T3,2026-12-21,primula_enc_170,"5_route (T1 at high router effort)",-2.582,-76.001,0.089,1,4,453544,24348,1c48afa+
 R72T3,2026-12-21,primula_enc_170,"5_1_eco (T1 at high router effort)",0.085,0.000,0.101,n/a,0,462030,25005,1c48afa+
 R72T2,2026-12-21,primula_enc_170,"4_cts (T1 with leaves buf_4 up in 90 um clusters, skew 0.05; stopped by hand after the tree)",-0.224,-0.489,0.100,n/a,n/a,456773,24228,1c48afa+
+R73,2026-12-21,track_tile_170,make hs (5_1_eco),0.169,0.000,0.082,n/a,0,450087,33513,a6f0883
+R73,2026-12-21,primula_enc_170,make hs (5_1_eco),0.047,0.000,0.061,n/a,0,458982,24544,a6f0883
+R74,2026-12-21,track_tile_170,"sign-off of R73's layouts (FAIL: rtl, 344 array register bits unpaired; record: no row yet)",0.170,0.000,0.085,n/a,0,452522,33695,e5e4aa0+
+R74,2026-12-21,primula_enc_170,"sign-off of R73's layouts (FAIL: levels, from the tile; record: no row yet)",0.046,0.000,0.037,n/a,0,463476,24867,8a63c33
+R75,2026-12-21,track_tile_170,"make signoff on a clean clone (stopped by hand in the build, once R74 found the rtl check failing)",n/a,n/a,n/a,n/a,n/a,n/a,n/a,8a63c33
