@@ -703,11 +703,11 @@ insertion delays moved with the grade's tree and its SRAM clock advance of
 ============================================ =========== =========== ======
 insertion delay, slow (sign-off)             release 2.0 release 3.0 run
 ============================================ =========== =========== ======
-``clk_core`` pin to the top's registers      3.139 ns    3.722 ns    R75
+``clk_core`` pin to the top's registers      3.139 ns    3.722 ns    R76
 (mean)
-``clk_reg`` pin to the register port's       1.307 ns    0.938 ns    R75
+``clk_reg`` pin to the register port's       1.307 ns    0.938 ns    R76
 registers (mean)
-tile clock pin to the tile's registers       1.223 ns    1.354 ns    R75
+tile clock pin to the tile's registers       1.223 ns    1.354 ns    R76
 (mean)
 ============================================ =========== =========== ======
 
@@ -719,14 +719,14 @@ clock-pin slew is 61 ps at the top and 65 ps in the tile at the typical
 corner (104 and 108 ps in release 2.0), with leaves from ``buf_4`` up.
 
 Power by level, on the locked workload at 5.88 ns, typical corner (sign-off,
-R75), against release 2.0 at 6.45 ns (R68):
+R76), against release 2.0 at 6.45 ns (R68):
 
 ======================================= =========== ===========
 power                                   release 2.0 release 3.0
 ======================================= =========== ===========
-one tile                                35.91 mW    TILE_MW
-the top's own cells and SRAMs           39.00 mW    TOP_MW
-the block                               182.66 mW   BLOCK_MW
+one tile                                35.91 mW    40.36 mW
+the top's own cells and SRAMs           39.00 mW    43.67 mW
+the block                               182.66 mW   205.12 mW
 ======================================= =========== ===========
 
 Release 2.0's 26 clock gates, their test enable and the scan chains are

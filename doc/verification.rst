@@ -362,6 +362,13 @@ RTL, and requires that the RTL comparison fail and that eqcheck end the
 proof of the routed tile against that copy as not equivalent (exit 1), not
 undecided.
 
+Sign-off's RTL check of the grade's tile cannot pair the 344 register bits
+of the harmonic estimate's and the LMS's two-level arrays in the netlist of
+the highest synthesis effort, by name or by behaviour (run R74), so
+``track_tile_170.toml`` lists them under ``[[retimed]]`` and what they feed
+rests there on random runs (319 of 6,285 points). eqcheck proves the routed
+tile equal to the RTL, those registers included.
+
 Case ``live_writes`` (``model/gen_write_cases.py``, from the grade's
 patch) writes, while valid samples flow, every field of the observer gains
 (``KA`` and ``KV``, twice in each tile), the LMS step, enable and least

@@ -122,7 +122,7 @@ level                         utilization core (um2)  room to 63% (um2)
 north band of ``primula_enc`` 62.7%       744,808     2,234
 ============================= =========== =========== =================
 
-Release 2.0's tile holds 222,106 um2 of logic, 153,809 of registers, 35,263
+Release 2.0's tile holds 222,106 um2 of logic, 153,809 of registers, 36,336
 of repair buffers and 5,997 of clock tree. Its top holds 13,481 um2 of hold
 cells (615 delay cells and 526 buffers): 243 drive SRAM pins, 114 tile pins
 and 784 registers behind late gated clocks.
