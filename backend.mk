@@ -54,7 +54,7 @@ $(TOP)/final.gds: $(TOP)/6_final.odb $(TILE)/final.gds flow/stream_gds.py
 	  --out $@ > $(TOP)/stream.log 2>&1 || (cat $(TOP)/stream.log; exit 1)
 
 # the tile's views come from the routed tile, one corner per session, and the top places against them
-$(TILE)/track_tile_slow.lib $(TILE)/track_tile.lef: $(TILE)/6_final.odb flow/final_views.tcl
+$(TILE)/track_tile_slow.lib $(TILE)/track_tile.lef &: $(TILE)/6_final.odb flow/final_views.tcl
 	$(call router,track_tile,final_views,VIEW_CORNER=slow TIMING_VIEW=1,_slow)
 $(TILE)/track_tile_fast.lib: $(TILE)/6_final.odb flow/final_views.tcl
 	$(call router,track_tile,final_views,VIEW_CORNER=fast TIMING_VIEW=1,_fast)

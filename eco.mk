@@ -66,7 +66,7 @@ $(ECO1_TILE)/final.gds: $(ECO1_TILE)/6_final.odb flow/stream_gds.py
 	$(STREAM) --def $(ECO1_TILE)/6_final.def --gds $(CELL_GDS) --out $@ > $(ECO1_TILE)/stream.log 2>&1 \
 	  || (cat $(ECO1_TILE)/stream.log; exit 1)
 
-$(ECO1_TILE)/track_tile_slow.lib $(ECO1_TILE)/track_tile.lef: $(ECO1_TILE)/6_final.odb flow/final_views.tcl
+$(ECO1_TILE)/track_tile_slow.lib $(ECO1_TILE)/track_tile.lef &: $(ECO1_TILE)/6_final.odb flow/final_views.tcl
 	$(call eco_router,track_tile,final_views,$(ECO1_TILE),VIEW_CORNER=slow TIMING_VIEW=1,_slow)
 $(ECO1_TILE)/track_tile_fast.lib: $(ECO1_TILE)/6_final.odb flow/final_views.tcl
 	$(call eco_router,track_tile,final_views,$(ECO1_TILE),VIEW_CORNER=fast TIMING_VIEW=1,_fast)

@@ -85,7 +85,7 @@ $(ECO2_TILE)/final.gds: $(ECO2_TILE)/6_final.odb flow/stream_gds.py
 	$(STREAM) --def $(ECO2_TILE)/6_final.def --gds $(CELL_GDS) --out $@ > $(ECO2_TILE)/stream.log 2>&1 \
 	  || (cat $(ECO2_TILE)/stream.log; exit 1)
 
-$(ECO2_TILE)/track_tile_slow.lib $(ECO2_TILE)/track_tile.lef: $(ECO2_TILE)/6_final.odb flow/final_views.tcl
+$(ECO2_TILE)/track_tile_slow.lib $(ECO2_TILE)/track_tile.lef &: $(ECO2_TILE)/6_final.odb flow/final_views.tcl
 	$(call eco2_router,track_tile,final_views,$(ECO2_TILE),VIEW_CORNER=slow TIMING_VIEW=1,_slow)
 $(ECO2_TILE)/track_tile_fast.lib: $(ECO2_TILE)/6_final.odb flow/final_views.tcl
 	$(call eco2_router,track_tile,final_views,$(ECO2_TILE),VIEW_CORNER=fast TIMING_VIEW=1,_fast)

@@ -133,7 +133,7 @@ $(HS_TOP)/final.gds: $(HS_TOP)/6_final.odb $(HS_TILE)/final.gds flow/stream_gds.
 	  --lef $(HS_TILE)/track_tile.lef --def $(HS_TOP)/6_final.def --gds $(HS_TILE)/final.gds --gds $(CELL_GDS) \
 	  $(addprefix --gds ,$(SRAM_GDS)) --out $@ > $(HS_TOP)/stream.log 2>&1 || (cat $(HS_TOP)/stream.log; exit 1)
 
-$(HS_TILE)/track_tile_slow.lib $(HS_TILE)/track_tile.lef: $(HS_TILE)/6_final.odb flow/final_views.tcl
+$(HS_TILE)/track_tile_slow.lib $(HS_TILE)/track_tile.lef &: $(HS_TILE)/6_final.odb flow/final_views.tcl
 	$(call hs_router,track_tile,final_views,$(HS_TILE),VIEW_CORNER=slow TIMING_VIEW=1,_slow)
 $(HS_TILE)/track_tile_fast.lib: $(HS_TILE)/6_final.odb flow/final_views.tcl
 	$(call hs_router,track_tile,final_views,$(HS_TILE),VIEW_CORNER=fast TIMING_VIEW=1,_fast)

@@ -129,7 +129,7 @@ $(LP_TOP)/final.gds: $(LP_TOP)/6_final.odb $(LP_TILE)/final.gds flow/stream_gds.
 	  --lef $(LP_TILE)/track_tile.lef --def $(LP_TOP)/6_final.def --gds $(LP_TILE)/final.gds --gds $(CELL_GDS) \
 	  $(addprefix --gds ,$(SRAM_GDS)) --out $@ > $(LP_TOP)/stream.log 2>&1 || (cat $(LP_TOP)/stream.log; exit 1)
 
-$(LP_TILE)/track_tile_slow.lib $(LP_TILE)/track_tile.lef: $(LP_TILE)/6_final.odb flow/final_views.tcl
+$(LP_TILE)/track_tile_slow.lib $(LP_TILE)/track_tile.lef &: $(LP_TILE)/6_final.odb flow/final_views.tcl
 	$(call lp_router,track_tile,final_views,$(LP_TILE),VIEW_CORNER=slow TIMING_VIEW=1,_slow)
 $(LP_TILE)/track_tile_fast.lib: $(LP_TILE)/6_final.odb flow/final_views.tcl
 	$(call lp_router,track_tile,final_views,$(LP_TILE),VIEW_CORNER=fast TIMING_VIEW=1,_fast)

@@ -48,7 +48,7 @@ $(SPARES_TILE)/final.gds: $(SPARES_TILE)/6_final.odb flow/stream_gds.py
 	$(STREAM) --def $(SPARES_TILE)/6_final.def --gds $(CELL_GDS) --out $@ > $(SPARES_TILE)/stream.log 2>&1 \
 	  || (cat $(SPARES_TILE)/stream.log; exit 1)
 
-$(SPARES_TILE)/track_tile_slow.lib $(SPARES_TILE)/track_tile.lef: $(SPARES_TILE)/6_final.odb flow/final_views.tcl
+$(SPARES_TILE)/track_tile_slow.lib $(SPARES_TILE)/track_tile.lef &: $(SPARES_TILE)/6_final.odb flow/final_views.tcl
 	$(call spares_router,track_tile,final_views,$(SPARES_TILE),VIEW_CORNER=slow TIMING_VIEW=1,_slow)
 $(SPARES_TILE)/track_tile_fast.lib: $(SPARES_TILE)/6_final.odb flow/final_views.tcl
 	$(call spares_router,track_tile,final_views,$(SPARES_TILE),VIEW_CORNER=fast TIMING_VIEW=1,_fast)
