@@ -15,6 +15,22 @@ primula_enc,setup_slack_ns,0.06973
 primula_enc,synth_cells,17720
 primula_enc,timed_endpoints,29910
 primula_enc,wire_length_um,2.2542e+06
+primula_enc_170,bench_cycles,24932
+primula_enc_170,bench_latency_cycles,29
+primula_enc_170,bench_words_per_kcycle,1000
+primula_enc_170,cell_area_um2,463955
+primula_enc_170,core_area_um2,4.63306e+06
+primula_enc_170,die_area_um2,4.82764e+06
+primula_enc_170,excepted_endpoints,332
+primula_enc_170,exceptions,9
+primula_enc_170,hold_slack_ns,0.036838
+primula_enc_170,max_delays_ns,5.88
+primula_enc_170,period_ns,5.88
+primula_enc_170,power_mw,205.122
+primula_enc_170,setup_slack_ns,0.046203
+primula_enc_170,synth_cells,17746
+primula_enc_170,timed_endpoints,29940
+primula_enc_170,wire_length_um,2.23197e+06
 primula_enc_eco1,bench_cycles,24932
 primula_enc_eco1,bench_latency_cycles,29
 primula_enc_eco1,bench_words_per_kcycle,1000
@@ -94,6 +110,21 @@ track_tile,setup_slack_ns,0.048027
 track_tile,synth_cells,27247
 track_tile,timed_endpoints,16881
 track_tile,wire_length_um,1.7855e+06
+track_tile_170,bench_cycles,24932
+track_tile_170,bench_latency_cycles,29
+track_tile_170,bench_words_per_kcycle,1000
+track_tile_170,cell_area_um2,452522
+track_tile_170,core_area_um2,731385
+track_tile_170,die_area_um2,744775
+track_tile_170,excepted_endpoints,0
+track_tile_170,exceptions,2
+track_tile_170,hold_slack_ns,0.084534
+track_tile_170,period_ns,5.88
+track_tile_170,power_mw,40.3629
+track_tile_170,setup_slack_ns,0.170162
+track_tile_170,synth_cells,26964
+track_tile_170,timed_endpoints,16971
+track_tile_170,wire_length_um,1.70677e+06
 track_tile_eco1,bench_cycles,24932
 track_tile_eco1,bench_latency_cycles,29
 track_tile_eco1,bench_words_per_kcycle,1000
