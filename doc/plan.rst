@@ -1332,7 +1332,8 @@ where it buys margin: the tile's insertion delay falls from 1.69 to 1.42 ns,
 which is less time under the 5% derates, and the slowest register slew at
 the tree stage from 132 to 91 ps (R71O5). The top takes the same leaves. The
 skew bound stays 0.08 ns. Sign-off reads the worst clock-pin slew at the
-typical corner, against its limit of 150 ps.
+typical corner against its limit of 150 ps: 65 ps in the tile and 61 ps at
+the top (R76), against 108 and 104 ps in release 2.0.
 
 Implementation. Both levels are synthesized at the highest effort against
 the grade's SDC, and every router stage runs at high effort on four
@@ -1343,3 +1344,21 @@ the ECO stage of both levels closes the routed design to 0.2 ns. The attempts
 and the spread of their results are in R71 and R72
 (``runs/r71_grade_170.rst``). Spares and decap follow by release 1.3's stage
 and plan, with full reach.
+
+Results. Sign-off of the record (R76, ``runs/r75_release_3_0.rst``) against
+release 2.0 (R68):
+
+================================= =========== ===========
+figure                            release 2.0 release 3.0
+================================= =========== ===========
+core period                       6.45 ns     5.88 ns
+tile setup, slow                  +0.035 ns   +0.170 ns
+top setup, slow                   +0.047 ns   +0.046 ns
+top hold (shift removal), fast    +0.009 ns   +0.037 ns
+flat crossing skew, slow          129 ps      114 ps
+workload power, block             182.66 mW   205.12 mW
+routed utilization, tile / band   62.1% /     61.9% /
+                                  62.7%       61.9%
+hold buffers, tile / top          0 / 1,004   18 / 569
+clock tree cells, tile / top      397 / 972   450 / 940
+================================= =========== ===========

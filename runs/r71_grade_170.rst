@@ -115,6 +115,6 @@ figure                      ``track_tile``   ``primula_enc``
 setup, ECO stage            +0.169 ns        +0.047 ns
 hold, ECO stage             +0.082 ns        +0.061 ns
 routed utilization          61.9%            61.9% (band)
-hold cells                  0                716 (3 at SRAM
+hold cells (final DEF)      18               716 (3 at SRAM
                                              pins)
 =========================== ================ ================

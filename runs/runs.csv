@@ -249,5 +249,7 @@ R72T2,2026-12-21,primula_enc_170,"4_cts (T1 with leaves buf_4 up in 90 um cluste
 R73,2026-12-21,track_tile_170,make hs (5_1_eco),0.169,0.000,0.082,n/a,0,450087,33513,a6f0883
 R73,2026-12-21,primula_enc_170,make hs (5_1_eco),0.047,0.000,0.061,n/a,0,458982,24544,a6f0883
 R74,2026-12-21,track_tile_170,"sign-off of R73's layouts (FAIL: rtl, 344 array register bits unpaired; record: no row yet)",0.170,0.000,0.085,n/a,0,452522,33695,e5e4aa0+
-R74,2026-12-21,primula_enc_170,"sign-off of R73's layouts (FAIL: levels, from the tile; record: no row yet)",0.046,0.000,0.037,n/a,0,463476,24867,8a63c33
+R74,2026-12-21,primula_enc_170,"sign-off of R73's layouts (FAIL: levels, from the tile; record: no row yet)",0.046,0.000,0.037,n/a,0,463955,24867,8a63c33
 R75,2026-12-21,track_tile_170,"make signoff on a clean clone (stopped by hand in the build, once R74 found the rtl check failing)",n/a,n/a,n/a,n/a,n/a,n/a,n/a,8a63c33
+R76,2026-12-21,track_tile_170,make signoff on a clean clone (SIGNOFF PASS),0.170,0.000,0.085,n/a,0,452522,33695,9a50bbe
+R76,2026-12-21,primula_enc_170,make signoff on a clean clone (SIGNOFF PASS),0.046,0.000,0.037,n/a,0,463955,24867,9a50bbe

@@ -1,7 +1,8 @@
 # Primula-ENC
 
 Primula-ENC is the four-track sin/cos interpolation and absolute-position
-engine of an industrial encoder ASIC, hardened in IHP SG13G2 at 155 MHz. Each
+engine of an industrial encoder ASIC, hardened in IHP SG13G2 at 155 MHz and,
+as release 3.0, at 170 MHz. Each
 of its four `track_tile` partitions corrects one track's 14-bit ADC pair,
 subtracts adaptively estimated harmonics, computes the angle in a pipelined
 CORDIC and tracks angle and velocity with a second-order observer. The top,
@@ -16,30 +17,97 @@ synthesis with a smaller clock tree, on release 1.4's outlines and pins, with
 fresh spares and decap. Its function at every port, register read and SRAM
 word is release 1.4's.
 
-![Routed top of release 2.0: four tiles along the south edge, the SRAM rows and the top's logic in the north band, the fuse keep-out at the north-east corner](doc/primula_enc_lp.png)
+Release 3.0 is the block's 170 MHz grade: release 2.0's function, RTL and
+registers, laid again from synthesis for a core period of 5.88 ns, on
+release 2.0's outlines and pins, so that a chip takes it in release 2.0's
+place and changes only its clock. Release 2.0 stays the 155 MHz grade.
 
-The picture shows the routed top of release 2.0 (run R66, made by `make
-doc/primula_enc_lp.png`). The picture of release 1.1's top, which ECO 1 and
+![Routed top of release 3.0: four tiles along the south edge, the SRAM rows and the top's logic in the north band, the fuse keep-out at the north-east corner](doc/primula_enc_170.png)
+
+The picture shows the routed top of release 3.0 (run R73, the layout that
+R76 signed off, made by `make doc/primula_enc_170.png`); release 2.0's is
+`doc/primula_enc_lp.png` (R66). The picture of release 1.1's top, which ECO 1 and
 ECO 2 kept, is `doc/primula_enc.png`; the routed tile of release 1.3 with its
 spare groups and decap is in `doc/track_tile_spares.png`, and the ECO 2 tile
 with its new nets in `doc/track_tile_eco2.png`.
 
 ## Targets and results
 
-The block is signed off as release 2.0, the all-layer revision of release
-1.4 (`doc/plan.rst`, Release 2.0), timed with the kit's own standard-cell
-Liberty (revision 0.1.4). `make signoff SIGNOFF_FLAGS=--record` on a clean
-clone of commit 6166f06, with an empty build folder and nothing mended in
-the clone, rebuilt releases 1.1 to 1.4, laid both levels of release 2.0 from
-synthesis on release 1.4's outlines and pins, and signed off both `_lp`
-configurations (run R68): SIGNOFF PASS at `track_tile_lp` with 28 checks and at `primula_enc_lp`
-with 30, and every own check of the revision's hierarchy passed
-(`runs/r68_release_2_0.rst`). `signoff run --release` then
-passed at both (run R69). The figures are recorded in `runs/signoff.csv`. Figures name
-the run that made them; runs are listed in `runs/runs.csv` with their
-commits. `make signoff` runs only the newest release's configurations; `make
-signoff-all` runs all ten with the own checks of every hierarchy, and was
-not run for release 2.0.
+The block is signed off as release 3.0, the 170 MHz grade (`doc/plan.rst`,
+Release 3.0), beside release 2.0, the 155 MHz grade. `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit 9a50bbe, with an empty
+build folder and nothing mended in the clone, rebuilt releases 1.1 to 2.0,
+laid both levels of release 3.0 from synthesis on release 2.0's outlines and
+pins, and signed off both `_170` configurations (run R76): SIGNOFF PASS at
+`track_tile_170` with 28 checks and at `primula_enc_170` with
+30, and every own check of the grade's hierarchy passed but the
+listed miss below (`runs/r75_release_3_0.rst`). `signoff run --release`
+then passed at both (run R77). The figures are recorded in
+`runs/signoff.csv`; runs are listed in `runs/runs.csv` with their commits.
+`make signoff` runs only the newest release's configurations; `make
+signoff-all` runs all twelve with the own checks of every hierarchy, and was
+not run for release 3.0.
+
+| target (specification) | limit | release 3.0 (5.88 ns) | release 2.0 (6.45 ns) | run |
+|---|---|---|---|---|
+| core clock, setup at slow with 5% OCV | 5.88 ns (3.0), 6.45 ns (2.0), slack >= 0 | tile +0.170 ns, top +0.046 ns (tile by its Liberty view) | tile +0.035 ns, top +0.047 ns | R76, R68 |
+| hold at fast and slow | slack >= 0 | tile +0.085 ns, top +0.037 ns (shift removal of `rst_reg_n`) | tile +0.100 ns, top +0.009 ns (the same arc) | R76, R68 |
+| shift removal of `rst_reg_n` into `u_reset_reg` | at least release 1.4's +25 ps | +37 ps at fast | +9 ps | R76, R68 |
+| flat timing across the hierarchy, both modes, both corners | slack >= 0 | func setup +0.046 ns at slow; into the tiles +0.295 ns, out of them +0.591 ns | func setup +0.035 ns | check-flat-timing |
+| skew, top register to tile register | <= 150 ps at slow | 114 ps at slow, 75 ps at fast | 129 ps, 91 ps | check-flat-timing |
+| worst clock-pin slew, typical | <= 150 ps | top 61 ps, tile 65 ps | top 104 ps, tile 108 ps | R76, R68 |
+| workload power of `primula_enc_170` | <= 220.3 mW at 5.88 ns | 205.12 mW; each tile 40.36 mW, the top's own cells and SRAMs 43.67 mW | 182.66 mW at 6.45 ns (about 200 mW scaled to 5.88 ns) | R76, R68 |
+| latency and throughput | 29 cycles; 1,000 words per 1,000 cycles | 29 and 1,000 on every case | 29 and 1,000 | bench, R76 |
+| table loop | 13 | 13 on every track | 13 | check-table-loop |
+| function of release 2.0 | every port, register read, position word and SRAM word as release 2.0's | the grade's RTL is release 2.0's file for file; the locked bench, `lms_speed`, `live_resets`, `fault_latch`, `learn_reset`, `gate_enables` and `live_writes` pass at RTL and on the final netlists | (release 1.4's) | bench, gatesim, hs-equiv-20 |
+| equivalence with release 2.0's RTL | proved; register by register where nothing moved | both routed levels proved against release 2.0's RTL in mode replace; the register-paired proof ends in no answer (a listed miss) | | hs-equiv-20, hs-equiv-paired |
+| ports, pins, pin order, outline, macro places | release 2.0's | equal at both levels | release 1.4's | frozen, hs-floorplan |
+| tile utilization | 62% +- 1, die as release 2.0 | core 61.9% routed | 62.1% | hs-floorplan |
+| top band utilization | 62% +- 1 | 61.9% routed | 62.7% | hs-floorplan |
+| hold buffers at the top | fewer where the SRAM clock advance allows | 569 (hold cells at SRAM pins: 3) | 1,004 (at SRAM pins: 243) | power-breakdown, R76, R68 |
+| spares, reach | no standard cell over 150 um from a group, over 300 um from each function | tile 40 groups, 143.3 um and 291.8 um; top 80 groups, 145.3 um and 294.6 um | tile 40, top 81 | check_spares |
+| static IR drop | tile 1%, top 2%, 3% in all | tile 0.05%, top 0.20%, 0.24% in all | tile 0.05%, top 0.13% | R76, check-ir-sum |
+| DRC, LVS, antennas, routing | clean | clean at both `_170` configurations | clean | R76 |
+| scan chains | every chain shifts | all 11 chains of the routed netlists | all 11 | check-scan-tile, check-scan-top |
+| slices | 0 out of column, 0 moved, 0 new | 0 of 1,124 out, 0 moved, 0 new | 0, 0 | hs-floorplan, check-slices-moved |
+| four-state run | no control output unknown after reset | passes | passes | hs-xcheck |
+| size | about 130,000 cells | 4 x 26,964 + 17,746 synthesized | 4 x 27,747 + 17,788 | R76 |
+
+Power by level on the workload, from sign-off's per-instance reports (`make
+power-breakdown`; release 3.0 at 5.88 ns in R76, release 2.0 at 6.45 ns in
+R68). At the same activity per cycle, power scales with the clock by 1.097.
+
+| part (mW) | release 2.0, tile | release 3.0, tile | release 2.0, top's own | release 3.0, top's own |
+|---|---|---|---|---|
+| clock tree | 5.47 | 7.51 | 11.39 | 13.30 |
+| registers | 17.27 | 18.76 | 22.40 | 24.70 |
+| logic and repair buffers | 13.12 | 14.02 | 1.08 | 1.16 |
+| hold buffers | 0 | 0.01 | 0.11 | 0.09 |
+| SRAMs, port and other cells | 0.06 | 0.07 | 4.02 | 4.42 |
+| total | 35.91 | 40.36 | 39.00 | 43.67 |
+
+The clock tree takes most of the rise beyond the clock's ratio: leaves from
+`buf_4` up in clusters of 90 um, against `buf_2` up in 120 um, spend 1.5 mW
+more in a tile and 0.8 mW more at the top (`doc/plan.rst`, Release 3.0).
+
+A chip team takes release 3.0 where its interpolator must follow a faster
+shaft or deliver the 29-cycle latency sooner (171 ns against 187 ns), at
+205 mW against 183 mW; otherwise release 2.0 keeps more margin at less
+power. Both drop into the same place with the same pins.
+
+## Release 2.0 figures
+
+Release 2.0, the all-layer revision of release 1.4 for power (`doc/plan.rst`,
+Release 2.0), is timed with the kit's own standard-cell Liberty (revision
+0.1.4). `make signoff SIGNOFF_FLAGS=--record`, then the target of release
+2.0, on a clean clone of commit 6166f06, with an empty build folder and
+nothing mended in the clone, rebuilt releases 1.1 to 1.4, laid both levels of
+release 2.0 from synthesis on release 1.4's outlines and pins, and signed off
+both `_lp` configurations (run R68): SIGNOFF PASS at `track_tile_lp` with 28
+checks and at `primula_enc_lp` with 30, and every own check of the
+revision's hierarchy passed (`runs/r68_release_2_0.rst`). `signoff run
+--release` then passed at both (run R69). Figures name the run that made
+them.
 
 | target (specification) | limit | measured, release 2.0 | run |
 |---|---|---|---|
@@ -140,6 +208,54 @@ for release 1.4.
 | size | about 130,000 cells | 4 x 27,555 + 17,720 synthesized (ECO 2's patched tile); 730 spares and 332 ties added in release 1.3, 24 spares used by ECO 2 in each tile (H = 2) | R62 sign-off |
 
 ## Status
+
+Closed for release 3.0: the timing breakdown of release 2.0 at 5.88 ns and
+the ranking of the measures with their timing and area estimates (R70); the
+plan's derivations of the tile's port budgets, the SRAM clock advance, the
+clock leaves and the area budgets; the grade's constraints; the case
+`live_writes` for HS-01, passed on release 2.0's RTL; both levels laid from
+synthesis at 5.88 ns on release 2.0's outlines, pins and macro places (R71
+to R73); sign-off of both `_170` configurations with the power goal of
+220.3 mW; every own check of the grade's hierarchy (routed floorplan and
+utilization, table loop at 13, flat timing in both modes at both corners
+with the crossing skew, summed drop, scan shift through all 11 chains,
+slices, equivalence with the grade's RTL and with release 2.0's, the
+four-state run, the spare check and its broken copies); the review rows
+HS-01 to HS-05. The records are `runs/r70_timing_breakdown.rst`,
+`runs/r71_grade_170.rst` and `runs/r75_release_3_0.rst`.
+
+Weaknesses of release 3.0:
+- the register-paired proof of the grade's routed netlists against release
+  2.0's RTL ends in no answer (`make hs-equiv-paired`, a listed miss with its
+  row in `signoff/pending`): 28 reference register bits in the tile and 32
+  at the top that synthesis drops, the clock gates' latches and the spare
+  registers have no partner. The grade's RTL equals release 2.0's file for
+  file, and both levels are proved against it in mode replace;
+- sign-off's RTL check pairs the 344 register bits of the harmonic
+  estimate's and the LMS's two-level arrays neither by name nor by
+  behaviour in the netlist of the highest synthesis effort, so they are
+  listed under `[[retimed]]` in `track_tile_170.toml`, and what they feed
+  rests there on random runs; eqcheck proves the routed tile equal to the
+  RTL;
+- the router's results scatter by some 0.2 ns and 40,000 um2 between
+  neighbouring settings (R71), so the grade's settings hold only at four
+  threads, where the results repeat exactly; another thread count or any
+  change upstream lays a new tile whose margins must be judged again;
+- setup closes with 46 ps at the top, on the access registers' paths into
+  the table behind their clock gate, whose clocks still come late; the tile
+  keeps 170 ps;
+- the shift removal of `rst_reg_n` into `u_reset_reg` is +37 ps because the
+  grade's `clk_reg` tree puts the synchronizer's clock 47 ps after the port
+  registers' mean arrival (75 ps in release 2.0); the flow still does not
+  repair that arc, so the margin rests on the tree's shape;
+- case `live_writes` cannot see a register that reaches its logic one edge
+  late, since a write in traffic may not depend on its landing cycle; it
+  sees stale values, and equivalence covers the lag. `COR_ENABLE` is not
+  written in traffic, and the case runs as a bench of its own, so a
+  release's bars do not count it;
+- the grade draws 205 mW, 22 mW over release 2.0, of which about 18 mW is
+  the clock's ratio and the rest the stronger clock leaves;
+- `make signoff-all` was not run for release 3.0.
 
 Closed for release 2.0: the power breakdown of release 1.4 and the ranking
 of the measures (R64); the revision's RTL patch with 18 new clock gates and
@@ -289,6 +405,19 @@ Weaknesses carried from earlier releases:
 
 ## Releases
 
+Release 3.0 is the 170 MHz grade, built by commit 9a50bbe, signed off by
+run R76 at both `_170` configurations and released by run R77. Its RTL is
+release 2.0's; its design files carry the grade's clock of 5.88 ns and its
+constraints (`constraints/170`), and its patch adds case `live_writes`. Both
+levels are laid again from synthesis at the highest effort, with the router
+at high effort, leaves from `buf_4` up and the SRAM clocks 1.5 ns ahead, on
+release 2.0's outlines, pins, pin order and macro places, with fresh spares
+and decap (`doc/plan.rst`, Release 3.0). Chip integration sees the same pins,
+new views and a clock of 5.88 ns (`doc/integration.rst`, Release 3.0), and
+software sees release 2.0's registers. A chip team that needs the 170 MHz
+clock takes release 3.0; one that runs the engine at 155 MHz keeps release
+2.0, which draws 22 mW less.
+
 Release 2.0 is the all-layer revision for power, built by commit 6166f06,
 signed off by run R68 at both `_lp` configurations and released by run R69.
 It carries ECO 1 and ECO 2 in its RTL, adds 18 clock gates, lays both levels
@@ -355,8 +484,9 @@ R48 (862 rules in 84 minutes, `runs/r45_release.rst`) and on the ECO 2 top
 the top, as their bars do above 10,000 cells, and the tile's runs hold them.
 
 `make handoff` builds the views for chip integration from the layouts of
-release 2.0; `doc/integration.rst` lists the views with their corners and
-runs.
+both grades, release 2.0's into `build/handoff/155` and release 3.0's into
+`build/handoff/170`; `doc/integration.rst` lists the views with their
+corners and runs.
 
 ## Use
 
@@ -385,19 +515,26 @@ design, bench and coverage of both `_lp` configurations), and the revision's
 flow of both levels through detailed routing and the ECO stage on release
 1.4's outlines and pins, with the router's own check of both routed levels,
 the comparison of their outline, pins and macro places with release 1.4's,
-and the spare check of the revision's tile. It leaves to `make signoff` the
-revision's final top, GDS and views, sign-off of the `_lp` layouts, the
-regeneration of every case under the revision's model, and the own checks
-of the revision's hierarchy (routed floorplan, flat timing, summed drop,
-scan shift, slices, the router's check of the final layouts, equivalence
-with the revision's and release 1.4's RTL, the four-state run and the
-spare check of the top); and it leaves to `make signoff-all` the GDS,
-sign-off and own checks of releases 1.1 to 1.4. CI took 38 minutes on a clean clone of commit 6166f06, beside the record R68.
-`make signoff` rebuilds every level of releases 1.1 to 1.4 that release 2.0
-starts from, lays release 2.0 and runs the whole sign-off of the `_lp`
-configurations and the own checks of their hierarchy; `make signoff-all`
-signs off all ten configurations; `make handoff` gathers the views for chip
-integration (`doc/integration.rst`).
+and the spare check of the revision's tile. For release 3.0 it adds the
+grade's bench with cases `live_resets`, `fault_latch`, `learn_reset`,
+`gate_enables` and `live_writes` (lock, design, bench and coverage of both
+`_170` configurations), and the grade's flow of both levels through detailed
+routing and the ECO stage on release 2.0's outlines and pins, with the
+router's own check of both routed levels, the comparison of their outline,
+pins and macro places with release 2.0's, and the spare check of the grade's
+tile. It leaves to `make signoff` the grade's final top, GDS and views,
+sign-off of the `_170` layouts, the regeneration of `live_writes` under the
+unchanged model, and the own checks of the grade's hierarchy (routed
+floorplan, flat timing, summed drop, scan shift, slices, the router's check
+of the final layouts, equivalence with the grade's and release 2.0's RTL,
+the four-state run and the spare check of the top); and it leaves to `make
+signoff-all` the GDS, sign-off and own checks of releases 1.1 to 2.0.
+CI took 33 minutes on a clean clone of commit 9a50bbe, beside the
+record R76. `make signoff` rebuilds every level of releases 1.1 to 2.0 that
+release 3.0 starts from, lays release 3.0 and runs the whole sign-off of the
+`_170` configurations and the own checks of their hierarchy; `make
+signoff-all` signs off all twelve configurations; `make handoff` gathers the
+views of both grades for chip integration (`doc/integration.rst`).
 
 The project needs the `signoff` command and the synthesis, layout,
 simulation and equivalence tools installed on the machine; `tools/README.rst`
@@ -410,13 +547,14 @@ from `$PDK_ROOT` and the platform files from `$FLOW_HOME`.
 |---|---|
 | `doc/` | plan (the specification), interface, design review, verification, integration notes |
 | `rtl/` | SystemVerilog of both levels, as in release 1.1 |
-| `eco/` | ECO 1, ECO 2 and release 2.0 as patches of the RTL, model and tests, ECO 2's gate list (`make eco1`, `make eco2`, `make lp`) |
+| `eco/` | ECO 1, ECO 2, release 2.0 and release 3.0 as patches of the RTL, design files, model and tests, ECO 2's gate list (`make eco1`, `make eco2`, `make lp`, `make hs`) |
 | `spares.mk` | release 1.3: spare cells and decap on the routed layouts (`make spares`) |
 | `eco2.mk` | release 1.4: ECO 2 on the spares in metal only (`make eco2`) |
 | `lp.mk`, `lp_checks.mk` | release 2.0: the revision's layouts from synthesis and its own checks (`make lp`, `make lp-checks`) |
+| `hs.mk` | release 3.0: the 170 MHz grade's layouts from synthesis, its timing breakdown and own checks (`make hs`, `make hs-breakdown`, `make hs-checks`) |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | the self-checking top testbench and the scan shift bench |
-| `constraints/` | SDC of each level, both modes |
+| `constraints/` | SDC of each level, both modes; `constraints/170/` those of the 170 MHz grade |
 | `flow/` | stage scripts of the physical flow, of the ECOs and of the spares |
 | `scripts/` | own checks and small flow scripts |
 | `signoff/` | sign-off configurations and locked limits |
