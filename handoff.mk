@@ -25,10 +25,11 @@ HANDOFF := $(BUILD_ROOT)/handoff/$(HANDOFF_GRADE)
 HANDOFF_WORK := $(BUILD_ROOT)/handoff_work/$(HANDOFF_GRADE)
 handoff_build = $(if $(filter track_tile,$(1)),$(HANDOFF_TILE),$(HANDOFF_TOP))
 
-# a whole sign-off run of both levels of the grade when there is one, else CI's function run
+# a whole sign-off run of both levels of the grade when there is one, else CI's function run; a grade's own
+# folder of reports (HANDOFF_TESTS_155, HANDOFF_TESTS_170) wins, such as its record's in another clone
 HANDOFF_LEVELS := track_tile$(HANDOFF_SUFFIX)=$(HANDOFF_DESIGNS)/track_tile.json \
   primula_enc$(HANDOFF_SUFFIX)=$(HANDOFF_DESIGNS)/primula_enc.json
-HANDOFF_TESTS ?= $(if $(and $(wildcard build/signoff/track_tile$(HANDOFF_SUFFIX)/report.json),$(wildcard build/signoff/primula_enc$(HANDOFF_SUFFIX)/report.json)),build/signoff,$(SIGNOFF_CI))
+HANDOFF_TESTS ?= $(or $(HANDOFF_TESTS_$(HANDOFF_GRADE)),$(if $(and $(wildcard build/signoff/track_tile$(HANDOFF_SUFFIX)/report.json),$(wildcard build/signoff/primula_enc$(HANDOFF_SUFFIX)/report.json)),build/signoff,$(SIGNOFF_CI)))
 
 ECO1_CASES := $(addprefix tests/cases/lms_speed/,counts.hex expect.hex regops.hex stim.hex)
 ECO2_CASES := $(addprefix tests/cases/fault_latch/,counts.hex expect.hex regops.hex stim.hex)

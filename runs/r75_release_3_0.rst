@@ -50,7 +50,26 @@ grouped one.
     live_writes regenerates equal under the unchanged model
 
 R77 is ``signoff run --release`` at both ``_170`` configurations, in R76's
-clone after it took the record's figures (a8a367e): @@R77@@.
+clone after it took the record's figures (a8a367e): SIGNOFF PASS at
+``track_tile_170`` with 29 checks and at ``primula_enc_170`` with 31. The
+mutation bars count the design file's bench alone: the tile caught 27 of 30
+mutants (90%, bar 85%) and 20 of 20 control mutants, and left the two
+mutants of ``fault_seen``'s clear term, which ``fault_latch`` catches as a
+bench of its own, and the lost reset of ``u_config.cfg_rdata``, as in
+release 2.0; the top caught 28 of 30 (93%) and 20 of 20.
+
+::
+
+    SIGNOFF PASS track_tile_170: 29 passed; not applicable: lock, macros, rebuilt, levels, faults
+    SIGNOFF PASS primula_enc_170: 31 passed; not applicable: lock, rebuilt, faults
+
+``make handoff`` then built both grades' views in R76's clone, into
+``build/handoff/155`` and ``build/handoff/170``, in 66 s. Every hand-off SDC
+read cleanly; those of the grade gave worst setup at slow of +0.170 ns in the
+tile's ``func`` file and +0.046 ns in the top's, and worst hold at fast of
++0.085 and +0.062 ns (``shift``: +0.038 ns at the top), within 1 ps of
+sign-off. Release 2.0's test summary was written from R68's reports
+(``HANDOFF_TESTS_155``), since R76 signed off only the grade.
 
 Figures
 -------

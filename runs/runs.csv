@@ -253,3 +253,5 @@ R74,2026-12-21,primula_enc_170,"sign-off of R73's layouts (FAIL: levels, from th
 R75,2026-12-21,track_tile_170,"make signoff on a clean clone (stopped by hand in the build, once R74 found the rtl check failing)",n/a,n/a,n/a,n/a,n/a,n/a,n/a,8a63c33
 R76,2026-12-21,track_tile_170,make signoff on a clean clone (SIGNOFF PASS),0.170,0.000,0.085,n/a,0,452522,33695,9a50bbe
 R76,2026-12-21,primula_enc_170,make signoff on a clean clone (SIGNOFF PASS),0.046,0.000,0.037,n/a,0,463955,24867,9a50bbe
+R77,2026-12-21,track_tile_170,release sign-off of R76 (SIGNOFF PASS),0.170,0.000,0.085,n/a,0,452522,33695,a8a367e
+R77,2026-12-21,primula_enc_170,release sign-off of R76 (SIGNOFF PASS),0.046,0.000,0.037,n/a,0,463955,24867,a8a367e
