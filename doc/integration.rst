@@ -742,8 +742,12 @@ from ``build/hs/`` into ``build/handoff/170``, after making whatever is
 missing, and a second call copies only what is missing or stale. Each grade's
 constraints are written from its own SDC set (``constraints/`` and
 ``constraints/170/``), and its test summary from the sign-off reports of its
-two configurations. The rest of this section describes the files as they
-were first handed off, from release 1.4. Every view
+two configurations; in a clone whose record signed off one grade, the other
+grade's summary takes its record's reports from the folder that
+``HANDOFF_TESTS_155`` or ``HANDOFF_TESTS_170`` names. R76's clone built both
+grades' views so in 66 s, release 2.0's summary from R68's reports
+(``runs/r75_release_3_0.rst``). The rest of this section describes the files
+as they were first handed off, from release 1.4. Every view
 of both levels comes from release 1.4 in run R62 (commit 7b65a7e). The model
 and the cases are ECO 2's patched ones, with ``lms_speed``, ``live_resets``
 and ``fault_latch``. The hand-off SDC names the commit of the layout in its
