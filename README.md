@@ -529,8 +529,8 @@ floorplan, flat timing, summed drop, scan shift, slices, the router's check
 of the final layouts, equivalence with the grade's and release 2.0's RTL,
 the four-state run and the spare check of the top); and it leaves to `make
 signoff-all` the GDS, sign-off and own checks of releases 1.1 to 2.0.
-CI took 33 minutes on a clean clone of commit 9a50bbe, beside the
-record R76. `make signoff` rebuilds every level of releases 1.1 to 2.0 that
+CI took 33 minutes on a clean clone of commit 9a50bbe, beside the record
+R76, and 32 minutes on a clean clone of d039d23 alone. `make signoff` rebuilds every level of releases 1.1 to 2.0 that
 release 3.0 starts from, lays release 3.0 and runs the whole sign-off of the
 `_170` configurations and the own checks of their hierarchy; `make
 signoff-all` signs off all twelve configurations; `make handoff` gathers the
