@@ -2,7 +2,8 @@
 # eqcheck of a routed netlist against the RTL
 # usage: tools/equiv.sh TOP NETLIST WORK [broken]
 # environment: EQUIV_FILES, EQUIV_LIBS, EQUIV_CLOCKS, EQUIV_BLACKBOX, EQUIV_THREADS, EQUIV_BUDGET_S,
-# EQUIV_REGISTERS (paired: registers one to one by name, in place of mode replace)
+# EQUIV_REGISTERS (paired: registers one to one by name, in place of mode replace), EQUIV_EXPECT (different:
+# the proof must end as not equivalent, as against a changed RTL)
 set -euo pipefail
 
 top=$1
@@ -80,10 +81,10 @@ strip='s/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //'
 grep -h 'Verdict:' eqcheck.out | sed "$strip" || true
 echo "$top: eqcheck exit $status after $((SECONDS - start)) s"
 
-if [ "$broken" = broken ]; then
+if [ "$broken" = broken ] || [ "${EQUIV_EXPECT:-}" = different ]; then
   grep -hE 'Found difference for|diagnosis: (points|suspect)' eqcheck.out | sed "$strip" || true
   if [ $status -ne 1 ]; then
-    echo "$top: the broken netlist must end in exit 1 (not equivalent)"
+    echo "$top: the broken netlist or changed RTL must end in exit 1 (not equivalent)"
     exit 1
   fi
   exit 0
