@@ -246,15 +246,14 @@ hs-equiv-bad: $(HS_TILE)/6_final.odb $(HS_SRC)/patched $(LP_SRC)/patched
 	  $(HS_BAD_RTL)/rtl/observer.sv
 	! cmp -s $(HS_SRC)/rtl/observer.sv $(HS_BAD_RTL)/rtl/observer.sv
 	! diff -r $(LP_SRC)/rtl $(HS_BAD_RTL)/rtl > $(HS)/bad_rtl.diff
-	! $(MAKE) equiv-tile EQUIV_TILE_FILES="$(HS_BAD_TILE_FILES)" \
+	$(MAKE) equiv-tile EQUIV_TILE_FILES="$(HS_BAD_TILE_FILES)" \
 	  EQUIV_TILE_NETLIST=$(HS_TILE)/6_final.v EQUIV_TILE_LAYOUT=$(HS_TILE)/6_final.odb EQUIV=$(HS)/equiv_bad \
-	  > $(HS)/equiv_bad.log 2>&1
-	grep -q '^track_tile: eqcheck exit 1 ' $(HS)/equiv_bad.log
+	  EQUIV_EXPECT=different
 	@echo "the RTL comparison and the proof fail on the changed observer"
 
 # the proofs against release 2.0's RTL with every register paired by name, a listed miss: reference register bits
 # that synthesis drops (28 in the tile, 32 at the top), the clock gates' latches and the spare registers have no
-# partner, and eqcheck ends in no answer
+# partner, and the checker ends in no answer
 hs-equiv-paired: $(HS_TILE)/6_final.odb $(HS_TOP)/6_final.odb $(LP_SRC)/patched
 	$(MAKE) -k equiv-tile equiv-top EQUIV_TILE_FILES="$(LP_TILE_FILES)" EQUIV_TILE_NETLIST=$(HS_TILE)/6_final.v \
 	  EQUIV_TILE_LAYOUT=$(HS_TILE)/6_final.odb EQUIV_TOP_FILES="$(LP_TOP_FILES)" EQUIV_TOP_NETLIST=$(HS_TOP)/6_final.v \

@@ -354,11 +354,11 @@ The 170 MHz grade keeps release 2.0's RTL and model unchanged, so its
 function is release 2.0's by construction, and its checks are those of any
 new layout. Sign-off proves each routed netlist against the grade's RTL.
 ``make hs-equiv-20`` first requires the grade's RTL tree to equal release
-2.0's file for file, and then proves both routed levels with eqcheck against
+2.0's file for file, and then proves both routed levels with the equivalence checker against
 release 2.0's RTL, register by register (mode replace). No register moves or
 is copied, so no group is listed for another mode. ``make hs-equiv-bad``
 leaves one term out of the observer's angle update in a copy of the grade's
-RTL, and requires that the RTL comparison fail and that eqcheck end the
+RTL, and requires that the RTL comparison fail and that the checker end the
 proof of the routed tile against that copy as not equivalent (exit 1), not
 undecided.
 
@@ -366,7 +366,7 @@ Sign-off's RTL check of the grade's tile cannot pair the 344 register bits
 of the harmonic estimate's and the LMS's two-level arrays in the netlist of
 the highest synthesis effort, by name or by behaviour (run R74), so
 ``track_tile_170.toml`` lists them under ``[[retimed]]`` and what they feed
-rests there on random runs (319 of 6,285 points). eqcheck proves the routed
+rests there on random runs (319 of 6,285 points). The equivalence checker proves the routed
 tile equal to the RTL, those registers included.
 
 Case ``live_writes`` (``model/gen_write_cases.py``, from the grade's
@@ -454,5 +454,5 @@ pulse rules of the generator    ``resets`` with ``scan_mode`` cleared   one ``FA
 ``timing_breakdown.tcl``        no cell Liberty folder                  ``BREAKDOWN FAIL: cannot read
                                                                         /sg13g2_stdcell_slow_1p08V_125C.lib``
 ``make hs-equiv-bad``           the grade's RTL with one observer term  the trees differ in ``observer.sv``;
-                                left out                                ``Verdict: NOT-EQUIVALENT (exit 1)``
+                                left out                                not equivalent (exit 1)
 =============================== ======================================= =====================================

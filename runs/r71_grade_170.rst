@@ -37,7 +37,7 @@ effort). Spending the slack beyond the margins on area saves 10 to 20 k um2
 but gives up too much at routing, because the tree and the routes cost 0.3
 to 0.45 ns between the tree stage and routing. Area recovery after routing
 (E) found 1.5% but was taken back, since it left 0.037 ns against a margin of
-0.04 (RSZ-9930 in ``tools/README.rst``).
+0.04 (the router's line is in ``tools/README.rst``).
 
 The router's high effort then changed the picture: at the same margins as G
 it met the tree stage with 26,000 um2 less (I).

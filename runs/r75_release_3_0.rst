@@ -15,7 +15,7 @@ estimate (``product``, ``sine``, ``cosine``, ``phase``) and of the LMS
 (``hold``, ``accumulator``, ``coefficient``). The netlist names a bit
 ``x[k][b]`` and the RTL's reading ``x[n]``; release 2.0's check paired them by
 behaviour, but in the netlist of the highest synthesis effort it could not.
-eqcheck proves the routed tile equal to the RTL (``make hs-equiv``), so
+the equivalence checker proves the routed tile equal to the RTL (``make hs-equiv``), so
 ``track_tile_170.toml`` lists those arrays under ``[[retimed]]`` (9b4f53c), and
 the RTL check then passed on its own (``--only rtl``) with 319 of 6,285
 points on random runs. The top failed only ``levels``, because the tile's

@@ -41,13 +41,13 @@ plusargs = ["+test=live_writes +cases=build/hs/src/tests/cases"]
 
 # synthesis at the highest effort builds the harmonic estimate's and the LMS's two-level arrays so that the rtl
 # check pairs their 344 register bits neither by name (the netlist names a bit x[k][b], the RTL's reading x[n])
-# nor by behaviour, as it did in release 2.0; what they feed rests on the random runs, and eqcheck proves the
-# routed tile equal to the RTL (make hs-equiv)
+# nor by behaviour, as it did in release 2.0; what they feed rests on the random runs, and the equivalence
+# checker proves the routed tile equal to the RTL (make hs-equiv)
 [[retimed]]
 registers = ["harmonics.u_harmonic_estimate.product*", "harmonics.u_harmonic_estimate.sine*",
              "harmonics.u_harmonic_estimate.cosine*", "harmonics.u_harmonic_estimate.phase*",
              "harmonics.u_lms.hold*", "harmonics.u_lms.accumulator*", "harmonics.u_lms.coefficient*"]
-reason = "the highest synthesis effort leaves the two-level arrays of the harmonic estimate and the LMS unpaired by the rtl check, by name and by behaviour; eqcheck proves the routed tile equal to the RTL"
+reason = "the highest synthesis effort leaves the two-level arrays of the harmonic estimate and the LMS unpaired by the rtl check, by name and by behaviour; the equivalence checker proves the routed tile equal to the RTL"
 
 # the grade keeps release 2.0's latency and throughput on every locked case
 [[goal]]

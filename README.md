@@ -235,7 +235,7 @@ Weaknesses of release 3.0:
   estimate's and the LMS's two-level arrays neither by name nor by
   behaviour in the netlist of the highest synthesis effort, so they are
   listed under `[[retimed]]` in `track_tile_170.toml`, and what they feed
-  rests there on random runs; eqcheck proves the routed tile equal to the
+  rests there on random runs; the equivalence checker proves the routed tile equal to the
   RTL;
 - the router's results scatter by some 0.2 ns and 40,000 um2 between
   neighbouring settings (R71), so the grade's settings hold only at four
