@@ -44,6 +44,8 @@ pins, and signed off both `_170` configurations (run R76): SIGNOFF PASS at
 listed miss below (`runs/r75_release_3_0.rst`). `signoff run --release`
 then passed at both (run R77). The figures are recorded in
 `runs/signoff.csv`; runs are listed in `runs/runs.csv` with their commits.
+In the table below, release 3.0's figures come from R76 (commit 9a50bbe) and
+release 2.0's from R68 (commit 6166f06), own checks included.
 `make signoff` runs only the newest release's configurations; `make
 signoff-all` runs all twelve with the own checks of every hierarchy, and was
 not run for release 3.0.
@@ -53,24 +55,24 @@ not run for release 3.0.
 | core clock, setup at slow with 5% OCV | 5.88 ns (3.0), 6.45 ns (2.0), slack >= 0 | tile +0.170 ns, top +0.046 ns (tile by its Liberty view) | tile +0.035 ns, top +0.047 ns | R76, R68 |
 | hold at fast and slow | slack >= 0 | tile +0.085 ns, top +0.037 ns (shift removal of `rst_reg_n`) | tile +0.100 ns, top +0.009 ns (the same arc) | R76, R68 |
 | shift removal of `rst_reg_n` into `u_reset_reg` | at least release 1.4's +25 ps | +37 ps at fast | +9 ps | R76, R68 |
-| flat timing across the hierarchy, both modes, both corners | slack >= 0 | func setup +0.046 ns at slow; into the tiles +0.295 ns, out of them +0.591 ns | func setup +0.035 ns | check-flat-timing |
-| skew, top register to tile register | <= 150 ps at slow | 114 ps at slow, 75 ps at fast | 129 ps, 91 ps | check-flat-timing |
+| flat timing across the hierarchy, both modes, both corners | slack >= 0 | func setup +0.046 ns at slow; into the tiles +0.295 ns, out of them +0.591 ns | func setup +0.035 ns | check-flat-timing, R76 and R68 |
+| skew, top register to tile register | <= 150 ps at slow | 114 ps at slow, 75 ps at fast | 129 ps, 91 ps | check-flat-timing, R76 and R68 |
 | worst clock-pin slew, typical | <= 150 ps | top 61 ps, tile 65 ps | top 104 ps, tile 108 ps | R76, R68 |
 | workload power of `primula_enc_170` | <= 220.3 mW at 5.88 ns | 205.12 mW; each tile 40.36 mW, the top's own cells and SRAMs 43.67 mW | 182.66 mW at 6.45 ns (about 200 mW scaled to 5.88 ns) | R76, R68 |
 | latency and throughput | 29 cycles; 1,000 words per 1,000 cycles | 29 and 1,000 on every case | 29 and 1,000 | bench, R76 |
-| table loop | 13 | 13 on every track | 13 | check-table-loop |
-| function of release 2.0 | every port, register read, position word and SRAM word as release 2.0's | the grade's RTL is release 2.0's file for file; the locked bench, `lms_speed`, `live_resets`, `fault_latch`, `learn_reset`, `gate_enables` and `live_writes` pass at RTL and on the final netlists | (release 1.4's) | bench, gatesim, hs-equiv-20 |
-| equivalence with release 2.0's RTL | proved; register by register where nothing moved | both routed levels proved against release 2.0's RTL in mode replace; the register-paired proof ends in no answer (a listed miss) | | hs-equiv-20, hs-equiv-paired |
-| ports, pins, pin order, outline, macro places | release 2.0's | equal at both levels | release 1.4's | frozen, hs-floorplan |
-| tile utilization | 62% +- 1, die as release 2.0 | core 61.9% routed | 62.1% | hs-floorplan |
-| top band utilization | 62% +- 1 | 61.9% routed | 62.7% | hs-floorplan |
+| table loop | 13 | 13 on every track | 13 | check-table-loop, R76 and R68 |
+| function of release 2.0 | every port, register read, position word and SRAM word as release 2.0's | the grade's RTL is release 2.0's file for file; the locked bench, `lms_speed`, `live_resets`, `fault_latch`, `learn_reset`, `gate_enables` and `live_writes` pass at RTL and on the final netlists | (release 1.4's) | bench, gatesim, hs-equiv-20, R76 and R68 |
+| equivalence with release 2.0's RTL | proved; register by register where nothing moved | both routed levels proved against release 2.0's RTL in mode replace; the register-paired proof ends in no answer (a listed miss) | | hs-equiv-20, R76; hs-equiv-paired on R73's layouts (work tree of 9b9153b), equal to R76's |
+| ports, pins, pin order, outline, macro places | release 2.0's | equal at both levels | release 1.4's | frozen, hs-floorplan, R76 and R68 |
+| tile utilization | 62% +- 1, die as release 2.0 | core 61.9% routed | 62.1% | hs-floorplan, R76 and R68 |
+| top band utilization | 62% +- 1 | 61.9% routed | 62.7% | hs-floorplan, R76 and R68 |
 | hold buffers at the top | fewer where the SRAM clock advance allows | 569 (hold cells at SRAM pins: 3) | 1,004 (at SRAM pins: 243) | power-breakdown, R76, R68 |
-| spares, reach | no standard cell over 150 um from a group, over 300 um from each function | tile 40 groups, 143.3 um and 291.8 um; top 80 groups, 145.3 um and 294.6 um | tile 40, top 81 | check_spares |
+| spares, reach | no standard cell over 150 um from a group, over 300 um from each function | tile 40 groups, 143.3 um and 291.8 um; top 80 groups, 145.3 um and 294.6 um | tile 40, top 81 | check_spares, R76 and R68 |
 | static IR drop | tile 1%, top 2%, 3% in all | tile 0.05%, top 0.20%, 0.24% in all | tile 0.05%, top 0.13% | R76, check-ir-sum |
 | DRC, LVS, antennas, routing | clean | clean at both `_170` configurations | clean | R76 |
-| scan chains | every chain shifts | all 11 chains of the routed netlists | all 11 | check-scan-tile, check-scan-top |
-| slices | 0 out of column, 0 moved, 0 new | 0 of 1,124 out, 0 moved, 0 new | 0, 0 | hs-floorplan, check-slices-moved |
-| four-state run | no control output unknown after reset | passes | passes | hs-xcheck |
+| scan chains | every chain shifts | all 11 chains of the routed netlists | all 11 | check-scan-tile, check-scan-top, R76 and R68 |
+| slices | 0 out of column, 0 moved, 0 new | 0 of 1,124 out, 0 moved, 0 new | 0, 0 | hs-floorplan, check-slices-moved, R76 and R68 |
+| four-state run | no control output unknown after reset | passes | passes | hs-xcheck, R76 and R68 |
 | size | about 130,000 cells | 4 x 26,964 + 17,746 synthesized | 4 x 27,747 + 17,788 | R76 |
 
 Power by level on the workload, from sign-off's per-instance reports (`make
