@@ -1,9 +1,13 @@
-# release 2.0: an all-layer revision that carries ECO 1 and ECO 2 in its RTL and recovers power, included by the
-# Makefile after eco2.mk: make lp
+# release 2.0: an all-layer revision that carries ECO 1 and ECO 2 in its RTL and recovers power, and release 2.1,
+# the same with the mends below, laid again from synthesis at the top; included by the Makefile after eco2.mk: make lp
 
 LP := $(BUILD_ROOT)/lp
 LP_SRC := $(LP)/src
 LP_PATCHES := $(sort $(wildcard eco/lp/*.patch))
+# the mends of release 2.1 and 3.1 (the register port's resets, the learning table's bound, the edge-aligned reset
+# of the SRAM feeds), applied after release 2.0's patches; rtl_14.patch carries the same RTL mends onto release
+# 1.4's sources for the top's proof in lp_checks.mk
+MEND_PATCHES := eco/mends/rtl.patch $(wildcard eco/mends/model_tests.patch)
 LP_TILE_FILES := $(addprefix $(LP_SRC)/,$(TILE_FILES))
 LP_TOP_FILES := $(addprefix $(LP_SRC)/,$(TOP_FILES))
 
@@ -12,12 +16,12 @@ LP_TOP_FILES := $(addprefix $(LP_SRC)/,$(TOP_FILES))
 lp-src: $(LP_SRC)/patched
 
 # ECO 2's patched sources with the revision's patches on top, and design files that name them from the project root
-$(LP_SRC)/patched: $(ECO2_SRC)/patched $(LP_PATCHES) scripts/eco_design.py
+$(LP_SRC)/patched: $(ECO2_SRC)/patched $(LP_PATCHES) $(MEND_PATCHES) scripts/eco_design.py
 	@test -n "$(LP_PATCHES)" || (echo "no patches under eco/lp"; exit 1)
 	rm -rf $(LP)/src.new
 	mkdir -p $(LP)/src.new
 	tar -cf - -C $(ECO2_SRC) --exclude ./patched . | tar -xf - -C $(LP)/src.new
-	for patch in $(LP_PATCHES); do patch -p1 -s -d $(LP)/src.new < $$patch || exit 1; done
+	for patch in $(LP_PATCHES) $(MEND_PATCHES); do patch -p1 -s -d $(LP)/src.new < $$patch || exit 1; done
 	mkdir -p $(LP_SRC)
 	rsync -rc --delete --exclude /patched $(LP)/src.new/ $(LP_SRC)/
 	rm -rf $(LP)/src.new
