@@ -1,4 +1,5 @@
-# simulator command lines: make -f tools/sim.mk sim | sim-poppy TEST=name | sim-case-log TEST=name | xcheck
+# simulator command lines: make -f tools/sim.mk sim | sim-poppy TEST=name | sim-case-log TEST=name | xcheck |
+# sim-reset-skew
 
 sim_default_goal := $(.DEFAULT_GOAL)
 
@@ -33,7 +34,7 @@ SIM_BIN := $(SIM_DIR)/verilator/primula_tb
 # lines start with "- " and are skipped
 SIM_VERDICT = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)
 
-.PHONY: sim sim-poppy sim-case-log xcheck $(SIM_DIR)/poppy.f
+.PHONY: sim sim-poppy sim-case-log xcheck sim-reset-skew $(SIM_DIR)/poppy.f
 
 $(SIM_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_TB) $(wildcard design.json) tools/sim.mk
 	@test -n "$(SIM_RTL)" || (echo "no RTL files"; exit 1)
@@ -83,6 +84,17 @@ sim-case-log: $(SIM_DIR)/poppy.f
 	@test -n "$(TEST)" || (echo "give the case as TEST=name"; exit 1)
 	@mkdir -p $(SIM_DIR)/logs
 	-$(SIM_POPPY) +test=$(TEST) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/logs/case_$(TEST).log 2>&1
+
+# the reset skew bench: two instances of the top, four-state simulator only, with its plan from the case folder
+SKEW_PLAN ?= tests/cases/reset_skew/trials.txt
+
+sim-reset-skew:
+	@test -f $(SKEW_PLAN) || (echo "no reset skew plan at $(SKEW_PLAN)"; exit 1)
+	@mkdir -p $(SIM_DIR)/logs
+	poppy sim $(SIM_RTL) $(SIM_MODELS) tb/reset_skew/reset_skew_tb.sv --top reset_skew_tb --seed $(SIM_SEED) \
+	  --timescale 1ns/1ps -nospecify --threads 4 --build-threads 4 +plan=$(SKEW_PLAN) \
+	  > $(SIM_DIR)/logs/reset_skew.log 2>&1; status=$$?; grep -v '^- ' $(SIM_DIR)/logs/reset_skew.log | tail -n 20; \
+	  [ $$status -eq 0 ] && $(call SIM_VERDICT,$(SIM_DIR)/logs/reset_skew.log)
 
 # four-state runs: the bench fails on an unknown control output after reset. startup looks up
 # unwritten correction words with correction on, so its words may be unknown until its core reset
