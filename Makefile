@@ -128,7 +128,7 @@ ci-checks:
 	$(MAKE) check-table-loop check-scan-tile check-scan-top check-slices-moved
 	$(MAKE) -f tools/sim.mk xcheck
 
-ci: ci-function flow-ci ci-route equiv ci-checks ci-eco1 ci-spares ci-eco2 ci-lp ci-hs
+ci: ci-function flow-ci ci-route equiv ci-checks ci-eco1 ci-spares ci-eco2 ci-lp ci-hs mends-checks
 
 .PHONY: ci ci-function ci-checks
 
@@ -140,4 +140,5 @@ ci: ci-function flow-ci ci-route equiv ci-checks ci-eco1 ci-spares ci-eco2 ci-lp
 -include lp.mk
 -include lp_checks.mk
 -include hs.mk
+-include mends.mk
 -include handoff.mk

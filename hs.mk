@@ -280,7 +280,7 @@ hs-checks: $(HS_TILE)/6_final.odb $(HS_TOP)/6_final.odb $(HS_TILE)/track_tile.le
 	$(MAKE) hs-floorplan hs-floorplan-bad hs-spares hs-spares-bad
 	$(MAKE) -k checks CHECKS=$(HS)/checks CHECKS_TILE=$(HS_TILE) CHECKS_TOP=$(HS_TOP) CHECKS_SDC=$(HS_SDC_TOP) \
 	  SLICES_PLACED_DEF=$(HS_FLOW_TILE)/3_place.def IR_TILE=track_tile_170 IR_TOP=primula_enc_170 TABLE_LOOP_FLAGS="--expect 13"
-	$(MAKE) hs-route-checks hs-equiv hs-equiv-20 hs-equiv-bad hs-xcheck
+	$(MAKE) hs-route-checks hs-equiv hs-equiv-20 hs-equiv-bad hs-xcheck mends-checks
 
 # CI: the grade's bench of both levels with its extra cases, beside the grade's flow of both levels through
 # detailed routing on release 2.0's outlines, then the router's own checks of the routed layouts, the floorplan

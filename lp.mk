@@ -210,7 +210,7 @@ lp-checks: $(LP_TILE)/6_final.odb $(LP_TOP)/6_final.odb $(LP_TILE)/track_tile.le
 	$(MAKE) lp-floorplan lp-floorplan-bad lp-spares lp-spares-bad
 	$(MAKE) -k checks CHECKS=$(LP)/checks CHECKS_TILE=$(LP_TILE) CHECKS_TOP=$(LP_TOP) \
 	  SLICES_PLACED_DEF=$(LP_FLOW_TILE)/3_place.def IR_TILE=track_tile_lp IR_TOP=primula_enc_lp TABLE_LOOP_FLAGS="--expect 13"
-	$(MAKE) lp-route-checks lp-equiv lp-equiv-14 lp-equiv-bad lp-xcheck
+	$(MAKE) lp-route-checks lp-equiv lp-equiv-14 lp-equiv-bad lp-xcheck mends-checks
 
 # power by kind of cell, unit and register group from sign-off's per-instance report of a level and its tile, and
 # the SRAM accesses of the workload in the RTL bench: make power-breakdown POWER_TILE=track_tile_lp POWER_TOP=primula_enc_lp
@@ -255,15 +255,15 @@ workload-activity: $(LP_SRC)/patched
 	grep -E '^(PROBE|GATE) ' $(ACTIVITY_DIR)/logs/case_workload.log
 
 # every case written again by the revision's model into a scratch folder: the locked cases, ECO 1's lms_speed and
-# live_resets and ECO 2's fault_latch must come out byte-equal, and the revision's learn_reset and gate_enables
-# equal to the patch's vectors
+# live_resets and ECO 2's fault_latch must come out byte-equal, and the revision's learn_reset and gate_enables and
+# the mends' cases and reset skew plan equal to the patches' vectors
 lp-cases: $(LP_SRC)/patched
 	rm -rf $(LP)/cases
 	mkdir -p $(LP)/cases/tests/cases
 	cp -r $(LP_SRC)/model $(LP)/cases/
 	python3 $(LP)/cases/model/gen_cases.py > $(LP)/cases/gen_cases.log 2>&1 || (tail -n 20 $(LP)/cases/gen_cases.log; exit 1)
 	for run in gen_reset_cases.py:live_resets gen_fault_cases.py:fault_latch gen_learn_reset_cases.py:learn_reset \
-	    gen_gate_cases.py:gate_enables; do \
+	    gen_gate_cases.py:gate_enables gen_ack_reset_cases.py:ack_reset gen_learn_busy_cases.py:learn_busy; do \
 	  python3 $(LP)/cases/model/$${run%%:*} $${run##*:} > $(LP)/cases/$${run##*:}.log 2>&1 \
 	    || { tail -n 20 $(LP)/cases/$${run##*:}.log; exit 1; }; \
 	done
@@ -272,6 +272,11 @@ lp-cases: $(LP_SRC)/patched
 	diff -r $(LP)/cases/tests/cases/fault_latch $(ECO2_SRC)/tests/cases/fault_latch
 	diff -r $(LP)/cases/tests/cases/learn_reset $(LP_SRC)/tests/cases/learn_reset
 	diff -r $(LP)/cases/tests/cases/gate_enables $(LP_SRC)/tests/cases/gate_enables
+	for run in gen_held_access_cases.py:held_access gen_reset_skew_cases.py:reset_skew; do \
+	  python3 $(LP)/cases/model/$${run%%:*} > $(LP)/cases/$${run##*:}.log 2>&1 \
+	    || { tail -n 20 $(LP)/cases/$${run##*:}.log; exit 1; }; \
+	done
+	for case in $(MEND_CASES) reset_skew; do diff -r $(LP)/cases/tests/cases/$$case $(LP_SRC)/tests/cases/$$case || exit 1; done
 	@echo "every case regenerates equal under the revision's model"
 
 .PHONY: lp-cases

@@ -18,7 +18,8 @@ reason = "release 3.0 is the 170 MHz grade of the top, laid again from synthesis
 [decks]
 extra_rules = false
 
-# the mid-run reset case, ECO 2's case, the learning reset case, the clock gate case and the setting-write case beside the locked bench
+# the mid-run reset case, ECO 2's case, the learning reset case, the clock gate case, the setting-write case and the
+# three cases of the mends (core reset before reg_ack, learning contention, held access) beside the locked bench
 [[extra_bench]]
 top = "primula_tb"
 files = ["build/hs/src/tb/models/sg13g2_slgcp_1.sv", "build/hs/src/tb/primula_tb.sv"]
@@ -43,6 +44,21 @@ plusargs = ["+test=gate_enables +cases=build/hs/src/tests/cases"]
 top = "primula_tb"
 files = ["build/hs/src/tb/models/sg13g2_slgcp_1.sv", "build/hs/src/tb/primula_tb.sv"]
 plusargs = ["+test=live_writes +cases=build/hs/src/tests/cases"]
+
+[[extra_bench]]
+top = "primula_tb"
+files = ["build/hs/src/tb/models/sg13g2_slgcp_1.sv", "build/hs/src/tb/primula_tb.sv"]
+plusargs = ["+test=ack_reset +cases=build/hs/src/tests/cases"]
+
+[[extra_bench]]
+top = "primula_tb"
+files = ["build/hs/src/tb/models/sg13g2_slgcp_1.sv", "build/hs/src/tb/primula_tb.sv"]
+plusargs = ["+test=learn_busy +cases=build/hs/src/tests/cases"]
+
+[[extra_bench]]
+top = "primula_tb"
+files = ["build/hs/src/tb/models/sg13g2_slgcp_1.sv", "build/hs/src/tb/primula_tb.sv"]
+plusargs = ["+test=held_access +cases=build/hs/src/tests/cases"]
 
 # the grade keeps release 2.0's latency and throughput on every locked case
 [[goal]]

@@ -18,7 +18,23 @@ reason = "release 2.0 is an all-layer revision of the top, laid again from synth
 [decks]
 extra_rules = false
 
-# the mid-run reset case, ECO 2's case, the learning reset case and the clock gate case beside the locked bench
+# the core reset's clear of the register port's acknowledgement flag
+[[crossing]]
+scheme = "other"
+from = ["u_reset_core.second_stage"]
+to = ["u_reg_port.core_live"]
+modes = ["func"]
+reason = "the core reset clears core_live with no synchronizer, so that a reset up to the clk_reg edge at which reg_ack would rise is seen at once. Only reg_ack samples the flag and the state follows reg_ack an edge later, so a clear at that edge resolves either way without splitting them. A release during a capture can leave the flag set, and the synchronized core-ready, low for 32 core cycles from the reset, then sends the access round again. Case ack_reset tests the window"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_reg_port.core_live"]
+modes = ["shift"]
+reason = "in scan mode the reset bypasses its synchronizer and the tester drives rst_core_n, which the shift constraints time against clk_reg for this flag"
+
+# the mid-run reset case, ECO 2's case, the learning reset case, the clock gate case and the three cases of the
+# mends (core reset before reg_ack, learning contention, held access) beside the locked bench
 [[extra_bench]]
 top = "primula_tb"
 files = ["build/lp/src/tb/models/sg13g2_slgcp_1.sv", "build/lp/src/tb/primula_tb.sv"]
@@ -38,6 +54,21 @@ plusargs = ["+test=learn_reset +cases=build/lp/src/tests/cases"]
 top = "primula_tb"
 files = ["build/lp/src/tb/models/sg13g2_slgcp_1.sv", "build/lp/src/tb/primula_tb.sv"]
 plusargs = ["+test=gate_enables +cases=build/lp/src/tests/cases"]
+
+[[extra_bench]]
+top = "primula_tb"
+files = ["build/lp/src/tb/models/sg13g2_slgcp_1.sv", "build/lp/src/tb/primula_tb.sv"]
+plusargs = ["+test=ack_reset +cases=build/lp/src/tests/cases"]
+
+[[extra_bench]]
+top = "primula_tb"
+files = ["build/lp/src/tb/models/sg13g2_slgcp_1.sv", "build/lp/src/tb/primula_tb.sv"]
+plusargs = ["+test=learn_busy +cases=build/lp/src/tests/cases"]
+
+[[extra_bench]]
+top = "primula_tb"
+files = ["build/lp/src/tb/models/sg13g2_slgcp_1.sv", "build/lp/src/tb/primula_tb.sv"]
+plusargs = ["+test=held_access +cases=build/lp/src/tests/cases"]
 
 # the revision keeps release 1.4's latency and throughput on every locked case
 [[goal]]
