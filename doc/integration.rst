@@ -188,16 +188,18 @@ port           synchronizer             domain       release
 ============== ======================== ============ ======================================================
 ``rst_core_n`` ``u_reset_core``         ``clk_core`` two ``clk_core`` edges after the port rises; the
                (``reset_sync``)                      flops are fixed above the channel of tiles 1 and 2
-                                                     (R17), and an edge-aligned copy drives the SRAM
-                                                     enables
+                                                     (R17), and an edge-aligned copy from a third flop
+                                                     resets the SRAM enable registers and the registers
+                                                     that feed the SRAM pin registers
 ``rst_reg_n``  ``u_reset_reg``          ``clk_reg``  two ``clk_reg`` edges after the port rises
                (``reset_sync``)
 ============== ======================== ============ ======================================================
 
 In scan mode (``scan_mode`` high) both synchronizers are bypassed and the
-reset ports reach the registers directly, as tester inputs. In functional
-mode each reset port is timed as an asynchronous input with a bound of one
-core period (6.45 ns) to the synchronizer and no hold check.
+reset ports reach the registers directly, as tester inputs, except the SRAM
+enable registers, which keep their synchronous reset from the third flop. In
+functional mode each reset port is timed as an asynchronous input with a
+bound of one core period (6.45 ns) to the synchronizer and no hold check.
 
 Each domain can be reset alone. The outcome is given in ``doc/plan.rst``
 (section Reset) and ``doc/interface.rst`` (section Resets and the register
@@ -210,13 +212,18 @@ reset alone                 outcome
                             sample, the table entries are invalid, the LMS coefficients are 0 and the
                             configuration returns to its reset values. ``pos_valid`` and the position
                             outputs read 0 in the cycle after each reset cycle, samples are dropped until
-                            32 cycles after the release, and register accesses wait for core-ready. An
-                            access under way is carried out again afterwards. The SRAM contents, and so
-                            the correction and learning tables, survive.
-``rst_reg_n``               only the ``clk_reg`` side of the register port returns to idle. The datapath
-                            runs on and the position words continue. An access under way is completed by
-                            the core, its acknowledgement is dropped, and the next request starts once the
-                            core's acknowledgement has fallen.
+                            core-ready rises (``doc/interface.rst``, section Top ports), and register
+                            accesses wait for core-ready. An access that the reset meets before the
+                            ``clk_reg`` edge at which ``reg_ack`` would rise is carried out again
+                            afterwards, and ``reg_ack`` rises only with its result. The SRAM contents, and so the
+                            correction and learning tables, survive.
+``rst_reg_n``               only the ``clk_reg`` side of the register port returns to idle, and its held
+                            access keeps its value. The datapath runs on and the position words continue.
+                            The core completes an access that it has taken, except a table access still
+                            waiting for a free SRAM cycle, which is dropped as for a withdrawn request.
+                            The acknowledgement is dropped, and the next request starts once the core's
+                            acknowledgement has fallen. A request still high when ``rst_reg_n`` rises is
+                            taken as a new one, so an access under way may be carried out twice.
 =========================== ==============================================================================
 
 Scan

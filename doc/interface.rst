@@ -39,9 +39,12 @@ port                dir   width  meaning
 =================== ===== ====== ==============================================
 
 The ADC input has no back-pressure. Samples presented while the core is in
-reset, or within 32 cycles after it leaves reset, are dropped. ``pos_valid``
-is high exactly 29 cycles after the sample's ``adc_valid``, and the position
-outputs hold the last valid word while ``pos_valid`` is low.
+reset or leaving it are dropped. The first sample taken is the one captured
+at the 32nd ``clk_core`` edge after the first edge that follows the rise of
+``rst_core_n`` (the 30th with ``scan_mode`` high, where the reset bypasses
+the synchronizer). ``pos_valid`` is high exactly 29 cycles after the
+sample's ``adc_valid``, and the position outputs hold the last valid word
+while ``pos_valid`` is low.
 
 Scan chains 0 to 7 run through the tiles (tile k holds chains 2k and 2k+1),
 chains 8 and 9 through the top's ``clk_core`` registers and chain 10 through
@@ -68,12 +71,17 @@ copies them when it accepts the request. ``reg_port`` starts a request only
 when the synchronized acknowledgement is low and the synchronized core-ready
 level is high. After the synchronized acknowledgement rises, ``reg_port``
 captures the read data and raises ``reg_ack`` three ``clk_reg`` cycles later,
-provided core-ready stayed high throughout. If core-ready fell, the data is
-discarded and the request stays raised, so the core carries it out again
-once it is ready.
+provided that the synchronized core-ready stayed high and no core reset was
+asserted in the meantime. Otherwise the data is discarded and the request
+stays raised, so the core carries the access out again once it is ready.
 
-An access takes about eight ``clk_reg`` cycles for a top or tile register.
-Table accesses can wait longer for a free SRAM cycle.
+An access to a top or tile register takes 8 to 12 ``clk_reg`` cycles from
+the edge at which ``reg_req`` is raised to the one at which ``reg_ack`` is
+first seen high, while core-ready is high. From an idle port a top register
+takes 8 and a tile register 9. Right after another access it can take up to
+two more, while the previous acknowledgement clears, and right after a
+register-clock reset up to three more. A synchronizer that resolves late can
+add one cycle. A table access adds its wait for a free SRAM cycle.
 
 Resets and the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -83,25 +91,40 @@ case                            outcome
 =============================== ================================================
 core reset, port idle           requests wait without ``reg_ack`` until the core
                                 is ready again
-core reset with an access under the access is carried out again after the core
-way or its data returning       is ready, and ``reg_ack`` rises only with data
-                                from that second access (a read returns the
-                                word as it is then, a write is written again)
+core reset with an access under ``reg_ack`` does not rise. The access is carried
+way or its data returning, at   out again after the core is ready, and
+any time up to the ``clk_reg``  ``reg_ack`` rises only with the result of that
+edge at which ``reg_ack`` would second access (a read returns the word as it is
+rise                            then, a write is written again)
+core reset after ``reg_ack``    the access may be carried out once more after
+has risen, with ``reg_req``     core-ready, as for an access under way, and
+still high                      ``reg_ack`` stays high until ``reg_req`` falls
 core reset pulse of any length  core-ready stays low for at least 32 core
                                 cycles, longer than four ``clk_reg`` cycles, so
                                 ``reg_port`` always sees it fall
 register-clock reset, idle      ``reg_port`` returns to idle; the core is not
                                 affected
-register-clock reset with an    the core completes the access, the
-access under way                acknowledgement is dropped, and the next request
-                                starts only after the core's acknowledgement has
-                                fallen
+register-clock reset with an    the held address, write flag and data keep their
+access under way                values, so a core that has taken the request
+                                copies the access whole. The core completes an
+                                access that it has taken, except a table access
+                                still waiting for a free SRAM cycle, which is
+                                dropped as for a withdrawn request. The
+                                acknowledgement is dropped, and the next
+                                request starts only after the core's
+                                acknowledgement has fallen
 first ``clk_reg`` cycle after   a request raised in that cycle is carried out
-``rst_reg_n`` rises             normally once the synchronized levels allow it
+``rst_reg_n`` rises             normally once the synchronized levels allow it.
+                                A request still high when ``rst_reg_n`` rises is
+                                taken as a new one, so an access under way may
+                                be carried out twice
 first ``clk_core`` cycle after  requests wait for core-ready, which rises 32
 ``rst_core_n`` rises            cycles after the reset is released
 request withdrawn before        the access may or may not have been carried
-``reg_ack``                     out; a table access still waiting is dropped
+``reg_ack``                     out; a table access still waiting is dropped.
+                                A request lowered in the ``clk_reg`` cycle in
+                                which ``reg_ack`` rises was carried out, and
+                                ``reg_ack`` is then high for that one cycle
 core reset (ECO 2)              clears ``FAULT_LATCH``, the arming and
                                 ``FAULT_SEEN`` of every tile; latching stays off
                                 until software writes bit 3 again, and bit 3
@@ -184,8 +207,9 @@ i      name             access reset    fields
 0x24   ``TILE_PARAM``   R      H        [3:0] H
 ====== ================ ====== ======== ==========================================
 
-Unlisted tile addresses read 0. Read-only values change every cycle, so a read
-returns their value at some cycle during the access.
+Unlisted tile addresses read 0. Bits not listed read 0 and ignore writes,
+and signed fields read back without sign extension. Read-only values change
+every cycle, so a read returns their value at some cycle during the access.
 
 ``HCOEF[4(k-2) + m]`` belongs to harmonic order k, with m = 0 for the sine
 channel's sin(k theta) term, 1 for its cos(k theta) term, 2 and 3 for the
@@ -194,17 +218,20 @@ update wins.
 
 ``LMS_MIN_SPEED`` (ECO 1) stops the LMS from adapting while the track is
 slower than the setting, in steps of 2^-10 period per cycle, with a band of
-one step (``doc/plan.rst``, Speed gate). At 0 the LMS adapts at every speed,
-as in release 1.1, which read bits 7:4 as 0 and ignored writes to them.
-Software that wrote ones there must now write the setting it wants. A new
+one step (``doc/plan.rst``, Speed gate). At 0 the LMS adapts at every speed
+once the gate is open, which it is from a core reset on. After a higher
+setting the gate opens when the track first turns at 2^-10 period per cycle
+or faster. Release 1.1 read bits 7:4 as 0 and ignored writes to them, so
+software that wrote ones there must write the setting it wants. A new
 setting reaches the LMS one core cycle later than an ``LMS_ENABLE`` written
 with it. The field reads 0 at H = 1.
 
 ``FAULT_SEEN`` and ``FAULT_LATCH`` (ECO 2) keep a track's fault (bit 1, the
 magnitude reference below ``MAG_MIN``) until software has read it. Bit 1
-shows the fault only while it lasts, and an access takes about eight
-``clk_reg`` cycles, so a dip between two polls was never seen. Both bits
-reset to 0, so at reset the register reads as in release 1.3.
+shows the fault only while it lasts, and an access takes several ``clk_reg``
+cycles (section Register port), so bit 1 alone misses a dip between two
+polls. Both bits reset to 0, so at reset the register reads as in release
+1.3.
 
 * ``FAULT_LATCH`` enables the flag. Every write to ``TRACK_STATUS`` writes
   it, and writes to bits 0 and 1 stay ignored.
@@ -254,7 +281,7 @@ word                bits              meaning
 correction          [15:0] offset     signed, 2^-22 period
                     [31:16] slope     signed, offset change per sector, scaled
                                       by 2^-16 of the position within the sector
-learning            [23:0] sum        signed sum of residuals
+learning            [23:0] sum        signed sum of residuals, wraps in 24 bits
                     [31:24] count     number of residuals summed, stops at 255
 =================== ================= ==========================================
 
@@ -288,12 +315,12 @@ sector held by the lane         write, and lookups of it in flight fill no
                                 entry. Positions up to the write's cycle plus
                                 3 may use the old word; every later position
                                 in that sector uses the new one.
-correction table access that    after 256 core cycles without a free cycle the
-finds no free cycle             access ends: a read returns 0, a write is
+correction or learning table    after 256 core cycles without a free cycle the
+access that finds no free cycle access ends: a read returns 0, a write is
                                 dropped, ``STATUS[1]`` is set and ``reg_ack``
-                                rises. With two entries a lane needs no lookup
-                                while the position alternates between two
-                                sectors.
+                                rises. With two entries a lane needs no
+                                correction lookup while the position alternates
+                                between two sectors.
 learning table access against   updates and register accesses of a lane are
 learning updates                carried out in one order. A read returns the
                                 word with every update ordered before it and

@@ -350,8 +350,9 @@ before that edge:
 * it keeps its value when ``s = LMS_MIN_SPEED``.
 
 A setting N therefore closes the gate below N x 2^-10 period per cycle and
-opens it again from (N + 1) x 2^-10, and after a core reset, where ``V``
-starts at 0, the gate stays closed until the track reaches (N + 1) x 2^-10.
+opens it again from (N + 1) x 2^-10. With a setting N above 0 written after
+a core reset, where ``V`` starts at 0, the gate stays closed until the track
+reaches (N + 1) x 2^-10.
 The band of one step keeps the gate from following the small swing of ``V``
 that the harmonic itself causes. A gate that opened and closed with that swing
 would accumulate samples in only part of each period of the harmonic and bias
@@ -371,8 +372,11 @@ A write of ``LMS_CTRL`` reaches ``below_min_speed`` at the edge after the
 register takes the new value, and ``adapt`` one edge later. A core reset
 clears the field and ``below_min_speed``.
 
-With ``LMS_MIN_SPEED`` at 0 the register is never set, so the function is
-exactly that of release 1.1. At H = 1 the field is absent and reads 0.
+At 0 the LMS adapts at every speed once the gate is open, which it is from
+a core reset on. After a higher setting the gate opens when the track first
+turns at 2^-10 period per cycle or faster. From a core reset with the field
+left at 0 the function is exactly that of release 1.1. At H = 1 the field is
+absent and reads 0.
 
 The gate costs each tile five registers (the field and ``below_min_speed``),
 nine XOR gates for the ones' complement, a 9-bit magnitude comparison and an
@@ -531,13 +535,14 @@ residual sum in bits 23:0 and an 8-bit count in bits 31:24. While
 ``LEARN_ENABLE`` is set, every valid position adds its track's
 ``trk_residual`` to the word of its sector: if the count is 255 the word is
 left unchanged (until software clears it), else the sum gains the residual
-and the count gains 1. A sum of 255 residuals always fits in 24 bits. The
-updates of a lane are carried out in order by a read-modify-write pipeline
-with forwarding, and the SRAM is read only where no later value is held in
-the pipeline. The accumulate datapath sits behind a clock gate that is open
-while learning is enabled or any stage holds a valid update, so the pipeline
-drains before the clock stops. SRAM port registers, arbitration and read
-return run on the free clock.
+and the count gains 1. The sum wraps in 24 bits, and from a cleared word a
+sum of 255 residuals always fits. A position is learned if ``LEARN_ENABLE``
+is set just before edge 29. The updates of a lane are carried out in order
+by a read-modify-write pipeline with forwarding, and the SRAM is read only
+where no later value is held in the pipeline. The accumulate datapath sits
+behind a clock gate that is open while learning is enabled or any stage holds
+a valid update, so the pipeline drains before the clock stops. SRAM port
+registers, arbitration and read return run on the free clock.
 
 Latency
 -------
@@ -583,10 +588,19 @@ coefficients return to 0 and the configuration to its reset values. SRAM
 contents survive. The registers that drive each SRAM's MEN, WEN and REN take
 a reset that is asserted and released on a ``clk_core`` edge, and the
 address, data and mask registers have no reset, so the macro pins change
-only where timing is checked. An SRAM access in flight at a reset completes
-or is dropped whole. A register-clock reset (``rst_reg_n``) clears only the
-register port's ``clk_reg`` side. Their interaction with register accesses is
-given in ``doc/interface.rst``.
+only where timing is checked. The registers that feed those pin registers in
+the same cycle (the lanes' slot pipeline, entries, capture and forwarding
+registers, the table unit's waiting state, the nonius result that gives the
+lanes position and valid, and the register file's access registers and
+``LEARN_ENABLE``) take an edge-aligned asynchronous reset. In normal mode
+the last flop of the core reset synchronizer, which also resets MEN, WEN and
+REN, asserts it at the first ``clk_core`` edge after ``rst_core_n`` falls, so
+these registers keep their values through that edge, and with ``scan_mode``
+high it follows ``rst_core_n``. An SRAM access in flight at a reset
+completes or is dropped whole. A register-clock reset (``rst_reg_n``) returns
+only the register port's ``clk_reg`` side to idle and leaves its held access
+as it was. Their interaction with register accesses is given in
+``doc/interface.rst``.
 
 Floorplan
 ---------
