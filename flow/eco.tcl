@@ -110,6 +110,7 @@ puts "eco: $removed TopVia1 arrays removed beside straps, $bridged Metal5 gaps b
 # estimates at global route read the long band nets faster than extraction at max RC does,
 # so the last setup misses and load limits are mended here
 set hold_margin [expr {[llength $sram_masters] ? 0.1 : 0.05}]
+if {[info exists routed_hold_margin]} { set hold_margin $routed_hold_margin }
 write_corner_spefs 5_1_eco_before
 report_worst_slack -max
 report_worst_slack -min

@@ -11,6 +11,7 @@ set reports $build/reports
 file mkdir $reports
 set top_layer [lindex [split $signal_layers -] end]
 set hold_margin [expr {[llength $sram_masters] ? 0.1 : 0.05}]
+if {[info exists routed_hold_margin]} { set hold_margin $routed_hold_margin }
 
 # global route
 # an uncongested route writes no report, so an old one must not stay behind
