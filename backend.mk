@@ -69,16 +69,19 @@ ci-route: $(TILE)/5_1_eco.odb $(TOP)/5_1_eco.odb
 	$(call router,primula_enc,check_route,CHECK_STAGE=5_1_eco,)
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(TOP)/check_route.log
 
-# the newest release (3.0, the 170 MHz grade): release 2.0's levels, which the grade keeps the outlines and pins
-# of, the grade's two levels from synthesis with their spares, sign-off of the _170 configurations at the tile and
-# then at the top, then the own checks of their hierarchy and the regeneration of the grade's case;
-# SIGNOFF_FLAGS=--record writes the figures of a run that moves them to runs/signoff.csv
+# both grades of the newest releases, 2.1 (155 MHz) and 3.1 (170 MHz), which share one mended RTL: release 1.4's
+# levels, whose outlines and pins both keep, each grade's two levels from synthesis with their spares, sign-off of
+# the _lp and then the _170 configurations, tile before top, then the own checks of both hierarchies and the
+# regeneration of their cases; SIGNOFF_FLAGS=--record writes the figures of a run that moves them to
+# runs/signoff.csv
 signoff: eco2 lp hs
+	$(SIGNOFF) run signoff/track_tile_lp.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/primula_enc_lp.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/track_tile_170.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/primula_enc_170.toml $(SIGNOFF_FLAGS)
-	$(MAKE) hs-checks hs-cases
+	$(MAKE) lp-checks lp-cases hs-checks hs-cases
 
-# every release's configurations, 1.1, 1.2 (ECO 1), 1.3 (spares), 1.4 (ECO 2), 2.0 and 3.0, and the own checks of
+# every release's configurations, 1.1, 1.2 (ECO 1), 1.3 (spares), 1.4 (ECO 2), 2.1 and 3.1, and the own checks of
 # each hierarchy
 signoff-all: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds eco1 spares eco2 lp hs
 	$(SIGNOFF) run signoff/track_tile.toml $(SIGNOFF_FLAGS)
