@@ -49,8 +49,12 @@ First review
      - serious
      - MEN, WEN and REN registers take a reset asserted and released on a
        ``clk_core`` edge. Address, data and mask registers have no reset.
+       The registers that feed them in the same cycle take an asynchronous
+       reset from the same edge-aligned flop, so they hold through the
+       reset's first edge.
      - sign-off timing of the synchronous reset paths; case ``resets`` with
-       table read-back after core resets at several phases
+       table read-back after core resets at several phases; the reset skew
+       bench, which delays the reset to part of the design
    * - DR-04
      - The north band was 508 um tall, 45% utilization against 62%, and a 2P
        table lay under the keep-out's x range.
@@ -173,9 +177,12 @@ Second review
        the read with cleared data.
      - serious
      - Core-ready stays low for 32 core cycles per reset. ``reg_port`` raises
-       ``reg_ack`` three cycles after capture only if core-ready stayed high,
-       and otherwise repeats the access.
-     - case ``resets``: core resets at several offsets across a read's return
+       ``reg_ack`` three cycles after capture only if core-ready stayed high
+       and a flag set at the capture, which the core reset clears at once,
+       is still set, and otherwise repeats the access.
+     - case ``resets``: core resets at several offsets across a read's
+       return; case ``ack_reset``: core resets up to the edge at which
+       ``reg_ack`` would rise
    * - R2-5
      - With gaps in ``adc_valid`` a per-sample velocity doubled the projection.
      - moderate
@@ -187,9 +194,9 @@ Second review
        access forever and blocked the register port.
      - serious
      - Two entries per lane, so alternation needs no lookup. A waiting access
-       ends after 256 cycles with an error bit, and is dropped when its
-       request level falls.
-     - case ``alternate``
+       of either table ends after 256 cycles with an error bit, and is
+       dropped when its request level falls.
+     - case ``alternate``; case ``learn_busy`` for the learning table
 
 Found while building the model
 ------------------------------

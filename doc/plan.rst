@@ -1354,7 +1354,11 @@ the grade's SDC, and every router stage runs at high effort on four
 threads, at which count the results repeat exactly. The tile's placement and
 tree stages keep a setup margin of 0.24 ns and give the slack beyond it back
 as area, because the tree and the routes cost the tile 0.3 to 0.45 ns, and
-the ECO stage of both levels closes the routed design to 0.2 ns. The attempts
+the tile's ECO stage closes the routed design to 0.2 ns. The top pads hold to
+0.05 ns from routing on, since its SRAM pins meet hold by the clock advance,
+and its ECO stage closes to 0.1 ns, where flow and sign-off agree within a
+few ps; with 0.1 ns of hold and 0.2 ns of setup the mended top of release
+3.1 filled 63.8% of its band (``runs/r78_mends.rst``). The attempts
 and the spread of their results are in R71 and R72
 (``runs/r71_grade_170.rst``). Spares and decap follow by release 1.3's stage
 and plan, with full reach.

@@ -110,6 +110,22 @@ case              content
                   another sector written through port A and read back while
                   every lane updates sector 170 for 1,200 cycles, and a turn
                   to 0.003 period per cycle with the odd ``KA``.
+``ack_reset``     Releases 2.1 and 3.1 (``model/gen_ack_reset_cases.py``): no
+                  samples, 100 accesses of ``OFF_SIN`` of tile 0, half writes
+                  of 0x1234 read back and half reads, each hit by a core reset
+                  of 1 to 8 cycles between ``reg_req`` and the edge at which
+                  ``reg_ack`` would rise, 64 of them in the last two
+                  ``clk_reg`` cycles.
+``learn_busy``    Releases 2.1 and 3.1 (``model/gen_learn_busy_cases.py``):
+                  one sample in each of sectors 0, 37, 74 and 111 in turn with
+                  ``KV`` 31 and learning on, a learning read and a learning
+                  write that each time out after 256 cycles, then the same
+                  words read at once with learning off.
+``held_access``   Releases 2.1 and 3.1 (``model/gen_held_access_cases.py``):
+                  258 writes of ``OFF_COS`` of tile 0, each with a
+                  register-clock reset 5 ns after the request level rises,
+                  over every phase of the two clocks at 6.45 and 5.88 ns, and
+                  a read-back after each.
 ================= ==============================================================
 
 Vector files
@@ -403,6 +419,64 @@ grade's constraints and the crossing skew, the IR sum, scan shift through
 every chain, the slice check, equivalence, the four-state run and the spare
 check with its broken copies. ``make hs-cases`` writes ``live_writes`` again
 with the unchanged model and compares it with the patch's vectors.
+
+Releases 2.1 and 3.1
+--------------------
+
+Both grades are built from release 2.0's RTL with four mends
+(``eco/mends/rtl.patch``): the core reset is seen by ``reg_port`` up to the
+edge at which ``reg_ack`` would rise, a learning-table access times out like
+a correction-table access, the held access keeps its value through a
+register-clock reset, and the registers that feed the SRAM pin registers
+take the edge-aligned reset. The model grants a learning access by the
+lane's rule and times it out after 256 cycles, and every earlier case
+regenerates byte-equal under it (``make lp-cases``).
+
+Each mend has a test that fails on release 2.0's RTL and passes on the
+mended RTL, at 6.45 and at 5.88 ns. The three cases above run as benches of
+their own in sign-off of both grades. The fourth fault needs a reset that
+reaches part of the design late, which a zero-delay run of the whole block
+cannot give, so it has a bench of its own, ``tb/reset_skew/reset_skew_tb.sv``
+(``tb/README.rst``, Reset skew bench), run in the four-state simulator by
+``make mends-skew``. ``make mends-before`` builds release 2.0's RTL with the
+new cases and requires each case to fail on a compare or a deadline at both
+periods, and the skew bench to fail on a differing write:
+
+=============== ========================================================
+test            failure on release 2.0's RTL
+=============== ========================================================
+``ack_reset``   ``cycle 11424: register operation 55 read 100 expected
+                00001234 mask ffffffff, got 00000000`` (6.45 ns)
+``learn_busy``  ``cycle 4852: register operation 43 (kind 2, address
+                805, start 4440) not complete by cycle 4852``
+``held_access`` ``cycle 2724: register operation 23 read 101 expected
+                00000123 mask ffffffff, got 00005b79`` (6.45 ns)
+reset skew      94 of 511 compared writes differ, all on port B; the
+                mended RTL matches all 1,464
+=============== ========================================================
+
+The top of the 155 MHz grade is proved against release 1.4's RTL with the
+same mends (``eco/mends/rtl_14.patch``, ``make lp-equiv-14``), so the proof
+still covers every other register. ``make hs-equiv-20`` compares the 170 MHz
+grade with the 155 MHz grade's mended RTL.
+
+The tests leave out these cases:
+
+* ``ack_reset`` places its resets by the bench's clocking and reaches from
+  1.03 to 2.92 ``clk_reg`` periods after the capture, so the last 3.3 ns
+  before the edge at which ``reg_ack`` would rise is not hit, and only
+  ``OFF_SIN`` is accessed. The bench's own acknowledge check, which is
+  locked, still starts four ``clk_reg`` cycles after a core reset, so the
+  case sees the fault through its read-backs.
+* ``held_access`` decides 74 of its 258 trials. A zero-delay run copies a
+  fully cleared access, so the mixed copy (write flag kept, address partly
+  cleared) that a spread reset gives is not reached.
+* The reset skew bench splits the reset between the table unit, register
+  file, nonius and tiles, and holds chosen slot registers of lane 0 only.
+  The correction and port A writes take address, data and write flag from
+  the access registers, which no partition splits, so on those ports a
+  write is only dropped or moved, never split. It runs at 6.45 ns with
+  ``scan_mode`` low and models no metastability.
 
 Four-state runs
 ---------------
