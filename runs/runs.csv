@@ -255,3 +255,14 @@ R76,2026-12-21,track_tile_170,make signoff on a clean clone (SIGNOFF PASS),0.170
 R76,2026-12-21,primula_enc_170,make signoff on a clean clone (SIGNOFF PASS),0.046,0.000,0.037,n/a,0,463955,24867,9a50bbe
 R77,2026-12-21,track_tile_170,release sign-off of R76 (SIGNOFF PASS),0.170,0.000,0.085,n/a,0,452522,33695,a8a367e
 R77,2026-12-21,primula_enc_170,release sign-off of R76 (SIGNOFF PASS),0.046,0.000,0.037,n/a,0,463955,24867,a8a367e
+R78L,2026-12-22,primula_enc_lp,make lp from the mended RTL (ECO stage),0.037,0.000,0.101,n/a,0,460800,24834,35e6abe
+R78V0,2026-12-22,primula_enc_170,make hs from the mended RTL (ECO stage; band 63.4% before spares),0.164,0.000,0.101,n/a,0,474056,25725,35e6abe
+R78V1,2026-12-22,primula_enc_170,spend slack at the top from placement (route stage; ECO extraction failed),-3.987,-68.949,0.078,14,4,464987,25066,35e6abe+
+R78V3,2026-12-22,primula_enc_170,R78V1 with ECO margin 0.1 (route stage; ECO extraction failed),-3.987,-68.949,0.078,14,4,464987,25066,35e6abe+
+R78VA,2026-12-22,primula_enc_170,ECO margin 0.1 (ECO stage; band 62.7%),0.095,0.000,0.102,n/a,0,468834,25196,35e6abe+
+R78VB,2026-12-22,primula_enc_170,ECO margin 0.05 (ECO stage; band 62.7%),0.045,0.000,0.102,n/a,0,468834,25196,35e6abe+
+R78VE,2026-12-22,primula_enc_170,R78VA with spend slack at ECO (ECO stage; equal to R78VA),0.095,0.000,0.102,n/a,0,468834,25196,35e6abe+
+R78VC,2026-12-22,primula_enc_170,release 2.0's clock leaves at the top (route stage; ECO extraction failed),-3.758,-96.736,0.047,0,4,455336,24596,35e6abe+
+R78VD,2026-12-22,primula_enc_170,hold 0.05 from the tree on and ECO margin 0.1 (ECO stage; band 62.1%),-0.135,-0.978,0.054,n/a,0,464639,24958,35e6abe+
+R78VF,2026-12-22,primula_enc_170,hold 0.05 from routing on and ECO margin 0.1 (ECO stage; band 62.3%),0.078,0.000,0.072,n/a,0,466295,24953,35e6abe+
+R78H,2026-12-22,primula_enc_170,make hs with the grade's new top margins (ECO stage; equal to R78VF; band 62.8% with spares),0.078,0.000,0.072,n/a,0,466295,24953,33c0ccf
