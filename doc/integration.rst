@@ -243,18 +243,19 @@ chain      ports                      clock        flops   registers
            ``scan_out[k]``                         each    2t + 1 (its own chains 0 and 1)
 8, 9       ``scan_in[8]``, ``[9]``,   ``clk_core`` 2,037   the top's ``clk_core`` registers
            ``scan_out[8]``, ``[9]``                each
-10         ``scan_in[10]``,           ``clk_reg``  90      the register port's ``clk_reg`` registers
-           ``scan_out[10]``
+10         ``scan_in[10]``,           ``clk_reg``  91      the register port's ``clk_reg`` registers
+           ``scan_out[10]``                        (90 up  (``core_live`` from release 2.1)
+                                                   to 2.0)
 ========== ========================== ============ ======= ===========================================
 
 The tester switches ``scan_en`` between shift and capture under the 40 ns
 shift clock. Shift mode therefore no longer holds it at 1 but times it from
 its port budget of 18 ns (section Timing), 24 ns at each tile's pin, to
 every scan flop and clock gate on ``clk_core`` at both levels. The scan
-enables of the 90 ``clk_reg`` registers are timed against ``clk_reg`` by
+enables of the 91 ``clk_reg`` registers are timed against ``clk_reg`` by
 flat timing alone. A launch on either clock into the other clock's registers
 is a crossing, which the 6.45 ns bound on crossings cannot hold with an 18 ns
-budget, so sign-off leaves those 90 checks out.
+budget, so sign-off leaves those 91 checks out.
 
 =============================== ============ ============ ============ ======= ==========================
 ``scan_en`` to                  clock        setup, slow  hold, fast   ends    run
@@ -368,9 +369,12 @@ In ``func`` ``clk_core`` has a period of 6.45 ns and ``clk_reg`` of 40 ns, and
 ``scan_en`` and ``scan_mode`` are held at 0. In ``shift`` both clocks run at
 40 ns and ``scan_mode`` is held at 1. ``scan_en`` is timed there against
 ``clk_core`` into every ``clk_core`` scan flop and clock gate of both levels,
-and the ``CLK``-to-``SCE`` check arcs of the 90 ``clk_reg`` registers are
-disabled. Flat timing times ``scan_en`` into those 90 registers against
-``clk_reg`` in sessions of its own (mode ``shift_reg``, selected by
+and the ``CLK``-to-``SCE`` check arcs of the 91 ``clk_reg`` registers are
+disabled. So are the paths from ``clk_core`` into the reset pins of
+``clk_reg`` registers, which leaves out only the clear of ``core_live`` by
+``rst_core_n``, since the tester releases that port against ``clk_core``.
+Flat timing times ``scan_en`` into those 91 registers against ``clk_reg`` in
+sessions of its own (mode ``shift_reg``, selected by
 ``SCAN_EN_CLOCK``). The paths between the two clocks are bounded to 6.45 ns
 with no hold check in both modes. The tile's own port budgets are derived in
 ``flow/README.rst`` (section Tile port budgets).
@@ -980,7 +984,7 @@ from R48 where the text says so. These weaknesses remain:
   flow does not repair that path, since ``func`` takes the resets as
   asynchronous inputs (``runs/r42_closure.rst``).
 * In ``shift``, sign-off times ``scan_en`` against ``clk_core`` and leaves
-  out the checks of the 90 scan enables of the ``clk_reg`` registers, and
+  out the checks of the 91 scan enables of the ``clk_reg`` registers, and
   only flat timing times those against ``clk_reg`` (section Scan,
   ``runs/r42_closure.rst``, section scan_en and the register clock).
 * The LMS removes a second harmonic only where the observer does not follow
