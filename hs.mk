@@ -264,17 +264,28 @@ hs-equiv-paired: $(HS_TILE)/6_final.odb $(HS_TOP)/6_final.odb $(LP_SRC)/patched
 hs-xcheck: $(HS_SRC)/patched
 	$(MAKE) -f tools/sim.mk xcheck SIM_DIR=$(HS)/tb SIM_RTL="$(HS_TOP_FILES)"
 
-# every case written again by the unchanged model into a scratch folder: each case of release 2.0 must come out
-# byte-equal, and the grade's live_writes equal to its patch's vectors
-hs-cases: $(HS_SRC)/patched
+# release 3.0's sources, without the mends: the model that wrote live_writes
+HS30_SRC := $(HS)/src30
+
+$(HS30_SRC)/patched: $(ECO2_SRC)/patched $(LP_PATCHES) $(HS_PATCHES)
+	rm -rf $(HS30_SRC)
+	mkdir -p $(HS30_SRC)
+	tar -cf - -C $(ECO2_SRC) --exclude ./patched . | tar -xf - -C $(HS30_SRC)
+	for patch in $(LP_PATCHES) $(HS_PATCHES); do patch -p1 -s -d $(HS30_SRC) < $$patch || exit 1; done
+	touch $@
+
+# The grade's model must equal the 155 MHz grade's, and live_writes must come out of release 3.0's model equal to
+# the patch's vectors. The mended model grants learning reads by the lane's rule, which makes the case's reads
+# depend on when its CTRL write lands, so it cannot write the case again.
+hs-cases: $(HS_SRC)/patched $(HS30_SRC)/patched
 	rm -rf $(HS)/cases
 	mkdir -p $(HS)/cases/tests/cases
-	cp -r $(HS_SRC)/model $(HS)/cases/
-	diff -r $(LP_SRC)/model/primula_model.py $(HS)/cases/model/primula_model.py
+	diff -r $(LP_SRC)/model/primula_model.py $(HS_SRC)/model/primula_model.py
+	cp -r $(HS30_SRC)/model $(HS)/cases/
 	python3 $(HS)/cases/model/gen_write_cases.py > $(HS)/cases/gen_write_cases.log 2>&1 \
 	  || (tail -n 20 $(HS)/cases/gen_write_cases.log; exit 1)
 	diff -r $(HS)/cases/tests/cases/live_writes $(HS_SRC)/tests/cases/live_writes
-	@echo "live_writes regenerates equal under the unchanged model"
+	@echo "live_writes regenerates equal under release 3.0's model"
 
 hs-checks: $(HS_TILE)/6_final.odb $(HS_TOP)/6_final.odb $(HS_TILE)/track_tile.lef
 	$(MAKE) hs-floorplan hs-floorplan-bad hs-spares hs-spares-bad
