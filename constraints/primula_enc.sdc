@@ -98,13 +98,6 @@ if {$shift} {
     set_input_delay {*}$core_outside -min 0.0 [get_ports rst_core_n]
     set_input_delay {*}$reg_outside -max 18.0 [get_ports rst_reg_n]
     set_input_delay {*}$reg_outside -min 0.0 [get_ports rst_reg_n]
-    # rst_core_n also clears core_live in reg_port (from release 2.1), the one clk_reg register on the core
-    # reset. The tester holds rst_core_n through shift and releases it against clk_core, never against clk_reg,
-    # so that clear's recovery is no test path
-    set core_live [get_cells -quiet u_reg_port.core_live*]
-    if {[llength $core_live]} {
-        set_false_path -from [get_clocks clk_core] -to [get_pins -of_objects $core_live -filter "lib_pin_name == RESET_B"]
-    }
 } else {
     # rst_core_n and rst_reg_n are asserted asynchronously and released through reset_sync, so they are bounded to one core period
     set_max_delay -ignore_clock_latency 6.45 -from [get_ports {rst_core_n rst_reg_n}]

@@ -24,14 +24,7 @@ scheme = "other"
 from = ["u_reset_core.second_stage"]
 to = ["u_reg_port.core_live"]
 modes = ["func"]
-reason = "the core reset clears core_live with no synchronizer, so that a reset up to the clk_reg edge at which reg_ack would rise is seen at once. Only reg_ack samples the flag and the state follows reg_ack an edge later, so a clear at that edge resolves either way without splitting them. A release during a capture can leave the flag set, and the synchronized core-ready, low for 32 core cycles from the reset, then sends the access round again. Case ack_reset tests the window"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-to = ["u_reg_port.core_live"]
-modes = ["shift"]
-reason = "in scan mode the reset bypasses its synchronizer and the tester drives rst_core_n, which the shift constraints time against clk_reg for this flag"
+reason = "the core reset clears core_live with no synchronizer, so that a reset up to the clk_reg edge at which reg_ack would rise is seen at once. Only reg_ack samples the flag and the state follows reg_ack an edge later, so a clear at that edge resolves either way without splitting them. A release during a capture can leave the flag set, and the synchronized core-ready, low for 32 core cycles from the reset, then sends the access round again. Case ack_reset tests the window. With scan_mode high the flag follows rst_reg_n, so there is no crossing in shift"
 
 # the mid-run reset case, ECO 2's case, the learning reset case, the clock gate case and the three cases of the
 # mends (core reset before reg_ack, learning contention, held access) beside the locked bench

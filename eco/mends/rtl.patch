@@ -68,15 +68,24 @@ diff -ruN a/rtl/primula_enc.sv b/rtl/primula_enc.sv
    );
    /* verilator lint_on PINCONNECTEMPTY */
  
-@@ -187,6 +190,7 @@
+@@ -184,9 +187,16 @@
+   logic        core_ack_level;
+   logic [31:0] core_rdata;
+ 
++  // reg_port's core_live flag clears with the core reset. With scan_mode high it follows rst_reg_n as the other
++  // clk_reg registers do, because the tester drives rst_core_n against clk_core and no crossing bound holds it
++  logic live_reset_n;
++
++  assign live_reset_n = scan_mode ? reg_reset_n : core_reset_n;
++
    reg_port u_reg_port (
      .clk            (clk_reg),
      .rst_n          (reg_reset_n),
-+    .core_rst_n     (core_reset_n),
++    .core_rst_n     (live_reset_n),
      .reg_req        (reg_req),
      .reg_write      (reg_write),
      .reg_addr       (reg_addr),
-@@ -219,6 +223,7 @@
+@@ -219,6 +229,7 @@
    reg_file u_reg_file (
      .clk           (clk_core),
      .rst_n         (core_reset_n),
@@ -84,7 +93,7 @@ diff -ruN a/rtl/primula_enc.sv b/rtl/primula_enc.sv
      .scan_en       (scan_en),
      .request_level (request_level),
      .held_write    (held_write),
-@@ -254,6 +259,7 @@
+@@ -254,6 +265,7 @@
    nonius u_nonius (
      .clk             (clk_core),
      .rst_n           (core_reset_n),
@@ -92,7 +101,7 @@ diff -ruN a/rtl/primula_enc.sv b/rtl/primula_enc.sv
      .trk_valid       (trk_valid),
      .trk_angle       (trk_angle),
      .trk_velocity    (trk_velocity),
-@@ -276,6 +282,7 @@
+@@ -276,6 +288,7 @@
      .clk            (clk_core),
      .rst_n          (core_reset_n),
      .rst_sync_n     (core_sync_reset_n),
