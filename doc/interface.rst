@@ -139,7 +139,10 @@ register-clock reset alone      ``FAULT_LATCH``, the arming and ``FAULT_SEEN``
 =============================== ================================================
 
 While either side is in reset no access is accepted. SRAM contents survive
-both resets.
+both resets. With ``scan_mode`` high, a test mode in which the resets bypass
+their synchronizers, ``reg_port`` learns of a core reset only through the
+synchronized core-ready, so an access whose data returns in the last two
+``clk_reg`` cycles before ``reg_ack`` can still be acknowledged.
 
 Address map
 -----------

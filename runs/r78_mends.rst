@@ -123,6 +123,35 @@ byte-equal to R78VF: band 62.8% with the spares, setup +0.076 ns and hold
 +0.039 ns at sign-off (``--only slack,electrical,crossings``), both items
 and crossings passing.
 
+Second round
+------------
+
+The first record (R79 at 3eb3480) failed sign-off's constrained check at the
+155 MHz top, since a crossing must keep a bound of one core period and the
+false path of the shift mode removed it::
+
+    FAIL  constrained  18 of 19 items passed, 231 s
+            fail crossings/shift: clk_core to clk_reg: no bound on the paths to u_reg_port.core_live$_DFFE_PP0P_/RESET_B
+
+A bound of 40 ns passed that check but breaks the locked longest bound of
+6.45 ns (``sdc``), and the tester drives ``rst_core_n`` 18 ns after a
+``clk_core`` edge, so no bound of one core period can hold. In scan mode
+every other ``clk_reg`` register resets from ``rst_reg_n``, and
+``core_live`` now does too, through a ``scan_mode`` mux beside ``reg_port``
+(5284a87); the constraints are release 2.0's again. Both tops were laid
+again from synthesis (R78L2, R78H2): the 155 MHz top with setup +0.198 ns and
+hold +0.062 ns at sign-off and a band of 62.2%, the 170 MHz top with
++0.159 ns and +0.078 ns and a band of 62.9% (``--only
+slack,electrical,crossings,constrained,exceptions,sdc``, all passing). With
+``scan_mode`` high a core reset reaches ``core_live`` no more, so in that
+test mode an access rests on the synchronized core-ready, as in release 2.0.
+
+The 170 MHz grade's patch no longer applied over the mends' model notes in
+that record's first try (51fef84), and the mended model cannot write
+``live_writes`` again, because its learning reads now wait by the lane's
+rule and depend on when the case's ``CTRL`` write lands. The notes moved
+(3eb3480), and ``hs-cases`` writes the case from release 3.0's model.
+
 Equivalence
 -----------
 

@@ -266,3 +266,5 @@ R78VC,2026-12-22,primula_enc_170,release 2.0's clock leaves at the top (route st
 R78VD,2026-12-22,primula_enc_170,hold 0.05 from the tree on and ECO margin 0.1 (ECO stage; band 62.1%),-0.135,-0.978,0.054,n/a,0,464639,24958,35e6abe+
 R78VF,2026-12-22,primula_enc_170,hold 0.05 from routing on and ECO margin 0.1 (ECO stage; band 62.3%),0.078,0.000,0.072,n/a,0,466295,24953,35e6abe+
 R78H,2026-12-22,primula_enc_170,make hs with the grade's new top margins (ECO stage; equal to R78VF; band 62.8% with spares),0.078,0.000,0.072,n/a,0,466295,24953,33c0ccf
+R78L2,2026-12-22,primula_enc_lp,make lp with core_live on rst_reg_n in scan mode (ECO stage; band 62.2%),0.166,0.000,0.099,n/a,0,461696,24828,5284a87
+R78H2,2026-12-22,primula_enc_170,make hs with core_live on rst_reg_n in scan mode (ECO stage; band 62.9%),0.159,0.000,0.053,n/a,0,466800,25556,5284a87
