@@ -119,10 +119,13 @@ $(HS_TOP)/spares.plan: $(HS_FLOW_TOP)/6_final.odb $(HS_TILE)/track_tile.lef scri
 $(HS_TOP)/spares_route.odb: $(HS_FLOW_TOP)/6_final.odb $(HS_TOP)/spares.plan $(HS_TILE_VIEWS) flow/spares_route.tcl \
     $(call HS_STAGE_COMMON,primula_enc)
 	$(call hs_router,primula_enc,spares_route,$(HS_TOP),SPARES_START=$(HS_FLOW_TOP)/6_final.odb SPARES_PLAN=$(HS_TOP)/spares.plan)
-$(HS_TOP)/decap.plan: $(HS_TOP)/spares_route.odb scripts/spare_plan.py
-	python3 scripts/spare_plan.py decap --def $(HS_TOP)/spares_route.def $(HS_TOP_LEFS) --out $@
+# diodes where the route's antenna margin is short of sign-off's count at the tile pins (flow/antenna_eco.tcl)
+$(HS_TOP)/antenna_eco.odb: $(HS_TOP)/spares_route.odb flow/antenna_eco.tcl $(call HS_STAGE_COMMON,primula_enc)
+	$(call hs_router,primula_enc,antenna_eco,$(HS_TOP),ANTENNA_START=$(HS_TOP)/spares_route.odb ANTENNA_ECO_MARGIN=25)
+$(HS_TOP)/decap.plan: $(HS_TOP)/antenna_eco.odb scripts/spare_plan.py
+	python3 scripts/spare_plan.py decap --def $(HS_TOP)/antenna_eco.def $(HS_TOP_LEFS) --out $@
 $(HS_TOP)/6_final.odb: $(HS_TOP)/decap.plan flow/spares_fill.tcl
-	$(call hs_router,primula_enc,spares_fill,$(HS_TOP),DECAP_PLAN=$(HS_TOP)/decap.plan)
+	$(call hs_router,primula_enc,spares_fill,$(HS_TOP),DECAP_PLAN=$(HS_TOP)/decap.plan FILL_START=antenna_eco)
 
 # GDS, the tile's views one corner per session, scan chains
 $(HS_TILE)/final.gds: $(HS_TILE)/6_final.odb flow/stream_gds.py

@@ -1,7 +1,8 @@
 source flow/setup.tcl
 source flow/metrics.tcl
 set ::clock_tree_built 1
-load_design spares_route
+# the routed layout with its spares, or the stage named by FILL_START that followed it
+load_design [expr {[info exists ::env(FILL_START)] ? $::env(FILL_START) : "spares_route"}]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set reports $build/reports
