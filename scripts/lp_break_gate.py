@@ -10,6 +10,8 @@ OUTPUTS = {"Y", "X", "Q", "Q_N", "GCLK"}
 TERMS = [
     (re.compile(r"sg13g2_n?and\d_"), "A", "1'b1"),
     (re.compile(r"sg13g2_n?or\d_"), "A", "1'b0"),
+    # the forms with one input inverted (B_N), whose A is a plain term
+    (re.compile(r"sg13g2_nor\d+b_"), "A", "1'b0"),
     (re.compile(r"sg13g2_a2\d+oi?_"), "B1", "1'b0"),
     (re.compile(r"sg13g2_o21ai_"), "A1", "1'b0"),
 ]
