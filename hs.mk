@@ -122,10 +122,18 @@ $(HS_TOP)/spares_route.odb: $(HS_FLOW_TOP)/6_final.odb $(HS_TOP)/spares.plan $(H
 # diodes where the route's antenna margin is short of sign-off's count at the tile pins (flow/antenna_eco.tcl)
 $(HS_TOP)/antenna_eco.odb: $(HS_TOP)/spares_route.odb flow/antenna_eco.tcl $(call HS_STAGE_COMMON,primula_enc)
 	$(call hs_router,primula_enc,antenna_eco,$(HS_TOP),ANTENNA_START=$(HS_TOP)/spares_route.odb ANTENNA_ECO_MARGIN=25)
-$(HS_TOP)/decap.plan: $(HS_TOP)/antenna_eco.odb scripts/spare_plan.py
-	python3 scripts/spare_plan.py decap --def $(HS_TOP)/antenna_eco.def $(HS_TOP_LEFS) --out $@
+# the tile clock entries trimmed again from flat timing of the routed top (flow/clock_eco.tcl)
+$(HS_TOP)/antenna_eco.v: $(HS_TOP)/antenna_eco.odb flow/stage_views.tcl
+	$(call hs_router,primula_enc,stage_views,$(HS_TOP),VIEW_STAGE=antenna_eco)
+$(HS_TOP)/clock_trim.txt: $(HS_TOP)/antenna_eco.v $(HS_TILE)/6_final.odb flow/clock_trim.tcl
+	$(call hs_router,primula_enc,clock_trim,$(HS_TOP),TRIM_FROM=antenna_eco)
+$(HS_TOP)/clock_eco.odb: $(HS_TOP)/antenna_eco.odb $(HS_TOP)/clock_trim.txt flow/clock_eco.tcl \
+    $(call HS_STAGE_COMMON,primula_enc)
+	$(call hs_router,primula_enc,clock_eco,$(HS_TOP),CLOCK_ECO_START=antenna_eco CLOCK_ECO_TRIMS=$(HS_TOP)/clock_trim.txt CLOCK_ECO_LEAST=0.01)
+$(HS_TOP)/decap.plan: $(HS_TOP)/clock_eco.odb scripts/spare_plan.py
+	python3 scripts/spare_plan.py decap --def $(HS_TOP)/clock_eco.def $(HS_TOP_LEFS) --out $@
 $(HS_TOP)/6_final.odb: $(HS_TOP)/decap.plan flow/spares_fill.tcl
-	$(call hs_router,primula_enc,spares_fill,$(HS_TOP),DECAP_PLAN=$(HS_TOP)/decap.plan FILL_START=antenna_eco)
+	$(call hs_router,primula_enc,spares_fill,$(HS_TOP),DECAP_PLAN=$(HS_TOP)/decap.plan FILL_START=clock_eco)
 
 # GDS, the tile's views one corner per session, scan chains
 $(HS_TILE)/final.gds: $(HS_TILE)/6_final.odb flow/stream_gds.py
