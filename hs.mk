@@ -133,7 +133,7 @@ $(HS_TOP)/clock_eco.odb: $(HS_TOP)/antenna_eco.odb $(HS_TOP)/clock_trim.txt flow
 $(HS_TOP)/decap.plan: $(HS_TOP)/clock_eco.odb scripts/spare_plan.py
 	python3 scripts/spare_plan.py decap --def $(HS_TOP)/clock_eco.def $(HS_TOP_LEFS) --out $@
 $(HS_TOP)/6_final.odb: $(HS_TOP)/decap.plan flow/spares_fill.tcl
-	$(call hs_router,primula_enc,spares_fill,$(HS_TOP),DECAP_PLAN=$(HS_TOP)/decap.plan FILL_START=clock_eco)
+	$(call hs_router,primula_enc,spares_fill,$(HS_TOP),DECAP_PLAN=$(HS_TOP)/decap.plan FILL_START=clock_eco FILL_RESIZED=$(HS_TOP)/clock_eco_resized.txt)
 
 # GDS, the tile's views one corner per session, scan chains
 $(HS_TILE)/final.gds: $(HS_TILE)/6_final.odb flow/stream_gds.py

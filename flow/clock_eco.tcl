@@ -47,6 +47,7 @@ proc best_size {inst pin start target} {
     return $best
 }
 set changed 0
+set resized_cells {}
 dict for {tile trim} $trims {
     if {abs($trim) <= $least} {
         puts [format "clock eco: %s trim %+.3f ns, left" $tile $trim]
@@ -68,7 +69,7 @@ dict for {tile trim} $trims {
     $driver setDoNotTouch 1
     puts [format "clock eco: %s trim buffer %s from %s to %s, entry %+.3f ns against a trim of %+.3f ns" \
         $tile [$driver getName] $was $size $moved $trim]
-    if {$size ne $was} { incr changed }
+    if {$size ne $was} { incr changed; lappend resized_cells [$driver getName] }
     if {$trim - $moved > 0.03} {
         lassign [$iterm getAvgXY] found x y
         set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $tile/clk_core] \
@@ -103,6 +104,10 @@ while 1 {
     if {$antennas > 0} { repair_antennas sg13g2_antennanp -ratio_margin 25 -diode_only }
 }
 check_placement -verbose -report_file_name $reports/check_placement_clock_eco.txt
+# the cells of the release layout that this stage sized again, which the fill stage takes as changed on purpose
+set file [open $build/clock_eco_resized.txt w]
+foreach name $resized_cells { puts $file $name }
+close $file
 save_stage clock_eco
 write_stage_metrics clock_eco [dict create router_drc $violations antenna_nets $antennas clock_cells_changed $added_cells]
 if {$violations || $antennas} { error "clock eco: $violations router violations and $antennas antenna nets remain" }

@@ -36,12 +36,22 @@ set kinds {}
 set moved 0
 set resized 0
 set removed 0
+# cells that a stage after the spares route sized again on purpose (FILL_RESIZED), counted apart
+set resized_on_purpose {}
+if {[info exists ::env(FILL_RESIZED)]} {
+    set file [open $::env(FILL_RESIZED)]
+    set resized_on_purpose [split [string trim [read $file]] \n]
+    close $file
+}
+set resized_by_eco 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[dict exists $start $name]} {
         lassign [dict get $start $name] old_master x y orient
-        if {$master ne $old_master} { incr resized; puts "spares: resized $name" }
+        if {$master ne $old_master && $name in $resized_on_purpose} {
+            incr resized_by_eco; puts "spares: resized $name by the clock ECO"
+        } elseif {$master ne $old_master} { incr resized; puts "spares: resized $name" }
         if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { incr moved; puts "spares: moved $name" }
     } elseif {![string match sg13g2_fill_* $master]} {
         dict incr kinds $master
@@ -51,7 +61,7 @@ dict for {name entry} $start {
     if {[$block findInst $name] eq "NULL"} { incr removed; puts "spares: removed $name" }
 }
 dict for {master count} $kinds { puts "spares: added $count $master" }
-puts "spares: $decaps decap cells, $moved moved, $resized resized, $removed removed"
+puts "spares: $decaps decap cells, $moved moved, $resized resized, $removed removed, $resized_by_eco resized by the clock ECO"
 
 save_stage 6_final
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8} $build/6_final.v
