@@ -1,4 +1,4 @@
-# views for chip integration from the layouts of both grades, release 2.0 (155 MHz) and release 3.0 (170 MHz),
+# views for chip integration from the layouts of both grades, release 2.1 (155 MHz) and release 3.1 (170 MHz),
 # each into a folder of its own, included by the Makefile after hs.mk: make handoff
 
 HANDOFF_THREADS ?= 2
@@ -35,10 +35,14 @@ ECO1_CASES := $(addprefix tests/cases/lms_speed/,counts.hex expect.hex regops.he
 ECO2_CASES := $(addprefix tests/cases/fault_latch/,counts.hex expect.hex regops.hex stim.hex)
 LP_CASES := $(foreach case,learn_reset gate_enables,$(addprefix tests/cases/$(case)/,counts.hex expect.hex regops.hex stim.hex))
 HS_CASES := $(if $(filter 170,$(HANDOFF_GRADE)),$(addprefix tests/cases/live_writes/,counts.hex expect.hex regops.hex stim.hex))
+# the cases of the mends of releases 2.1 and 3.1, and the reset skew bench's plan
+MENDS_CASES := $(foreach case,ack_reset learn_busy held_access,$(addprefix tests/cases/$(case)/,counts.hex expect.hex regops.hex stim.hex)) \
+  tests/cases/reset_skew/trials.txt
 HANDOFF_MODEL := model/primula_model.py model/gen_cases.py model/gen_reset_cases.py model/gen_fault_cases.py \
   model/gen_learn_reset_cases.py model/gen_gate_cases.py model/lms_speed.py model/harmonic_residual.py model/README.rst \
+  model/gen_ack_reset_cases.py model/gen_learn_busy_cases.py model/gen_held_access_cases.py model/gen_reset_skew_cases.py \
   $(if $(filter 170,$(HANDOFF_GRADE)),model/gen_write_cases.py) \
-  $(wildcard tests/cases/*/*.hex) $(ECO1_CASES) $(ECO2_CASES) $(LP_CASES) $(HS_CASES)
+  $(wildcard tests/cases/*/*.hex) $(ECO1_CASES) $(ECO2_CASES) $(LP_CASES) $(HS_CASES) $(MENDS_CASES)
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/, \
   primula_enc.gds primula_enc.v primula_enc_slow.spef primula_enc_fast.spef primula_enc_func.sdc primula_enc_shift.sdc \
@@ -117,3 +121,8 @@ $(HANDOFF)/model/%: $(HANDOFF_SOURCES)/patched
 	$(call copy_view,$(HANDOFF_SOURCES)/model/$*)
 $(HANDOFF)/tests/cases/%: $(HANDOFF_SOURCES)/patched
 	$(call copy_view,$(HANDOFF_SOURCES)/tests/cases/$*)
+# ack_reset samples nothing, so it expects no position word and its expect.hex is empty
+$(HANDOFF)/tests/cases/ack_reset/expect.hex: $(HANDOFF_SOURCES)/patched
+	@test -f $(HANDOFF_SOURCES)/tests/cases/ack_reset/expect.hex || (echo "handoff: ack_reset/expect.hex is missing"; exit 1)
+	@mkdir -p $(@D)
+	cp $(HANDOFF_SOURCES)/tests/cases/ack_reset/expect.hex $@
