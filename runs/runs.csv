@@ -268,3 +268,19 @@ R78VF,2026-12-22,primula_enc_170,hold 0.05 from routing on and ECO margin 0.1 (E
 R78H,2026-12-22,primula_enc_170,make hs with the grade's new top margins (ECO stage; equal to R78VF; band 62.8% with spares),0.078,0.000,0.072,n/a,0,466295,24953,33c0ccf
 R78L2,2026-12-22,primula_enc_lp,make lp with core_live on rst_reg_n in scan mode (ECO stage; band 62.2%),0.166,0.000,0.099,n/a,0,461696,24828,5284a87
 R78H2,2026-12-22,primula_enc_170,make hs with core_live on rst_reg_n in scan mode (ECO stage; band 62.9%),0.159,0.000,0.053,n/a,0,466800,25556,5284a87
+R79,2026-12-22,primula_enc_lp,"make signoff on a clean clone (FAIL: constrained, no bound on the shift-mode paths into core_live's reset)",n/a,n/a,n/a,n/a,n/a,n/a,n/a,3eb3480
+R80,2026-12-22,track_tile_lp,make signoff on a clean clone (ended in the build by a stop of the machine; no result),n/a,n/a,n/a,n/a,n/a,n/a,n/a,5284a87
+R81,2026-12-22,track_tile_lp,make signoff on a clean clone (SIGNOFF PASS),0.035,0.000,0.100,n/a,0,454273,34154,124b8e4
+R81,2026-12-22,primula_enc_lp,make signoff on a clean clone (SIGNOFF PASS),0.198,0.000,0.062,n/a,0,466831,25269,124b8e4
+R81,2026-12-22,track_tile_170,make signoff on a clean clone (SIGNOFF PASS),0.170,0.000,0.085,n/a,0,452522,33695,124b8e4
+R81,2026-12-22,primula_enc_170,"make signoff on a clean clone (FAIL: antenna, one net into a tile pin at 219.3 of 200)",0.159,0.000,0.078,n/a,0,471958,25967,124b8e4
+R81E,2026-12-22,primula_enc_170,"antenna ECO stage on R81's layout in its clone, whole sign-off without --record (SIGNOFF PASS; 54 diodes)",0.159,0.000,0.078,n/a,0,472252,26021,3adab6c
+R82,2026-12-22,track_tile_lp,make signoff on a clean clone (SIGNOFF PASS),0.035,0.000,0.100,n/a,0,454273,34154,3adab6c
+R82,2026-12-22,primula_enc_lp,make signoff on a clean clone (SIGNOFF PASS),0.198,0.000,0.062,n/a,0,466831,25269,3adab6c
+R82,2026-12-22,track_tile_170,make signoff on a clean clone (SIGNOFF PASS),0.170,0.000,0.085,n/a,0,452522,33695,3adab6c
+R82,2026-12-22,primula_enc_170,make signoff on a clean clone (SIGNOFF PASS; own checks then failed flat timing: crossing skew 162 ps),0.159,0.000,0.078,n/a,0,472252,26021,3adab6c
+R83,2026-12-22,track_tile_lp,release sign-off of R82 (SIGNOFF PASS),0.035,0.000,0.100,n/a,0,454273,34154,3adab6c+
+R83,2026-12-22,primula_enc_lp,release sign-off of R82 (SIGNOFF PASS),0.198,0.000,0.062,n/a,0,466831,25269,3adab6c+
+R83,2026-12-22,track_tile_170,release sign-off of R82 (SIGNOFF PASS),0.170,0.000,0.085,n/a,0,452522,33695,3adab6c+
+R84,2026-12-22,primula_enc_170,"make hs with the clock ECO in R82's clone, sign-off with --record and own checks (SIGNOFF PASS; crossing skew 140 ps)",0.159,0.000,0.052,n/a,0,472221,26021,387bd81
+R85,2026-12-22,primula_enc_170,release sign-off of R84 (SIGNOFF PASS),0.159,0.000,0.052,n/a,0,472221,26021,387bd81+

@@ -18,19 +18,19 @@ primula_enc,wire_length_um,2.2542e+06
 primula_enc_170,bench_cycles,24932
 primula_enc_170,bench_latency_cycles,29
 primula_enc_170,bench_words_per_kcycle,1000
-primula_enc_170,cell_area_um2,463955
+primula_enc_170,cell_area_um2,472221
 primula_enc_170,core_area_um2,4.63306e+06
 primula_enc_170,die_area_um2,4.82764e+06
-primula_enc_170,excepted_endpoints,332
+primula_enc_170,excepted_endpoints,340
 primula_enc_170,exceptions,9
-primula_enc_170,hold_slack_ns,0.036838
+primula_enc_170,hold_slack_ns,0.051904
 primula_enc_170,max_delays_ns,5.88
 primula_enc_170,period_ns,5.88
-primula_enc_170,power_mw,205.122
-primula_enc_170,setup_slack_ns,0.046203
-primula_enc_170,synth_cells,17746
-primula_enc_170,timed_endpoints,29940
-primula_enc_170,wire_length_um,2.23197e+06
+primula_enc_170,power_mw,204.388
+primula_enc_170,setup_slack_ns,0.159166
+primula_enc_170,synth_cells,17765
+primula_enc_170,timed_endpoints,29859
+primula_enc_170,wire_length_um,2.2685e+06
 primula_enc_eco1,bench_cycles,24932
 primula_enc_eco1,bench_latency_cycles,29
 primula_enc_eco1,bench_words_per_kcycle,1000
@@ -66,19 +66,19 @@ primula_enc_eco2,wire_length_um,2.25772e+06
 primula_enc_lp,bench_cycles,24932
 primula_enc_lp,bench_latency_cycles,29
 primula_enc_lp,bench_words_per_kcycle,1000
-primula_enc_lp,cell_area_um2,470156
+primula_enc_lp,cell_area_um2,466831
 primula_enc_lp,core_area_um2,4.63306e+06
 primula_enc_lp,die_area_um2,4.82764e+06
-primula_enc_lp,excepted_endpoints,332
+primula_enc_lp,excepted_endpoints,338
 primula_enc_lp,exceptions,9
-primula_enc_lp,hold_slack_ns,0.008848
+primula_enc_lp,hold_slack_ns,0.061673
 primula_enc_lp,max_delays_ns,6.45
 primula_enc_lp,period_ns,6.45
-primula_enc_lp,power_mw,182.659
-primula_enc_lp,setup_slack_ns,0.046844
-primula_enc_lp,synth_cells,17788
-primula_enc_lp,timed_endpoints,29940
-primula_enc_lp,wire_length_um,2.24695e+06
+primula_enc_lp,power_mw,182.622
+primula_enc_lp,setup_slack_ns,0.198455
+primula_enc_lp,synth_cells,17809
+primula_enc_lp,timed_endpoints,29858
+primula_enc_lp,wire_length_um,2.20389e+06
 primula_enc_spares,bench_cycles,24932
 primula_enc_spares,bench_latency_cycles,29
 primula_enc_spares,bench_words_per_kcycle,1000
