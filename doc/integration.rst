@@ -744,11 +744,37 @@ Release 2.0's 26 clock gates, their test enable and the scan chains are
 unchanged. Spares and decap are laid fresh by release 1.3's stage and plan,
 with full reach (40 groups in the tile, 80 at the top).
 
+Releases 2.1 and 3.1
+--------------------
+
+Releases 2.1 and 3.1 replace releases 2.0 and 3.0 with the mended RTL
+(``runs/r78_mends.rst``), which changes the top alone. What changes for
+integration: nothing at the pins, outlines, macro places or tiles, whose
+views are release 2.0's and 3.0's; the top's views are new (GDS, netlist,
+parasitics, hand-off constraints), and chain 10 holds 91 registers. The
+outcomes of resets and table contention that software sees are in
+``doc/interface.rst`` (Resets and the register port, Contention). The top's
+mean clock arrivals at slow moved with its new tree (sign-off's figures):
+
+============================================ =========== =========== ======
+mean clock arrival, slow (sign-off)          release 2.1 release 3.1 run
+============================================ =========== =========== ======
+``clk_core`` pin to the top's registers      3.346 ns    3.654 ns    R82, R84
+``clk_reg`` pin to the register port's       0.856 ns    0.821 ns    R82, R84
+registers
+============================================ =========== =========== ======
+
+The 170 MHz top carries 128 antenna diodes, 54 of them from its antenna ECO
+stage, and tile 1's clock trim buffer was sized again by its clock ECO stage
+(``flow/README.rst``). Power on the locked workload: 182.62 mW for release
+2.1 at 6.45 ns and 204.39 mW for release 3.1 at 5.88 ns, with the tiles at
+their earlier power (R82, R84).
+
 Hand-off views
 --------------
 
 ``make handoff`` copies every view of both grades into a folder of its own,
-release 2.0's from ``build/lp/`` into ``build/handoff/155`` and release 3.0's
+release 2.1's from ``build/lp/`` into ``build/handoff/155`` and release 3.1's
 from ``build/hs/`` into ``build/handoff/170``, after making whatever is
 missing, and a second call copies only what is missing or stale. Each grade's
 constraints are written from its own SDC set (``constraints/`` and
@@ -757,7 +783,11 @@ two configurations; in a clone whose record signed off one grade, the other
 grade's summary takes its record's reports from the folder that
 ``HANDOFF_TESTS_155`` or ``HANDOFF_TESTS_170`` names. R76's clone built both
 grades' views so in 66 s, release 2.0's summary from R68's reports
-(``runs/r75_release_3_0.rst``). The rest of this section describes the files
+(``runs/r75_release_3_0.rst``). R82's clone built those of releases 2.1 and
+3.1 at 387bd81 in 126 s, with the mends' cases ``ack_reset`` (whose
+``expect.hex`` is empty, as it samples nothing), ``learn_busy`` and
+``held_access``, their generators, and the reset skew bench's plan
+(``runs/r79_release_2_1_3_1.rst``). The rest of this section describes the files
 as they were first handed off, from release 1.4. Every view
 of both levels comes from release 1.4 in run R62 (commit 7b65a7e). The model
 and the cases are ECO 2's patched ones, with ``lms_speed``, ``live_resets``

@@ -1361,7 +1361,13 @@ few ps; with 0.1 ns of hold and 0.2 ns of setup the mended top of release
 3.1 filled 63.8% of its band (``runs/r78_mends.rst``). The attempts
 and the spread of their results are in R71 and R72
 (``runs/r71_grade_170.rst``). Spares and decap follow by release 1.3's stage
-and plan, with full reach.
+and plan, with full reach. The top of release 3.1 takes two stages more on
+its routed layout: diodes where the router's antenna ratio comes within 25%
+of the rule, since sign-off's check counts more of a tile input's wire than
+the router's, and the tile trim buffers sized again from flat timing of the
+routed top, since the ECO stage's repair moves the top's register clocks
+after the trim (``flow/README.rst``, Antenna ECO and Clock ECO;
+``runs/r79_release_2_1_3_1.rst``).
 
 Results. Sign-off of the record (R76, ``runs/r75_release_3_0.rst``) against
 release 2.0 (R68):

@@ -1,39 +1,119 @@
 # Primula-ENC
 
 Primula-ENC is the four-track sin/cos interpolation and absolute-position
-engine of an industrial encoder ASIC, hardened in IHP SG13G2 at 155 MHz and,
-as release 3.0, at 170 MHz. Each
-of its four `track_tile` partitions corrects one track's 14-bit ADC pair,
-subtracts adaptively estimated harmonics, computes the angle in a pipelined
-CORDIC and tracks angle and velocity with a second-order observer. The top,
+engine of an industrial encoder ASIC, hardened in IHP SG13G2 in two grades,
+at 155 MHz (release 2.1) and at 170 MHz (release 3.1). Each of its four
+`track_tile` partitions corrects one track's 14-bit ADC pair, subtracts
+adaptively estimated harmonics, computes the angle in a pipelined CORDIC and
+tracks angle and velocity with a second-order observer. The top,
 `primula_enc`, merges the four tracks into a 32-bit single-turn position
 (nonius), keeps a correction and a learning table in SRAM for every track,
 and holds the register port on its own 25 MHz clock. One position word leaves
-the block every cycle, 29 cycles after its samples. Release 2.0 is an
-all-layer revision of release 1.4 that recovers power: its RTL carries ECO 1
-(a speed gate on the tiles' LMS) and ECO 2 (a latched fault in each tile's
-`TRACK_STATUS[3:2]`) and adds clock gates, and both levels are laid again from
-synthesis with a smaller clock tree, on release 1.4's outlines and pins, with
-fresh spares and decap. Its function at every port, register read and SRAM
-word is release 1.4's.
+the block every cycle, 29 cycles after its samples.
 
-Release 3.0 is the block's 170 MHz grade: release 2.0's function, RTL and
-registers, laid again from synthesis for a core period of 5.88 ns, on
-release 2.0's outlines and pins, so that a chip takes it in release 2.0's
-place and changes only its clock. Release 2.0 stays the 155 MHz grade.
+Both grades are built from one RTL: release 2.0's with four mends at resets
+and table contention (`runs/r78_mends.rst`). A core reset up to the edge at
+which `reg_ack` would rise now sends the access round again, a
+learning-table access that finds no free SRAM cycle ends after 256 cycles
+like a correction-table access, a register-clock reset leaves the held
+access whole for the core, and an SRAM write at the first edge of a core
+reset is carried out whole or not at all. Release 2.1 is release 2.0's
+layout flow on that RTL at 6.45 ns, and release 3.1 release 3.0's at
+5.88 ns, each on its predecessor's outlines, pins and tiles (the tile's RTL
+did not change), with the tops laid again from synthesis. Release 2.0 was the
+all-layer revision of release 1.4 that recovered power, with ECO 1 (a speed
+gate on the tiles' LMS), ECO 2 (a latched fault in `TRACK_STATUS[3:2]`) and
+clock gates in its RTL; release 3.0 was its 170 MHz grade. Release 1.4, a
+metal-only change of release 1.3's base layers, keeps the four faults.
 
-![Routed top of release 3.0: four tiles along the south edge, the SRAM rows and the top's logic in the north band, the fuse keep-out at the north-east corner](doc/primula_enc_170.png)
+![Routed top of release 3.1: four tiles along the south edge, the SRAM rows and the top's logic in the north band, the fuse keep-out at the north-east corner](doc/primula_enc_170.png)
 
-The picture shows the routed top of release 3.0 (run R73, the layout that
-R76 signed off, made by `make doc/primula_enc_170.png`); release 2.0's is
-`doc/primula_enc_lp.png` (R66). The picture of release 1.1's top, which ECO 1 and
+The picture shows the routed top of release 3.1 (run R84, the layout that
+R84 signed off, drawn by `make doc/primula_enc_170.png`); release 2.1's is
+`doc/primula_enc_lp.png` (R82, byte-equal to the picture of R78L2). The picture of release 1.1's top, which ECO 1 and
 ECO 2 kept, is `doc/primula_enc.png`; the routed tile of release 1.3 with its
 spare groups and decap is in `doc/track_tile_spares.png`, and the ECO 2 tile
 with its new nets in `doc/track_tile_eco2.png`.
 
 ## Targets and results
 
-The block is signed off as release 3.0, the 170 MHz grade (`doc/plan.rst`,
+The block is signed off as release 2.1, the 155 MHz grade, and release 3.1,
+the 170 MHz grade, both built from the mended RTL (`runs/r78_mends.rst`).
+The record is `runs/r79_release_2_1_3_1.rst`, and it spans commits 3adab6c
+to 387bd81:
+
+- `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 3adab6c,
+  with an empty build folder, rebuilt releases 1.1 to 1.4, laid both grades
+  and signed off all four configurations (run R82): SIGNOFF PASS at
+  `track_tile_lp` and `track_tile_170` with 28 checks each, and at
+  `primula_enc_lp` and `primula_enc_170` with 30 each.
+- Its own checks then stopped twice. `lp-equiv-bad` could not build its
+  broken netlist of the 155 MHz top, which 5f34a08 mended. The flat-timing
+  check of the 170 MHz top found a crossing skew of 162 ps at slow, over the
+  bound of 150 ps, which the clock ECO stage of 78eda00 and 387bd81 mends.
+  With 5f34a08 in the same clone, the 155 MHz grade's own checks and cases
+  passed. The clock ECO changes the 170 MHz top alone, and the layouts of
+  the 155 MHz grade and of the tiles stay as R82 laid them.
+- The 170 MHz top was laid again from its antenna ECO on, signed off with
+  `--record` (run R84, SIGNOFF PASS with 30 checks), and its hierarchy's own
+  checks and cases then all passed.
+- `signoff run --release` passed at `track_tile_lp`, `primula_enc_lp` and
+  `track_tile_170` (run R83), and at `primula_enc_170` on R84's top (run R85).
+
+No single clean-clone record of 387bd81 was run. The figures are in
+`runs/signoff.csv`, and the runs are listed in `runs/runs.csv` with their
+commits. In the table below, the figures of the 155 MHz grade and of both
+tiles come from R82, and those of the 170 MHz top from R84, own checks
+included. `make signoff` runs only the four configurations of the two
+grades. `make signoff-all` runs all twelve with the own checks of every
+hierarchy; it was not run for releases 2.1 and 3.1.
+
+| target (specification) | limit | release 3.1 (5.88 ns) | release 2.1 (6.45 ns) | run |
+|---|---|---|---|---|
+| core clock, setup at slow with 5% OCV | 5.88 ns (3.1), 6.45 ns (2.1), slack >= 0 | tile +0.170 ns, top +0.159 ns | tile +0.035 ns, top +0.198 ns | R82, R84 |
+| hold at fast and slow | slack >= 0 | tile +0.085 ns, top +0.052 ns (`adc_cos1[6]` into tile 1) | tile +0.100 ns, top +0.062 ns (shift removal of `rst_reg_n`) | R82, R84 |
+| shift removal of `rst_reg_n` into `u_reset_reg` | at least release 1.4's +25 ps | +95 ps at fast | +62 ps at fast | R82, R84 |
+| flat timing across the hierarchy, both modes, both corners | slack >= 0 | func setup +0.159 ns at slow; into the tiles +0.477 ns, out of them +0.492 ns | func setup +0.035 ns at slow; into the tiles +0.345 ns, out of them +0.279 ns | check-flat-timing, R82, R84 |
+| skew, top register to tile register | <= 150 ps at slow | 140 ps at slow (tile 0), 73 ps at fast | 85 ps at slow, 52 ps at fast | check-flat-timing, R82, R84 |
+| worst clock-pin slew, typical | <= 150 ps | top 69 ps, tile 65 ps | top 97 ps, tile 108 ps | R82, R84 |
+| workload power | <= 220.3 mW at 5.88 ns; <= 209.2 mW at 6.45 ns | 204.39 mW; each tile 40.36 mW, the top's own cells and SRAMs 42.94 mW | 182.62 mW; each tile 35.91 mW, the top's own 38.97 mW | R82, R84 |
+| latency and throughput | 29 cycles; 1,000 words per 1,000 cycles | 29 and 1,000 on every case | 29 and 1,000 | bench, R82, R84 |
+| table loop | 13 | 13 on every track | 13 on every track | check-table-loop, R82, R84 |
+| function | release 2.0's at every port, register read, position word and SRAM word, but for the four mended faults (`doc/interface.rst`) | the locked bench and every case, `ack_reset`, `learn_busy` and `held_access` included, pass at RTL and on the final netlists; `live_writes` from release 3.0's model | the same | bench, gatesim, R82, R84 |
+| equivalence | routed netlists against the grade's RTL | both levels proved against the mended RTL, in mode replace; the broken copy fails | both levels proved against the mended RTL; the top against release 1.4's RTL with the mends, and release 1.4's routed tile against the mended RTL | lp-equiv, lp-equiv-14, hs-equiv, hs-equiv-20, R82, R84 |
+| ports, pins, pin order, outline, macro places | release 2.0's | equal at both levels | equal at both levels | frozen, hs-floorplan, lp-floorplan, R82, R84 |
+| tile utilization | 62% +- 1 | core 61.9% routed | 62.1% | floorplan checks, R82, R84 |
+| top band utilization | 62% +- 1 | 63.0% routed (62.96%) | 62.2% | floorplan checks, R82, R84 |
+| hold buffers at the top | fewer where the SRAM clock advance allows | 727 | 975 | power-breakdown, R82, R84 |
+| spares, reach | no standard cell over 150 um from a group, over 300 um from each function | tile 40 groups, top 83 groups, both within reach | tile 40 groups, top 80 groups, both within reach | check_spares, R82, R84 |
+| static IR drop | tile 1%, top 2%, 3% in all | tile 0.05%, top 0.12%, 0.16% in all | tile 0.05%, top 0.15%, 0.20% in all | R82, check-ir-sum |
+| DRC, LVS, antennas, routing | clean | clean at both `_170` configurations (the top after its antenna ECO) | clean at both `_lp` configurations | R82, R84 |
+| scan chains | every chain shifts | all 11 chains of the routed netlists, chain 10 of 91 registers | all 11 chains of the routed netlists, chain 10 of 91 registers | check-scan-tile, check-scan-top, R82, R84 |
+| slices | 0 out of column, 0 moved, 0 new | 0 of 1,124 out, 0 moved, 0 new | 0 of 1,124 out, 0 moved, 0 new | floorplan checks, check-slices-moved, R82, R84 |
+| four-state run | no control output unknown after reset | passes | passes | lp-xcheck, hs-xcheck, R82, R84 |
+| size | about 130,000 cells | 4 x 26,964 + 17,765 synthesized | 4 x 27,747 + 17,809 | R82, R84 |
+
+Power by level on the workload, from sign-off's per-instance reports (`make
+power-breakdown` on the reports of R82 and R84). The tiles are those of
+releases 2.0 and 3.0, and their figures are unchanged.
+
+| part (mW) | release 2.1, tile | release 3.1, tile | release 2.1, top's own | release 3.1, top's own |
+|---|---|---|---|---|
+| clock tree | 5.47 | 7.51 | 11.40 | 12.42 |
+| registers | 17.27 | 18.76 | 22.38 | 24.76 |
+| logic and repair buffers | 13.12 | 14.02 | 1.09 | 1.22 |
+| hold buffers | 0 | 0.01 | 0.09 | 0.13 |
+| SRAMs, port and other cells | 0.06 | 0.07 | 4.01 | 4.41 |
+| total | 35.91 | 40.36 | 38.97 | 42.94 |
+
+A chip team takes release 3.1 where its interpolator must follow a faster
+shaft or deliver the 29-cycle latency sooner (171 ns against 187 ns), at
+204 mW against 183 mW; otherwise release 2.1 keeps more margin at less
+power. Both drop into the same place with the same pins.
+
+## Release 3.0 figures
+
+Release 3.0 was signed off as the 170 MHz grade (`doc/plan.rst`,
 Release 3.0), beside release 2.0, the 155 MHz grade. `make signoff
 SIGNOFF_FLAGS=--record` on a clean clone of commit 9a50bbe, with an empty
 build folder and nothing mended in the clone, rebuilt releases 1.1 to 2.0,
@@ -46,9 +126,7 @@ then passed at both (run R77). The figures are recorded in
 `runs/signoff.csv`; runs are listed in `runs/runs.csv` with their commits.
 In the table below, release 3.0's figures come from R76 (commit 9a50bbe) and
 release 2.0's from R68 (commit 6166f06), own checks included.
-`make signoff` runs only the newest release's configurations; `make
-signoff-all` runs all twelve with the own checks of every hierarchy, and was
-not run for release 3.0.
+`make signoff-all` was not run for release 3.0.
 
 | target (specification) | limit | release 3.0 (5.88 ns) | release 2.0 (6.45 ns) | run |
 |---|---|---|---|---|
@@ -91,11 +169,6 @@ R68). At the same activity per cycle, power scales with the clock by 1.097.
 The clock tree takes most of the rise beyond the clock's ratio: leaves from
 `buf_4` up in clusters of 90 um, against `buf_2` up in 120 um, spend 1.5 mW
 more in a tile and 0.8 mW more at the top (`doc/plan.rst`, Release 3.0).
-
-A chip team takes release 3.0 where its interpolator must follow a faster
-shaft or deliver the 29-cycle latency sooner (171 ns against 187 ns), at
-205 mW against 183 mW; otherwise release 2.0 keeps more margin at less
-power. Both drop into the same place with the same pins.
 
 ## Release 2.0 figures
 
@@ -210,6 +283,59 @@ for release 1.4.
 | size | about 130,000 cells | 4 x 27,555 + 17,720 synthesized (ECO 2's patched tile); 730 spares and 332 ties added in release 1.3, 24 spares used by ECO 2 in each tile (H = 2) | R62 sign-off |
 
 ## Status
+
+Closed for releases 2.1 and 3.1: the four mends in one RTL patch for both
+grades (`eco/mends/rtl.patch`) and the same mends on release 1.4's RTL as the
+reference of the 155 MHz top's proof; a test for each fault that fails on
+release 2.0's RTL and passes on the mended one at both periods (cases
+`ack_reset`, `learn_busy` and `held_access`, the reset skew bench, `make
+mends-before`, `make mends-skew`); the model's grant and time-out of learning
+accesses, under which every earlier case regenerates byte-equal; both tops laid
+again from synthesis on the tiles, outlines and pins of releases 2.0 and 3.0
+(R78); the 170 MHz top's margins that bring its band from 63.8% to 62.9%;
+the 170 MHz top's antenna ECO and clock ECO stages on the routed layout;
+sign-off of all four configurations and every own check of both hierarchies
+(R82, R84); the interface's reset and contention tables, the integration notes,
+the plan and the verification notes. The records are `runs/r78_mends.rst`
+and `runs/r79_release_2_1_3_1.rst`.
+
+Weaknesses of releases 2.1 and 3.1:
+- the bench's acknowledge check is locked and still starts four `clk_reg`
+  cycles after a core reset, so the first fault shows through the read-backs
+  of `ack_reset` alone; that case reaches from 1.03 to 2.92 `clk_reg`
+  periods after the capture, so the last 3.3 ns before the edge at which
+  `reg_ack` would rise is not hit, and it accesses only `OFF_SIN`;
+- `held_access` decides 74 of its 258 trials, and no test reaches the mixed
+  copy that a spread register-clock reset gave release 2.0;
+- the reset skew bench delays the reset to whole modules and to slot
+  registers of lane 0 only; correction and port-A writes take address, data
+  and write flag from the access registers, which no partition splits, so
+  it never sees them split. It runs at 6.45 ns with `scan_mode` low and
+  models no metastability;
+- the clear of `core_live` by the core reset is a crossing that sign-off
+  takes on its reason (scheme `other`); its release during a capture is
+  left to the synchronized core-ready. With `scan_mode` high the flag
+  follows `rst_reg_n`, so in that test mode an access rests on core-ready
+  alone, as in release 2.0;
+- the mended model cannot write `live_writes` again (its learning reads
+  depend on the landing of the case's `CTRL` write), so `make hs-cases`
+  writes it from release 3.0's model;
+- the 170 MHz top fills 62.96% of its band with its diodes, just inside the
+  bound of 63%; runs that changed its tree stage lost 1.7 to 4 ns at route
+  to detours round a crowded spot near lane 1, which stays (R78);
+- the antenna ECO stage covers the difference between the router's antenna
+  check and sign-off's with a margin of 25%, set from one net (a factor of
+  1.23), and adds diodes on 53 nets where one was needed;
+- after the clock ECO the crossing skew of the 170 MHz top is 140 ps at
+  slow, on tile 0, close to the bound of 150 ps; the stage leaves tile 0's
+  entry, since resizing its trim buffer moved it no nearer its trim of
+  -15 ps; the flat hold of `adc_cos1[6]` into tile 1 fell to +0.039 ns at
+  fast with tile 1's later clock;
+- no single clean-clone record of the final commit was run: the layouts of
+  the 155 MHz grade and the tiles come from R82 at 3adab6c, and the 170 MHz
+  top from R84 in the same clone at 387bd81 (`runs/r79_release_2_1_3_1.rst`);
+- release 1.4 keeps the four faults;
+- `make signoff-all` was not run for releases 2.1 and 3.1.
 
 Closed for release 3.0: the timing breakdown of release 2.0 at 5.88 ns and
 the ranking of the measures with their timing and area estimates (R70); the
@@ -407,6 +533,24 @@ Weaknesses carried from earlier releases:
 
 ## Releases
 
+Releases 2.1 and 3.1 are the two grades of one mended RTL, built by commit
+387bd81. Release 2.1 and both tiles were signed off by run R82 (on a clean
+clone of 3adab6c, whose layouts 387bd81 leaves as they were) and released by
+run R83; the 170 MHz top of release 3.1 was signed off by run R84 at 387bd81
+and released by run R85. Their RTL is release 2.0's with `eco/mends/rtl.patch`,
+which changes the top alone: `reg_port` (a flag that the core reset clears
+at once, and held words without reset), `table_unit` (the time-out for both
+tables), and the edge-aligned reset of every register that feeds an SRAM pin
+register in the table lanes, `table_unit`, `nonius` and `reg_file`
+(`doc/plan.rst`, Reset; `doc/interface.rst`, Resets and the register port
+and Contention). Software sees release 2.0's registers, and the interface's
+reset and contention tables give the new outcomes. Chip integration sees
+release 2.0's and 3.0's pins, outlines and tile views, and new top views;
+chain 10 holds 91 registers. Release 2.1 replaces release 2.0, and release
+3.1 replaces release 3.0. Release 1.4 keeps the four faults: the mends were
+not carried onto its base layers as a metal-only change. No ECO or metal
+change was made for them, so no script of one stands outside the build.
+
 Release 3.0 is the 170 MHz grade, built by commit 9a50bbe, signed off by
 run R76 at both `_170` configurations and released by run R77. Its RTL is
 release 2.0's; its design files carry the grade's clock of 5.88 ns and its
@@ -486,7 +630,7 @@ R48 (862 rules in 84 minutes, `runs/r45_release.rst`) and on the ECO 2 top
 the top, as their bars do above 10,000 cells, and the tile's runs hold them.
 
 `make handoff` builds the views for chip integration from the layouts of
-both grades, release 2.0's into `build/handoff/155` and release 3.0's into
+both grades, release 2.1's into `build/handoff/155` and release 3.1's into
 `build/handoff/170`; `doc/integration.rst` lists the views with their
 corners and runs.
 
@@ -524,17 +668,22 @@ grade's bench with cases `live_resets`, `fault_latch`, `learn_reset`,
 routing and the ECO stage on release 2.0's outlines and pins, with the
 router's own check of both routed levels, the comparison of their outline,
 pins and macro places with release 2.0's, and the spare check of the grade's
-tile. It leaves to `make signoff` the grade's final top, GDS and views,
-sign-off of the `_170` layouts, the regeneration of `live_writes` under the
-unchanged model, and the own checks of the grade's hierarchy (routed
-floorplan, flat timing, summed drop, scan shift, slices, the router's check
-of the final layouts, equivalence with the grade's and release 2.0's RTL,
-the four-state run and the spare check of the top); and it leaves to `make
-signoff-all` the GDS, sign-off and own checks of releases 1.1 to 2.0.
+tile. Both grades' benches carry the mends' cases `ack_reset`,
+`learn_busy` and `held_access`, and `make mends-checks` runs the reset skew
+bench on the mended RTL and requires every new test to fail on release
+2.0's RTL. It leaves to `make signoff` the grades' final tops, GDS and views,
+sign-off of the `_lp` and `_170` layouts, the regeneration of the cases, and
+the own checks of both grades' hierarchies (routed floorplan, flat timing,
+summed drop, scan shift, slices, the router's check of the final layouts,
+equivalence with the grades' RTL, with release 1.4's RTL with the mends at
+the 155 MHz top, the four-state run and the spare check of the top); and it
+leaves to `make signoff-all` the GDS, sign-off and own checks of releases
+1.1 to 1.4.
 CI took 33 minutes on a clean clone of commit 9a50bbe, beside the record
-R76, and 32 minutes on a clean clone of d039d23 alone. `make signoff` rebuilds every level of releases 1.1 to 2.0 that
-release 3.0 starts from, lays release 3.0 and runs the whole sign-off of the
-`_170` configurations and the own checks of their hierarchy; `make
+R76, and 32 minutes on a clean clone of d039d23 alone. `make signoff` rebuilds every level of releases 1.1 to 1.4 that
+the grades start from, lays releases 2.1 and 3.1 and runs the whole sign-off
+of the `_lp` and `_170` configurations and the own checks of both
+hierarchies; `make
 signoff-all` signs off all twelve configurations; `make handoff` gathers the
 views of both grades for chip integration (`doc/integration.rst`).
 
@@ -549,13 +698,14 @@ from `$PDK_ROOT` and the platform files from `$FLOW_HOME`.
 |---|---|
 | `doc/` | plan (the specification), interface, design review, verification, integration notes |
 | `rtl/` | SystemVerilog of both levels, as in release 1.1 |
-| `eco/` | ECO 1, ECO 2, release 2.0 and release 3.0 as patches of the RTL, design files, model and tests, ECO 2's gate list (`make eco1`, `make eco2`, `make lp`, `make hs`) |
+| `eco/` | ECO 1, ECO 2, release 2.0, release 3.0 and the mends of releases 2.1 and 3.1 as patches of the RTL, design files, model and tests, ECO 2's gate list (`make eco1`, `make eco2`, `make lp`, `make hs`) |
+| `mends.mk` | the mends' own checks: the reset skew bench and the new tests on release 2.0's RTL (`make mends-checks`) |
 | `spares.mk` | release 1.3: spare cells and decap on the routed layouts (`make spares`) |
 | `eco2.mk` | release 1.4: ECO 2 on the spares in metal only (`make eco2`) |
-| `lp.mk`, `lp_checks.mk` | release 2.0: the revision's layouts from synthesis and its own checks (`make lp`, `make lp-checks`) |
-| `hs.mk` | release 3.0: the 170 MHz grade's layouts from synthesis, its timing breakdown and own checks (`make hs`, `make hs-breakdown`, `make hs-checks`) |
+| `lp.mk`, `lp_checks.mk` | releases 2.0 and 2.1: the 155 MHz grade's layouts from synthesis and its own checks (`make lp`, `make lp-checks`) |
+| `hs.mk` | releases 3.0 and 3.1: the 170 MHz grade's layouts from synthesis, its timing breakdown and own checks (`make hs`, `make hs-breakdown`, `make hs-checks`) |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
-| `tb/` | the self-checking top testbench and the scan shift bench |
+| `tb/` | the self-checking top testbench, the scan shift bench and the reset skew bench |
 | `constraints/` | SDC of each level, both modes; `constraints/170/` those of the 170 MHz grade |
 | `flow/` | stage scripts of the physical flow, of the ECOs and of the spares |
 | `scripts/` | own checks and small flow scripts |
