@@ -679,8 +679,8 @@ equivalence with the grades' RTL, with release 1.4's RTL with the mends at
 the 155 MHz top, the four-state run and the spare check of the top); and it
 leaves to `make signoff-all` the GDS, sign-off and own checks of releases
 1.1 to 1.4.
-CI took 33 minutes on a clean clone of commit 9a50bbe, beside the record
-R76, and 32 minutes on a clean clone of d039d23 alone. `make signoff` rebuilds every level of releases 1.1 to 1.4 that
+CI took 35 minutes on a clean clone of commit 387bd81 with an empty HOME,
+beside the release runs of R85, and 37 minutes on one of 124b8e4. `make signoff` rebuilds every level of releases 1.1 to 1.4 that
 the grades start from, lays releases 2.1 and 3.1 and runs the whole sign-off
 of the `_lp` and `_170` configurations and the own checks of both
 hierarchies; `make
