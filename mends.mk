@@ -21,8 +21,9 @@ $(MENDS_BEFORE_SRC)/patched: $(ECO2_SRC)/patched $(LP_PATCHES) eco/mends/model_t
 	for patch in $(LP_PATCHES) eco/mends/model_tests.patch; do patch -p1 -s -d $(MENDS_BEFORE_SRC) < $$patch || exit 1; done
 	touch $@
 
-# each new case must fail on release 2.0's RTL at both grades' periods, on a compare or a deadline rather than
-# on its files, and the reset skew bench on a write that differs
+# each new case must fail on release 2.0's RTL at both grades' periods, ack_reset on the bench's acknowledge
+# check and the others on a compare or a deadline rather than on their files, and the reset skew bench on a
+# write that differs
 mends-before: $(MENDS_BEFORE_SRC)/patched
 	$(MAKE) -f tools/sim.mk $(MENDS)/before_sim/verilator/primula_tb SIM_DIR=$(MENDS)/before_sim \
 	  SIM_RTL="$(MENDS_BEFORE_FILES)"
@@ -33,7 +34,8 @@ mends-before: $(MENDS_BEFORE_SRC)/patched
 	        +cases=$(MENDS_BEFORE_SRC)/tests/cases > $$log 2>&1; then \
 	      echo "$$case passes on release 2.0's RTL at $$period ns"; exit 1; fi; \
 	    grep -qx 'BENCH FAIL' $$log || { echo "$$case gave no verdict at $$period ns"; exit 1; }; \
-	    grep -m 1 -E '^cycle [0-9]+: register operation' $$log \
+	    if [ $$case = ack_reset ]; then verdict='reg_ack rose after a core reset'; else verdict='register operation'; fi; \
+	    grep -m 1 -E "^cycle [0-9]+: $$verdict" $$log \
 	      || { echo "$$case failed otherwise at $$period ns"; tail -n 3 $$log; exit 1; }; \
 	  done; \
 	done

@@ -465,9 +465,7 @@ The tests leave out these cases:
 * ``ack_reset`` places its resets by the bench's clocking and reaches from
   1.03 to 2.92 ``clk_reg`` periods after the capture, so the last 3.3 ns
   before the edge at which ``reg_ack`` would rise is not hit, and only
-  ``OFF_SIN`` is accessed. The bench's own acknowledge check, which is
-  locked, still starts four ``clk_reg`` cycles after a core reset, so the
-  case sees the fault through its read-backs.
+  ``OFF_SIN`` is accessed.
 * ``held_access`` decides 74 of its 258 trials. A zero-delay run copies a
   fully cleared access, so the mixed copy (write flag kept, address partly
   cleared) that a spread reset gives is not reached.

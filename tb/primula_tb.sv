@@ -390,6 +390,7 @@ module primula_tb;
     logic [31:0] rdata_held;
     logic req_at_edge;
     logic reset_at_edge;
+    realtime edge_time;
 
     state = PORT_IDLE;
     booted = 1'b0;
@@ -399,6 +400,7 @@ module primula_tb;
     forever begin
       @(posedge clk_reg);
       now = cycle;
+      edge_time = $realtime;
       #(reg_skew_ns);
       ack = reg_ack;
       rdata = reg_rdata;
@@ -416,12 +418,12 @@ module primula_tb;
         if (!ack_before && ack) begin
           if (!req_at_edge)
             fail($sformatf("cycle %0d: reg_ack rose without reg_req", now));
-          // core-ready is low from the reset until 32 cycles after its release,
-          // but an acknowledgement already in the synchronizers may still land
-          // in the first four clk_reg cycles
-          if ($realtime >= core_reset_fell + 4.0 * REG_PERIOD_NS
-              && (!rst_core_n || $realtime <= core_reset_rose + 32.0 * period_ns))
-            fail($sformatf("cycle %0d: reg_ack rose while the core was in reset", now));
+          // core-ready is low from the reset until 32 cycles after its release. the
+          // edge counts, not the sample after it, so a reset that falls between the
+          // two is not blamed for an acknowledgement that rose before it
+          if (edge_time > core_reset_fell
+              && (!rst_core_n || edge_time <= core_reset_rose + 32.0 * period_ns))
+            fail($sformatf("cycle %0d: reg_ack rose after a core reset before core-ready", now));
           rdata_held = rdata;
         end
         if (ack_before && ack && rdata !== rdata_held)

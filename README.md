@@ -300,11 +300,9 @@ the plan and the verification notes. The records are `runs/r78_mends.rst`
 and `runs/r79_release_2_1_3_1.rst`.
 
 Weaknesses of releases 2.1 and 3.1:
-- the bench's acknowledge check is locked and still starts four `clk_reg`
-  cycles after a core reset, so the first fault shows through the read-backs
-  of `ack_reset` alone; that case reaches from 1.03 to 2.92 `clk_reg`
-  periods after the capture, so the last 3.3 ns before the edge at which
-  `reg_ack` would rise is not hit, and it accesses only `OFF_SIN`;
+- `ack_reset` reaches from 1.03 to 2.92 `clk_reg` periods after the
+  capture, so the last 3.3 ns before the edge at which `reg_ack` would rise
+  is not hit, and it accesses only `OFF_SIN`;
 - `held_access` decides 74 of its 258 trials, and no test reaches the mixed
   copy that a spread register-clock reset gave release 2.0;
 - the reset skew bench delays the reset to whole modules and to slot
