@@ -75,13 +75,14 @@ provided that the synchronized core-ready stayed high and no core reset was
 asserted in the meantime. Otherwise the data is discarded and the request
 stays raised, so the core carries the access out again once it is ready.
 
-An access to a top or tile register takes 8 to 12 ``clk_reg`` cycles from
+An access to a top or tile register takes 8 to 14 ``clk_reg`` cycles from
 the edge at which ``reg_req`` is raised to the one at which ``reg_ack`` is
 first seen high, while core-ready is high. From an idle port a top register
 takes 8 and a tile register 9. Right after another access it can take up to
-two more, while the previous acknowledgement clears, and right after a
-register-clock reset up to three more. A synchronizer that resolves late can
-add one cycle. A table access adds its wait for a free SRAM cycle.
+two more, while the previous acknowledgement clears, right after a
+register-clock reset up to three more, and right after a withdrawn request
+up to five more, while the withdrawn access's acknowledgement clears. A
+synchronizer that resolves late can add one cycle. A table access adds its wait for a free SRAM cycle.
 
 Resets and the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
