@@ -128,7 +128,7 @@ ci-checks:
 	$(MAKE) check-table-loop check-scan-tile check-scan-top check-slices-moved
 	$(MAKE) -f tools/sim.mk xcheck
 
-ci: ci-function flow-ci ci-route equiv ci-checks ci-eco1 ci-spares ci-eco2 ci-lp ci-hs mends-checks
+ci: ci-function flow-ci ci-route equiv ci-checks ci-eco1 ci-spares ci-eco2 ci-lp ci-hs mends-checks ci-eco3
 
 .PHONY: ci ci-function ci-checks
 
@@ -141,4 +141,5 @@ ci: ci-function flow-ci ci-route equiv ci-checks ci-eco1 ci-spares ci-eco2 ci-lp
 -include lp_checks.mk
 -include hs.mk
 -include mends.mk
+-include eco3.mk
 -include handoff.mk

@@ -69,21 +69,22 @@ ci-route: $(TILE)/5_1_eco.odb $(TOP)/5_1_eco.odb
 	$(call router,primula_enc,check_route,CHECK_STAGE=5_1_eco,)
 	! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(TOP)/check_route.log
 
-# both grades of the newest releases, 2.1 (155 MHz) and 3.1 (170 MHz), which share one mended RTL: release 1.4's
-# levels, whose outlines and pins both keep, each grade's two levels from synthesis with their spares, sign-off of
-# the _lp and then the _170 configurations, tile before top, then the own checks of both hierarchies and the
-# regeneration of their cases; SIGNOFF_FLAGS=--record writes the figures of a run that moves them to
-# runs/signoff.csv
-signoff: eco2 lp hs
+# the releases that carry the mended RTL: 2.1 (155 MHz) and 3.1 (170 MHz), and 1.5, ECO 3 in metal on release
+# 1.4's top. Release 1.4's levels, whose outlines and pins all keep, each grade's two levels from synthesis with
+# their spares, ECO 3 on release 1.4's top, sign-off of the _lp, the _170 and the ECO 3 configurations, tile
+# before top, then the own checks of the three hierarchies and the regeneration of the grades' cases;
+# SIGNOFF_FLAGS=--record writes the figures of a run that moves them to runs/signoff.csv
+signoff: eco2 lp hs eco3
 	$(SIGNOFF) run signoff/track_tile_lp.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/primula_enc_lp.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/track_tile_170.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/primula_enc_170.toml $(SIGNOFF_FLAGS)
-	$(MAKE) lp-checks lp-cases hs-checks hs-cases
+	$(SIGNOFF) run signoff/primula_enc_eco3.toml $(SIGNOFF_FLAGS)
+	$(MAKE) lp-checks lp-cases hs-checks hs-cases eco3-checks
 
-# every release's configurations, 1.1, 1.2 (ECO 1), 1.3 (spares), 1.4 (ECO 2), 2.1 and 3.1, and the own checks of
-# each hierarchy
-signoff-all: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds eco1 spares eco2 lp hs
+# every release's configurations, 1.1, 1.2 (ECO 1), 1.3 (spares), 1.4 (ECO 2), 1.5 (ECO 3), 2.1 and 3.1, and the
+# own checks of each hierarchy
+signoff-all: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds eco1 spares eco2 eco3 lp hs
 	$(SIGNOFF) run signoff/track_tile.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/primula_enc.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/track_tile_eco1.toml $(SIGNOFF_FLAGS)
@@ -92,6 +93,7 @@ signoff-all: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds eco1 spares eco2 l
 	$(SIGNOFF) run signoff/primula_enc_spares.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/track_tile_eco2.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/primula_enc_eco2.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/primula_enc_eco3.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/track_tile_lp.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/primula_enc_lp.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/track_tile_170.toml $(SIGNOFF_FLAGS)
@@ -101,6 +103,7 @@ signoff-all: $(TILE)/final.gds $(TILE_VIEWS) $(TOP)/final.gds eco1 spares eco2 l
 	$(MAKE) eco1-checks
 	$(MAKE) spares-checks check-reset-case
 	$(MAKE) eco2-checks eco2-cases
+	$(MAKE) eco3-checks
 	$(MAKE) lp-checks lp-cases
 	$(MAKE) hs-checks hs-cases
 

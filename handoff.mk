@@ -1,5 +1,6 @@
-# views for chip integration from the layouts of both grades, release 2.1 (155 MHz) and release 3.1 (170 MHz),
-# each into a folder of its own, included by the Makefile after hs.mk: make handoff
+# views for chip integration from the layouts of both grades, release 2.1 (155 MHz) and release 3.1 (170 MHz), and
+# of release 1.5 (ECO 3 on release 1.4), each into a folder of its own, included by the Makefile after eco3.mk:
+# make handoff
 
 HANDOFF_THREADS ?= 2
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+)
@@ -13,6 +14,14 @@ HANDOFF_SOURCES := $(HS_SRC)
 HANDOFF_SDC_DIR := constraints/170
 HANDOFF_SUFFIX := _170
 HANDOFF_DESIGNS := $(HS)
+else ifeq ($(HANDOFF_GRADE),15)
+HANDOFF_TILE := $(ECO2_TILE)
+HANDOFF_TOP := $(ECO3_TOP)
+HANDOFF_SOURCES := $(ECO3_SRC)
+HANDOFF_SDC_DIR := constraints
+HANDOFF_TILE_CONFIG := track_tile_eco2
+HANDOFF_TOP_CONFIG := primula_enc_eco3
+HANDOFF_DESIGNS := $(ECO3)
 else
 HANDOFF_TILE := $(LP_TILE)
 HANDOFF_TOP := $(LP_TOP)
@@ -27,19 +36,22 @@ handoff_build = $(if $(filter track_tile,$(1)),$(HANDOFF_TILE),$(HANDOFF_TOP))
 
 # a whole sign-off run of both levels of the grade when there is one, else CI's function run; a grade's own
 # folder of reports (HANDOFF_TESTS_155, HANDOFF_TESTS_170) wins, such as its record's in another clone
-HANDOFF_LEVELS := track_tile$(HANDOFF_SUFFIX)=$(HANDOFF_DESIGNS)/track_tile.json \
-  primula_enc$(HANDOFF_SUFFIX)=$(HANDOFF_DESIGNS)/primula_enc.json
-HANDOFF_TESTS ?= $(or $(HANDOFF_TESTS_$(HANDOFF_GRADE)),$(if $(and $(wildcard build/signoff/track_tile$(HANDOFF_SUFFIX)/report.json),$(wildcard build/signoff/primula_enc$(HANDOFF_SUFFIX)/report.json)),build/signoff,$(SIGNOFF_CI)))
+HANDOFF_TILE_CONFIG ?= track_tile$(HANDOFF_SUFFIX)
+HANDOFF_TOP_CONFIG ?= primula_enc$(HANDOFF_SUFFIX)
+HANDOFF_LEVELS := $(HANDOFF_TILE_CONFIG)=$(HANDOFF_DESIGNS)/track_tile.json \
+  $(HANDOFF_TOP_CONFIG)=$(HANDOFF_DESIGNS)/primula_enc.json
+HANDOFF_TESTS ?= $(or $(HANDOFF_TESTS_$(HANDOFF_GRADE)),$(if $(and $(wildcard build/signoff/$(HANDOFF_TILE_CONFIG)/report.json),$(wildcard build/signoff/$(HANDOFF_TOP_CONFIG)/report.json)),build/signoff,$(SIGNOFF_CI)))
 
 ECO1_CASES := $(addprefix tests/cases/lms_speed/,counts.hex expect.hex regops.hex stim.hex)
 ECO2_CASES := $(addprefix tests/cases/fault_latch/,counts.hex expect.hex regops.hex stim.hex)
-LP_CASES := $(foreach case,learn_reset gate_enables,$(addprefix tests/cases/$(case)/,counts.hex expect.hex regops.hex stim.hex))
+# release 1.5 is ECO 3 on release 1.4's sources, which have neither release 2.0's cases nor their generators
+LP_CASES := $(if $(filter 15,$(HANDOFF_GRADE)),,$(foreach case,learn_reset gate_enables,$(addprefix tests/cases/$(case)/,counts.hex expect.hex regops.hex stim.hex)))
 HS_CASES := $(if $(filter 170,$(HANDOFF_GRADE)),$(addprefix tests/cases/live_writes/,counts.hex expect.hex regops.hex stim.hex))
 # the cases of the mends of releases 2.1 and 3.1, and the reset skew bench's plan
 MENDS_CASES := $(foreach case,ack_reset learn_busy held_access,$(addprefix tests/cases/$(case)/,counts.hex expect.hex regops.hex stim.hex)) \
   tests/cases/reset_skew/trials.txt
 HANDOFF_MODEL := model/primula_model.py model/gen_cases.py model/gen_reset_cases.py model/gen_fault_cases.py \
-  model/gen_learn_reset_cases.py model/gen_gate_cases.py model/lms_speed.py model/harmonic_residual.py model/README.rst \
+  $(if $(filter 15,$(HANDOFF_GRADE)),,model/gen_learn_reset_cases.py model/gen_gate_cases.py) model/lms_speed.py model/harmonic_residual.py model/README.rst \
   model/gen_ack_reset_cases.py model/gen_learn_busy_cases.py model/gen_held_access_cases.py model/gen_reset_skew_cases.py \
   $(if $(filter 170,$(HANDOFF_GRADE)),model/gen_write_cases.py) \
   $(wildcard tests/cases/*/*.hex) $(ECO1_CASES) $(ECO2_CASES) $(LP_CASES) $(HS_CASES) $(MENDS_CASES)
@@ -55,6 +67,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/, \
 handoff:
 	$(MAKE) handoff-grade HANDOFF_GRADE=155
 	$(MAKE) handoff-grade HANDOFF_GRADE=170
+	$(MAKE) handoff-grade HANDOFF_GRADE=15
 
 handoff-grade: $(HANDOFF_VIEWS)
 
