@@ -71,14 +71,15 @@ ci-route: $(TILE)/5_1_eco.odb $(TOP)/5_1_eco.odb
 
 # the releases that carry the mended RTL: 2.1 (155 MHz) and 3.1 (170 MHz), and 1.5, ECO 3 in metal on release
 # 1.4's top. Release 1.4's levels, whose outlines and pins all keep, each grade's two levels from synthesis with
-# their spares, ECO 3 on release 1.4's top, sign-off of the _lp, the _170 and the ECO 3 configurations, tile
-# before top, then the own checks of the three hierarchies and the regeneration of the grades' cases;
-# SIGNOFF_FLAGS=--record writes the figures of a run that moves them to runs/signoff.csv
+# their spares, ECO 3 on release 1.4's top, sign-off of the _lp and the _170 configurations and of release 1.4's
+# tile and the ECO 3 top, tile before top, then the own checks of the three hierarchies and the regeneration of
+# the grades' cases; SIGNOFF_FLAGS=--record writes the figures of a run that moves them to runs/signoff.csv
 signoff: eco2 lp hs eco3
 	$(SIGNOFF) run signoff/track_tile_lp.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/primula_enc_lp.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/track_tile_170.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/primula_enc_170.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/track_tile_eco2.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/primula_enc_eco3.toml $(SIGNOFF_FLAGS)
 	$(MAKE) lp-checks lp-cases hs-checks hs-cases eco3-checks
 

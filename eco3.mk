@@ -50,9 +50,10 @@ $(ECO3_TOP)/eco3_edit.def: $(ECO3_TOP)/plan.txt flow/eco3_edit.tcl flow/eco3_app
 $(ECO3_TOP)/eco3_route.def: $(ECO3_TOP)/plan.txt flow/eco3_route.tcl flow/eco3_apply.tcl
 	$(call eco3_router,eco3_route,ECO3_START=$(ECO2_TOP) ECO3_PLAN=$(ECO3_TOP)/plan.txt,)
 
-# the nets whose wiring differs from release 1.4's
+# the release nets whose wiring differs from release 1.4's; the new nets are eco3_*
 $(ECO3_TOP)/eco3_rewired_nets.txt: $(ECO3_TOP)/eco3_route.def scripts/changed_wiring.py
-	python3 scripts/changed_wiring.py $(ECO2_TOP)/6_final.def $(ECO3_TOP)/eco3_route.def > $@.new
+	python3 scripts/changed_wiring.py $(ECO2_TOP)/6_final.def $(ECO3_TOP)/eco3_route.def > $@.all
+	grep -v '^eco3_' $@.all > $@.new
 	mv $@.new $@
 
 $(ECO3_TOP)/6_final.odb: $(ECO3_TOP)/eco3_route.def $(ECO3_TOP)/eco3_rewired_nets.txt flow/eco3_final.tcl
@@ -146,10 +147,10 @@ eco3-frozen-bad: $(ECO3_TOP)/6_final.odb
 	! $(ECO3_CHECK_FROZEN) --nets $(ECO3)/bad/extra_net.txt > $(ECO3)/bad/frozen_except.log 2>&1
 	grep -q 'changed but is not listed' $(ECO3)/bad/frozen_except.log
 
-# the spares after ECO 3: the used ones drive logic, the rest stay tied. The change takes 39 spares, mostly
-# buffers and multiplexers along the band; the functions that it leaves short of reach are listed, and the
+# the spares after ECO 3: the used ones drive logic, the rest stay tied. The change takes 46 spares, mostly
+# buffers, multiplexers and inverters along the band; the functions that it leaves short of reach are listed, and the
 # limits stay
-ECO3_SPARES_LEFT := --groups 82 --count reg=29,cplx=28,simple=76,mux=16,inv=26,buf=8 --group-reach 150 --function-reach 300
+ECO3_SPARES_LEFT := --groups 82 --count reg=29,cplx=28,simple=76,mux=15,inv=19,buf=9 --group-reach 150 --function-reach 300
 ECO3_SPARES_SHORT := group,reg,mux,inv,buf
 ECO3_CHECK_SPARES = python3 scripts/check_spares.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   --lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef --lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \

@@ -24,12 +24,14 @@ gate ack_next mux A0=@u_reg_port.reg_ack$_DFFE_PP0P_/D A1=core_live S=ack_set
 cut u_reg_port\.reg_ack\$_DFFE_PP0P_/D ack_next
 
 # ACKNOWLEDGE with reg_ack low goes to DRAIN without a request and to RETRY with one, and the count clears
-# whenever ACKNOWLEDGE sees the request low; the count's output inverters are left without loads
+# whenever ACKNOWLEDGE sees the request low; the count's output inverters are left without loads. The select
+# reaches the three state multiplexers through a buffer, since the NOR alone gave them 2.8 ns edges
 gate ack_state_n nand3 A=@u_reg_port.state[0]$_DFFE_PP0P_/Q B=@_23177_/C C=@_23177_/B
 gate retry_select nor2 A=ack_state_n B=@u_reg_port.reg_ack$_DFFE_PP0P_/Q
-gate state2_next mux A0=@u_reg_port.state[2]$_DFFE_PP0P_/D A1=retry_select S=retry_select
-gate state1_next mux A0=@u_reg_port.state[1]$_DFFE_PP0P_/D A1=- S=retry_select
-gate state0_next mux A0=@u_reg_port.state[0]$_DFFE_PP0P_/D A1=@_23177_/D S=retry_select
+gate retry_drive buf A=retry_select
+gate state2_next mux A0=@u_reg_port.state[2]$_DFFE_PP0P_/D A1=retry_drive S=retry_drive
+gate state1_next mux A0=@u_reg_port.state[1]$_DFFE_PP0P_/D A1=- S=retry_drive
+gate state0_next mux A0=@u_reg_port.state[0]$_DFFE_PP0P_/D A1=@_23177_/D S=retry_drive
 gate count_clear inv A=@_23177_/Y
 gate count0_next nor2 A=@_27547_/A B=count_clear
 gate count1_next nor2 A=@_27550_/A B=count_clear
