@@ -124,8 +124,9 @@ set upper [string toupper $corner]
 read_spef [dict get $inputs FLAT_TOP_SPEF_$upper]
 foreach tile $tiles { read_spef -path $tile [dict get $inputs FLAT_TILE_SPEF_$upper] }
 
-# the learning SRAMs' unused B_DOUT pins, the spare cells' open outputs and the spare tie cells whose net a
-# metal-only change left without loads (and so without wires) are the only drivers without parasitics
+# the learning SRAMs' unused B_DOUT pins, open outputs (of spare cells, and of cells that a metal-only change
+# left without loads) and the spare tie cells whose net such a change left without loads (and so without
+# wires) are the only drivers without parasitics
 with_output_to_variable annotation { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} { fail "no parasitic annotation report" }
 foreach level {track_tile primula_enc} {
@@ -133,21 +134,29 @@ foreach level {track_tile primula_enc} {
 }
 set unused [llength [get_pins -quiet u_table.u_lane*.u_learn_ram.u_macro/B_DOUT*]]
 set spare_outputs 0
+set open_outputs 0
 set idle_ties 0
-foreach cell [get_cells -quiet -hierarchical spare_g*] {
-    set tie [string match *_tie_* [get_full_name $cell]]
+foreach cell [get_cells -quiet -hierarchical spare_g*_tie_*] {
     foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
         set net [get_nets -quiet -of_objects $pin]
-        if {!$tie} {
-            if {$net in {"" NULL}} { incr spare_outputs }
-        } elseif {$net ni {"" NULL} && [get_pins -quiet -of_objects $net -filter "direction == input"] eq {}} {
+        if {$net ni {"" NULL} && [get_pins -quiet -of_objects $net -filter "direction == input"] eq {}} {
             incr idle_ties
         }
     }
 }
-incr unused [expr {$spare_outputs + $idle_ties}]
+foreach pin [get_pins -quiet -hierarchical -filter "direction == output"] {
+    if {[get_nets -quiet -of_objects $pin] ni {"" NULL}} continue
+    set cell [get_cells -of_objects $pin]
+    if {![string match sg13g2_* [get_property $cell ref_name]]} continue
+    if {[string match spare_g* [get_full_name $cell]] || [string match */spare_g* [get_full_name $cell]]} {
+        incr spare_outputs
+    } else {
+        incr open_outputs
+    }
+}
+incr unused [expr {$spare_outputs + $open_outputs + $idle_ties}]
 puts "parasitics: [join $sources {, }], $unannotated drivers unannotated, $spare_outputs of them open spare outputs,\
-    $idle_ties spare ties without loads"
+    $open_outputs other open outputs, $idle_ties spare ties without loads"
 if {$unannotated > $unused} { lappend faults "$unannotated drivers without parasitics" }
 if {!$propagated} { puts "clocks: ideal, so no skew is measured" }
 
