@@ -195,3 +195,9 @@ ci-eco3: $(ECO3_SRC)/patched
 	$(MAKE) eco3-before eco3-skew
 
 .PHONY: ci-eco3
+
+# picture of the ECO 3 top for the documents
+doc/primula_enc_eco3.png: $(ECO3_TOP)/6_final.odb flow/top_picture.tcl
+	LEFS="$(PICTURE_LEFS) $(ECO2_TILE)/track_tile.lef" DEF=$(ECO3_TOP)/6_final.def IMAGE=$@ RESOLUTION=3 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init flow/top_picture.tcl > $(ECO3_TOP)/top_picture.log 2>&1 \
+	  || (tail -n 5 $(ECO3_TOP)/top_picture.log; exit 1)

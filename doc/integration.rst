@@ -770,12 +770,73 @@ stage, and tile 1's clock trim buffer was sized again by its clock ECO stage
 2.1 at 6.45 ns and 204.39 mW for release 3.1 at 5.88 ns, with the tiles at
 their earlier power (R82, R84).
 
+ECO 3
+-----
+
+Release 1.5 is ECO 3, the mends of releases 2.1 and 3.1 made in metal only on
+release 1.4's top (``doc/plan.rst``, ECO 3). It is the release for a chip
+that holds release 1.3's base layers. Software sees release 1.4's registers,
+and the outcomes of resets and table contention that
+``doc/interface.rst`` gives (Resets and the register port, Contention), as
+in release 2.1. No cell of release 1.4 was added, removed, moved or resized,
+and the top's ports, pins, outline and every layer below Metal1 are release
+1.4's. The tiles, their views and GDS are release 1.4's.
+
+What changes for integration. The top's GDS, netlist and parasitics are
+new, and ``make handoff`` writes them with release 1.4's tile views into
+``build/handoff/15``. Chain 10 holds 91 registers, with ``core_live`` at
+position 85. The masks to order are Metal1, Via1, Metal2, Via2, Metal3,
+Via3, Metal4, Via4 and Metal5 of the top (``scripts/mask_list.py``); the
+top metals, the pins and texts, and Activ, GatPoly, Cont, pSD and NWell are
+unchanged, and so is every layer inside the tiles.
+
+Spares used and left at the top:
+
+============ ======== ======= ==========================================
+function     release  used by left after ECO 3
+             1.3      ECO 3
+============ ======== ======= ==========================================
+``reg``      30       1       29
+``cplx``     28       0       28
+``simple``   82       6       76
+``mux``      27       12      15
+``inv``      28       9       19
+``buf``      27       18      9
+tie cells    112      0       112
+============ ======== ======= ==========================================
+
+The reset tree's regrouping takes most of them: 23 drivers of the new reset's
+first level and 7 inverters above. A later fix at the top finds registers,
+AND-OR and simple gates within reach, but multiplexers, inverters and
+buffers are now farther than 300 um from parts of the band, and the north-west
+corner is over 150 um from any group (``make eco3-checks`` lists them).
+
+The figures that ECO 3 moved, from sign-off (run R87) against release 1.4
+(R62):
+
+============================================== =========== ===========
+figure                                         release 1.4 release 1.5
+============================================== =========== ===========
+top setup, slow                                +0.066 ns   +0.053 ns
+top hold, fast (``shift``)                     +0.025 ns   +0.023 ns
+flat ``func`` setup, slow                      +0.040 ns   +0.040 ns
+crossing skew, top to tile register, slow      135 ps      136 ps
+mean ``clk_core`` arrival at the top's         2.917 ns    2.920 ns
+registers, slow
+mean ``clk_reg`` arrival at the register       1.012 ns    1.015 ns
+port's registers, slow
+power of the block, workload                   220.3 mW    220.4 mW
+nets with new wiring (top)                                 1,437, of them
+                                                           46 new
+============================================== =========== ===========
+
 Hand-off views
 --------------
 
 ``make handoff`` copies every view of both grades into a folder of its own,
 release 2.1's from ``build/lp/`` into ``build/handoff/155`` and release 3.1's
-from ``build/hs/`` into ``build/handoff/170``, after making whatever is
+from ``build/hs/`` into ``build/handoff/170``, and release 1.5's (ECO 3's top
+with release 1.4's tile) into ``build/handoff/15``, after making whatever is
 missing, and a second call copies only what is missing or stale. Each grade's
 constraints are written from its own SDC set (``constraints/`` and
 ``constraints/170/``), and its test summary from the sign-off reports of its

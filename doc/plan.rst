@@ -1386,3 +1386,121 @@ routed utilization, tile / band   62.1% /     61.9% /
 hold buffers, tile / top          0 / 1,004   18 / 569
 clock tree cells, tile / top      397 / 972   450 / 940
 ================================= =========== ===========
+
+ECO 3
+-----
+
+ECO 3 carries the four mends of releases 2.1 and 3.1 (Reset, above, and
+``doc/interface.rst``, Resets and the register port and Contention) onto
+release 1.4 as a metal-only change of its routed top, which makes release
+1.5. The mends change only the top, so the tiles and their views stay
+release 1.4's. No cell is added, removed, moved or resized: spare cells of
+release 1.3 take new connections, existing pins move between nets, and the
+changed nets are routed with every other wire held. The RTL is release 1.4's
+with ``eco/mends/rtl_14.patch``, the same mends as release 2.1's, and its cases
+and model come with ``eco/mends/model_tests.patch``.
+
+Logic. Each mend becomes a small change of release 1.4's netlist, found on
+its cells and written by hand in ``eco/eco3/gates.txt``.
+
+============================== ==============================================
+mend                           change in release 1.4's top
+============================== ==============================================
+core reset before ``reg_ack``  a spare register holds ``core_live``: it is set
+                               by the capture term that already loads
+                               ``reg_rdata`` (``REQUEST``, ``reg_req``, both
+                               synchronized levels high) and cleared by a
+                               multiplexer of the core reset and, with
+                               ``scan_mode`` high, the register-clock reset.
+                               ``reg_ack``'s next value takes ``core_live``
+                               where ``CHECK`` would raise it. In
+                               ``ACKNOWLEDGE`` with ``reg_ack`` low, the state
+                               goes to ``DRAIN`` without a request and to
+                               ``RETRY`` with one, and the count clears where
+                               ``ACKNOWLEDGE`` sees the request low
+learning access without bound  the time-out term of ``table_unit`` loses the
+                               correction-table address bits: one input of the
+                               gate that forms ``wait_count == 255`` with them
+                               moves to a tie-high net
+held access at a register-     ``held_write``, ``held_addr`` and
+clock reset                    ``held_wdata`` (45 registers) take their reset
+                               pins from tie-high nets
+SRAM write at the first edge   the 1,208 registers that feed the SRAM pin
+of a core reset                registers in the same cycle take a new reset,
+                               ``rst_edge_n``: a spare multiplexer of the
+                               synchronizer's last flop and, with
+                               ``scan_mode`` high, ``rst_core_n``
+============================== ==============================================
+
+The first mend uses 15 spares beside the register port: 1 register, 5
+multiplexers (the flag's reset, the acknowledgement and the three state
+bits), 5 NOR gates, 2 inverters, 1 buffer for the state bits' select and 1
+NAND3. The two count registers' output
+inverters keep their inputs and lose their loads, as a spare's output does.
+The register port stands in the north-west corner of the band, where the
+spare groups are sparse, so the gates lie 200 to 930 um from it. Those paths
+run in ``clk_reg`` at 40 ns. The new register joins chain 10 ahead of
+``state[2]``, on that register's clock leaf.
+
+Reset split. The core reset tree of release 1.4 has 831 nets, 830 of them
+driven by buffers and inverters, and 3,567 sinks: 3,563 reset pins and the
+four tiles' reset inputs. The 1,208 registers of the fourth mend
+(``eco/eco3/edge_registers.txt``) share 464 of those nets with registers
+that keep the core reset, and the top's 27 spare buffers could not drive
+them afresh. The stage's planner (``scripts/eco3_plan.py``) therefore
+regroups the reset pins among the tree's own buffers:
+
+* The nets of the 48 subtrees (79 nets) that reach only such registers take
+  the new reset as they are.
+* Each other leaf net takes the new reset where most of its registers need
+  it, or where an edge register finds no such net within 200 um of its
+  driver, choosing the net that displaces the fewest other registers; 108 of
+  242 leaf nets take it.
+* Every reset pin whose net takes the other reset moves to the nearest net
+  of its own kind with room under the fanout limit of 8, at most 200 um from
+  that net's driver, where each buffer more on its way counts as 40 um of
+  wire: 875 pins move, 580 of them edge registers.
+* The driving buffer of every edge net with registers leaves its parent and
+  hangs on a new tree of spares, so that the buffer chains that served a
+  subtree's way from the old root drop out (a buffer left without loads has
+  its output opened). The tree groups them by halving the band: 23 drivers
+  at the first level, buffers or, where no spare buffer lies within 200 um
+  more, multiplexers with the select left tied low; then 5 and 2 spare
+  inverters, the last two beside the new multiplexer, so that no net spans
+  the die.
+
+The new reset is launched by the synchronizer's last flop in ``func`` mode,
+so its registers are timed for recovery and removal against ``clk_core`` as
+the SRAM enable registers are. The other registers keep the core reset with
+its asynchronous assertion.
+
+Stage. ``make eco3`` runs the planner on release 1.4's final top, and
+``flow/eco3_route.tcl`` applies its connections (``plan.txt``,
+``flow/eco3_apply.tcl``) inside an incremental session of the global
+router, frees tie nets left without loads as ECO 2 did, opens the outputs of
+cells left without loads, and takes away the wires of every net whose pins
+changed. The detailed router then lays those nets and may move other nets'
+wires to make room. Two bounds keep the release's timing: no diode cell may
+be used, so antennas are repaired with jumpers, and every net on a release
+path with under 0.8 ns of setup slack keeps to a tenth more than its
+release length and 10 um. ``flow/eco3_final.tcl`` then fails if any cell
+differs from release 1.4's, checks the wiring and antennas again, and
+extracts. ``scripts/changed_wiring.py`` lists every net whose wiring differs
+from release 1.4's DEF. ``make eco3-equiv-edit`` proves the edit's netlist
+against the mended RTL before any wire is laid.
+
+Sign-off. ``primula_enc_eco3`` uses release 1.4's limits and starts from
+release 1.4's final top, keeping ports, pins, pin order, outline, placement
+and base layers, with only Metal1 to Metal5 and Via1 to Via4 allowed to
+change. Its except list is written from the stage's lists
+(``signoff/primula_enc_eco3_frozen.toml``, ``make eco3-frozen-table``), and
+``make eco3-checks`` fails when the two part. The tiles are release 1.4's,
+signed off as ``track_tile_eco2``. Equivalence compares the layout with a
+synthesis of the mended RTL, and the RTL check with the mended RTL.
+
+Results. Sign-off of the work tree (R87, ``runs/r86_eco3.rst``) passes at
+both configurations with top setup +0.053 ns and shift hold +0.023 ns, and
+the figures that ECO 3 moved are in ``doc/integration.rst`` (ECO 3). The
+cases ``ack_reset``, ``learn_busy`` and ``held_access`` and the reset skew
+bench fail on release 1.4's RTL and pass on the mended one and on the final
+netlist (``make eco3-before``, ``make eco3-skew``, sign-off's benches).

@@ -110,18 +110,18 @@ case              content
                   another sector written through port A and read back while
                   every lane updates sector 170 for 1,200 cycles, and a turn
                   to 0.003 period per cycle with the odd ``KA``.
-``ack_reset``     Releases 2.1 and 3.1 (``model/gen_ack_reset_cases.py``): no
+``ack_reset``     Releases 2.1, 3.1 and 1.5 (``model/gen_ack_reset_cases.py``): no
                   samples, 100 accesses of ``OFF_SIN`` of tile 0, half writes
                   of 0x1234 read back and half reads, each hit by a core reset
                   of 1 to 8 cycles between ``reg_req`` and the edge at which
                   ``reg_ack`` would rise, 64 of them in the last two
                   ``clk_reg`` cycles.
-``learn_busy``    Releases 2.1 and 3.1 (``model/gen_learn_busy_cases.py``):
+``learn_busy``    Releases 2.1, 3.1 and 1.5 (``model/gen_learn_busy_cases.py``):
                   one sample in each of sectors 0, 37, 74 and 111 in turn with
                   ``KV`` 31 and learning on, a learning read and a learning
                   write that each time out after 256 cycles, then the same
                   words read at once with learning off.
-``held_access``   Releases 2.1 and 3.1 (``model/gen_held_access_cases.py``):
+``held_access``   Releases 2.1, 3.1 and 1.5 (``model/gen_held_access_cases.py``):
                   258 writes of ``OFF_COS`` of tile 0, each with a
                   register-clock reset 5 ns after the request level rises,
                   over every phase of the two clocks at 6.45 and 5.88 ns, and
@@ -439,14 +439,15 @@ reaches part of the design late, which a zero-delay run of the whole block
 cannot give, so it has a bench of its own, ``tb/reset_skew/reset_skew_tb.sv``
 (``tb/README.rst``, Reset skew bench), run in the four-state simulator by
 ``make mends-skew``. ``make mends-before`` builds release 2.0's RTL with the
-new cases and requires each case to fail on a compare or a deadline at both
-periods, and the skew bench to fail on a differing write:
+new cases and requires ``ack_reset`` to fail on the bench's acknowledge
+check and the other two on a compare or a deadline, at both periods, and the
+skew bench to fail on a differing write:
 
 =============== ========================================================
 test            failure on release 2.0's RTL
 =============== ========================================================
-``ack_reset``   ``cycle 11424: register operation 55 read 100 expected
-                00001234 mask ffffffff, got 00000000`` (6.45 ns)
+``ack_reset``   ``cycle 11251: reg_ack rose after a core reset before
+                core-ready`` (6.45 ns)
 ``learn_busy``  ``cycle 4852: register operation 43 (kind 2, address
                 805, start 4440) not complete by cycle 4852``
 ``held_access`` ``cycle 2724: register operation 23 read 101 expected
@@ -454,6 +455,15 @@ test            failure on release 2.0's RTL
 reset skew      94 of 511 compared writes differ, all on port B; the
                 mended RTL matches all 1,464
 =============== ========================================================
+
+Release 1.5 (ECO 3) carries the same mends onto release 1.4's top in metal,
+with release 1.4's RTL and ``eco/mends/rtl_14.patch``. ``make eco3-before``
+runs the three cases on release 1.4's RTL at 6.45 ns, where each fails as on
+release 2.0 (``ack_reset`` at cycle 11251, ``learn_busy`` at 4852,
+``held_access`` at 2724), and the skew bench finds 94 of 511 writes
+differing; ``make eco3-skew`` passes the mended RTL with 1,464 writes
+compared, and the cases pass at RTL and on the final netlist of
+``primula_enc_eco3``.
 
 The top of the 155 MHz grade is proved against release 1.4's RTL with the
 same mends (``eco/mends/rtl_14.patch``, ``make lp-equiv-14``), so the proof

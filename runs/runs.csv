@@ -284,3 +284,7 @@ R83,2026-12-22,primula_enc_lp,release sign-off of R82 (SIGNOFF PASS),0.198,0.000
 R83,2026-12-22,track_tile_170,release sign-off of R82 (SIGNOFF PASS),0.170,0.000,0.085,n/a,0,452522,33695,3adab6c+
 R84,2026-12-22,primula_enc_170,"make hs with the clock ECO in R82's clone, sign-off with --record and own checks (SIGNOFF PASS; crossing skew 140 ps)",0.159,0.000,0.052,n/a,0,472221,26021,387bd81
 R85,2026-12-22,primula_enc_170,release sign-off of R84 (SIGNOFF PASS),0.159,0.000,0.052,n/a,0,472221,26021,387bd81+
+R86,2026-12-23,primula_enc_eco3,"make eco3 tries A to G in the work tree (G: setup +0.046 ns in the flow, first sign-off failed electrical and frozen)",0.046,0.000,0.100,n/a,0,468725,24970,b223df2+
+R87,2026-12-23,track_tile_eco2,sign-off of release 1.4's tile in the work tree (SIGNOFF PASS),0.040,0.000,0.098,n/a,0,457672,33852,95868f7
+R87,2026-12-23,primula_enc_eco3,"make eco3 and sign-off with --record in the work tree, own checks passed (SIGNOFF PASS)",0.053,0.000,0.023,n/a,0,469628,24970,95868f7
+R88,2026-12-23,primula_enc_eco3,release sign-off of R87 (SIGNOFF PASS),0.053,0.000,0.023,n/a,0,469628,24970,95868f7

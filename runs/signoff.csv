@@ -63,6 +63,22 @@ primula_enc_eco2,setup_slack_ns,0.0655
 primula_enc_eco2,synth_cells,17720
 primula_enc_eco2,timed_endpoints,29910
 primula_enc_eco2,wire_length_um,2.25772e+06
+primula_enc_eco3,bench_cycles,24932
+primula_enc_eco3,bench_latency_cycles,29
+primula_enc_eco3,bench_words_per_kcycle,1000
+primula_enc_eco3,cell_area_um2,469628
+primula_enc_eco3,core_area_um2,4.63306e+06
+primula_enc_eco3,die_area_um2,4.82764e+06
+primula_enc_eco3,excepted_endpoints,336
+primula_enc_eco3,exceptions,9
+primula_enc_eco3,hold_slack_ns,0.023432
+primula_enc_eco3,max_delays_ns,6.45
+primula_enc_eco3,period_ns,6.45
+primula_enc_eco3,power_mw,220.355
+primula_enc_eco3,setup_slack_ns,0.052961
+primula_enc_eco3,synth_cells,17826
+primula_enc_eco3,timed_endpoints,29827
+primula_enc_eco3,wire_length_um,2.31368e+06
 primula_enc_lp,bench_cycles,24932
 primula_enc_lp,bench_latency_cycles,29
 primula_enc_lp,bench_words_per_kcycle,1000

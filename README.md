@@ -23,14 +23,17 @@ layout flow on that RTL at 6.45 ns, and release 3.1 release 3.0's at
 did not change), with the tops laid again from synthesis. Release 2.0 was the
 all-layer revision of release 1.4 that recovered power, with ECO 1 (a speed
 gate on the tiles' LMS), ECO 2 (a latched fault in `TRACK_STATUS[3:2]`) and
-clock gates in its RTL; release 3.0 was its 170 MHz grade. Release 1.4, a
-metal-only change of release 1.3's base layers, keeps the four faults.
+clock gates in its RTL; release 3.0 was its 170 MHz grade. Release 1.5 carries
+the same mends onto release 1.4's routed top in metal only (ECO 3), for chips
+that hold release 1.3's base layers.
 
 ![Routed top of release 3.1: four tiles along the south edge, the SRAM rows and the top's logic in the north band, the fuse keep-out at the north-east corner](doc/primula_enc_170.png)
 
 The picture shows the routed top of release 3.1 (run R84, the layout that
 R84 signed off, drawn by `make doc/primula_enc_170.png`); release 2.1's is
-`doc/primula_enc_lp.png` (R82, byte-equal to the picture of R78L2). The picture of release 1.1's top, which ECO 1 and
+`doc/primula_enc_lp.png` (R82, byte-equal to the picture of R78L2), and
+release 1.5's, with ECO 3's wiring, `doc/primula_enc_eco3.png` (R87, `make
+doc/primula_enc_eco3.png`). The picture of release 1.1's top, which ECO 1 and
 ECO 2 kept, is `doc/primula_enc.png`; the routed tile of release 1.3 with its
 spare groups and decap is in `doc/track_tile_spares.png`, and the ECO 2 tile
 with its new nets in `doc/track_tile_eco2.png`.
@@ -64,9 +67,10 @@ No single clean-clone record of 387bd81 was run. The figures are in
 `runs/signoff.csv`, and the runs are listed in `runs/runs.csv` with their
 commits. In the table below, the figures of the 155 MHz grade and of both
 tiles come from R82, and those of the 170 MHz top from R84, own checks
-included. `make signoff` runs only the four configurations of the two
-grades. `make signoff-all` runs all twelve with the own checks of every
-hierarchy; it was not run for releases 2.1 and 3.1.
+included. `make signoff` runs the four configurations of the two grades
+and the two of release 1.5, and `make signoff-all` all thirteen with the own
+checks of every hierarchy; neither was run whole for releases 2.1, 3.1 and
+1.5.
 
 | target (specification) | limit | release 3.1 (5.88 ns) | release 2.1 (6.45 ns) | run |
 |---|---|---|---|---|
@@ -110,6 +114,38 @@ A chip team takes release 3.1 where its interpolator must follow a faster
 shaft or deliver the 29-cycle latency sooner (171 ns against 187 ns), at
 204 mW against 183 mW; otherwise release 2.1 keeps more margin at less
 power. Both drop into the same place with the same pins.
+
+## Release 1.5 figures
+
+Release 1.5 is ECO 3, the mends of releases 2.1 and 3.1 made in metal only on
+release 1.4's routed top (`doc/plan.rst`, ECO 3). In the work tree at
+commit 95868f7, `make eco3` laid it on release 1.4 as `make eco2` rebuilds
+it, and `signoff run` passed at `track_tile_eco2` (release 1.4's tile, 30
+checks) and then, with `--record`, at `primula_enc_eco3` (31 checks); `make
+eco3-checks` then passed (run R87, `runs/r86_eco3.rst`). Its configuration
+repeats release 1.4's limits in `signoff/primula_enc_eco3.limits.toml`,
+which the lock does not hold. Figures below come from R87; release 1.4's
+from R62.
+
+| target (specification) | limit | release 1.5 | release 1.4 | run |
+|---|---|---|---|---|
+| core clock, setup at slow with 5% OCV | 6.45 ns, slack >= 0 | top +0.053 ns; tile +0.040 ns (release 1.4's) | top +0.066 ns | R87 |
+| hold at fast and slow | slack >= 0 | top +0.101 ns (func), +0.023 ns (shift) | +0.101, +0.025 ns | R87 |
+| flat timing across the hierarchy, both modes, both corners | slack >= 0 | func setup +0.040 ns at slow, shift hold +0.024 ns at fast | func +0.040 ns, shift +0.026 ns | check-flat-timing, R87 |
+| skew, top register to tile register | <= 150 ps at slow | 136 ps at slow, 97 ps at fast | 135 and 96 ps | check-flat-timing, R87 |
+| function | release 1.4's, but for the four mended faults (`doc/interface.rst`) | the locked bench, `live_resets`, `fault_latch`, `ack_reset`, `learn_busy` and `held_access` pass at RTL and on the final netlist; each of the last three fails on release 1.4's RTL, and the reset skew bench finds 94 of 511 SRAM writes differing there and none of 1,464 on the mended RTL | | bench, gatesim, eco3-before, eco3-skew, R87 |
+| equivalence | the routed netlist against the mended RTL | all 4,165 registers and 94 outputs proved against the mended synthesis; against the RTL, 128 multiplier compare points rest on random runs | | equiv, rtl, eco3-equiv, R87 |
+| metal only | ports, pins, pin order, outline, placement, base layers; Metal1 to Metal5 and Via1 to Via4 change | 0 cells added, removed, resized or moved; 1,391 release nets and 46 new nets listed in the except list and matched by the frozen check | | frozen, R87 |
+| mask list | layers that ECO 3 changes; none below Metal1 | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5 of the top | (tiles: Metal1 to Metal4) | mask_list, R87 |
+| latency and throughput | 29 cycles; 1,000 words per 1,000 cycles | 29 and 1,000 on every case | 29 and 1,000 | bench, R87 |
+| table loop | 13 | 13 on every track | 13 | check-table-loop, R87 |
+| spares used and left at the top | reported; functions short of reach listed, limits kept | used 1 register, 6 simple gates, 12 multiplexers, 9 inverters, 18 buffers; left 29, 28, 76, 15, 19, 9; short: group, register, multiplexer, inverter, buffer | 82 groups, 222 spares untouched | check_spares, R87 |
+| band utilization | 62% +- 1 | 62.6% routed | 62.6% | floorplan check, R87 |
+| static IR drop | tile 1%, top 2%, 3% in all | tile 0.05%, top 0.26%, 0.31% in all | the same | R87, check-ir-sum |
+| DRC, LVS, antennas, routing | clean | clean at both configurations | clean | R87 |
+| scan chains | every chain shifts | all 11 chains of the routed netlists, chain 10 of 91 registers with `core_live` | chain 10 of 90 | check-scan-top, R87 |
+| four-state run | no control output unknown after reset | passes on the mended RTL | passes | xcheck, R87 |
+| power, workload | | 220.36 mW (each tile 42.89 mW) | 220.31 mW | R87 |
 
 ## Release 3.0 figures
 
@@ -284,6 +320,33 @@ for release 1.4.
 
 ## Status
 
+Closed for release 1.5: the four mends made in metal only on release 1.4's
+top by one scripted stage (`make eco3`: the planner, the edit inside an
+incremental route, the final stage); the tests of the mends run on release
+1.4's sources, failing on release 1.4's RTL and passing on the mended one
+(`make eco3-before`, `make eco3-skew`, the configuration's benches); sign-off
+of `track_tile_eco2` and `primula_enc_eco3` and every own check of the
+hierarchy (R87); the integration notes' ECO 3 section and `make handoff`'s
+third set of views. The record is `runs/r86_eco3.rst`.
+
+Weaknesses of release 1.5:
+- equivalence and the RTL check compare with `scan_mode` and `scan_en` at 0,
+  and no test runs with `scan_mode` high, so the new multiplexers' scan-mode
+  inputs (`rst_core_n` into the edge-aligned reset, `rst_reg_n` into
+  `core_live`) rest on the scan shift check and on reading the gate list;
+- the first mend's gates stand 200 to 930 um from the register port, in the
+  spare-poor north-west corner, on `clk_reg` paths with most of 40 ns to
+  spare;
+- the top keeps 9 spare buffers, 15 multiplexers and 19 inverters, which
+  leaves parts of the band over 300 um from those functions and the
+  north-west corner over 150 um from any group;
+- three spares (`spare_g43_buf_0`, `spare_g43_mux_0`, `spare_g49_buf_0`) are
+  left out of the plan after a routing method that the stage no longer uses
+  left markers on their tie nets;
+- ECO 3 was laid and signed off in the work tree, not on a clean clone, and
+  `signoff run --release` of `primula_enc_eco3` was run in the same work
+  tree (R88).
+
 Closed for releases 2.1 and 3.1: the four mends in one RTL patch for both
 grades (`eco/mends/rtl.patch`) and the same mends on release 1.4's RTL as the
 reference of the 155 MHz top's proof; a test for each fault that fails on
@@ -332,7 +395,6 @@ Weaknesses of releases 2.1 and 3.1:
 - no single clean-clone record of the final commit was run: the layouts of
   the 155 MHz grade and the tiles come from R82 at 3adab6c, and the 170 MHz
   top from R84 in the same clone at 387bd81 (`runs/r79_release_2_1_3_1.rst`);
-- release 1.4 keeps the four faults;
 - `make signoff-all` was not run for releases 2.1 and 3.1.
 
 Closed for release 3.0: the timing breakdown of release 2.0 at 5.88 ns and
@@ -545,9 +607,20 @@ and Contention). Software sees release 2.0's registers, and the interface's
 reset and contention tables give the new outcomes. Chip integration sees
 release 2.0's and 3.0's pins, outlines and tile views, and new top views;
 chain 10 holds 91 registers. Release 2.1 replaces release 2.0, and release
-3.1 replaces release 3.0. Release 1.4 keeps the four faults: the mends were
-not carried onto its base layers as a metal-only change. No ECO or metal
-change was made for them, so no script of one stands outside the build.
+3.1 replaces release 3.0.
+
+Release 1.5 is ECO 3, the same mends made in metal only on release 1.4's
+routed top by `make eco3` (`doc/plan.rst`, ECO 3), and it replaces release
+1.4 for a chip that holds release 1.3's base layers. Its RTL is release
+1.4's with `eco/mends/rtl_14.patch`, and its tiles are release 1.4's. 15
+spare cells of the top and the `rst_edge_n` multiplexer carry the first three
+mends and the new reset, and the core reset tree's own buffers are regrouped
+so that the 1,208 registers that feed the SRAM pin registers take the
+edge-aligned reset from a tree of 30 more spares. No cell was added,
+removed, moved or resized, and only Metal1 to Metal5 and Via1 to Via4 of the
+top change (`doc/integration.rst`, ECO 3). No ECO or metal change of an
+earlier release is left unused by it: release 1.5 starts from release 1.4's
+layout, which `make eco2` still builds.
 
 Release 3.0 is the 170 MHz grade, built by commit 9a50bbe, signed off by
 run R76 at both `_170` configurations and released by run R77. Its RTL is
@@ -570,8 +643,7 @@ outlines, pins, pin order and macro places, and lays fresh spares and decap
 (`doc/plan.rst`, Release 2.0). The workload draws 182.7 mW against 220.3 mW.
 Chip integration sees the same pins and new views (`doc/integration.rst`,
 Release 2.0), and software sees release 1.4's registers. A chip team that
-orders all masks should take release 2.0. Release 1.4 stays the release for
-a metal-only change of a chip that already holds release 1.3's base layers.
+orders all masks should take release 2.0.
 
 Release 1.4 is ECO 2, built by commit 7b65a7e, signed off by run R62
 at both ECO 2 configurations and released by run R63 (`signoff run
@@ -669,21 +741,30 @@ pins and macro places with release 2.0's, and the spare check of the grade's
 tile. Both grades' benches carry the mends' cases `ack_reset`,
 `learn_busy` and `held_access`, and `make mends-checks` runs the reset skew
 bench on the mended RTL and requires every new test to fail on release
-2.0's RTL. It leaves to `make signoff` the grades' final tops, GDS and views,
-sign-off of the `_lp` and `_170` layouts, the regeneration of the cases, and
-the own checks of both grades' hierarchies (routed floorplan, flat timing,
+2.0's RTL. For release 1.5 it adds the ECO 3 bench with those cases and
+`live_resets` and `fault_latch` (lock, design, bench and coverage of
+`primula_enc_eco3`), the mends' cases on release 1.4's RTL, which must fail,
+and the reset skew bench on its mended RTL. It leaves to `make signoff` the grades' final tops, GDS and views,
+ECO 3's layout, sign-off of the `_lp` and `_170` layouts, of release 1.4's
+tile and of the ECO 3 top, the regeneration of the cases, and the own checks
+of the three hierarchies (routed floorplan, flat timing,
 summed drop, scan shift, slices, the router's check of the final layouts,
 equivalence with the grades' RTL, with release 1.4's RTL with the mends at
 the 155 MHz top, the four-state run and the spare check of the top); and it
 leaves to `make signoff-all` the GDS, sign-off and own checks of releases
-1.1 to 1.4.
+1.1 to 1.4. `make eco3-checks` holds the ECO 3 hierarchy: its frozen table
+against the stage's lists (and a list with one more net, which must fail),
+the spares left, the mask list, the routed floorplan, flat timing, summed
+drop, scan shift, the router's check, equivalence with the mended RTL, the
+four-state run and the mends' tests on release 1.4's sources.
 CI took 35 minutes on a clean clone of commit 387bd81 with an empty HOME,
 beside the release runs of R85, and 37 minutes on one of 124b8e4. `make signoff` rebuilds every level of releases 1.1 to 1.4 that
-the grades start from, lays releases 2.1 and 3.1 and runs the whole sign-off
-of the `_lp` and `_170` configurations and the own checks of both
-hierarchies; `make
-signoff-all` signs off all twelve configurations; `make handoff` gathers the
-views of both grades for chip integration (`doc/integration.rst`).
+the grades and ECO 3 start from, lays releases 2.1, 3.1 and 1.5, and runs the
+whole sign-off of the `_lp` and `_170` configurations, `track_tile_eco2` and
+`primula_enc_eco3` and the own checks of the three hierarchies; `make
+signoff-all` signs off all thirteen configurations; `make handoff` gathers the
+views of both grades and of release 1.5 for chip integration
+(`doc/integration.rst`).
 
 The project needs the `signoff` command and the synthesis, layout,
 simulation and equivalence tools installed on the machine; `tools/README.rst`
