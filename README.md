@@ -329,6 +329,13 @@ of `track_tile_eco2` and `primula_enc_eco3` and every own check of the
 hierarchy (R87); the integration notes' ECO 3 section and `make handoff`'s
 third set of views. The record is `runs/r86_eco3.rst`.
 
+The bench takes the locked acknowledge check, which fails a rise of
+`reg_ack` at any `clk_reg` edge after a core reset falls until core-ready.
+With it the bench passed at all thirteen configurations (`make ci`), and
+sign-off's gatesim passed at every one of them (`--only gatesim` in the work
+tree with the locked bench for the twelve earlier ones, R87 for
+`primula_enc_eco3`).
+
 Weaknesses of release 1.5:
 - equivalence and the RTL check compare with `scan_mode` and `scan_en` at 0,
   and no test runs with `scan_mode` high, so the new multiplexers' scan-mode
@@ -757,8 +764,8 @@ against the stage's lists (and a list with one more net, which must fail),
 the spares left, the mask list, the routed floorplan, flat timing, summed
 drop, scan shift, the router's check, equivalence with the mended RTL, the
 four-state run and the mends' tests on release 1.4's sources.
-CI took 35 minutes on a clean clone of commit 387bd81 with an empty HOME,
-beside the release runs of R85, and 37 minutes on one of 124b8e4. `make signoff` rebuilds every level of releases 1.1 to 1.4 that
+CI took 43 minutes on a clean clone of commit cb03bbd with an empty HOME,
+beside four gatesim runs for part of it, and 35 minutes on one of 387bd81. `make signoff` rebuilds every level of releases 1.1 to 1.4 that
 the grades and ECO 3 start from, lays releases 2.1, 3.1 and 1.5, and runs the
 whole sign-off of the `_lp` and `_170` configurations, `track_tile_eco2` and
 `primula_enc_eco3` and the own checks of the three hierarchies; `make
