@@ -123,9 +123,8 @@ commit 95868f7, `make eco3` laid it on release 1.4 as `make eco2` rebuilds
 it, and `signoff run` passed at `track_tile_eco2` (release 1.4's tile, 30
 checks) and then, with `--record`, at `primula_enc_eco3` (31 checks); `make
 eco3-checks` then passed (run R87, `runs/r86_eco3.rst`). Its configuration
-repeats release 1.4's limits in `signoff/primula_enc_eco3.limits.toml`,
-which the lock does not hold. Figures below come from R87; release 1.4's
-from R62.
+repeats release 1.4's limits in `signoff/primula_enc_eco3.limits.toml`.
+Figures below come from R87; release 1.4's from R62.
 
 | target (specification) | limit | release 1.5 | release 1.4 | run |
 |---|---|---|---|---|
@@ -784,10 +783,11 @@ from `$PDK_ROOT` and the platform files from `$FLOW_HOME`.
 |---|---|
 | `doc/` | plan (the specification), interface, design review, verification, integration notes |
 | `rtl/` | SystemVerilog of both levels, as in release 1.1 |
-| `eco/` | ECO 1, ECO 2, release 2.0, release 3.0 and the mends of releases 2.1 and 3.1 as patches of the RTL, design files, model and tests, ECO 2's gate list (`make eco1`, `make eco2`, `make lp`, `make hs`) |
+| `eco/` | ECO 1, ECO 2, release 2.0, release 3.0 and the mends of releases 2.1 and 3.1 as patches of the RTL, design files, model and tests, ECO 2's gate list, ECO 3's gate and edge-register lists (`make eco1`, `make eco2`, `make eco3`, `make lp`, `make hs`) |
 | `mends.mk` | the mends' own checks: the reset skew bench and the new tests on release 2.0's RTL (`make mends-checks`) |
 | `spares.mk` | release 1.3: spare cells and decap on the routed layouts (`make spares`) |
 | `eco2.mk` | release 1.4: ECO 2 on the spares in metal only (`make eco2`) |
+| `eco3.mk` | release 1.5: ECO 3 in metal only on release 1.4's top, and its own checks (`make eco3`, `make eco3-checks`, `make eco3-before`) |
 | `lp.mk`, `lp_checks.mk` | releases 2.0 and 2.1: the 155 MHz grade's layouts from synthesis and its own checks (`make lp`, `make lp-checks`) |
 | `hs.mk` | releases 3.0 and 3.1: the 170 MHz grade's layouts from synthesis, its timing breakdown and own checks (`make hs`, `make hs-breakdown`, `make hs-checks`) |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
